@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it and worked concrete cases through it. A
+second reading of the plan added cases D1 to D6. Each finding below has the
+failing case, its severity, the fix that the specification now carries, and
+the testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``stripe`` high over a whole stripe, two stripes back to back
+       look like one: no stripe end, no settings switch, tile rows offset. A
+       last stripe never has its last four lines checked.
+     - high
+     - ``stripe`` marks the first and the last beat. A flush timer runs the
+       four closing lines; lines that arrive meanwhile are only written. The
+       lane closes each line at beat 511.
+     - ``stripes``
+   * - R2
+     - Settings that switch at the live start check the old stripe's last
+       four lines with the new element; switching at the centre start lets a
+       packet for the next stripe overwrite the current one.
+     - high
+     - Staged, armed at the live start, active at the centre start. A stripe
+       of fewer than 4 lines is a framing error and is not checked.
+     - ``stripes``, ``framing``
+   * - R3
+     - With the link stalled, a full lane queue drops the stripe-end record,
+       and an end record made in the top overtakes queued records.
+     - high
+     - Status records are made in the lane behind the stripe's last beat,
+       wait as flags with a reserved entry and are never dropped. Lower
+       checkers of the same polarity mask higher ones.
+     - ``flood``
+   * - R4
+     - The line field wraps at 512, so defects 1,024 lines apart look alike.
+     - high
+     - A line mark at every 512-line boundary of a stripe.
+     - ``long``
+   * - R5
+     - Dropping tile writes while a head of the pair streams loses words of a
+       new tile; heads then compare against a mixed tile.
+     - high
+     - Reads share port 1 in alternate cycles with prefetch; port 0 only
+       writes. Begin turns both comparators off; commit turns them on at the
+       next stripe start.
+     - ``tile``
+   * - R6
+     - Outside pixels read as 0 erode a legal trace at the line end and flag
+       it on every line; width and space treat edges differently.
+     - medium
+     - Outside pixels read as 1 after the polarity complement.
+     - ``classes``
+   * - R7
+     - No lane port carries its head number, so all records name head 0.
+     - medium
+     - The merger writes the head field from the lane index.
+     - ``classes``, ``workload``
+   * - R8
+     - The formula's outline (about 4.14 x 1.18 mm) cannot hold the two SRAM
+       rows and a lane band at 60%.
+     - high
+     - The geometric lower bound (about 5.5 mm2) is stated; the outline is
+       computed from the first synthesis; the lanes stay at 60% and the top's
+       shortfall is a listed miss.
+     - trial floorplan and outline record in runs/
+   * - R9
+     - With one rotator per head and the line buffers in different rows, 160
+       window and tile bits cross the lane band in the gaps.
+     - high
+     - Line ``n`` goes to SRAM ``n mod 2`` and each channel orders its own
+       SRAM's lines; both tile SRAMs in row N. About 96 signals cross.
+     - top global-route congestion
+   * - R10
+     - Port registers balanced to the lanes' insertion delay appear late.
+     - none
+     - Port budgets count from the mean clock arrival; port registers must
+       lie within the clock check's window of it.
+     - sign-off clocks and sdc checks at the top
+   * - R11
+     - The SRAMs' 0.04 ns address and mask slew limit is met by no cell.
+     - medium
+     - A strong inverter against each such pin; remaining pins listed as
+       macro pins and held to the SDC's limit.
+     - sign-off electrical check at ss
+   * - D1
+     - With an odd x offset a line needs 257 tile reads, the alternate-cycle
+       share gives 256, and the prefetch runs dry after two lines.
+     - high
+     - The word read for beat 0 is kept for beat 511 (a line is 32 tile
+       widths), so every line takes 256 reads.
+     - ``tile``
+   * - D2
+     - During a flush, a next stripe that starts 511 cycles after the end
+       marker writes each column in the cycle in which the flush reads it.
+     - high
+     - A one-beat write buffer holds a write that meets the read address and
+       keeps later writes in order behind it.
+     - ``stripes`` (the SRAM models stop on a same-address read and write)
+   * - D3
+     - Slots chosen by the line number within the stripe let a new stripe's
+       line 0 overwrite a line that the flush still needs.
+     - high
+     - A modulo-8 line count that continues across stripes chooses SRAM,
+       slot and rotation; only the record's line number restarts.
+     - ``stripes``
+   * - D4
+     - With the link stalled for several stripes, waiting status flags stand
+       for two stripes and defects are placed in the wrong stripe.
+     - high
+     - Stripe-end records carry a stripe number and a stripe count, line marks
+       the upper line bits; merge rules are stated; defects are lost and
+       counted while a status record waits.
+     - ``flood``
+   * - D5
+     - One head's commit enables the comparators while the other head of the
+       pair is still uploading.
+     - high
+     - An upload-open flag for each head; the tile is ready only when both
+       are clear.
+     - ``tile``
+   * - D6
+     - One active copy of the settings mixes two stripes in the checker
+       pipeline when they follow without a gap.
+     - high
+     - Each stage that uses settings has its own active copy, loaded as the
+       first centre beat passes.
+     - ``stripes``

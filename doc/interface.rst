@@ -1,0 +1,418 @@
+Bowenite-PIC interface
+======================
+
+This document gives everything that can be seen at the ports of ``pic_top``
+and of the lane partition ``pic_lane``: the beat protocol, the packets, the
+records, the counters, the reset and the order of requests that meet on one
+resource. A testbench can be written from it alone. The design behind it is
+described in the specification.
+
+All ports are synchronous to the rising edge of ``clk``. A signal is
+*sampled* at an edge, and a *cycle* is the period that ends with that edge.
+Bit 0 is the least significant bit of every bus.
+
+Top ports
+---------
+
+Head ``h`` runs from 0 to 3.
+
+======================  ====  =====  ===============================================
+Port                    Dir   Width  Meaning
+======================  ====  =====  ===============================================
+``clk``                 in    1      clock, 110 MHz in function, 25 MHz in scan shift
+``rst_n``               in    1      synchronous reset, active low
+``rast{h}_pixels``      in    8      8 pixels of a line, or one byte of a packet
+``rast{h}_valid``       in    1      the beat carries pixels or a packet byte
+``rast{h}_line``        in    1      first beat of a line
+``rast{h}_stripe``      in    1      stripe marker (see below)
+``rast{h}_packet``      in    1      the beat is a packet byte
+``fmt{h}_pixels``       out   8      copy of ``rast{h}_pixels``
+``fmt{h}_valid``        out   1      copy of ``rast{h}_valid``
+``fmt{h}_line``         out   1      copy of ``rast{h}_line``
+``fmt{h}_stripe``       out   1      copy of ``rast{h}_stripe``
+``fmt{h}_packet``       out   1      copy of ``rast{h}_packet``
+``defect_data``         out   32     defect or status record
+``defect_valid``        out   1      ``defect_data`` holds a record
+``defect_ready``        in    1      the stripe controller takes the record
+``scan_en``             in    1      scan shift enable, 0 in function mode
+``scan_in``             in    24     scan chain inputs
+``scan_out``            out   24     scan chain outputs
+======================  ====  =====  ===============================================
+
+The rasterizer has no backpressure. Every input beat is taken when it is
+sampled with ``valid`` high. ``line``, ``stripe`` and ``packet`` are read only
+when ``valid`` is high.
+
+Scan chains 0 to 15 run through the lanes (chain ``4h+i`` is chain ``i`` of
+lane ``h``) and chains 16 to 23 through the top. They are stitched in the
+layout, so in the RTL ``scan_out`` is 0 and ``scan_in`` is unread.
+
+Beats, lines and stripes
+------------------------
+
+A line is 4,096 pixels, sent as 512 beats. Beat ``b`` of a line carries
+pixels ``8b`` to ``8b+7``, with pixel ``8b+i`` on ``pixels[i]``. A set bit is
+an exposed pixel. A line may have idle cycles (``valid`` low) between its
+beats.
+
+=====================================  ==============================================
+Flags on a beat (``valid`` high)       Meaning
+=====================================  ==============================================
+``packet`` = 1                         one byte of a configuration packet
+``line`` = 1, ``stripe`` = 1           beat 0 of the first line of a stripe
+``line`` = 1, ``stripe`` = 0           beat 0 of any other line
+``line`` = 0, ``stripe`` = 1           beat 511 of the last line of a stripe
+``line`` = 0, ``stripe`` = 0           any other pixel beat
+=====================================  ==============================================
+
+On a packet byte, ``line`` and ``stripe`` are ignored. Packets travel only
+between lines, so a packet byte never falls between beat 0 and beat 511 of a
+line. Stripes may follow each other with no idle cycle: beat 0 of the next
+stripe may come in the cycle after the end marker. After a reset the block
+ignores pixel beats until a beat with ``line`` and ``stripe`` both set.
+
+The centre line of the check window lags the live line by 4 lines. When the
+end marker arrives, the block runs the stripe's last four centre lines by
+itself (the flush), at one beat per cycle, over the next 2,048 cycles. Lines
+that arrive in that time are stored but start no check of their own, because
+their first centre line comes only at their stripe's fifth line.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+Each of the following adds one to the head's framing-error counter.
+
+================================================  ======================================================
+Event                                             Outcome
+================================================  ======================================================
+a line starts (``line``) before 512 beats of the  the short line ends there; the missing beats are
+previous line of the stripe                       never checked; checks are suppressed (below)
+513th beat of a line                              the extra beats are dropped; checks are suppressed
+end marker on a beat other than beat 511          the stripe ends there; checks are suppressed
+a stripe starts while a stripe is open            the open stripe ends after its last complete line,
+                                                  as if it had an end marker, then the new one starts
+a stripe of fewer than 4 lines ends               none of its lines is checked; its stripe-end record
+                                                  has the checked flag clear
+================================================  ======================================================
+
+*Suppression.* A line of the wrong length leaves stale pixels in the line
+buffer. The centre lines that are processed while that line or any of the
+next 8 live (or flush) lines is the live line are not checked: they give no
+defect record, and the stripe-end record has the checked flag clear. Pixel
+beats outside an open stripe are ignored and are not counted.
+
+Pass-through
+------------
+
+Each ``fmt{h}`` output repeats ``rast{h}`` exactly 3 cycles later: a beat
+sampled at edge ``t`` is on ``fmt{h}`` after edge ``t+2`` and is sampled by
+the formatter at edge ``t+3``. Every beat is passed, packet bytes and beats
+outside a stripe included. While the block is in reset (below),
+``fmt{h}_valid`` is 0 and the other ``fmt`` outputs hold their last value.
+
+Packets
+-------
+
+A packet is a header byte followed by a fixed number of payload bytes, all on
+one head's bus with ``packet`` set. Bytes of one packet may have idle cycles
+between them. The header's upper four bits are the opcode and its lower four
+an index. Payload fields are little-endian: the first payload byte holds bits
+7 to 0.
+
+=======  =========================  =======  ===============================================
+Header   Packet                     Payload  Payload fields
+=======  =========================  =======  ===============================================
+0x1k     rule checker ``k``         4        [24:0] element, [25] polarity, [26] enable
+0x20     tile offset                2        [3:0] x offset in beats, [13:8] y offset in lines
+0x30     tile begin                 0
+0x40     tile write                 6        [8:0] word address, then 4 bytes of data
+0x50     tile commit                0
+0x60     counter dump               0
+=======  =========================  =======  ===============================================
+
+Each of these adds one to the head's packet-error counter, and the packet is
+discarded: a header with another opcode, an index ``k`` not below
+``RULE_CHECKERS`` (5), a pixel beat before the packet is complete, a tile
+write or commit from a head whose upload is not open, and a tile begin from a
+head whose upload is already open. After a discarded header the next byte is
+read as a header. Unused payload bits are ignored.
+
+Lane settings
+~~~~~~~~~~~~~
+
+The rule-checker packets and the tile offset are *settings*. Each has three
+copies. A packet writes the staged copy. Beat 0 of a stripe's first line
+copies staged to armed. The armed copy becomes active for the stripe's first
+centre line and stays active until the next stripe's first centre line. So a
+stripe is checked with exactly the settings whose packets were complete
+before the stripe's first beat, and packets sent during a stripe apply to the
+next one. After a reset all three copies are 0 (every checker disabled, both
+offsets 0).
+
+Tile upload
+~~~~~~~~~~~
+
+Heads 0 and 1 share tile store ``REF01`` and heads 2 and 3 share ``REF23``.
+Either head of a pair may upload. Each head has an upload-open flag.
+
+* Tile begin sets the sender's flag and turns off the comparators of both
+  heads of the pair at once: every window beat of either head that reaches
+  the block in the cycle after the begin byte is sampled, or later, is
+  compared with the comparator off (see timing below), and the stripes in
+  flight report the comparator flag clear.
+* Tile write stores its 32 bits at the word address.
+* Tile commit clears the sender's flag. When both flags of the pair are
+  clear, the tile is *ready*.
+* A head's comparator is on for a stripe if the tile was ready at the
+  stripe's first beat and stays ready until the stripe's end record. After a
+  reset no tile is ready.
+
+Writes of both heads of a pair that complete in the same cycle are both
+performed, the even head's first. A write never meets a comparator read of
+its own pair, because the pair's comparators are off while either flag is
+set.
+
+Tile format and offset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is 128 x 64 pixels with two bits per pixel, held as 512 words of 32
+bits. Word ``8*ty + tw`` holds pixels ``16*tw`` to ``16*tw+15`` of tile row
+``ty``: bit ``j`` (0 to 15) is the inner bit of pixel ``16*tw+j``, and bit
+``16+j`` its outer bit. Centre pixel ``x`` of centre line ``y`` of a stripe
+(``y`` counts from 0 at the stripe's first line) is compared with tile pixel
+``tx = (x + 8*ox) mod 128`` of tile row ``ty = (y + oy) mod 64``, where ``ox``
+and ``oy`` are the active offsets.
+
+Counter dump
+~~~~~~~~~~~~
+
+A counter dump from head ``h`` sends the head's five counters as status
+records (kind 3), indices 0 to 4 in order, with the values they had when the
+dump's byte was sampled. Their order against the lanes' records is free.
+
+Defect classes
+--------------
+
+Each centre beat (8 pixels of one centre line) is checked by every enabled
+rule checker and by the comparator.
+
+*Rule checker* ``k`` (class ``k``, 0 to 4; the block has 5 checkers). Its element ``E`` is a 5 x 5
+set: bit ``5*(dy+2) + (dx+2)`` of the element field is position ``(dx, dy)``,
+with ``dx`` and ``dy`` from -2 to 2, ``dx`` positive towards higher pixels
+and ``dy`` positive towards later lines. The checker works on the window
+``A`` with polarity 0, and on its complement ``~A`` with polarity 1. Pixels
+outside the line (``x < 0`` or ``x > 4095``) or outside the stripe (lines
+before its first or after its last) read as 1, after the complement. With
+``W`` the window so formed,
+
+* erosion: ``R(x, y) = AND over (dx, dy) in E of W(x+dx, y+dy)``
+* opening: ``O(x, y) = OR over (dx, dy) in E of R(x-dx, y-dy)``
+* flag: ``F(x, y) = W(x, y) AND NOT O(x, y)``.
+
+At polarity 0 this flags set pixels that the opening removes (sub-minimum
+width); at polarity 1 it flags clear pixels that the closing fills
+(sub-minimum space). An empty element flags nothing. A disabled checker flags
+nothing. A pixel flagged by checker ``k`` is not reported by checker ``k``
+if an enabled checker ``j < k`` of the same polarity flags it too.
+
+*Comparator* (classes 8 and 9). With the tile's inner bit ``I`` and outer bit
+``U`` at the pixel: class 8 (missing) flags ``I AND NOT A``; class 9 (extra)
+flags ``A AND NOT U``. It runs only while the head's comparator is on.
+
+Class 10 is reserved for a later defect class and is never sent now.
+
+Records
+-------
+
+Records leave on the east link. A record is one class of one centre beat.
+For each centre beat, one record is made for each class with at least one
+flagged pixel, in ascending class order.
+
+Defect record (class 0 to 10):
+
+=======  =================================================
+Bits     Field
+=======  =================================================
+[31:28]  class
+[27:26]  head
+[25:17]  centre line within the stripe, modulo 512
+[16:8]   beat within the line (0 to 511)
+[7:0]    flagged pixels, bit ``i`` for pixel ``8*beat + i``
+=======  =================================================
+
+Status record (class 15): [31:28] = 15, [27:26] head, [25:24] kind.
+
+=====  =============  ==========================================================
+Kind   Record         Fields
+=====  =============  ==========================================================
+0      stripe end     [23] comparator on for every centre beat of every stripe
+                      that the record reports; [22] every centre line of those
+                      stripes checked; [18:16] number of stripes reported (1
+                      to 7, saturating); [15:0] stripe number of the last one
+1      line mark      [6:0] centre line number divided by 512
+2      lost records   [15:0] defect records lost since the previous lost-records
+                      record (saturating at 65,535)
+3      counter        [23:20] counter index; [15:0] counter value
+=====  =============  ==========================================================
+
+Unlisted bits are 0. A stripe of fewer than 4 lines has both flags clear.
+The stripe number counts the head's stripe ends from 0
+after reset, modulo 65,536, short stripes included.
+
+Order and loss of a head's records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A head's records arrive in the order in which they were made, except that a
+defect record may be lost when the east link is held back. Records of
+different heads interleave freely.
+
+* A line mark is made before the first record of centre line 512, 1,024 and
+  so on of a stripe.
+* A stripe-end record is made after every record of the stripe's last centre
+  line, and for a stripe of fewer than 4 lines at its end marker, after all
+  records of the stripes before it.
+* Status records (kinds 0 to 2) are never lost, but while one waits for room
+  it may be merged:
+
+  - a stripe end that finds a stripe end waiting is merged into it: the
+    stripe count adds up, the stripe number becomes the new one's, and each
+    flag is the AND of both;
+  - a stripe end clears a waiting line mark, since no record of its stripe
+    after that mark was kept;
+  - a line mark replaces a waiting line mark;
+  - a lost-records count adds to the waiting count.
+
+* While any status record of the head waits, every new defect record of the
+  head is lost and counted. A lost-records record is made as soon as the
+  count is not zero; it waits like any status record.
+* Waiting records leave in the order lost records, stripe end, line mark.
+
+So a stripe controller can place every kept defect record in its stripe and
+line, and the number of records made equals the kept ones plus the lost
+counts.
+
+East link
+---------
+
+``defect_valid`` and ``defect_data`` come from registers. A record is
+transferred at an edge where ``defect_valid`` and ``defect_ready`` are both
+sampled high. While ``defect_valid`` is high and no transfer happens,
+``defect_data`` holds. ``defect_ready`` may change at any time and only
+reaches registers. The block buffers 256 records in its FIFO besides those
+in the lanes, so ``defect_ready`` may stay low for any time: defect records
+are then lost in the lanes and counted, as above. During reset
+``defect_valid`` is 0.
+
+Counters
+--------
+
+Each head has five 16-bit counters that wrap. They are cleared by reset and
+read only by a counter dump.
+
+=====  ===================================================================
+Index  Counts
+=====  ===================================================================
+0      lines received within stripes (beat 0 of a line, in an open stripe)
+1      stripes ended (end marker, implied end or short stripe)
+2      framing errors
+3      packet errors
+4      records of this head written into the FIFO (defect and status)
+=====  ===================================================================
+
+Reset
+-----
+
+``rst_n`` is sampled at each edge and acts two edges later. If it is first
+sampled low at edge ``a`` and first sampled high again at edge ``b``, the
+top's logic is in reset at the edges ``a+2`` to ``b+1`` and the lanes' at
+``a+3`` to ``b+2``. The minimum length is 8 cycles (``b - a >= 8``), which
+clears every pipeline, relay and credit between the levels.
+
+* From edge ``a+2`` until edge ``b+2``, ``defect_valid`` and every
+  ``fmt{h}_valid`` are 0, and no input beat is taken.
+* The first input beat that is taken is the one sampled at edge ``b+2``; the
+  beat sampled at ``b+1`` is ignored and is not passed to the formatter.
+* Reset clears all control state: stripes, packets in progress, upload
+  flags, settings (all copies), counters, waiting status records, lost
+  counts, the lane queues, the FIFO and the east link. SRAM contents are
+  kept, but no tile is ready after reset, so the comparator stays off until a
+  tile is committed.
+* A reset during a line cuts that line at the formatter. Records of a stripe
+  that was open are discarded, and the stripe makes no stripe-end record.
+
+Timing of a window beat
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For the comparator rule above, a *window beat* is either a live pixel beat,
+at the edge where it is sampled, or a flush beat. Flush beat ``c`` of flush
+line ``j`` (1 to 4) of a stripe whose end marker is sampled at edge ``e`` is
+taken to arrive at edge ``e + 512*(j-1) + c + 1``. The window beat of live
+line ``l``, beat ``c``, checks centre line ``l-4``, beat ``c``; flush line
+``j`` checks centre line ``L-4+j``, where ``L`` is the last line.
+
+Lane partition ports
+--------------------
+
+``pic_lane`` is instanced four times with no parameter override. Every lane
+input comes from a top register and every lane output goes to one. The lane
+fills the head field of its records with 0, and the top writes the lane's
+index there.
+
+===================  ====  =====  ============================================================
+Port                 Dir   Width  Meaning
+===================  ====  =====  ============================================================
+``clk``              in    1      clock
+``rst_n``            in    1      lane reset, active low, synchronous (the top's third register)
+``scan_en``          in    1      scan shift enable
+``scan_in``          in    4      scan chain inputs
+``scan_out``         out   4      scan chain outputs (0 in the RTL)
+``win_valid``        in    1      a window beat (live or flush)
+``win_first``        in    1      the window beat is beat 0 of its line
+``win_live``         in    8      live line pixels (0 in a flush beat)
+``win_north``        in    32     the even-line SRAM's four lines, byte ``k`` = ``k``-th newest
+``win_south``        in    32     the odd-line SRAM's four lines, byte ``k`` = ``k``-th newest
+``win_parity``       in    1      bit 0 of the live line's count
+``win_inside``       in    9      row ``r`` (0 = live, 8 = oldest) lies inside the stripe
+``win_check``        in    1      the centre line of this beat is checked
+``win_centre_start`` in    1      the centre line of this beat is the stripe's first line
+``win_end``          in    1      pulse: make the stripe-end record after all earlier beats
+``win_end_short``    in    1      with ``win_end``: the stripe had fewer than 4 lines
+``ref_valid``        in    1      the comparator is on for the window beat 3 cycles earlier
+``ref_inner``        in    8      inner tile bits for that beat's 8 centre pixels
+``ref_outer``        in    8      outer tile bits for that beat's 8 centre pixels
+``cfg_valid``        in    1      settings write to the staged copy
+``cfg_addr``         in    4      checker index ``k`` (0 to 4)
+``cfg_data``         in    32     [24:0] element, [25] polarity, [26] enable
+``cfg_arm``          in    1      copy staged settings to armed (beat 0 of a stripe)
+``rec_valid``        out   1      a record on ``rec_data``
+``rec_data``         out   32     record, head field 0
+``rec_credit``       in    1      one record slot freed in the top
+===================  ====  =====  ============================================================
+
+Window port rules. Rows are the live line (row 0) and the 8 lines before it.
+With live line count parity ``p``, row ``2k+1`` is ``win_south`` byte ``k``
+and row ``2k+2`` is ``win_north`` byte ``k`` when ``p`` is 0, and the other
+way round when ``p`` is 1. ``win_inside``, ``win_check``, ``win_parity`` and
+``win_centre_start`` are constant over the beats of one line. A line whose
+``win_first`` beat comes before its beat 511 was cut short; the lane drops
+its partial centre line, whose checks are suppressed anyway. The lane makes
+the centre record of beat 511 by itself, in the cycle after beat 511, with
+the pixels right of the line read as outside.
+
+The ``ref_`` signals for a window beat arrive exactly 3 cycles after it.
+
+The stripe-end record of a ``win_end`` pulse follows the records of every
+window beat that came before the pulse or with it, including the closing
+centre beat 511, and comes before those of any later window beat. The top
+raises ``win_end`` in the cycle after the stripe's last flush beat.
+
+The lane may send a record in any cycle in which it holds a credit. It has 8
+credits after reset, spends one for each record sent, and gets one back for
+each ``rec_credit`` pulse.
+
+Mode settings
+-------------
+
+In scan shift ``scan_en`` is 1: every clock gate is open, and every SRAM chip
+select is inactive, so the SRAM contents are kept. In function mode
+``scan_en`` is 0.

@@ -1,0 +1,302 @@
+Bowenite-PIC specification
+==========================
+
+Bowenite-PIC is the bitmap pattern-integrity checker of a four-head laser
+direct imager. It sits between the rasterizer and the modulator formatter.
+Every head's stripe passes through it unchanged, 3 cycles late, and in
+parallel each stripe is checked against design rules and a reference tile.
+Defects leave as 32-bit records on one valid/ready link to the stripe
+controller.
+
+The block is built in sky130hd at 110 MHz as four copies of one hardened lane
+partition, ``pic_lane``, and a top level, ``pic_top``, which holds 11 SRAMs.
+Everything that is seen at the ports is given in the interface document
+(Bowenite-PIC interface). This document explains how the design does it, and
+derives its sizes and margins.
+
+Function
+--------
+
+Each head sends 8 pixels a clock in lines of 4,096 pixels, so a line takes 512
+cycles and the block takes 32 pixels a cycle over the four heads. For each
+head the top keeps the last 8 lines in two 512 x 32 line-buffer SRAMs and
+gives the head's lane a 9-line window: the live line and the 8 before it. The
+lane checks the centre line, 4 lines behind the live one, with
+
+* ``RULE_CHECKERS`` rule checkers (4 are planned: width and space at the rule,
+  width and space at a warning margin). Each erodes and then dilates the
+  window with a programmable 5 x 5 element. At polarity 0 that is an opening,
+  and a set pixel that it removes is narrower than the element (a width
+  defect). At polarity 1 the checker works on the complement, which gives a
+  closing, and a clear pixel that it fills lies in a gap narrower than the
+  element (a space defect).
+* a comparator, which tests each pixel against a 128 x 64-pixel reference
+  tile with an inner and an outer band: a clear pixel inside the inner band is
+  missing, a set pixel outside the outer band is extra.
+* an encoder, which packs each class of each 8-pixel group with a flag into a
+  record and queues the records for the top.
+
+The top merges the four lanes' records into a 256-entry FIFO in front of the
+east link. It also parses configuration packets that arrive in-band on each
+head's bus, holds the reference tiles (one SRAM for each pair of heads) and
+keeps five counters a head.
+
+Why the window is 9 lines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The opening at a pixel depends on the erosion at every pixel up to 2 away,
+and each of those on the pixels up to 2 further away. So one centre pixel
+needs the pixels up to 4 away in each direction, and 8 centre pixels of one
+beat need 16 columns (4 each side) of 9 lines. The erosion itself is needed at
+12 columns of 5 lines, which makes 60 erosion terms of 25 inputs a beat for
+each checker, and 8 dilation terms of 25 inputs.
+
+Edges
+~~~~~
+
+A pixel outside the line or the stripe reads as 1 after the polarity
+complement. A feature that touches the edge is then treated as continuing
+beyond it, at either polarity, so an edge never causes a defect. The first
+and last lines of a stripe are checked like the others.
+
+Stripes and the flush
+~~~~~~~~~~~~~~~~~~~~~
+
+A stripe starts with a beat that has ``line`` and ``stripe`` set, and ends
+with a beat 511 that has ``stripe`` set and ``line`` clear. Because the centre
+lags the live line by 4 lines, the last 4 centre lines of a stripe are
+checked by the flush: at the end marker the deframer starts a timer that
+replays 4 lines of 512 beats at one beat a cycle, reading the line buffer with
+the live row outside. A stripe that follows at once is only written to the
+line buffer meanwhile. Its own first centre line comes with its fifth live
+line, at least 2,049 cycles after the end marker, so the flush has always
+finished by then.
+
+A stripe of fewer than 4 lines is a framing error. The flush would need its
+centre start after the next stripe's start, when its settings have been
+replaced, so it runs no flush and is not checked. It still gets its stripe-end
+record, with both flags clear.
+
+Settings
+~~~~~~~~
+
+Settings have three copies (staged, armed, active). Packets write the staged
+copy, the stripe's first beat arms it, and it becomes active with the
+stripe's first centre line. In the lane, every pipeline stage that uses a
+setting has its own active copy, which is loaded when the stripe's first
+centre beat reaches that stage. So when two stripes follow each other without
+a gap, the last beat of the old stripe is eroded and dilated with the old
+element even while the first beat of the new one is already in the window
+stage.
+
+Pipeline
+--------
+
+Cycle numbers count from the edge at which a beat is sampled into the input
+register (stage S0).
+
+=====  =================================  ==================================================
+Edge   Stage                              Work
+=====  =================================  ==================================================
+S0     input register (north pins)        beat and flags; the first pass-through register
+S1     deframer                           column, line state, flush timer; SRAM read address
+S2     SRAM read                          address latched; data after the falling edge
+S3     capture flops at the macro pins    both line-buffer SRAMs; the live row delayed alike
+S4     rotation in channels N and S       4 lines of each SRAM in age order; drives the lane
+L0     lane input registers               window beat (S5)
+L1     window former                      16 x 9 window of the centre beat, outside mask
+L2     erosion                            60 terms a checker
+L3     dilation and flags                 8 terms a checker, ``W AND NOT O``
+L4     masking and comparator             lower checkers of the same polarity; missing, extra
+L5     encoder                            records into the 16-entry queue
+=====  =================================  ==================================================
+
+A centre beat is computed at L1 when the next window beat arrives, so it lags
+its own window beat by one beat. Beat 511 is closed by the lane in the cycle
+after it arrives, with its right context outside, which is possible because
+beat 0 of a line never completes a centre beat.
+
+The write of the live pixels reaches port 0 of the line-buffer SRAM one cycle
+after the read of the same column on port 1, because the word read still
+holds the line that is being overwritten (the oldest line of that parity).
+
+Line buffer
+~~~~~~~~~~~
+
+Line ``n`` (a modulo-8 count that continues across stripes) is written to
+SRAM ``n mod 2`` (``LB{h}A`` for even, ``LB{h}B`` for odd counts), into byte
+``(n / 2) mod 4``, by a byte write. So each new line overwrites the oldest of
+its parity, and the last 8 lines are always held. The count continues across
+stripes because the flush of a stripe still needs its last 8 lines while the
+next stripe writes. With a count that restarted at 0, a 12-line stripe
+followed at once by another would have its line 8 overwritten by the new line
+0 while the flush still needs it for centre lines 9 to 11.
+
+During a flush, the next stripe's writes can meet the flush's reads at one
+address in one cycle, for example when the next stripe starts 511 cycles after
+the end marker. The macro does not guarantee a read during a write to its
+address, so a one-beat write buffer holds such a write for a cycle, and later
+writes follow it in order until an idle cycle empties the buffer.
+
+The SRAMs' read data is captured by flops beside the macro pins. Each
+channel's rotator puts its SRAM's four lines in age order, so 32 window bits
+reach the lane on its north edge and 32 on its south edge. The lane
+interleaves them by the live line's parity and adds the live line.
+
+Reference tile
+~~~~~~~~~~~~~~
+
+One 512 x 32 SRAM holds one tile: each word holds 16 pixels of one tile row,
+with 16 inner and 16 outer bits. A head uses one word every two beats, so the
+two heads of a pair share read port 1 in alternate cycles and each keeps a
+two-entry request queue. With an odd x offset (an odd multiple of 8 pixels) a
+line needs 257 half-words' worth of words: beat 0 uses the upper half of a
+word and beat 511 the lower half of the same word, since a line is exactly 32
+tile widths. The word read for beat 0 is kept for beat 511, so every line
+takes exactly 256 reads, which the alternate-cycle share supplies. Uploads use
+port 0 only.
+
+The lane takes its 16 reference bits 3 cycles after the window beat. That
+leaves room for the worst case of the request queue (two requests in
+consecutive cycles at a line start, each waiting for the head's slot) and is
+absorbed by a 4-entry queue in the lane, since the comparator works at L4.
+
+Records
+~~~~~~~
+
+Each centre beat can give one record for each class. Records leave a lane at
+most one a cycle. The 16-entry queue takes all of one beat's records in one
+cycle, and keeps one entry free for status records. Status records (stripe
+end, line mark, lost count) are never dropped: when the queue is full they
+wait as flags and merge as the interface document states, and while one
+waits, new defect records are lost and counted, so that no defect record can
+overtake it and be placed in the wrong stripe or line.
+
+Records reach the top over a credit link with two relay registers each way,
+because lane 0 is about 4 mm from the FIFO. The round trip is about 8 cycles,
+so 8 credits (an 8-entry buffer for each lane in the top) let one lane send a
+record every cycle. The merger takes the four buffers round-robin, writes the
+head field from the lane's index and writes the FIFO. A record can be read
+from the FIFO two cycles after its write, so no address is written and read in
+the same cycle. The east link's output and skid registers let
+``defect_ready`` go only into registers.
+
+Pass-through
+~~~~~~~~~~~~
+
+Three registers a head (input, one relay in the lane band's gap, output) give
+exactly 3 cycles, against the limit of 4. Every beat passes, packets included.
+
+Reset
+~~~~~
+
+``rst_n`` is registered at its pin through two flops and reaches the lanes
+through a third. Only control state is reset. The minimum length of 8 cycles
+covers the relays and credits between the levels, since the lanes come out of
+reset one cycle after the top. SRAM contents are kept. The line-buffer rule
+masks old lines (every row before the stripe's first line is outside), and no
+tile is ready until one has been committed.
+
+Clocks, modes and scan
+----------------------
+
+There is one clock, ``clk``. In function mode it runs at 110 MHz (9.0909 ns).
+In scan shift (``scan_en`` = 1) it runs at 25 MHz (40 ns), every clock gate is
+open through its test enable and every SRAM chip select is inactive.
+
+Every flop is a scan flop without an asynchronous reset
+(``sky130_fd_sc_hd__sdfxtp``), swapped in after the floorplan and stitched by
+location after global placement: 4 chains in each lane and 8 in the top, at
+most 2,000 flops each. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind the
+wrapper ``pic_clock_gate``, with the test enable on ``scan_en``. In the lane
+they hold each wide pipeline stage while its valid is low.
+
+The clock enters at the middle of the north edge. One trunk runs south to
+channel N and then east and west, with taps at the four lanes' clock pins
+(the same place on each copy) and at the top's register groups. The top's
+registers are balanced to the insertion delay inside the lanes, which the
+lanes' timing views give, and the SRAM clock pins to their capture flops.
+Port budgets count from the mean clock arrival at the top's registers, so the
+insertion delay is not charged to them. Every port register lies within the
+clock check's window of that mean (3% of the period or 500 ps, with macros).
+
+Floorplan
+---------
+
+Long edges face north and south, and the outline has an aspect of 3.5. From
+north to south there are five bands.
+
+::
+
+   north: clk rst_n at the centre, rast{h} over lane h
+   +----------------------------------------------------------------------+
+   | LB0A   REF01   LB1A        LB2A   REF23   LB3A             row N (MX) |
+   | channel N: capture, rotators, tile reads, clock trunk                |
+   | [ lane 0        ][ lane 1        ][ lane 2        ][ lane 3        ] |
+   | channel S: capture, rotators, record relays ------------->           |
+   |   LB0B          LB1B          LB2B          LB3B   FIFO  row S (R0) | east: defect_*
+   +----------------------------------------------------------------------+
+   south: fmt{h} under lane h                 west: scan_en, scan_in, scan_out
+
+Row N holds the even-line SRAMs and both tile SRAMs, mirrored so that their
+read ports face south towards channel N. Row S holds the odd-line SRAMs and
+the FIFO, unmirrored so that their read ports face north. Every window and
+tile bit reaches its lane across one channel. The lanes use met1 to met4, so
+the top crosses the lane band only in the gaps between lanes and at the band's
+ends, with met5 over the lanes. What crosses is the pass-through (48 signals)
+and the live pixels with their write strobes for row S.
+
+Sizes
+~~~~~
+
+The outline follows from the two SRAM rows. Row N is six SRAMs wide: six
+683.1 um macros and five gaps of 30 um make 4,249 um, so the core is at least
+about 4.3 mm wide. The two rows of 416.5 um with their channels and edge
+strips take about 943 um of height. At an aspect of 3.5 a 4.38 mm wide die is
+1.25 mm tall (5.5 mm2), which leaves a lane band of about 310 um, and lanes
+about 1.07 mm wide: 0.33 mm2 each, which holds a lane of about 0.2 mm2 of cells
+at 60%.
+
+The requirements' formula, 60% utilization in the lanes and 54% at the top,
+gives a smaller outline than the SRAM rows allow: at about 10 um2 a lane cell
+and 13 um2 a top cell it comes to about 4.9 mm2. The partitions are held at
+60%, and the top takes the outline that the SRAM rows need, so the top's
+utilization comes out below 54%. The figures from synthesis and placement are
+in the run records.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At ss, 1.60 V, 100 C with 5% OCV and 0.27 ns of setup uncertainty, a path has
+9.09 - 0.27 = 8.82 ns before derating. Inputs come with 3.6 ns of outside
+delay, so each input goes straight into a flop by its pin; outputs have 4.1
+ns, so each comes straight from a flop by its pin. The defect link has 4.5 ns
+each way and is registered at its pins.
+
+SRAM read data appears about 0.4 to 0.6 ns after the falling edge (a typical
+view only, derated 10%), so a capture flop has about 9.09 / 2 - 0.6 - 0.27 =
+3.7 ns for the wire from the macro pin. The SRAMs' address and mask pins carry
+a 0.04 ns slew limit in their Liberty view that no cell meets. A strong
+inverter sits against each such pin in the wrapper, and the pins are held to
+the SDC's transition limit instead.
+
+Every lane input comes from a top register and every lane output goes to a top
+register. The lane registers every input before any logic and drives every
+output from a register, so its port budgets are wire delays, which are the
+same in all four placements except for the record link, whose relays are
+placed beside each lane.
+
+IR drop
+~~~~~~~
+
+The limit of 3% a rail is shared: 2% at the top and 1% in the lane, with 8 mW
+for each SRAM. The top's grid has met4 vertical and met5 horizontal straps and
+a core ring. It joins the SRAMs' met4 rings and the lanes' met4 straps from
+met5.
+
+Sizing
+~~~~~~
+
+``RULE_CHECKERS`` may lie from 2 to 5. It is set at the first synthesis to
+bring the lane nearest 20,000 cells, and the locked limits allow twice each
+level's estimate (40,000 cells for the lane, 44,000 for the top).
