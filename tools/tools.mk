@@ -1,0 +1,33 @@
+# How each step calls its tool: synthesis gatesyn, layout laypnr (with OpenROAD for pictures), simulation poppy,
+# equivalence eqcheck. Every run takes THREADS threads on the cores in CPUS.
+
+THREADS ?= 4
+CPUS ?= 0-3
+PINNED = taskset -c $(CPUS)
+
+SYNTHESIS = gatesyn
+LAYOUT = laypnr
+PICTURE = openroad
+
+# $(1) level, $(2) netlist; MACRO_LIBS, MACRO_LEFS, BLACKBOXES and RTL come from the caller
+define synthesize
+mkdir -p build/$(1)/logs
+DESIGN=$(1) NETLIST=$(2) THREADS=$(THREADS) TMPDIR=/tmp $(PINNED) $(SYNTHESIS) \
+	--run-record build/$(1)/logs/synth.json tools/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
+	|| { tail -30 build/$(1)/logs/synth.log; exit 1; }
+grep -E 'FLOW-040|^(cells|registers|area|worst slack|total negative slack) ' build/$(1)/logs/synth.log
+endef
+
+# $(1) level, $(2) script, $(3) log name, $(4) further variables for the script
+define layout
+mkdir -p build/$(1)/logs
+$(4) DESIGN=$(1) TMPDIR=/tmp $(PINNED) $(LAYOUT) -threads $(THREADS) -no_splash -exit \
+	-log build/$(1)/logs/$(3).log $(2) > /dev/null 2>&1 \
+	|| { tail -30 build/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# $(1) level, $(2) DEF, $(3) picture
+define picture
+DESIGN=$(1) PICTURE_DEF=$(2) PICTURE_FILE=$(3) QT_QPA_PLATFORM=offscreen $(PINNED) $(PICTURE) -no_splash -exit \
+	flow/picture.tcl > build/$(1)/logs/picture.log 2>&1 || { tail -20 build/$(1)/logs/picture.log; exit 1; }
+endef
