@@ -1,0 +1,13 @@
+# Clock, margins and derates shared by both levels and modes
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.27 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set_max_transition 1.5 [current_design]

@@ -1,0 +1,36 @@
+# Lane partition in function mode
+
+set period 9.0909
+source constraints/pic_clock.sdc
+
+# Function mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads. The timing views leave the driver out, because it would be counted into every arc of the view.
+if {![info exists ::without_drivers]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# Port budgets
+#
+# Every lane input is launched by a top register and every lane output is caught by one. The lane registers its
+# inputs at the pins and drives its outputs from registers, so the top owns most of the period on these paths, and
+# because the lane is one layout, a budget that holds for the worst of the four placements holds for all.
+#
+# Measured at the placed top (ideal clocks, slow corner), the latest inputs arrive at 3.9 ns (rst_n, one top register
+# that reaches all four lanes), 3.8 ns (ref_inner and ref_outer, from the tile reader of the far head of a pair) and
+# 2.6 ns (win_north). A top register may sit up to 0.5 ns early against the mean clock arrival, which the clock check
+# allows, so 5.0 ns covers the worst input with 0.6 ns to spare. On the way out, rec_valid needs 2.1 ns from the lane
+# pin to its relay register, setup included, so 5.0 ns leaves the top room to move the relays. Inside, the lane keeps
+# 9.09 - 0.27 - 5.0 = 3.8 ns, which its own reset tree (3.4 ns from the pin) fits.
+#
+# For hold nothing is counted outside: a top register clocked early within that window can use up its own clock to Q
+# (0.2 ns at ff), so an input may change right at the mean edge, and the catching registers outside need no hold time.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 5.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 5.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -1,0 +1,16 @@
+# Layout picture of a placed level
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# About 2,000 pixels across
+set block [ord::get_db_block]
+set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -resolution [expr {$width / 2000}] $::env(PICTURE_FILE)

@@ -1,0 +1,24 @@
+# Lane views for the top: the abstract, or the Liberty of one corner in a session of that corner alone
+
+source flow/settings.tcl
+set view $::env(VIEW)
+if {$view eq "abstract"} {
+    set session_corners [list $slow_corner]
+} else {
+    set session_corners [list $view]
+}
+source flow/read_views.tcl
+read_db $build/5_dplace.odb
+file mkdir $build/views
+
+if {$view eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/pic_lane.lef
+} else {
+    set ::without_drivers 1
+    read_sdc constraints/pic_lane.func.sdc
+
+    # The view serves both modes, so the scan enable stays free in it
+    unset_case_analysis [get_ports $scan_enable]
+    estimate_parasitics -placement
+    write_timing_model -library_name pic_lane_$view $build/views/pic_lane_$view.lib
+}
