@@ -3,8 +3,9 @@
 // Port 0 writes at the write pointer and port 1 reads at the read pointer. A
 // record is read no earlier than the cycle after the one in which the macro
 // takes its write, so one address is never written and read in one cycle. The
-// read word stays on the macro's output until the next read, which is issued
-// only once the east link has taken it.
+// macro's read data is valid only from the falling edge to the next rising
+// edge, so a word that the east link does not take at once is held in a
+// register of its own until the next read.
 
 module pic_defect_fifo (
   input  logic        clk,
@@ -24,6 +25,9 @@ module pic_defect_fifo (
   logic [7:0] read_pointer;
   logic [8:0] used;
   logic       read;
+  logic       fresh;
+  logic [31:0] memory_data;
+  logic [31:0] held_data;
 
   assign room = ~used[8] & ~((used == 9'd255) & write_valid);
   assign read = (used != 9'd0) & (~record_valid | record_ready);
@@ -34,7 +38,9 @@ module pic_defect_fifo (
       read_pointer <= 8'd0;
       used <= 9'd0;
       record_valid <= 1'b0;
+      fresh <= 1'b0;
     end else begin
+      fresh <= read;
       if (write_valid) begin
         write_pointer <= write_pointer + 8'd1;
       end
@@ -55,7 +61,16 @@ module pic_defect_fifo (
     .write_data    (write_data),
     .read_enable   (read),
     .read_address  (read_pointer),
-    .read_data     (record_data)
+    .read_data     (memory_data)
   );
+
+  // Held word
+  always_ff @(posedge clk) begin
+    if (fresh) begin
+      held_data <= memory_data;
+    end
+  end
+
+  assign record_data = fresh ? memory_data : held_data;
 
 endmodule
