@@ -24,8 +24,10 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   reg        select1;
   reg [7:0]  address1;
 
-  // Inputs are taken at the rising edge
+  // Inputs are taken at the rising edge. Read data is held only until the
+  // next rising edge, as on the macro, so a read word must be captured then.
   always @(posedge clk0) begin
+    dout0 <= 32'bx;
     select0 <= !csb0;
     write0 <= !web0;
     mask0 <= wmask0;
@@ -34,6 +36,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   end
 
   always @(posedge clk1) begin
+    dout1 <= 32'bx;
     select1 <= !csb1;
     address1 <= addr1;
   end
