@@ -45,7 +45,9 @@ when ``valid`` is high.
 
 Scan chains 0 to 15 run through the lanes (chain ``4h+i`` is chain ``i`` of
 lane ``h``) and chains 16 to 23 through the top. They are stitched in the
-layout, so in the RTL ``scan_out`` is 0 and ``scan_in`` is unread.
+layout, so in the RTL ``scan_out`` is 0 and ``scan_in`` is unread. In the
+layout ``scan_out`` carries the last flop of each chain, so in function mode
+its value is not defined.
 
 Beats, lines and stripes
 ------------------------
@@ -109,6 +111,7 @@ sampled at edge ``t`` is on ``fmt{h}`` after edge ``t+2`` and is sampled by
 the formatter at edge ``t+3``. Every beat is passed, packet bytes and beats
 outside a stripe included. While the block is in reset (below),
 ``fmt{h}_valid`` is 0 and the other ``fmt`` outputs hold their last value.
+After power-up they are undefined until the first beat has passed.
 
 Packets
 -------
@@ -134,8 +137,10 @@ Each of these adds one to the head's packet-error counter, and the packet is
 discarded: a header with another opcode, an index ``k`` not below
 ``RULE_CHECKERS`` (5), a pixel beat before the packet is complete, a tile
 write or commit from a head whose upload is not open, and a tile begin from a
-head whose upload is already open. After a discarded header the next byte is
-read as a header. Unused payload bits are ignored.
+head whose upload is already open. A header with an unknown opcode is
+discarded alone, and the next byte is read as a header. Any other discarded
+packet is discarded with its payload. The index of opcodes other than 0x1 is
+ignored, and so are unused payload bits.
 
 Lane settings
 ~~~~~~~~~~~~~
@@ -328,8 +333,9 @@ top's logic is in reset at the edges ``a+2`` to ``b+1`` and the lanes' at
 ``a+3`` to ``b+2``. The minimum length is 8 cycles (``b - a >= 8``), which
 clears every pipeline, relay and credit between the levels.
 
-* From edge ``a+2`` until edge ``b+2``, ``defect_valid`` and every
-  ``fmt{h}_valid`` are 0, and no input beat is taken.
+* After every edge from ``a+2`` to ``b+1``, ``defect_valid`` and every
+  ``fmt{h}_valid`` are 0, and no input beat is taken. ``defect_data`` is
+  defined only while ``defect_valid`` is 1.
 * The first input beat that is taken is the one sampled at edge ``b+2``; the
   beat sampled at ``b+1`` is ignored and is not passed to the formatter.
 * Reset clears all control state: stripes, packets in progress, upload
