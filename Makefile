@@ -8,43 +8,60 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(sort $(wildcard rtl/*.sv))
 LANE := build/pic_lane
 TOP := build/pic_top
+LEVELS := pic_lane pic_top
 CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+MODES := func shift
+
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CELL_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
 
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(TOP)/macros/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(TOP)/macros/$(sram).lef)
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
 
 LANE_VIEWS := $(LANE)/views/pic_lane.lef $(foreach corner,$(CORNERS),$(LANE)/views/pic_lane_$(corner).lib)
 
-FLOW_COMMON := flow/settings.tcl flow/read_views.tcl constraints/pic_clock.sdc
+FLOW_COMMON := flow/settings.tcl flow/read_views.tcl constraints/pic_clock.sdc $(LAYOUT_HOOK)
 
-.PHONY: all flow lane top synth pictures clean clean-lane clean-top
+.PHONY: all flow lane top synth pictures timing clocks views clean clean-lane clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 all: flow
 flow: lane top
-lane: $(LANE)/5_dplace.def $(LANE_VIEWS)
-top: $(TOP)/5_dplace.def
+lane: $(LANE)/final.gds $(LANE_VIEWS)
+top: $(TOP)/final.gds
 synth: $(LANE)/synth.v $(TOP)/synth.v
-pictures: $(LANE)/5_dplace.png $(TOP)/5_dplace.png
+pictures: $(foreach level,$(LEVELS),build/$(level)/5_dplace.png build/$(level)/final.png)
+
+# Content stamps. Every stage target is remade on each call, and its recipe runs the tool only when the hash of its
+# inputs (scripts, constraints, RTL and the database before it) differs from the one that its last good run left in
+# build/LEVEL/stamps, so file dates from a checkout or a restored build folder play no part.
+# $(1) level, $(2) stamp, $(3) command
+hashed = @mkdir -p build/$(1)/stamps; \
+	hash=$$(sha256sum $(filter-out FORCE,$^) | sha256sum | cut -c1-64); \
+	stamp=build/$(1)/stamps/$(2); \
+	if [ -f $@ ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then echo "$(1) $(2): inputs unchanged"; \
+	else start=$$(date +%s); ( $(3) ) && echo $$hash > $$stamp && echo "$(1) $(2): $$(( $$(date +%s) - start )) s"; fi
 
 # Synthesis
 $(LANE)/synth.v: export RTL := $(RTL)
 $(LANE)/synth.v: export MACRO_LIBS :=
 $(LANE)/synth.v: export MACRO_LEFS :=
 $(LANE)/synth.v: export BLACKBOXES :=
-$(LANE)/synth.v: $(RTL) tools/synth.tcl flow/settings.tcl constraints/pic_lane.func.sdc constraints/pic_clock.sdc
-	$(call synthesize,pic_lane,$@)
+$(LANE)/synth.v: $(RTL) tools/synth.tcl flow/settings.tcl constraints/pic_lane.func.sdc constraints/pic_clock.sdc FORCE
+	$(call hashed,pic_lane,synth,$(call synthesize,pic_lane,$@))
 
 $(TOP)/synth.v: export RTL := $(RTL)
 $(TOP)/synth.v: export MACRO_LIBS := $(LANE)/views/pic_lane_ss_100C_1v60.lib $(SRAM_LIBS)
 $(TOP)/synth.v: export MACRO_LEFS := $(LANE)/views/pic_lane.lef $(SRAM_LEFS)
 $(TOP)/synth.v: export BLACKBOXES := pic_lane
 $(TOP)/synth.v: $(RTL) tools/synth.tcl flow/settings.tcl constraints/pic_top.func.sdc constraints/pic_clock.sdc \
-		$(LANE_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS)
-	$(call synthesize,pic_top,$@)
+		$(LANE_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS) FORCE
+	$(call hashed,pic_top,synth,$(call synthesize,pic_top,$@))
 
 # Run-time SRAM views. The Liberty loses the 0.04 ns slew limit of the address and mask pins, which no cell meets and
 # which stops repair at the slow corner; the SDC's limit holds those pins instead. The LEF gains a gate area on each
@@ -58,34 +75,110 @@ $(TOP)/macros/%.lef: $(SRAM_VIEWS)/lef/%.lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Layout stages, the same at both levels
-build/%/1_floorplan.odb: build/%/synth.v flow/floorplan_%.tcl constraints/%.func.sdc $(FLOW_COMMON)
-	$(call layout,$*,flow/floorplan_$*.tcl,1_floorplan)
+build/%/1_floorplan.odb: build/%/synth.v flow/floorplan_%.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+	$(call hashed,$*,1_floorplan,$(call layout,$*,flow/floorplan_$*.tcl,1_floorplan))
 
-build/%/2_pdn.odb: build/%/1_floorplan.odb flow/pdn_%.tcl $(FLOW_COMMON)
-	$(call layout,$*,flow/pdn_$*.tcl,2_pdn)
+build/%/2_pdn.odb: build/%/1_floorplan.odb flow/pdn_%.tcl $(FLOW_COMMON) FORCE
+	$(call hashed,$*,2_pdn,$(call layout,$*,flow/pdn_$*.tcl,2_pdn))
 
-build/%/3_scan.odb: build/%/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
-	$(call layout,$*,flow/scan_swap.tcl,3_scan)
+build/%/3_scan.odb: build/%/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call hashed,$*,3_scan,$(call layout,$*,flow/scan_swap.tcl,3_scan))
 
-build/%/4_gplace.odb: build/%/3_scan.odb flow/gplace.tcl constraints/%.func.sdc $(FLOW_COMMON)
-	$(call layout,$*,flow/gplace.tcl,4_gplace)
+build/%/4_gplace.odb: build/%/3_scan.odb flow/gplace.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+	$(call hashed,$*,4_gplace,$(call layout,$*,flow/gplace.tcl,4_gplace))
 
-build/%/5_dplace.odb build/%/5_dplace.def: build/%/4_gplace.odb flow/dplace.tcl constraints/%.func.sdc $(FLOW_COMMON)
-	$(call layout,$*,flow/dplace.tcl,5_dplace)
+build/%/5_dplace.odb: build/%/4_gplace.odb flow/dplace.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+	$(call hashed,$*,5_dplace,$(call layout,$*,flow/dplace.tcl,5_dplace))
 
-build/%/5_dplace.png: build/%/5_dplace.def flow/picture.tcl
-	$(call picture,$*,$<,$@)
+build/%/6_cts.odb: build/%/5_dplace.odb flow/cts.tcl flow/clock_tree.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+	$(call hashed,$*,6_cts,$(call layout,$*,flow/cts.tcl,6_cts))
+
+build/%/7_groute.odb: build/%/6_cts.odb flow/groute.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+	$(call hashed,$*,7_groute,$(call layout,$*,flow/groute.tcl,7_groute))
+
+build/%/8_droute.odb: build/%/7_groute.odb flow/droute.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+	$(call hashed,$*,8_droute,$(call layout,$*,flow/droute.tcl,8_droute))
+
+build/%/final.odb: build/%/8_droute.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call hashed,$*,9_final,$(call layout,$*,flow/final.tcl,9_final))
+
+# Each stage writes its DEF beside its database; the final stage writes the netlist and the parasitics too
+build/%/5_dplace.def: build/%/5_dplace.odb ;
+build/%/final.def build/%/final.v $(foreach corner,$(CORNERS),build/%/final_$(corner).spef): build/%/final.odb ;
+
+# GDS, from the final DEF and the layouts of the kit's cells, the SRAMs and the routed lane
+build/pic_lane/final.gds: build/pic_lane/final.def flow/gds.py FORCE
+	$(call hashed,pic_lane,gds,python3 flow/gds.py pic_lane $< $@ $(PLATFORM)/sky130hd.lyt \
+		"$(CELL_LEFS)" "$(CELL_GDS)" 1 > $(LANE)/logs/gds.log)
+
+build/pic_top/final.gds: build/pic_top/final.def flow/gds.py $(LANE)/final.gds $(LANE_VIEWS) $(SRAM_LEFS) FORCE
+	$(call hashed,pic_top,gds,python3 flow/gds.py pic_top $< $@ $(PLATFORM)/sky130hd.lyt \
+		"$(CELL_LEFS) $(LANE)/views/pic_lane.lef $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS) $(LANE)/final.gds" 1 \
+		> $(TOP)/logs/gds.log)
+
+# Pictures
+build/%.png: build/%.def flow/picture.tcl FORCE
+	$(call hashed,$(*D),$(*F)_picture,$(call picture,$(*D),$<,$@))
 
 # The top reads the lane as a macro, and its SRAMs by the run-time views
-$(TOP)/1_floorplan.odb $(TOP)/2_pdn.odb $(TOP)/3_scan.odb $(TOP)/4_gplace.odb $(TOP)/5_dplace.odb: \
+$(foreach stage,1_floorplan 2_pdn 3_scan 4_gplace 5_dplace 6_cts 7_groute 8_droute final,$(TOP)/$(stage).odb): \
 	$(LANE_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS)
 
-# Lane views for the top, each Liberty file from a session with its corner alone
-$(LANE)/views/pic_lane.lef: $(LANE)/5_dplace.odb flow/views.tcl $(FLOW_COMMON)
-	$(call layout,pic_lane,flow/views.tcl,views_abstract,VIEW=abstract)
+# Lane views for the top, from the routed lane, each Liberty file from a session with its corner alone
+$(LANE)/views/pic_lane.lef: $(LANE)/final.odb flow/views.tcl $(FLOW_COMMON) FORCE
+	$(call hashed,pic_lane,views_abstract,$(call layout,pic_lane,flow/views.tcl,views_abstract,VIEW=abstract))
 
-$(LANE)/views/pic_lane_%.lib: $(LANE)/5_dplace.odb flow/views.tcl constraints/pic_lane.func.sdc $(FLOW_COMMON)
-	$(call layout,pic_lane,flow/views.tcl,views_$*,VIEW=$*)
+$(LANE)/views/pic_lane_%.lib: $(LANE)/final.odb $(LANE)/final_%.spef flow/views.tcl constraints/pic_lane.func.sdc \
+		$(FLOW_COMMON) FORCE
+	$(call hashed,pic_lane,views_$*,$(call layout,pic_lane,flow/views.tcl,views_$*,VIEW=$*))
+
+# Checks and timing of the final layout, by mode and corner: the clock tree at every corner, setup and hold at the
+# slow corner and hold at the fast one
+define final_checks
+build/$(1)/reports/clock_$(2)_$(3).txt: build/$(1)/final.odb build/$(1)/final_$(3).spef flow/clock_check.tcl \
+		flow/clock_tree.tcl constraints/$(1).$(2).sdc $(FLOW_COMMON) $(if $(filter pic_top,$(1)),$(LANE_VIEWS)) FORCE
+	$$(call hashed,$(1),clock_$(2)_$(3),$$(call check,$(1),flow/clock_check.tcl,clock_$(2)_$(3),MODE=$(2) CORNER=$(3)))
+
+build/$(1)/reports/timing_$(2)_$(3).txt: build/$(1)/final.odb build/$(1)/final_$(3).spef flow/timing.tcl \
+		constraints/$(1).$(2).sdc $(FLOW_COMMON) $(if $(filter pic_top,$(1)),$(LANE_VIEWS)) FORCE
+	$$(call hashed,$(1),timing_$(2)_$(3),$$(call check,$(1),flow/timing.tcl,timing_$(2)_$(3),MODE=$(2) CORNER=$(3)))
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	$(eval $(call final_checks,$(level),$(mode),$(corner))))))
+
+clocks: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	build/$(level)/reports/clock_$(mode)_$(corner).txt)))
+timing: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+	build/$(level)/reports/timing_$(mode)_$(corner).txt)))
+
+# Hand-off views in build/views: GDS, netlist, parasitics by corner and constraints by mode for each level, with the
+# lane's abstract and its Liberty by corner
+HANDOFF := build/views
+views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
+		$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
+		$(foreach mode,$(MODES),$(HANDOFF)/$(level).$(mode).sdc)) \
+	$(HANDOFF)/pic_lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/pic_lane_$(corner).lib)
+
+$(HANDOFF)/%.gds: build/%/final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/%.v: build/%/final.v
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/pic_lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/pic_lane_$(corner).lib): $(HANDOFF)/%: $(LANE)/views/%
+	mkdir -p $(@D) && cp $< $@
+
+define handoff_corner
+$(HANDOFF)/$(1)_$(2).spef: build/$(1)/final_$(2).spef
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+define handoff_mode
+$(HANDOFF)/$(1).$(2).sdc: build/$(1)/final.odb constraints/$(1).$(2).sdc flow/sdc.tcl $(FLOW_COMMON) \
+		$(if $(filter pic_top,$(1)),$(LANE_VIEWS)) FORCE
+	$$(call hashed,$(1),sdc_$(2),$$(call layout,$(1),flow/sdc.tcl,sdc_$(2),MODE=$(2)))
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))) \
+	$(foreach mode,$(MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
 clean-lane:
 	rm -rf $(LANE)
@@ -94,3 +187,5 @@ clean-top:
 	rm -rf $(TOP)
 
 clean: clean-lane clean-top
+	rm -rf $(HANDOFF)
+include ci.mk

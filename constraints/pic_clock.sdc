@@ -11,3 +11,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 set_max_transition 1.5 [current_design]
+
+# Clock edges at the slow corner. The write clocks of the SRAMs reach round the macro to the edge that faces the die
+# edge, and their wires alone take the edge from 0.2 to 0.28 ns, so the limit sits above that. The tree is built
+# for sharper edges at the registers, which sign-off holds to 150 ps at typical.
+set_max_transition 0.30 -clock_path [get_clocks clk]

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/read_views.tcl
 read_db $build/4_gplace.odb
 read_sdc constraints/$design.func.sdc
-unset_case_analysis [get_ports $scan_enable]
+free_scan_enable
 
 # Legalizing moves drivers out of the SRAMs' shadow, away from write pins that face the die edge, so the nets are
 # repaired once more before the final legalization. Setup is repaired here too, because the long nets of the top

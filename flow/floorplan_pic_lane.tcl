@@ -31,7 +31,8 @@ close $lef
 # and a row at each row for the SRAM edge rule and the row grid.
 set fixed_height [expr {$top_margin_north + $top_margin_south + 2 * $sram_height + 2 * $channel_least \
     + 2 * $sram_edge_pitch + 2 * $row_height}]
-set die_width [expr {$row_north_count * $sram_width + ($row_north_count - 1) * $sram_gap_least + 2 * $top_margin_side}]
+set die_width [expr {$row_north_count * $sram_width + ($row_north_count - 1) * $sram_gap_least + 2 * $sram_end_room \
+    + 2 * $top_margin_side}]
 while {1} {
     set lane_width [expr {($die_width - 2 * $top_margin_side - 2 * $lane_band_end - 3 * $lane_gap) / 4}]
     set band_height [expr {$die_width / $aspect - $fixed_height}]
@@ -58,6 +59,13 @@ initialize_floorplan -site $site \
     -core_area [list $lane_margin_x $lane_margin_y [expr {$lane_width - $lane_margin_x}] [expr {$lane_height - $lane_margin_y}]]
 make_tracks
 tapcell -distance $tap_distance -tapcell_master $tap_cell
+
+# Corridors for the top's wires
+set met4 [[ord::get_db_tech] findLayer met4]
+foreach {west east} [lane_corridors $lane_width] {
+    odb::dbObstruction_create $block $met4 [expr {round($west * $dbu)}] 0 [expr {round($east * $dbu)}] \
+        [expr {round($lane_height * $dbu)}]
+}
 
 # Pins: the window, tile, settings and reset from channel N on the north edge, the odd-line window, records and
 # scan on the south edge. The clock sits in the middle of the north edge, at the same place on every copy.

@@ -87,8 +87,8 @@ proc place_at {inst x y orientation} {
 set north [lmap pattern $row_north_srams {find_sram $pattern}]
 set south [lmap pattern $row_south_srams {find_sram $pattern}]
 set widths [lmap inst $north {microns [[$inst getMaster] getWidth]}]
-set gap [expr {($core_width - [tcl::mathop::+ {*}$widths]) / ([llength $north] - 1)}]
-set x $core_left
+set gap [expr {($core_width - 2 * $sram_end_room - [tcl::mathop::+ {*}$widths]) / ([llength $north] - 1)}]
+set x [expr {$core_left + $sram_end_room}]
 set north_bottom $core_top
 foreach inst $north width $widths {
     set height [microns [[$inst getMaster] getHeight]]
@@ -98,14 +98,14 @@ foreach inst $north width $widths {
     set x [expr {$x + $width + $gap}]
 }
 
-# Row S: the FIFO flush with the east edge, beside the east link, and the line buffers spread evenly west of it
+# Row S: the FIFO at the east end, beside the east link, and the line buffers spread evenly west of it
 set fifo [lindex $south end]
 set fifo_width [microns [[$fifo getMaster] getWidth]]
-set fifo_x [snap [expr {$core_right - $fifo_width}] $site_width]
+set fifo_x [snap [expr {$core_right - $sram_end_room - $fifo_width}] $site_width]
 set buffers [lrange $south 0 end-1]
 set widths [lmap inst $buffers {microns [[$inst getMaster] getWidth]}]
-set gap [expr {($fifo_x - $core_left - [tcl::mathop::+ {*}$widths]) / [llength $buffers]}]
-set x $core_left
+set gap [expr {($fifo_x - $core_left - $sram_end_room - [tcl::mathop::+ {*}$widths]) / [llength $buffers]}]
+set x [expr {$core_left + $sram_end_room}]
 set south_top $core_bottom
 foreach inst [concat $buffers [list $fifo]] {
     set width [microns [[$inst getMaster] getWidth]]
@@ -163,9 +163,32 @@ foreach entry $lanes {
 puts "Bands: row S top [format %.2f $south_top], lanes [format %.2f $lane_y] to [format %.2f [expr {$lane_y + $lane_height}]],\
     row N bottom [format %.2f $north_bottom] um"
 
+
 # The halo clears the slivers above and below the SRAMs; across, it stays small so that the rows between lanes
 # stay wide enough for taps.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# The gaps between lanes and the ends of the band carry every wire that crosses the band, so no cell is placed there and
+# their rows lose their taps
+set band_bottom [expr {round($lane_y * $dbu)}]
+set band_top [expr {round(($lane_y + $lane_height) * $dbu)}]
+set edges [list [$core xMin]]
+foreach x $lane_x {
+    lappend edges [expr {round($x * $dbu)}] [expr {round(($x + $lane_width) * $dbu)}]
+}
+lappend edges [$core xMax]
+foreach {west east} $edges {
+    odb::dbBlockage_create $block $west $band_bottom $east $band_top
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
 
 # Pins: clock and reset at the middle of the north edge, each head's bus over and under its lane, the defect link
 # east and scan west

@@ -5,8 +5,7 @@ source flow/read_views.tcl
 read_db $build/3_scan.odb
 read_sdc constraints/$design.func.sdc
 
-# The scan enable stays free in the layout, so that its tree is built and shift paths are repaired too
-unset_case_analysis [get_ports $scan_enable]
+free_scan_enable
 
 set_routing_layers -signal met1-$top_layer
 global_placement -density $place_density -timing_driven
@@ -193,6 +192,8 @@ foreach entry [lsort -dictionary -index 0 $lanes] {
     }
 }
 
+# A buffer at every port, which sign-off asks of each port that switches, then the design rules
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

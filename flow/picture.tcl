@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a level from its DEF
 
 source flow/settings.tcl
 read_lef $tech_lef

@@ -32,3 +32,8 @@ foreach corner $session_corners {
 
 set_dont_use $dont_use
 source $platform/setRC.tcl
+
+# What the layout tool adds of its own, such as estimates that follow the extraction rules
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}

@@ -42,15 +42,28 @@ set top_margin_north 30.0
 set top_margin_south 30.0
 set top_margin_side 20.0
 set channel_least 60.0
-set lane_gap 20.0
-set lane_band_end 20.0
+set lane_gap 30.0
 set lane_margin_x 2.76
 set lane_margin_y 2.72
+
+# Every wire between channel N and channel S crosses the lane band in a gap or at an end of the band. The gaps are
+# held to 30 um, so the ends are made wider to carry what the gaps can't.
+set lane_band_end 80.0
+
+# The lane keeps met4 free in corridors across its height, where the top's wires cross the band over it. Each lies
+# midway between a power and a ground strap, one in every second pair, and holds 13 tracks: 10 corridors a lane add
+# 520 tracks to the 210 of the gaps, where about 375 nets cross.
+set lane_corridor_width 12.0
+set lane_corridor_pitch 100.0
 
 # SRAMs of each row, west to east, as patterns on their instance names (letters and digits only, lower case)
 # (LB0A REF01 LB1A LB2A REF23 LB3A in row N, LB0B LB1B LB2B LB3B and the FIFO in row S)
 set row_north_srams {*head0*even* *pair0*tile* *head1*even* *head2*even* *pair1*tile* *head3*even*}
 set row_south_srams {*head0*odd* *head1*odd* *head2*odd* *head3*odd* *fifo*}
+
+# The SRAMs at each end of a row stand this far in from the core's edge. Their side pins (the read address on the
+# east, the write port on the west) face the die edge, and their drivers need rows beside them.
+set sram_end_room 25.0
 
 # Channels between SRAMs narrower than this get a soft placement blockage
 set sram_gap_blocked 100.0
@@ -90,13 +103,69 @@ set chain_limit 2000
 set scan_enable scan_en
 set scan_master sky130_fd_sc_hd__sdfxtp
 
-# Stage by level
+# Clock tree and repair. The tree aims at the sink slew at the registers, and its inner nets are sharpened after it,
+# on placement estimates and again on the global routes, against aims above that of the registers so that the
+# leaves keep their balance. The margins cover what the estimates before routing miss of the extracted wires.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root sky130_fd_sc_hd__clkbuf_16
+set setup_margin 0.10
+set hold_margin 0.10
+set clock_upsizes {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set clock_sink_slew 0.19
+set clock_slew_aim 0.20
+set clock_route_slew_aim 0.24
+set clock_tree_masters {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_*
+    sky130_fd_sc_hd__sdlclkp_*}
+
+# Options of the tree builder beyond OpenROAD's, which the layout tool's hook sets from the level's figures below
+set clock_tree_options {}
+
+# Global routing. Capacity on the lower layers is cut harder than the stock 0.2, which crowds met1 and met2 and
+# slows detailed routing. The top, with its SRAMs, takes the lighter cuts that routed such a block.
+set lane_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set top_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+set clock_bottom_layer met3
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Final stage: fill, and the extraction rules of each corner (slow with the largest RC, fast with the least)
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set extraction_rules [list \
+    ss_100C_1v60 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    tt_025C_1v80 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+    ff_n40C_1v95 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# Stage by level. The clock window is the distance from the mean arrival within which the clock check of sign-off
+# holds the port registers (2% of the period or 300 ps, 3% or 500 ps with macros); our own check holds every register
+# and macro clock pin to it. The top's tree takes longer wires between its buffers than the lane's: at 250 um its
+# trunk became a chain of 18 buffers and 7.3 ns of insertion delay at the slow corner, and at 400 and 800 um inner
+# nets came out over the slew limit. Its skew limit is wider too, because the tree builder keeps a reserve for
+# routing of about 0.4 ns there, and a limit below that reserve bounds nothing. The lane's tree may spend skew on the
+# enables of its clock gates, which sit early in the tree and missed by 0.1 ns on a tree built for balance alone; the
+# top's tree is built for balance alone, which took its registers' spread from 0.67 to 0.48 ns at the slow corner.
+# The top's leaf clusters are held to 150 um across, so that none reaches over the lane band: one that did left a
+# 0.2 pF net that no buffer drove under 0.32 ns.
 if {$design eq "pic_lane"} {
+    set clock_window 0.30
+    set clock_skew_limit 0.15
+    set clock_buffer_distance 250
+    set clock_cluster_diameter {}
+    set clock_balance_only 0
     set top_layer $lane_top_layer
+    set layer_adjustments $lane_layer_adjustments
     set chains $lane_chains
     set chain_first 0
 } else {
+    set clock_window 0.50
+    set clock_skew_limit 0.45
+    set clock_buffer_distance 500
+    set clock_cluster_diameter 150
+    set clock_balance_only 1
     set top_layer $top_top_layer
+    set layer_adjustments $top_layer_adjustments
     set chains $top_chains
     set chain_first $top_chain_first
 }
@@ -108,4 +177,25 @@ if {$design eq "pic_top"} {
     foreach master $sram_masters {
         lappend macro_lefs $build/macros/$master.lef
     }
+}
+
+# Corridors of the lane as {west east} pairs in microns, from its width
+proc lane_corridors {width} {
+    global lane_margin_x lane_strap_pitch lane_corridor_width lane_corridor_pitch
+    set corridors {}
+    set centre [expr {$lane_margin_x + $lane_strap_pitch / 2 + $lane_strap_pitch / 4}]
+    while {$centre + $lane_corridor_width / 2 < $width - $lane_margin_x} {
+        lappend corridors [expr {$centre - $lane_corridor_width / 2}] [expr {$centre + $lane_corridor_width / 2}]
+        set centre [expr {$centre + $lane_corridor_pitch}]
+    }
+    return $corridors
+}
+
+# The scan enable stays free in the layout, so that its tree is built and shift paths are repaired too. Its own paths
+# change only in shift, whose period is over four times the function period, so they get four cycles there.
+proc free_scan_enable {} {
+    global scan_enable
+    unset_case_analysis [get_ports $scan_enable]
+    set_multicycle_path -setup 4 -from [get_ports $scan_enable]
+    set_multicycle_path -hold 3 -from [get_ports $scan_enable]
 }

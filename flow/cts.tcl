@@ -1,0 +1,71 @@
+# Clock tree, and timing repair against the latencies that it gives
+
+source flow/settings.tcl
+source flow/read_views.tcl
+read_db $build/5_dplace.odb
+read_sdc constraints/$design.func.sdc
+free_scan_enable
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+estimate_parasitics -placement
+if {$clock_cluster_diameter ne ""} {
+    lappend clock_tree_options -sink_clustering_max_diameter $clock_cluster_diameter
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -distance_between_buffers $clock_buffer_distance \
+    {*}$clock_tree_options
+report_cts
+
+# Inner nets of the tree came out near 0.27 ns at the slow corner after extraction, so their drivers are upsized
+# against an aim below the limit
+source flow/clock_tree.tcl
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set resized [sharpen_clock_tree $clock_slew_aim]
+    puts "Clock tree round $round: $resized drivers upsized"
+    if {!$resized} {
+        break
+    }
+}
+detailed_placement
+
+# SRAM write clocks reach round the macro to its far edge, and their wires' resistance alone slowed the edge past the
+# limit, so those nets are routed at twice the width and spacing
+set wide {}
+foreach entry [clock_tree_pins] {
+    lassign $entry kind pin
+    if {$kind eq "sram"} {
+        lappend wide [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+if {[llength $wide]} {
+    create_ndr -name clock_wide -width *2 -spacing *2
+    foreach net $wide {
+        assign_ndr -ndr clock_wide -net $net
+    }
+}
+
+# The port budgets count from the tree's mean arrival once it stands, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+free_scan_enable
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $build/6_cts.odb
+write_def $build/6_cts.def
+
+# Timing with the tree and placement parasitics, in function mode
+set_case_analysis 0 [get_ports $scan_enable]
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+puts "Clock tree timing: setup WNS [format %.3f [worst_slack -max]] ns TNS [format %.3f [total_negative_slack -max]] ns\
+    at $slow_corner, hold WNS [format %.3f [worst_slack -min]] ns"
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -format full_clock_expanded \
+    > $reports/6_cts_setup.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 10 -format full_clock_expanded > $reports/6_cts_hold.txt
+report_design_area

@@ -1,0 +1,48 @@
+# Global routing, timing repair on its parasitics, and antenna repair
+
+source flow/settings.tcl
+source flow/read_views.tcl
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+free_scan_enable
+
+set_routing_layers -signal met1-$top_layer -clock $clock_bottom_layer-$top_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $build/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/7_groute_congestion.rpt -verbose
+
+# Clock nets that detour round macros and through the lane band are sharpened on the routes that they took
+source flow/clock_tree.tcl
+estimate_parasitics -global_routing
+puts "Clock tree: [sharpen_clock_tree $clock_route_slew_aim] drivers upsized on global routes"
+
+# Repair
+set_placement_padding -masters $tie_cell -left 1 -right 1
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repair.rpt
+
+# Antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/7_groute_antennas.txt
+
+write_db $build/7_groute.odb
+write_def $build/7_groute.def
+
+# Timing on global-route parasitics, in function mode
+set_case_analysis 0 [get_ports $scan_enable]
+estimate_parasitics -global_routing
+puts "Global route timing: setup WNS [format %.3f [worst_slack -max]] ns TNS [format %.3f [total_negative_slack -max]] ns\
+    at $slow_corner, hold WNS [format %.3f [worst_slack -min]] ns"
+report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -format full_clock_expanded \
+    > $reports/7_groute_setup.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 10 > $reports/7_groute_hold.txt
+report_design_area
