@@ -1,0 +1,74 @@
+# Scan shift through every chain of both placed levels, and the four-state reset simulation of the top
+
+include tools/sims.mk
+
+export PDK_ROOT ?= /opt/pdk
+
+SIMS := build/sims
+SRAM_MODELS := tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+# Netlists and chain tables of the placed levels
+LANE_DATABASE ?= build/pic_lane/5_dplace.odb
+TOP_DATABASE ?= build/pic_top/5_dplace.odb
+
+$(SIMS)/pic_lane.v $(SIMS)/pic_lane.chains &: $(LANE_DATABASE) scripts/scan_shift/export.tcl
+	$(call export_netlist,pic_lane,$(LANE_DATABASE),$(SIMS))
+
+$(SIMS)/pic_top.v $(SIMS)/pic_top.chains &: $(TOP_DATABASE) $(SIMS)/pic_lane.chains scripts/scan_shift/export.tcl
+	$(call export_netlist,pic_top,$(TOP_DATABASE),$(SIMS))
+
+# Scan shift. The netlists and databases can be pointed at broken copies, to see the check fail.
+SCAN_LANE_NETLIST ?= $(SIMS)/pic_lane.v
+SCAN_TOP_NETLIST ?= $(SIMS)/pic_top.v
+SCAN_CHECK := tb/scan/scan_shift_check.sv
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top
+
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: $(SCAN_LANE_NETLIST) $(SIMS)/pic_lane.chains
+	$(call simulate,pic_lane_scan_tb,$(SCAN_LANE_NETLIST) $(SCAN_CHECK) tb/scan/pic_lane_scan_tb.sv \
+		+chains=$(SIMS)/pic_lane.chains,$(SIMS)/logs/scan_pic_lane.log)
+	grep 'SCAN SHIFT PASS' $(SIMS)/logs/scan_pic_lane.log
+
+scan-shift-top: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SIMS)/pic_top.chains
+	$(call simulate,pic_top_scan_tb,$(SRAM_MODELS) $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_CHECK) \
+		tb/scan/pic_top_scan_tb.sv +chains=$(SIMS)/pic_top.chains,$(SIMS)/logs/scan_pic_top.log)
+	grep 'SCAN SHIFT PASS' $(SIMS)/logs/scan_pic_top.log
+
+# Reset from an unknown start: the RTL and the placed netlist, in four states and from random two-state starts.
+# Every run must pass and leave the signature of the four-state RTL run, because nothing after reset may depend on
+# the start state. RESET_RTL can name a broken copy of the RTL.
+RESET_RTL ?= $(sort $(wildcard rtl/*.sv))
+RESET_BENCH := tb/reset/pic_reset_x_tb.sv
+RESET_RTL_SOURCES := $(SRAM_MODELS) $(RESET_RTL) $(RESET_BENCH)
+RESET_NETLISTS := $(SIMS)/pic_lane.v $(SIMS)/pic_top.v
+RESET_NETLIST_SOURCES := $(SRAM_MODELS) $(RESET_NETLISTS) $(RESET_BENCH)
+RTL_SEEDS := 1 2 3 4 5 6 7 8
+NETLIST_SEEDS := 1 2
+RESET_RUNS := rtl $(foreach seed,$(RTL_SEEDS),rtl-random$(seed)) netlist $(foreach seed,$(NETLIST_SEEDS),netlist-random$(seed))
+
+# $(1) run, $(2) sources and options, $(3) prerequisites
+define reset_run
+.PHONY: reset-x-$(1)
+reset-x-$(1): $(3)
+	$$(call simulate,pic_reset_x_tb,$(2),$(SIMS)/logs/reset_$(1).log)
+endef
+
+$(eval $(call reset_run,rtl,$(RESET_RTL_SOURCES)))
+$(foreach seed,$(RTL_SEEDS),$(eval $(call reset_run,rtl-random$(seed),$(call two_state,$(seed)) $(RESET_RTL_SOURCES))))
+$(eval $(call reset_run,netlist,$(RESET_NETLIST_SOURCES),$(RESET_NETLISTS)))
+$(foreach seed,$(NETLIST_SEEDS),$(eval $(call reset_run,netlist-random$(seed),$(call two_state,$(seed)) \
+	$(RESET_NETLIST_SOURCES),$(RESET_NETLISTS))))
+
+.PHONY: reset-x
+reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
+	@reference=$$(sed -n 's/^SIGNATURE //p' $(SIMS)/logs/reset_rtl.log); \
+	for run in $(RESET_RUNS); do \
+		log=$(SIMS)/logs/reset_$$run.log; \
+		signature=$$(sed -n 's/^SIGNATURE //p' $$log); \
+		grep -q 'RESET X PASS' $$log || { echo "$$log: no pass"; exit 1; }; \
+		[ -n "$$signature" ] && [ "$$signature" = "$$reference" ] \
+			|| { echo "$$log: signature $$signature against $$reference"; exit 1; }; \
+		echo "$$run: $$(sed -n 's/^RESET X PASS: //p' $$log), signature $$signature"; \
+	done
