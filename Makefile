@@ -189,3 +189,4 @@ clean-top:
 clean: clean-lane clean-top
 	rm -rf $(HANDOFF)
 include ci.mk
+include sims.mk

@@ -8,8 +8,8 @@ SIMS := build/sims
 SRAM_MODELS := tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 # Netlists and chain tables of the placed levels
-LANE_DATABASE ?= build/pic_lane/5_dplace.odb
-TOP_DATABASE ?= build/pic_top/5_dplace.odb
+LANE_DATABASE ?= build/pic_lane/final.odb
+TOP_DATABASE ?= build/pic_top/final.odb
 
 $(SIMS)/pic_lane.v $(SIMS)/pic_lane.chains &: $(LANE_DATABASE) scripts/scan_shift/export.tcl
 	$(call export_netlist,pic_lane,$(LANE_DATABASE),$(SIMS))
