@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added cases D1 to D6. Each finding below has the
+second reading of the plan added cases D1 to D6. Case D7 came from the top's
+first global route and was reviewed the same way as a change of the plan. Each finding below has the
 failing case, its severity, the fix that the specification now carries, and
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -135,3 +136,14 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - Each stage that uses settings has its own active copy, loaded as the
        first centre beat passes.
      - ``stripes``
+   * - D7
+     - About 375 nets cross the lane band, not the plan's 96: the odd-line
+       SRAMs' ports are driven from channel N. With 30 um gaps and met5 over
+       the lanes, the top's global route overflowed in the gaps.
+     - high
+     - The lane keeps met4 free in ten 12 um corridors, which its abstract
+       leaves open, and the top routes north-south on met4 there; band ends
+       of 80 um. Open: registering the odd-line SRAM ports in channel S would
+       bring the crossings back towards the plan's count.
+     - top global and detailed route (no overflow, no DRC); review of the
+       change: the pin drivers of R11 must stay beside their SRAM pins

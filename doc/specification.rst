@@ -23,8 +23,8 @@ head the top keeps the last 8 lines in two 512 x 32 line-buffer SRAMs and
 gives the head's lane a 9-line window: the live line and the 8 before it. The
 lane checks the centre line, 4 lines behind the live one, with
 
-* ``RULE_CHECKERS`` rule checkers (4 are planned: width and space at the rule,
-  width and space at a warning margin). Each erodes and then dilates the
+* ``RULE_CHECKERS`` rule checkers (5, sized at the first synthesis: width and
+  space at the rule, width and space at a warning margin, and one more). Each erodes and then dilates the
   window with a programmable 5 x 5 element. At polarity 0 that is an opening,
   and a set pixel that it removes is narrower than the element (a width
   defect). At polarity 1 the checker works on the complement, which gives a
@@ -241,10 +241,14 @@ north to south there are five bands.
 Row N holds the even-line SRAMs and both tile SRAMs, mirrored so that their
 read ports face south towards channel N. Row S holds the odd-line SRAMs and
 the FIFO, unmirrored so that their read ports face north. Every window and
-tile bit reaches its lane across one channel. The lanes use met1 to met4, so
-the top crosses the lane band only in the gaps between lanes and at the band's
-ends, with met5 over the lanes. What crosses is the pass-through (48 signals)
-and the live pixels with their write strobes for row S.
+tile bit reaches its lane across one channel. The lanes use met1 to met4.
+The top crosses the lane band in the 30 um gaps between lanes, at the band's
+80 um ends, and on met4 in ten 12 um corridors that each lane leaves free of
+its own wiring and that its abstract leaves open. What crosses is the
+pass-through (48 signals), the ports of the odd-line SRAMs, which are driven
+from channel N (about 300 signals), and scan and reset. The corridors give
+480 met4 tracks over the four lanes, against at most 9 nets in the busiest
+one.
 
 Sizes
 ~~~~~
