@@ -1,0 +1,75 @@
+# Continuous integration and the whole sign-off of both levels
+
+SIGNOFF = signoff
+SIGNOFF_CORES ?= 4
+OPENROAD = openroad -no_splash -exit
+CI_LEVELS := pic_lane pic_top
+CI_DIR := build/ci
+
+# Checks of the sources at every landing: the testbench passes, so mutants run too, and coverage joins at RTL freeze
+CI_CHECKS ?= lock,design,bench,mutants
+
+# The flow at full size as far as it goes, with the timing reports of its final layout
+CI_FLOW ?= flow timing
+
+# Newest layout of a level: the furthest stage whose DEF is not older than the placed one. A stage's timing reports
+# carry its name, and the final layout has one pair for each mode and corner.
+LAYOUT_STAGES := final 8_droute 7_groute 6_cts
+last_layout = $$(for stage in $(LAYOUT_STAGES); do \
+	[ -f build/$(1)/$$stage.def ] && [ ! build/$(1)/$$stage.def -ot build/$(1)/5_dplace.def ] && echo build/$(1)/$$stage.def; \
+	done; echo build/$(1)/5_dplace.def)
+timing_reports = $$(stage=$$(basename $(1) .def); folder=$$(dirname $(1))/reports; \
+	if [ $$stage = final ]; then echo "$$folder/final_*_setup.txt $$folder/final_*_hold.txt"; \
+	else echo "$$folder/$${stage}_setup.txt $$folder/$${stage}_hold.txt"; fi)
+
+.PHONY: ci ci-function ci-early ci-floorplan ci-layout signoff
+
+include tools/equivalence/rules.mk
+
+# The source checks run first and the layout checks after the flow, and a failed source check still lets the
+# layout be judged, so that one run shows every failure. The flow goes as far as it can at each level, and the
+# layout check fails a level that stops short of its final layout unless the open items list it.
+ci:
+	mkdir -p $(CI_DIR)
+	$(MAKE) -k ci-function; function=$$?; \
+	$(MAKE) -k $(CI_FLOW); \
+	$(MAKE) -k ci-early ci-floorplan ci-layout equivalence || exit 1; \
+	exit $$function
+
+ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
+ci-early: $(foreach level,$(CI_LEVELS),ci-early-$(level))
+ci-floorplan: $(foreach level,$(CI_LEVELS),ci-floorplan-$(level))
+ci-layout: $(foreach level,$(CI_LEVELS),ci-layout-$(level))
+
+# Sign-off command on the sources, and on the placed constraints and taps
+ci-function-%:
+	$(PINNED) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out build/signoff_ci/$*
+
+ci-early-%:
+	$(PINNED) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early build/$*/5_dplace.def
+
+# Own checks of the placed floorplan and of the newest layout
+ci-floorplan-%:
+	mkdir -p $(CI_DIR)
+	DESIGN=$* FLOORPLAN_DEF=build/$*/5_dplace.def $(PINNED) $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(CI_DIR)/floorplan_$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL|NOTE|Floorplan check|Error)' $(CI_DIR)/floorplan_$*.log; exit $$status
+
+ci-layout-%:
+	mkdir -p $(CI_DIR)
+	layout=$$(echo $(call last_layout,$*) | cut -d' ' -f1); \
+	DESIGN=$* LAYOUT_DEF=$$layout TIMING_REPORTS="$(call timing_reports,$$layout)" \
+		DRC_REPORT=$$(ls build/$*/reports/*droute_drc.rpt 2>/dev/null | head -1) \
+		$(PINNED) $(OPENROAD) scripts/check_layout.tcl > $(CI_DIR)/layout_$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CI_DIR)/layout_$*.log; exit $$status
+
+# Whole sign-off: every level rebuilt to GDS, the command on each, lane first, then the project's own checks. Every
+# step runs, and the target fails if any did.
+signoff:
+	$(MAKE) -k $(CI_FLOW); \
+	status=$$?; \
+	for level in $(CI_LEVELS); do \
+		$(PINNED) $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) -k ci-floorplan ci-layout equivalence clocks flat-timing scan-shift reset-x || status=1; \
+	exit $$status
