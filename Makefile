@@ -26,7 +26,7 @@ LANE_VIEWS := $(LANE)/views/pic_lane.lef $(foreach corner,$(CORNERS),$(LANE)/vie
 
 FLOW_COMMON := flow/settings.tcl flow/read_views.tcl constraints/pic_clock.sdc $(LAYOUT_HOOK)
 
-.PHONY: all flow lane top synth pictures timing clocks views clean clean-lane clean-top FORCE
+.PHONY: all flow lane top synth pictures timing clocks flat-timing views clean clean-lane clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -150,6 +150,21 @@ clocks: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(COR
 	build/$(level)/reports/clock_$(mode)_$(corner).txt)))
 timing: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
 	build/$(level)/reports/timing_$(mode)_$(corner).txt)))
+
+# Flat timing of both levels on their extracted parasitics, one session for each mode and corner: setup and hold at
+# the slow corner, hold at the fast one. Each session checks the lane's port budgets in all four placements too.
+FLAT := build/flat
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+define flat_check
+$(FLAT)/$(1)_$(2)/status.txt: $(TOP)/final.v $(TOP)/final_$(2).spef $(LANE)/final.v $(LANE)/final_$(2).spef \
+		flow/flat_timing.tcl flow/settings.tcl constraints/pic_top.$(1).sdc constraints/pic_lane.$(1).sdc \
+		constraints/pic_clock.sdc $(SRAM_LIBS) FORCE
+	$$(call hashed,flat,timing_$(1)_$(2),$$(call check,flat,flow/flat_timing.tcl,$(1)_$(2),MODE=$(1) CORNER=$(2)))
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_check,$(mode),$(corner)))))
+
+flat-timing: $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)/status.txt))
+	@cat $(^:status.txt=summary.txt)
 
 # Hand-off views in build/views: GDS, netlist, parasitics by corner and constraints by mode for each level, with the
 # lane's abstract and its Liberty by corner

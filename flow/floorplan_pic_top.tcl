@@ -19,43 +19,12 @@ proc snap {value step} {
     expr {$step * floor($value / $step + 1e-6)}
 }
 
-# Macro sizes from their LEF
+# Lane size from its LEF
 set lane_master [$db findMaster pic_lane]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-set big [$db findMaster [lindex $sram_masters 0]]
-set big_width [microns [$big getWidth]]
 
-# Width: the wider of row N and the lane band; height from the aspect
-set band_width [expr {4 * $lane_width + 3 * $lane_gap + 2 * $lane_band_end}]
-set row_width [expr {$row_north_count * $big_width + ($row_north_count - 1) * $sram_gap_least}]
-set core_width [expr {$site_width * ceil(max($band_width, $row_width) / $site_width)}]
-set core_left [expr {$site_width * ceil($top_margin_side / $site_width)}]
-set die_width [expr {$core_width + 2 * $core_left}]
-set die_height [snap [expr {$die_width / $aspect}] 0.34]
-set core_bottom [expr {$row_height * ceil($top_margin_south / $row_height)}]
-set rows [expr {int(($die_height - $top_margin_north - $core_bottom) / $row_height)}]
-set core_top [expr {$core_bottom + $rows * $row_height}]
-set core_right [expr {$core_left + $core_width}]
-puts "Top outline: [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.4f [expr {$die_width / $die_height}]],\
-    area [format %.3f [expr {$die_width * $die_height / 1e6}]] mm2"
-
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom $core_right $core_top]
-make_tracks
-
-# The core as the rows came out
-set core [$block getCoreArea]
-set core_left [microns [$core xMin]]
-set core_bottom [microns [$core yMin]]
-set core_right [microns [$core xMax]]
-set core_top [microns [$core yMax]]
-set core_width [expr {$core_right - $core_left}]
-
-# SRAMs by row. A row N macro is mirrored so that its read port faces south and hangs from the core's top edge, a
-# row S macro stands on the bottom edge. Each is moved inwards by less than one pitch so that its top edge lies
-# just above a multiple of the pitch, and the rows in that sliver fall under the tap halo.
+# SRAMs by row
 proc find_sram {pattern} {
     global block
     set found {}
@@ -70,6 +39,44 @@ proc find_sram {pattern} {
     return [lindex $found 0]
 }
 
+set north [lmap pattern $row_north_srams {find_sram $pattern}]
+set south [lmap pattern $row_south_srams {find_sram $pattern}]
+
+# Width: the widest of the lane band and the two SRAM rows with their least gaps; height from the aspect
+set band_width [expr {4 * $lane_width + 3 * $lane_gap + 2 * $lane_band_end}]
+set row_width 0.0
+foreach row [list $north $south] {
+    set widths [lmap inst $row {microns [[$inst getMaster] getWidth]}]
+    set width [expr {[tcl::mathop::+ {*}$widths] + ([llength $row] - 1) * $sram_gap_least + 2 * $sram_end_room}]
+    set row_width [expr {max($row_width, $width)}]
+}
+set core_width [expr {$site_width * ceil(max($band_width, $row_width) / $site_width)}]
+set core_left [expr {$site_width * ceil($top_margin_side / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_left}]
+set die_height [snap [expr {$die_width / $aspect}] 0.34]
+set core_bottom [expr {$row_height * ceil($top_margin_south / $row_height)}]
+set rows [expr {int(($die_height - $top_margin_north - $core_bottom) / $row_height)}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
+set core_right [expr {$core_left + $core_width}]
+puts "Top outline ($sram_arrangement): [format %.2f $die_width] x [format %.2f $die_height] um,\
+    aspect [format %.4f [expr {$die_width / $die_height}]], area [format %.3f [expr {$die_width * $die_height / 1e6}]] mm2"
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+make_tracks
+
+# The core as the rows came out
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+
+# SRAM rows. A row N macro is mirrored so that its read port faces south and hangs from the core's top edge, a
+# row S macro stands on the bottom edge. Each is moved inwards by less than one pitch so that its top edge lies
+# just above a multiple of the pitch, and the rows in that sliver fall under the tap halo.
 proc edge_below {top} {
     global sram_edge_pitch sram_edge_offset
     expr {$sram_edge_pitch * floor(($top - $sram_edge_offset) / $sram_edge_pitch + 1e-6) + $sram_edge_offset}
@@ -84,8 +91,6 @@ proc place_at {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
 }
 
-set north [lmap pattern $row_north_srams {find_sram $pattern}]
-set south [lmap pattern $row_south_srams {find_sram $pattern}]
 set widths [lmap inst $north {microns [[$inst getMaster] getWidth]}]
 set gap [expr {($core_width - 2 * $sram_end_room - [tcl::mathop::+ {*}$widths]) / ([llength $north] - 1)}]
 set x [expr {$core_left + $sram_end_room}]
@@ -98,7 +103,7 @@ foreach inst $north width $widths {
     set x [expr {$x + $width + $gap}]
 }
 
-# Row S: the FIFO at the east end, beside the east link, and the line buffers spread evenly west of it
+# Row S: the FIFO at the east end, beside the east link, and the other SRAMs spread evenly west of it
 set fifo [lindex $south end]
 set fifo_width [microns [[$fifo getMaster] getWidth]]
 set fifo_x [snap [expr {$core_right - $sram_end_room - $fifo_width}] $site_width]

@@ -34,21 +34,15 @@ set top_utilization 0.54
 set aspect 3.5
 set lane_instances u_lane*
 
-# The top's bands, north to south. Row N is the widest row, so it sets the width at least. The north and south
-# strips between core and die carry the SRAMs' write ports, which face the die edge, and the supply ring.
-set row_north_count 6
+# The top's bands, north to south. The north and south strips between core and die carry the SRAMs' write ports, which
+# face the die edge, and the supply ring.
 set sram_gap_least 30.0
 set top_margin_north 30.0
 set top_margin_south 30.0
 set top_margin_side 20.0
-set channel_least 60.0
 set lane_gap 30.0
 set lane_margin_x 2.76
 set lane_margin_y 2.72
-
-# Every wire between channel N and channel S crosses the lane band in a gap or at an end of the band. The gaps are
-# held to 30 um, so the ends are made wider to carry what the gaps can't.
-set lane_band_end 80.0
 
 # The lane keeps met4 free in corridors across its height, where the top's wires cross the band over it. Each lies
 # midway between a power and a ground strap, one in every second pair, and holds 13 tracks: 10 corridors a lane add
@@ -56,10 +50,40 @@ set lane_band_end 80.0
 set lane_corridor_width 12.0
 set lane_corridor_pitch 100.0
 
-# SRAMs of each row, west to east, as patterns on their instance names (letters and digits only, lower case)
-# (LB0A REF01 LB1A LB2A REF23 LB3A in row N, LB0B LB1B LB2B LB3B and the FIFO in row S)
-set row_north_srams {*head0*even* *pair0*tile* *head1*even* *head2*even* *pair1*tile* *head3*even*}
-set row_south_srams {*head0*odd* *head1*odd* *head2*odd* *head3*odd* *fifo*}
+# SRAM arrangement: the rows, west to east, as patterns on the SRAMs' instance names (letters and digits only, lower
+# case), the least channel between a row and the lane band, and the width of each end of the band. Every wire between
+# channel N and channel S crosses the band in a gap or at an end. The gaps are held to 30 um, so the planned ends are
+# wider to carry what the gaps can't. The other two arrangements are outline trials: south_tiles moves both tile SRAMs
+# to row S, each between the odd-line SRAMs of its pair, and compact moves REF23 to row S and brings the rows closer,
+# with band ends as narrow as the gaps.
+set sram_arrangement planned
+switch $sram_arrangement {
+    planned {
+        # LB0A REF01 LB1A LB2A REF23 LB3A in row N, LB0B LB1B LB2B LB3B and the FIFO in row S
+        set row_north_srams {*head0*even* *pair0*tile* *head1*even* *head2*even* *pair1*tile* *head3*even*}
+        set row_south_srams {*head0*odd* *head1*odd* *head2*odd* *head3*odd* *fifo*}
+        set channel_least 60.0
+        set lane_band_end 80.0
+    }
+    south_tiles {
+        # LB0A LB1A LB2A LB3A in row N, LB0B REF01 LB1B LB2B REF23 LB3B and the FIFO in row S
+        set row_north_srams {*head0*even* *head1*even* *head2*even* *head3*even*}
+        set row_south_srams {*head0*odd* *pair0*tile* *head1*odd* *head2*odd* *pair1*tile* *head3*odd* *fifo*}
+        set channel_least 60.0
+        set lane_band_end 80.0
+    }
+    compact {
+        # LB0A REF01 LB1A LB2A LB3A in row N, LB0B LB1B LB2B REF23 LB3B and the FIFO in row S
+        set row_north_srams {*head0*even* *pair0*tile* *head1*even* *head2*even* *head3*even*}
+        set row_south_srams {*head0*odd* *head1*odd* *head2*odd* *pair1*tile* *head3*odd* *fifo*}
+        set channel_least 50.0
+        set lane_band_end 30.0
+    }
+    default {
+        error "unknown SRAM arrangement $sram_arrangement"
+    }
+}
+set row_north_count [llength $row_north_srams]
 
 # The SRAMs at each end of a row stand this far in from the core's edge. Their side pins (the read address on the
 # east, the write port on the west) face the die edge, and their drivers need rows beside them.
