@@ -14,7 +14,8 @@ set_load 0.020 [all_outputs]
 
 # Port budgets
 #
-# Every lane input is launched by a top register and every lane output is caught by one. The lane registers its
+# Every lane input but the scan ports is launched by a top register, and every output but the scan outputs is caught
+# by one. The lane registers its
 # inputs at the pins and drives its outputs from registers, so the top owns most of the period on these paths, and
 # because the lane is one layout, a budget that holds for the worst of the four placements holds for all.
 #
@@ -34,3 +35,12 @@ set_input_delay {*}$outside -max 5.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 5.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Scan chain ports
+#
+# The chains run from the top's west pins straight through the lanes, with no top register between, so the top's
+# own 3.6 ns and 4.1 ns port budgets and up to 3.5 mm of wire land on these ports. Flat timing across both levels
+# saw them at 4.4 to 6.7 ns in the four placements (slow corner, extracted), so they get 7.5 ns each way. The lane
+# keeps 1.3 ns for its scan input buffer and first flop, and for its last flop and output buffer.
+set_input_delay {*}$outside -max 7.5 [get_ports scan_in*]
+set_output_delay {*}$outside -max 7.5 [get_ports scan_out*]

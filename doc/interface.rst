@@ -360,7 +360,8 @@ Lane partition ports
 --------------------
 
 ``pic_lane`` is instanced four times with no parameter override. Every lane
-input comes from a top register and every lane output goes to one. The lane
+input comes from a top register and every lane output goes to one, except the
+scan ports, which run straight to the top's pins. The lane
 fills the head field of its records with 0, and the top writes the lane's
 index there.
 
@@ -388,7 +389,7 @@ Port                 Dir   Width  Meaning
 ``ref_outer``        in    8      outer tile bits for that beat's 8 centre pixels
 ``cfg_valid``        in    1      settings write to the staged copy
 ``cfg_addr``         in    4      checker index ``k`` (0 to 4)
-``cfg_data``         in    32     [24:0] element, [25] polarity, [26] enable
+``cfg_data``         in    27     [24:0] element, [25] polarity, [26] enable
 ``cfg_arm``          in    1      copy staged settings to armed (beat 0 of a stripe)
 ``rec_valid``        out   1      a record on ``rec_data``
 ``rec_data``         out   32     record, head field 0

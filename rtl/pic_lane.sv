@@ -33,7 +33,7 @@ module pic_lane #(
 
   input  logic        cfg_valid,
   input  logic [3:0]  cfg_addr,
-  input  logic [31:0] cfg_data,
+  input  logic [26:0] cfg_data,
   input  logic        cfg_arm,
 
   output logic        rec_valid,
@@ -61,7 +61,7 @@ module pic_lane #(
   logic [7:0]  reference_outer;
   logic        setting_write;
   logic [3:0]  setting_address;
-  logic [31:0] setting_data;
+  logic [26:0] setting_data;
   logic        setting_arm;
   logic        credit;
 

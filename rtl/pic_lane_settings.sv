@@ -16,7 +16,7 @@ module pic_lane_settings #(
 
   input  logic                           write,
   input  logic [3:0]                     address,
-  input  logic [31:0]                    data,
+  input  logic [26:0]                    data,
   input  logic                           arm,
 
   input  logic                           capture,

@@ -20,7 +20,7 @@ module pic_parser #(
 
   output logic        cfg_valid,
   output logic [3:0]  cfg_addr,
-  output logic [31:0] cfg_data,
+  output logic [26:0] cfg_data,
 
   output logic        offset_write,
   output logic [3:0]  offset_x,
@@ -204,7 +204,7 @@ module pic_parser #(
 
   always_ff @(posedge cfg_clk) begin
     cfg_addr <= index;
-    cfg_data <= {beat_pixels, payload[47:24]};
+    cfg_data <= {beat_pixels[2:0], payload[47:24]};
   end
 
 endmodule

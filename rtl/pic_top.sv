@@ -115,7 +115,7 @@ module pic_top (
   logic [3:0][7:0]  ref_outer;
   logic [3:0]       cfg_valid;
   logic [3:0][3:0]  cfg_addr;
-  logic [3:0][31:0] cfg_data;
+  logic [3:0][26:0] cfg_data;
   logic [3:0]       cfg_arm;
   logic [3:0]       rec_valid;
   logic [3:0][31:0] rec_data;

@@ -28,6 +28,23 @@ model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 # Every input is launched and every output caught by a top register. The worst of the four placements needs 3.9 ns
 # on the way in (the reset register that reaches all lanes), so 5.0 ns with the clock window's 0.5 ns covers every
 # copy, and 5.0 ns out leaves the top room for its record relays.
+# The scan ports run straight to the top's west pins, so they carry the top's own budget and the wire across it
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
