@@ -1,0 +1,26 @@
+Runs
+====
+
+One row for each run that decided something. Setup is function mode at
+ss_100C_1v60, hold at ff_n40C_1v95; overflow is global-route overflow after
+repair; DRC is the router's count; area is the die.
+
+=====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
+Run    Commit   Level      Stage reached      Setup WNS  TNS     Hold WNS    Overflow  DRC  Die (um2)
+=====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
+R01    367e583  pic_lane   synthesis          -0.364     -6.646  n/a         n/a       n/a  n/a
+R01    367e583  pic_top    synthesis          -1.846     -35.75  n/a         n/a       n/a  n/a
+R02    367e583  pic_lane   detailed place     +0.923     0       -0.007      n/a       n/a  240,100
+R02    367e583  pic_top    detailed place     +0.799     0       +0.030      n/a       n/a  5,518,249
+R03    2a89fc9  pic_lane   GDS                +0.550     0       +0.092      0         0    238,654
+R03    2a89fc9  pic_top    GDS                +0.266     0       +0.103      0         0    5,581,000
+R04    3aa93dd  pic_lane   sign-off           +0.704     0       +0.095      0         0    238,654
+=====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
+
+Synthesis slack (R01) is the synthesis tool's own, with ideal clocks and
+wires by fan-out before any repair. R02 has ideal clocks. R03 is the flow's
+extraction with the kit's rules, R04 the sign-off command's.
+
+Records: R01 sizing (``r01_sizing.rst``), R02 trial floorplan
+(``r02_trial_floorplan.rst``), R03 routing (``r03_routing.rst``), R04 first
+lane sign-off (``r04_lane_signoff.rst``).
