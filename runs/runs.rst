@@ -21,6 +21,4 @@ Synthesis slack (R01) is the synthesis tool's own, with ideal clocks and
 wires by fan-out before any repair. R02 has ideal clocks. R03 is the flow's
 extraction with the kit's rules, R04 the sign-off command's.
 
-Records: R01 sizing (``r01_sizing.rst``), R02 trial floorplan
-(``r02_trial_floorplan.rst``), R03 routing (``r03_routing.rst``), R04 first
-lane sign-off (``r04_lane_signoff.rst``).
+Each run has a record of its own in this folder, titled by its run number.
