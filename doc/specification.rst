@@ -254,19 +254,32 @@ Sizes
 ~~~~~
 
 The outline follows from the two SRAM rows. Row N is six SRAMs wide: six
-683.1 um macros and five gaps of 30 um make 4,249 um, so the core is at least
+683.1 um macros and five gaps of 30 um make 4,249 um, so the die is at least
 about 4.3 mm wide. The two rows of 416.5 um with their channels and edge
-strips take about 943 um of height. At an aspect of 3.5 a 4.38 mm wide die is
-1.25 mm tall (5.5 mm2), which leaves a lane band of about 310 um, and lanes
-about 1.07 mm wide: 0.33 mm2 each, which holds a lane of about 0.2 mm2 of cells
-at 60%.
+strips take about 943 um of height.
 
-The requirements' formula, 60% utilization in the lanes and 54% at the top,
-gives a smaller outline than the SRAM rows allow: at about 10 um2 a lane cell
-and 13 um2 a top cell it comes to about 4.9 mm2. The partitions are held at
-60%, and the top takes the outline that the SRAM rows need, so the top's
-utilization comes out below 54%. The figures from synthesis and placement are
-in the run records.
+The requirements set the outline at RTL freeze from 60% utilization in the
+partitions and 54% at the top. With the areas of the routed design (run R05
+in the run records), the formula gives:
+
+=============================================  ============
+Part                                           Area (mm2)
+=============================================  ============
+eleven SRAMs                                   3.036
+four lanes at 60% (1,032.24 x 231.20 um each)  0.955
+top cells, 0.1890 mm2 at 54%                   0.350
+total                                          4.341
+=============================================  ============
+
+At an aspect of 3.5 that is 3,898 x 1,114 um, which cannot hold row N. The
+lanes are held at 60%, and the die is the smallest that holds row N and gives
+the four lanes their area in one band: 4,419.68 x 1,262.76 um (aspect 3.5000,
+5.58 mm2, under the 7 mm2 limit), with 30 um gaps between the lanes and 80 um
+band ends. The top's utilization then comes to 15.0%. Two other arrangements
+of the SRAMs were tried and neither comes near 54%: the tile SRAMs in row S
+(8.0%) and REF23 in row S with narrower channels (18.6%, which did not route
+clean). With channels of zero width the bound would be 47.5%. The shortfall
+is a listed miss.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -304,3 +317,11 @@ Sizing
 ``RULE_CHECKERS`` may lie from 2 to 5. It is set at the first synthesis to
 bring the lane nearest 20,000 cells, and the locked limits allow twice each
 level's estimate (40,000 cells for the lane, 44,000 for the top).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5e1424a, after the first whole sign-off of the
+lane and flat timing across both levels. The outline above was computed at
+that point. From then on an RTL change names, in its commit, the report, the
+review finding or the failing test that calls for it.
