@@ -26,7 +26,7 @@ LANE_VIEWS := $(LANE)/views/pic_lane.lef $(foreach corner,$(CORNERS),$(LANE)/vie
 
 FLOW_COMMON := flow/settings.tcl flow/read_views.tcl constraints/pic_clock.sdc $(LAYOUT_HOOK)
 
-.PHONY: all flow lane top synth pictures timing clocks flat-timing views clean clean-lane clean-top FORCE
+.PHONY: all flow lane top synth pictures timing clocks flat-timing sram-pins views clean clean-lane clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -75,7 +75,7 @@ $(TOP)/macros/%.lef: $(SRAM_VIEWS)/lef/%.lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Layout stages, the same at both levels
-build/%/1_floorplan.odb: build/%/synth.v flow/floorplan_%.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+build/%/1_floorplan.odb: build/%/synth.v flow/floorplan_%.tcl flow/sram_drivers.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,1_floorplan,$(call layout,$*,flow/floorplan_$*.tcl,1_floorplan))
 
 build/%/2_pdn.odb: build/%/1_floorplan.odb flow/pdn_%.tcl $(FLOW_COMMON) FORCE
@@ -84,7 +84,7 @@ build/%/2_pdn.odb: build/%/1_floorplan.odb flow/pdn_%.tcl $(FLOW_COMMON) FORCE
 build/%/3_scan.odb: build/%/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(call hashed,$*,3_scan,$(call layout,$*,flow/scan_swap.tcl,3_scan))
 
-build/%/4_gplace.odb: build/%/3_scan.odb flow/gplace.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+build/%/4_gplace.odb: build/%/3_scan.odb flow/gplace.tcl flow/sram_drivers.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,4_gplace,$(call layout,$*,flow/gplace.tcl,4_gplace))
 
 build/%/5_dplace.odb: build/%/4_gplace.odb flow/dplace.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
@@ -93,7 +93,8 @@ build/%/5_dplace.odb: build/%/4_gplace.odb flow/dplace.tcl constraints/%.func.sd
 build/%/6_cts.odb: build/%/5_dplace.odb flow/cts.tcl flow/clock_tree.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,6_cts,$(call layout,$*,flow/cts.tcl,6_cts))
 
-build/%/7_groute.odb: build/%/6_cts.odb flow/groute.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+build/%/7_groute.odb: build/%/6_cts.odb flow/groute.tcl flow/clock_tree.tcl flow/sram_drivers.tcl constraints/%.func.sdc \
+		$(FLOW_COMMON) FORCE
 	$(call hashed,$*,7_groute,$(call layout,$*,flow/groute.tcl,7_groute))
 
 build/%/8_droute.odb: build/%/7_groute.odb flow/droute.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
@@ -146,10 +147,18 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	$(eval $(call final_checks,$(level),$(mode),$(corner))))))
 
+# Slew at the SRAMs' address and mask pins at the slow corner, with each pin's driver
+SRAM_PINS := $(TOP)/reports/sram_pins_ss_100C_1v60.txt
+$(SRAM_PINS): $(TOP)/final.odb $(TOP)/final_ss_100C_1v60.spef flow/sram_pins.tcl flow/sram_drivers.tcl \
+		constraints/pic_top.func.sdc $(FLOW_COMMON) $(LANE_VIEWS) FORCE
+	$(call hashed,pic_top,sram_pins,$(call check,pic_top,flow/sram_pins.tcl,sram_pins))
+
+sram-pins: $(SRAM_PINS)
+
 clocks: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	build/$(level)/reports/clock_$(mode)_$(corner).txt)))
 timing: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
-	build/$(level)/reports/timing_$(mode)_$(corner).txt)))
+	build/$(level)/reports/timing_$(mode)_$(corner).txt))) $(SRAM_PINS)
 
 # Flat timing of both levels on their extracted parasitics, one session for each mode and corner: setup and hold at
 # the slow corner, hold at the fast one. Each session checks the lane's port budgets in all four placements too.

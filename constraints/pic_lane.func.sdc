@@ -40,7 +40,9 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 #
 # The chains run from the top's west pins straight through the lanes, with no top register between, so the top's
 # own 3.6 ns and 4.1 ns port budgets and up to 3.5 mm of wire land on these ports. Flat timing across both levels
-# saw them at 4.4 to 6.7 ns in the four placements (slow corner, extracted), so they get 7.5 ns each way. The lane
-# keeps 1.3 ns for its scan input buffer and first flop, and for its last flop and output buffer.
+# saw the inputs at 4.4 to 7.0 ns and the outputs at 5.1 to 6.7 ns in the four placements (slow corner, extracted).
+# The inputs get 7.5 ns, which leaves the lane 1.3 ns for its input buffer and first flop. The outputs get 7.0 ns,
+# because the last flop of a chain also drives its own logic: from the lane's mean clock edge it takes 1.7 ns to the
+# pin (0.2 ns of later clock, 0.8 ns from clock to output and two buffers), and 7.0 ns leaves the lane 1.8 ns.
 set_input_delay {*}$outside -max 7.5 [get_ports scan_in*]
-set_output_delay {*}$outside -max 7.5 [get_ports scan_out*]
+set_output_delay {*}$outside -max 7.0 [get_ports scan_out*]

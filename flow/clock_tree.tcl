@@ -64,3 +64,84 @@ proc sharpen_clock_tree {aim} {
     }
     return $resized
 }
+
+# Splits the tree nets that stay over the aim with their driver at the largest size: a copy of the driver, fed from
+# the same net and placed beside it, takes part of the loads. Those are the loads across the lane band where the net
+# reaches round it (0.8 to 1.2 mm of wire), else the farther half along the net's longer side. The copy adds no stage,
+# so the balance of the tree holds. Returns the count.
+proc split_clock_nets {aim} {
+    global lane_instances clock_upsizes
+    set block [ord::get_db_block]
+    set band {}
+    foreach inst [$block getInsts] {
+        if {[string match $lane_instances [$inst getName]]} {
+            set band [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+        }
+    }
+    set split 0
+    foreach entry [clock_tree_pins] {
+        lassign $entry kind pin
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$driver getMaster] getName]
+        if {$kind ne "output" || ![regexp {__(clk)?(buf|inv)_} $master] || [dict exists $clock_upsizes $master]} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        set slews [lmap load $loads {get_property $load slew_max}]
+        if {[llength $loads] < 2 || [tcl::mathfunc::max {*}$slews] <= $aim} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+        set placed {}
+        foreach load $loads {
+            set iterm [sta::sta_to_db_pin $load]
+            lassign [$iterm getAvgXY] -> load_x load_y
+            lappend placed [list $load_x $load_y $iterm]
+        }
+        set far {}
+        if {[llength $band]} {
+            lassign $band bottom top
+            foreach entry $placed {
+                set load_y [lindex $entry 1]
+                if {($y < $bottom && $load_y > $top) || ($y > $top && $load_y < $bottom)} {
+                    lappend far [lindex $entry 2]
+                }
+            }
+        }
+        if {![llength $far] || [llength $far] == [llength $loads]} {
+            set xs [lmap entry $placed {lindex $entry 0}]
+            set ys [lmap entry $placed {lindex $entry 1}]
+            set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set axis [expr {$wide >= $tall ? 0 : 1}]
+            set own [lindex [list $x $y] $axis]
+            set placed [lsort -integer -index $axis $placed]
+            set half [expr {[llength $placed] / 2}]
+            set low [lrange $placed 0 [expr {$half - 1}]]
+            set high [lrange $placed $half end]
+            set side [expr {abs([lindex $low 0 $axis] - $own) > abs([lindex $high end $axis] - $own) ? $low : $high}]
+            set far [lmap entry $side {lindex $entry 2}]
+        }
+        set name [$driver getName]_split
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        foreach iterm [$driver getITerms] {
+            set other [$copy findITerm [[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal]} {
+                $other connect [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                $other connect $net
+            }
+        }
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        incr split
+    }
+    global_connect
+    return $split
+}

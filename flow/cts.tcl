@@ -26,6 +26,10 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
 }
+if {$clock_split} {
+    estimate_parasitics -placement
+    puts "Clock tree: [split_clock_nets $clock_slew_aim] nets split"
+}
 detailed_placement
 
 # SRAM write clocks reach round the macro to its far edge, and their wires' resistance alone slowed the edge past the

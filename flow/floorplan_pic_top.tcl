@@ -173,8 +173,9 @@ puts "Bands: row S top [format %.2f $south_top], lanes [format %.2f $lane_y] to 
 # stay wide enough for taps.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# The gaps between lanes and the ends of the band carry every wire that crosses the band, so no cell is placed there and
-# their rows lose their taps
+# The gaps between lanes and the ends of the band carry every wire that crosses the band, so no cell is placed there.
+# Their row segments go too, with any tap in them, so that the grid puts no rails or vias there and no row is left
+# without a tap.
 set band_bottom [expr {round($lane_y * $dbu)}]
 set band_top [expr {round(($lane_y + $lane_height) * $dbu)}]
 set edges [list [$core xMin]]
@@ -182,18 +183,25 @@ foreach x $lane_x {
     lappend edges [expr {round($x * $dbu)}] [expr {round(($x + $lane_width) * $dbu)}]
 }
 lappend edges [$core xMax]
+proc inside {box west east bottom top} {
+    expr {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $bottom && [$box yMax] <= $top}
+}
+set removed 0
 foreach {west east} $edges {
     odb::dbBlockage_create $block $west $band_bottom $east $band_top
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [inside [$inst getBBox] $west $east $band_bottom $band_top]} {
             odb::dbInst_destroy $inst
         }
     }
+    foreach row [$block getRows] {
+        if {[inside [$row getBBox] $west $east $band_bottom $band_top]} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
 }
+puts "Lane band: $removed row segments removed over its gaps and ends"
 
 # Pins: clock and reset at the middle of the north edge, each head's bus over and under its lane, the defect link
 # east and scan west
@@ -224,6 +232,22 @@ foreach port [get_ports *] {
     }
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 40
+
+# SRAM pin drivers. Each address and mask pin of an SRAM has its own inverter in the wrapper, which repair would
+# otherwise resize, merge or move away from the pin, so the inverter and its net to the pin are held from here on.
+source flow/sram_drivers.tcl
+set drivers {}
+foreach entry [sram_pin_drivers] {
+    lassign $entry iterm driver
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$driver eq "NULL" || ![regexp {(address|mask)_driver} [$driver getName]] || $driver in $drivers} {
+        error "$pin has no driver of its own from the SRAM wrapper"
+    }
+    lappend drivers $driver
+    $driver setDoNotTouch 1
+    [$iterm getNet] setDoNotTouch 1
+}
+puts "SRAM pin drivers held: [llength $drivers]"
 
 # Utilization of the top: its own cells over the core that the macros leave, each flop counted as its scan twin
 set cell_area 0.0

@@ -10,6 +10,10 @@ free_scan_enable
 set_routing_layers -signal met1-$top_layer
 global_placement -density $place_density -timing_driven
 
+# SRAM pin drivers beside their pins, before repair sees the nets into them
+source flow/sram_drivers.tcl
+puts "SRAM pin drivers placed: [place_sram_drivers]"
+
 # Chains by location. Scan pins on the north or south edge (the lane) cut the flops into as many columns as there are
 # chains, pins on the west edge (the top) into stripes. Each group is taken out along one half and back along the
 # other in bands four rows or 11 um wide, so that its chain starts and ends at the edge that holds the scan pins, and

@@ -26,6 +26,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
+source flow/sram_drivers.tcl
+puts "SRAM pin drivers: [tie_sram_drivers] tie cells of their own"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repair.rpt
 

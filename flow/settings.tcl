@@ -171,13 +171,16 @@ set extraction_rules [list \
 # enables of its clock gates, which sit early in the tree and missed by 0.1 ns on a tree built for balance alone; the
 # top's tree is built for balance alone, which took its registers' spread from 0.67 to 0.48 ns at the slow corner.
 # The top's leaf clusters are held to 150 um across, so that none reaches over the lane band: one that did left a
-# 0.2 pF net that no buffer drove under 0.32 ns.
+# 0.2 pF net that no buffer drove under 0.32 ns. Tree nets that still come out over the aim at the top with the
+# largest driver (a gated branch with sinks on both sides of the band, or 0.8 mm of wire) are split after the tree;
+# the lane's shorter nets stay under it.
 if {$design eq "pic_lane"} {
     set clock_window 0.30
     set clock_skew_limit 0.15
     set clock_buffer_distance 250
     set clock_cluster_diameter {}
     set clock_balance_only 0
+    set clock_split 0
     set top_layer $lane_top_layer
     set layer_adjustments $lane_layer_adjustments
     set chains $lane_chains
@@ -188,6 +191,7 @@ if {$design eq "pic_lane"} {
     set clock_buffer_distance 500
     set clock_cluster_diameter 150
     set clock_balance_only 1
+    set clock_split 1
     set top_layer $top_top_layer
     set layer_adjustments $top_layer_adjustments
     set chains $top_chains

@@ -33,7 +33,7 @@ model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 7.5]
-output_ns = [0.0, 7.5]
+output_ns = [0.0, 7.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
