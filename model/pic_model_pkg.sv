@@ -157,6 +157,8 @@ package pic_model_pkg;
 
     // suppression, one count per reading of the line rule
     int suppress[3];
+    int marked_edge;
+    beat_t beat_now;
 
     // results
     expected_record records[$];
@@ -197,6 +199,8 @@ package pic_model_pkg;
       ends_seen = 0;
       ends_made = 0;
       foreach (suppress[i]) suppress[i] = 0;
+      marked_edge = -1;
+      beat_now = '0;
       last_end = null;
       last_end_edge = 0;
       foreach (made_by_class[i]) made_by_class[i] = 0;
@@ -313,6 +317,7 @@ package pic_model_pkg;
       end else begin
         in_reset = 0;
         if (started) begin
+          for (int h = 0; h < HEADS; h++) head[h].beat_now = beats[h];
           for (int h = 0; h < HEADS; h++) flush_tick(head[h]);
           for (int h = 0; h < HEADS; h++)
             if (beats[h].valid && !beats[h].packet) pixel_beat(head[h], beats[h]);
@@ -490,8 +495,20 @@ package pic_model_pkg;
     endfunction
 
     function void mark_bad_line(head_state state);
-      foreach (state.suppress[k]) state.suppress[k] = 8;
       if (state.live != null) state.live.checked = 0;
+      if (state.marked_edge == edge_number) return;
+      foreach (state.suppress[k]) state.suppress[k] = 8;
+      state.marked_edge = edge_number;
+    endfunction
+
+    // The line-length error that the pixel beat of this edge makes, if any:
+    // 1 for a line cut by the next start, 2 for an error within the line
+    function int length_error_now(head_state state);
+      beat_t b = state.beat_now;
+      if (!b.valid || b.packet || !state.open || !state.in_line) return 0;
+      if (b.line) return state.beat_count < BEATS ? 1 : 0;
+      if (state.beat_count >= BEATS) return state.overlong ? 0 : 2;
+      return b.stripe && state.beat_count != BEATS - 1 ? 2 : 0;
     endfunction
 
     // The 8 lines after a bad line can be counted three ways: every line
@@ -550,8 +567,18 @@ package pic_model_pkg;
       line = index / BEATS + 1;
       c = index % BEATS;
       centre = s.lines - 5 + line;
+      // A flush line that starts with a line-length error is processed while
+      // the bad line or the one after it is live. After a cut it is one of the
+      // next 8 lines; beside a line that is still live it is not counted.
       if (c == 0) begin
-        s.status = line_event(state, 0, 1);
+        case (length_error_now(state))
+          1: begin
+            mark_bad_line(state);
+            s.status = line_event(state, 0, 1);
+          end
+          2: s.status = LINE_SUPPRESSED;
+          default: s.status = line_event(state, 0, 1);
+        endcase
         open_window_line(state, s, centre);
       end
       window_beat(state, s, centre, c);

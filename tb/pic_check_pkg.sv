@@ -19,6 +19,10 @@ package pic_check_pkg;
     int last_transfer_edge;
     int counter_records;
     int by_class[16];
+    int ends_counted;
+    int ends_merged;
+    int most_merged;
+    int last_end_number;
 
     function new(int head_in);
       head = head_in;
@@ -33,6 +37,10 @@ package pic_check_pkg;
       last_transfer_edge = -1000000;
       counter_records = 0;
       foreach (by_class[i]) by_class[i] = 0;
+      ends_counted = 0;
+      ends_merged = 0;
+      most_merged = 0;
+      last_end_number = -1;
     endfunction
 
     function void restart();
@@ -44,6 +52,9 @@ package pic_check_pkg;
       optional_skipped = 0;
       lost_saturated = 0;
       mark_value = 0;
+      ends_counted = 0;
+      ends_merged = 0;
+      last_end_number = -1;
     endfunction
   endclass
 
@@ -196,6 +207,16 @@ package pic_check_pkg;
                          b.head, describe(r), taken_edge, count,
                          comp_zero ? "0" : (comp_open ? "any" : "1"),
                          checked_zero ? "0" : (checked_open ? "any" : "1")));
+        // the stripe numbers of successive ends step by the count, below saturation
+        if (r[18:16] != 7 && ((int'(r[15:0]) - b.last_end_number - int'(r[18:16])) & 16'hffff) != 0)
+          fail($sformatf("head %0d: stripe end %s follows stripe %0d", b.head, describe(r), b.last_end_number));
+        if (r[18:16] == 7 && ((int'(r[15:0]) - b.last_end_number) & 16'hffff) < 7)
+          fail($sformatf("head %0d: saturated stripe end %s follows stripe %0d", b.head, describe(r),
+                         b.last_end_number));
+        b.last_end_number = r[15:0];
+        b.ends_counted += r[18:16];
+        b.ends_merged += merged;
+        if (merged > b.most_merged) b.most_merged = merged;
         b.mark_value = 0;
       end else if (is_status && kind == 1) begin
         b.mark_value = r[6:0];
@@ -216,6 +237,10 @@ package pic_check_pkg;
       if (!is_status && b.lost_reported > b.lost_skipped + b.optional_skipped)
         fail($sformatf("head %0d: %0d records reported lost before %s, only %0d missing", b.head,
                        b.lost_reported, describe(r), b.lost_skipped + b.optional_skipped));
+      // a defect record is kept only once every loss before it has been reported
+      if (!is_status && !b.lost_saturated && b.lost_reported < b.lost_skipped)
+        fail($sformatf("head %0d: %s kept after %0d records were lost, %0d reported", b.head, describe(r),
+                       b.lost_skipped, b.lost_reported));
       return MATCH_DONE;
     endfunction
 
@@ -312,6 +337,13 @@ package pic_check_pkg;
           fail($sformatf("head %0d: never took %s, made at edge %0d", h, describe(e.value), e.made_edge));
           break;
         end
+        // every stripe ended is in exactly one stripe-end record
+        if (b.ends_merged != state.ends_made)
+          fail($sformatf("head %0d: stripe-end records cover %0d stripes, %0d ended", h, b.ends_merged,
+                         state.ends_made));
+        if (b.most_merged <= 7 && b.ends_counted != b.ends_merged)
+          fail($sformatf("head %0d: stripe counts add up to %0d, %0d stripes ended", h, b.ends_counted,
+                         b.ends_merged));
         // optional records may have been made and lost, or never made
         if (b.lossy && (b.lost_reported > b.lost_skipped + b.optional_skipped ||
                         (!b.lost_saturated && b.lost_reported < b.lost_skipped)))

@@ -48,6 +48,17 @@ package pic_stim_pkg;
     return element;
   endfunction
 
+  // A random element of at least 2 positions, of a density within the bounds
+  function automatic logic [24:0] random_element(prng rng, int low = 15, int high = 90);
+    logic [24:0] element;
+    int density = rng.range(low, high);
+    do begin
+      element = '0;
+      for (int i = 0; i < 25; i++) element[i] = rng.below(100) < density;
+    end while ($countones(element) < 2);
+    return element;
+  endfunction
+
   function automatic logic [26:0] rule_setting(logic [24:0] element, bit polarity, bit enable);
     return {enable, polarity, element};
   endfunction
@@ -167,17 +178,33 @@ package pic_stim_pkg;
     int x_offset;
     int y_offset;
     feature_rect rects[$];
-    int noise_percent;
-    int noise_from;
+    int noise_percent[$];
+    int noise_from[$];
+    int noise_to[$];
     longint unsigned noise_seed;
+    line_t drawn[int];
+    bit inverted;
 
     function new(tile_layout layout_in, int x_offset_in, int y_offset_in);
       layout = layout_in;
       x_offset = x_offset_in;
       y_offset = y_offset_in;
-      noise_percent = 0;
-      noise_from = 0;
       noise_seed = 0;
+      inverted = 0;
+    endfunction
+
+    // Speckles on a share of the beats of lines from_line to to_line - 1
+    function void add_noise(int percent, int from_line, int to_line);
+      noise_percent.push_back(percent);
+      noise_from.push_back(from_line);
+      noise_to.push_back(to_line);
+    endfunction
+
+    // Pixels drawn one by one; off the line or the stripe they are dropped
+    function void draw(int x, int y);
+      if (x < 0 || x >= PIXELS || y < 0) return;
+      if (!drawn.exists(y)) drawn[y] = '0;
+      drawn[y][x] = 1;
     endfunction
 
     function void add_rect(int x0, int x1, int y0, int y1, bit value);
@@ -223,15 +250,18 @@ package pic_stim_pkg;
         if (y >= r.y0 && y <= r.y1)
           for (int x = r.x0; x <= r.x1; x++) pixels[x] = r.value;
       end
-      if (noise_percent > 0 && y >= noise_from) begin
-        prng speckle = new(noise_seed * 7919 + longint'(y));
-        for (int c = 0; c < BEATS; c++)
-          if (speckle.below(100) < noise_percent) begin
-            int x = 8*c + speckle.below(7);
-            pixels[x] = 1;
-            if (speckle.below(2) == 0) pixels[x + 1] = 1;
-          end
-      end
+      foreach (noise_percent[n])
+        if (y >= noise_from[n] && y < noise_to[n]) begin
+          prng speckle = new(noise_seed * 7919 + longint'(y));
+          for (int c = 0; c < BEATS; c++)
+            if (speckle.below(100) < noise_percent[n]) begin
+              int x = 8*c + speckle.below(7);
+              pixels[x] = 1;
+              if (speckle.below(2) == 0) pixels[x + 1] = 1;
+            end
+        end
+      if (drawn.exists(y)) pixels = pixels | drawn[y];
+      if (inverted) pixels = ~pixels;
       return pixels;
     endfunction
   endclass

@@ -13,6 +13,7 @@ module pic_tb;
   localparam int SPACES = 3;
   localparam int MIXED = 4;
   localparam int LEVEL = 5;
+  localparam int OFF = 6;
   localparam int RESET_LENGTH = 8;
   localparam int FAILURE_LIMIT = 40;
 
@@ -371,10 +372,74 @@ module pic_tb;
     return p;
   endfunction
 
+  // Copies of an element in rows of copies 5 lines apart, overhanging the
+  // line ends and the stripe's first and last lines. A third are exact, and
+  // the opening keeps them whole since they erode at one point only. The
+  // others lack one position, so they erode nowhere and are flagged whole.
+  // The missing position and the pixel alignment to the beat run through
+  // every pair, so that each erosion term of each window position is the
+  // only one to fail somewhere. Features are drawn as the checker sees them
+  // and inverted for polarity 1.
+  function automatic stripe_pattern element_pattern(int lines, logic [24:0] element, bit polarity);
+    stripe_pattern p = new(null, 0, 0);
+    int points[$];
+    int pairs[$];
+    int exact = 0;
+    for (int i = 0; i < 25; i++) if (element[i]) points.push_back(i);
+    p.inverted = polarity;
+    for (int y = rng.range(-2, -1); y <= lines + 1; y += 5) begin
+      int flagged = 0;
+      for (int x = rng.range(-2, 5); x <= PIXELS + 1; x += rng.range(36, 84)) begin
+        int missing = -1;
+        int alignment;
+        if (flagged >= 36 || rng.below(3) == 0) begin
+          alignment = exact % 8;
+          exact++;
+        end else begin
+          if (pairs.size() == 0) begin
+            for (int n = 0; n < 8 * points.size(); n++) pairs.push_back(n);
+            pairs.shuffle();
+          end
+          alignment = pairs[0] % 8;
+          missing = points[pairs[0] / 8];
+          void'(pairs.pop_front());
+          flagged++;
+        end
+        x += (alignment - x) & 7;
+        foreach (points[i])
+          if (points[i] != missing) p.draw(x + points[i] % 5 - 2, y + points[i] / 5 - 2);
+      end
+    end
+    return p;
+  endfunction
+
+  // Checker k of head h gets an element at polarity 0 and, in another run,
+  // one at polarity 1 that holds every position that the first lacks
+  function automatic logic [24:0] head_element(int h, int k, bit polarity);
+    prng source = new(longint'(seed) * 7907 + longint'(10 * h + k));
+    logic [24:0] element = random_element(source, 35, 65);
+    logic [24:0] shared = random_element(source, 30, 50);
+    while ($countones(element) > 23) element = random_element(source, 35, 65);
+    return polarity ? ~element | (element & shared) : element;
+  endfunction
+
+  // Stripes of element copies with one checker enabled in each
+  task automatic element_stripes(bit polarity);
+    for (int h = 0; h < HEADS; h++)
+      for (int k = 0; k < CHECKERS; k++) begin
+        logic [26:0] setting[CHECKERS];
+        int index = (k + h) % CHECKERS;
+        logic [24:0] element = head_element(h, index, polarity);
+        foreach (setting[j]) setting[j] = rule_setting(random_element(rng), rng.below(2), 0);
+        setting[index] = rule_setting(element, polarity, 1);
+        driver[h].rules(setting);
+        driver[h].stripe(element_pattern(12, element, polarity), 12);
+      end
+  endtask
+
   function automatic stripe_pattern noise_pattern(int percent, int from_line);
     stripe_pattern p = new(null, 0, 0);
-    p.noise_percent = percent;
-    p.noise_from = from_line;
+    p.add_noise(percent, from_line, 1 << 30);
     p.noise_seed = rng.next();
     return p;
   endfunction
@@ -479,6 +544,8 @@ module pic_tb;
         send_preset(h, order[(s + h) % 5]);
         driver[h].stripe(feature_pattern(12), 12, h % 2 == 1 ? 4 : 0);
       end
+
+    element_stripes(0);
     wait_idle();
     upload_tile(0, layout[0], 256, 10);
     upload_tile(1, layout[1], 256, 10);
@@ -562,8 +629,68 @@ module pic_tb;
       if (y == 1) send_preset(3, SPACES);
     end
     d.stripe(scatter_pattern(5, 5), 5);
+
+    for (int h = 0; h < HEADS; h++) handover(h);
+
+    // polarity 1 stripes follow each other, so that the lines before each
+    // stripe hold a set background
+    element_stripes(1);
     wait_idle();
   endtask
+
+  // Stripe B follows A at once, with settings staged during A. A's closing
+  // beat 511 is still opened with A's settings, and B's first record, at
+  // beat 0, comes after A's stripe end.
+  function automatic void handover(int h);
+    logic [26:0] first[CHECKERS];
+    logic [26:0] second[CHECKERS];
+    stripe_pattern a = new(null, 0, 0);
+    stripe_pattern b = new(null, 0, 0);
+    int last = 8 + h;
+    foreach (first[k]) begin
+      first[k] = rule_setting(box_element(3, 3), 0, 0);
+      second[k] = first[k];
+    end
+    case (h)
+      0: begin
+        // a legal 5-pixel line, flagged at 4089 and 4093 if opened with a 3x3 dilation
+        first[0] = rule_setting(box_element(5, 5), 0, 1);
+        second[0] = rule_setting(box_element(3, 3), 0, 1);
+        a.add_rect(4089, 4093, last - 6, last, 1);
+        b.add_rect(3, 4, 0, 1, 1);
+      end
+      1: begin
+        // a bump on a 3-pixel line that a 5x5 dilation would cover
+        first[1] = rule_setting(box_element(3, 3), 0, 1);
+        second[1] = rule_setting(box_element(5, 5), 0, 1);
+        a.add_rect(4088, 4090, last - 6, last, 1);
+        a.add_rect(4091, 4091, last, last, 1);
+        b.add_rect(3, 3, 0, 1, 1);
+      end
+      2: begin
+        // a legal 5-pixel space at polarity 1
+        first[3] = rule_setting(box_element(5, 5), 1, 1);
+        second[3] = rule_setting(box_element(3, 3), 1, 1);
+        a.add_rect(0, PIXELS - 1, 0, last, 1);
+        a.add_rect(4090, 4094, last - 6, last, 0);
+        b.add_rect(0, PIXELS - 1, 0, 5, 1);
+        b.add_rect(3, 3, 0, 0, 0);
+      end
+      default: begin
+        // a checker that B disables still flags A's closing beat
+        first[2] = rule_setting(box_element(5, 5), 0, 1);
+        second[4] = rule_setting(box_element(2, 2), 0, 1);
+        a.add_rect(4092, 4093, last - 1, last, 1);
+        b.add_rect(3, 3, 0, 1, 1);
+      end
+    endcase
+    driver[h].rules(first);
+    for (int y = 0; y <= last; y++) begin
+      driver[h].line(a, y, y == 0, y == last);
+      if (y == 3) driver[h].rules(second);
+    end
+    driver[h].stripe(b, 6);
+  endfunction
 
   // Records lost and merged while the east link is held back
   task automatic test_flood();
@@ -577,11 +704,13 @@ module pic_tb;
       driver[h].hold_until(start);
       for (int s = 0; s < 20; s++) begin
         int lines = s == 7 ? 10 : 4;
-        driver[h].stripe(h < 2 ? noise_pattern(70, 0) : scatter_pattern(lines, 2), lines);
+        // a counter dump waits behind the held link
+        if (s == 9) driver[h].packet(single_packet(8'h60));
+        driver[h].stripe((s + h) % 2 == 0 ? noise_pattern(70, 0) : scatter_pattern(lines, 2), lines);
       end
     end
     ready.stall(start + 3000, start + 9000);
-    ready.stall(start + 13000, start + 30000);
+    ready.stall(start + 13000, start + 37000);
     wait_idle();
   endtask
 
@@ -589,24 +718,40 @@ module pic_tb;
   task automatic test_long();
     stripe_pattern quiet;
     stripe_pattern busy;
+    stripe_pattern flood;
     int start;
     model.dense_allowed = 1;
     board.board[1].lossy = 1;
-    send_preset(0, PLAN);
-    send_preset(1, PLAN);
+    board.board[2].lossy = 1;
+    board.board[3].lossy = 1;
+    for (int h = 0; h < HEADS; h++) send_preset(h, h == 3 ? SWAP : PLAN);
     quiet = new(null, 0, 0);
     scatter(quiet, 14, 0, 499);
     scatter(quiet, 22, 560, 1539);
     scatter(quiet, 2, 1536, 1539);
     busy = noise_pattern(70, 505);
+    busy.noise_to[0] = 512;
+    busy.add_noise(10, 517, 1 << 30);
     scatter(busy, 6, 0, 500);
     wait_idle();
     start = edge_number + 20;
     driver[0].hold_until(start);
     driver[0].stripe(quiet, 1540);
+    // The link is held from just before the noise until after the mark of
+    // centre line 512, which waits behind the records lost to the noise.
+    // Sparse defects follow as soon as the link is released.
     driver[1].hold_until(start);
-    driver[1].stripe(busy, 520);
-    ready.stall(start + 513 * BEATS, start + 529 * BEATS);
+    driver[1].stripe(busy, 540);
+    driver[3].hold_until(start + 3);
+    driver[3].stripe(busy, 540);
+    ready.stall(start + 506 * BEATS, start + 520 * BEATS);
+
+    // the lost count saturates while one lost-records record waits
+    flood = noise_pattern(90, 600);
+    flood.noise_to[0] = 680;
+    driver[2].hold_until(start + 5);
+    driver[2].stripe(flood, 700);
+    ready.stall(start + 600 * BEATS, start + 686 * BEATS);
     wait_idle();
   endtask
 
@@ -615,6 +760,7 @@ module pic_tb;
     int start;
     int address;
     stripe_pattern p;
+    tile_layout stepped;
     ready.low_percent = 3;
     ready.burst_max = 4;
 
@@ -716,6 +862,28 @@ module pic_tb;
     driver[3].hold_until(start + 1);
     driver[3].stripe(tile_pattern(1, 7, 33, 6, 3), 6);
     wait_idle();
+
+    // Stripes that end where the next one starts, at once or after idle
+    // cycles, flush with the tile rows that follow their last line. The
+    // tracks of this tile step by 8 pixels between its two halves, so a
+    // flush row taken from the wrong half is seen.
+    stepped = new();
+    foreach (stepped.row[y]) stepped.row[y] = y < 32 ? {8{16'h00ff}} : {8{16'hff00}};
+    upload_tile(0, stepped, 128, 0);
+    upload_tile(1, stepped, 384, 0);
+    for (int h = 0; h < HEADS; h++) begin
+      send_preset(h, OFF);
+      driver[h].offset(h, 9 * h + 20);
+    end
+    wait_idle();
+    for (int h = 0; h < HEADS; h++) begin
+      p = new(stepped, h, 9 * h + 20);
+      for (int y = 0; y < 12 + h; y++) driver[h].line(p, y, y == 0, 0);
+      for (int y = 0; y < 9; y++) driver[h].line(p, y, y == 0, 0);
+      driver[h].idle_for(40 * h + 1);
+      driver[h].stripe(p, 6);
+    end
+    wait_idle();
   endtask
 
   // A tile word with the inner bit set on its first or second background pixel
@@ -751,6 +919,15 @@ module pic_tb;
     p = scatter_pattern(12, 10);
     for (int y = 0; y < 12; y++) d.line(p, y, y == 0, y == 11, 0, 3, y == 5 ? BEATS + 3 : BEATS);
     d.packet(single_packet(8'h60));
+    d.idle_for(2400);
+    d.packet(single_packet(8'h60));
+
+    // then a line cut in the cycle in which a flush line starts
+    d.stripe(scatter_pattern(6, 6), 6);
+    d.idle_for(100);
+    p = scatter_pattern(8, 8);
+    d.line(p, 0, 1, 0, 0, 3, 412);
+    for (int y = 1; y < 8; y++) d.line(p, y, 0, y == 7);
     d.idle_for(2400);
     d.packet(single_packet(8'h60));
 
@@ -947,6 +1124,49 @@ module pic_tb;
       driver[h].packet(single_packet(8'h60));
     end
     wait_idle();
+
+    reset_sweep();
+  endtask
+
+  // Resets that land in each cycle from 4 before to 11 after a cut line, and
+  // from 2 before to 9 after a stripe end. Each round resets once, and each
+  // head places its event its own number of edges before the first low edge.
+  // The last stripes check that nothing of the cut traffic outlives a reset.
+  task automatic reset_sweep();
+    int first_low = edge_number + 5000;
+    for (int round = 0; round < 10; round++) begin
+      bit cut = round < 4;
+      int spacing = round < 3 ? 2720 : (round < 6 ? 1100 : 4160);
+      for (int h = 0; h < HEADS; h++) begin
+        stripe_pattern p = scatter_pattern(6, 6);
+        int offset = cut ? 4 * round + h - 4 : 4 * ((round - 4) % 3) + h - 2;
+        if (cut) begin
+          // line 5 is cut at beat 100 by the start of line 6
+          driver[h].hold_until(first_low - offset - 5 * BEATS - 100);
+          for (int y = 0; y < 5; y++) driver[h].line(p, y, y == 0, 0);
+          driver[h].line(p, 5, 0, 0, 0, 3, 100);
+          driver[h].line(p, 6, 0, 0, 0, 3, 20);
+        end else if (round < 7) begin
+          // a stripe of 2 lines ends at its end marker
+          driver[h].hold_until(first_low - offset - 2 * BEATS + 1);
+          driver[h].stripe(p, 2);
+        end else begin
+          // a stripe of 4 lines ends after its last flush beat
+          driver[h].hold_until(first_low - offset - 8 * BEATS + 1);
+          driver[h].stripe(p, 4);
+        end
+      end
+      reset_at(first_low, RESET_LENGTH);
+      wait_until_edge(first_low + 2);
+      foreach (driver[h]) driver[h].clear();
+      first_low += RESET_LENGTH + spacing;
+    end
+    for (int h = 0; h < HEADS; h++) begin
+      driver[h].hold_until(first_low - 4000);
+      driver[h].stripe(scatter_pattern(6, 6), 6);
+      driver[h].packet(single_packet(8'h60));
+    end
+    wait_idle();
   endtask
 
   // Random traffic: settings, dumps, tile writes and stripes of any length
@@ -1002,10 +1222,10 @@ module pic_tb;
     foreach (board.board[h]) begin
       head_board b = board.board[h];
       head_state state = model.head[h];
-      $display("head %0d: %0d records taken (%0d counters), classes 0-4 %0d %0d %0d %0d %0d, missing %0d, extra %0d, status %0d; lost %0d; %0d lines checked, busiest %0d",
+      $display("head %0d: %0d records taken (%0d counters), classes 0-4 %0d %0d %0d %0d %0d, missing %0d, extra %0d, status %0d; lost %0d; %0d stripes ended, at most %0d in one record; %0d lines checked, busiest %0d",
                h, b.transfers, b.counter_records, b.by_class[0], b.by_class[1], b.by_class[2], b.by_class[3],
-               b.by_class[4], b.by_class[8], b.by_class[9], b.by_class[15], b.lost_reported, state.checked_lines,
-               state.busiest_line);
+               b.by_class[4], b.by_class[8], b.by_class[9], b.by_class[15], b.lost_reported, b.ends_merged,
+               b.most_merged, state.checked_lines, state.busiest_line);
       if (model_only) begin
         $display("head %0d model: classes 0-4 %0d %0d %0d %0d %0d, missing %0d, extra %0d, status %0d", h,
                  state.made_by_class[0], state.made_by_class[1], state.made_by_class[2], state.made_by_class[3],
