@@ -291,6 +291,10 @@ different heads interleave freely.
   head is lost and counted. A lost-records record is made as soon as the
   count is not zero; it waits like any status record.
 * Waiting records leave in the order lost records, stripe end, line mark.
+* A defect record that is kept follows the lost-records record of every
+  earlier loss of its head, and the stripe numbers of a head's successive
+  stripe-end records step by the second record's stripe count (by at least
+  7 when that count is saturated).
 
 So a stripe controller can place every kept defect record in its stripe and
 line, and the number of records made equals the kept ones plus the lost
