@@ -124,7 +124,7 @@ proc split_clock_nets {aim} {
         }
         set name [$driver getName]_split
         set copy [odb::dbInst_create $block [$driver getMaster] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
         foreach iterm [$driver getITerms] {
             set other [$copy findITerm [[$iterm getMTerm] getName]]
