@@ -173,7 +173,8 @@ set extraction_rules [list \
 # The top's leaf clusters are held to 150 um across, so that none reaches over the lane band: one that did left a
 # 0.2 pF net that no buffer drove under 0.32 ns. Tree nets that still come out over the aim at the top with the
 # largest driver (a gated branch with sinks on both sides of the band, or 0.8 mm of wire) are split after the tree;
-# the lane's shorter nets stay under it.
+# the lane's shorter nets stay under it. The top's hold margin is wider: with 0.10 ns, the rasterizer inputs into the
+# pass-through registers came out 1.6 ps short of hold at ff in sign-off's extraction after detailed routing.
 if {$design eq "pic_lane"} {
     set clock_window 0.30
     set clock_skew_limit 0.15
@@ -192,6 +193,7 @@ if {$design eq "pic_lane"} {
     set clock_cluster_diameter 150
     set clock_balance_only 1
     set clock_split 1
+    set hold_margin 0.20
     set top_layer $top_top_layer
     set layer_adjustments $top_layer_adjustments
     set chains $top_chains

@@ -108,7 +108,7 @@ proc tie_sram_drivers {} {
             lappend sources $source
             set name sram_driver_tie_$tied
             set tie [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$tie findITerm [[$source getMTerm] getName]] connect $net
             $driver setDoNotTouch 0
             $input disconnect
