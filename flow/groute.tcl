@@ -23,7 +23,7 @@ puts "Clock tree: [sharpen_clock_tree $clock_route_slew_aim] drivers upsized on 
 # Repair
 set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 source flow/sram_drivers.tcl

@@ -17,7 +17,7 @@ add_pdn_ring -layers {met4 met5} -widths $top_ring_width -spacings $top_ring_spa
 add_pdn_stripe -layer met1 -width 0.48 -followpins
 add_pdn_stripe -layer met4 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}] \
     -extend_to_core_ring
-add_pdn_stripe -layer met5 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}] \
+add_pdn_stripe -layer met5 -width $top_met5_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}] \
     -extend_to_core_ring
 add_pdn_connect -layers {met1 met4}
 add_pdn_connect -layers {met4 met5}

@@ -109,6 +109,9 @@ set lane_strap_width 1.6
 set lane_strap_pitch 50.0
 set top_strap_width 3.2
 set top_strap_pitch 100.0
+# The lanes draw their current through the top's met5 straps, which run the die's length between the ring's east and
+# west sides; at 3.2 um the static drop reached 2.11% of VPWR over lane 1 against the top's 2% share
+set top_met5_strap_width 4.8
 set top_ring_width 5.0
 set top_ring_spacing 1.7
 
@@ -174,7 +177,11 @@ set extraction_rules [list \
 # 0.2 pF net that no buffer drove under 0.32 ns. Tree nets that still come out over the aim at the top with the
 # largest driver (a gated branch with sinks on both sides of the band, or 0.8 mm of wire) are split after the tree;
 # the lane's shorter nets stay under it. The top's hold margin is wider: with 0.10 ns, the rasterizer inputs into the
-# pass-through registers came out 1.6 ps short of hold at ff in sign-off's extraction after detailed routing.
+# pass-through registers came out 1.6 ps short of hold at ff in sign-off's extraction after detailed routing. The
+# top's design repair keeps a margin on slew and capacitance, because the hold buffers and antenna loads that come
+# after it left three nets up to 3.5% over the limits in sign-off's extraction. Its tree drivers are upsized on the
+# global routes and split after the tree to lower aims, since one gated branch's root net came out at 0.335 ns in
+# the final extraction.
 if {$design eq "pic_lane"} {
     set clock_window 0.30
     set clock_skew_limit 0.15
@@ -182,6 +189,7 @@ if {$design eq "pic_lane"} {
     set clock_cluster_diameter {}
     set clock_balance_only 0
     set clock_split 0
+    set repair_design_options {}
     set top_layer $lane_top_layer
     set layer_adjustments $lane_layer_adjustments
     set chains $lane_chains
@@ -194,6 +202,9 @@ if {$design eq "pic_lane"} {
     set clock_balance_only 1
     set clock_split 1
     set hold_margin 0.20
+    set repair_design_options {-slew_margin 15 -cap_margin 15}
+    set clock_route_slew_aim 0.20
+    set clock_slew_aim 0.15
     set top_layer $top_top_layer
     set layer_adjustments $top_layer_adjustments
     set chains $top_chains
