@@ -18,12 +18,15 @@ R04    3aa93dd  pic_lane   sign-off           +0.704     0       +0.095      0  
 R05    9631480  pic_top    GDS, 3 outlines    +0.339     0       n/a         0 to 145  0-3  5.33-6.72 M
 R06    62d49c3  pic_lane   GDS                +0.097     0       +0.022      0         0    238,654
 R06    62d49c3  pic_top    GDS                +0.836     0       +0.012      0         0    5,581,000
+R07    e110d26  pic_lane   sign-off (PASS)    +0.097     0       +0.015      0         0    238,654
+R07    00509eb  pic_top    sign-off (PASS)    +0.247     0       +0.149      0         0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
 over the three arrangements for overflow (edges short), DRC and die area.
 Synthesis slack (R01) is the synthesis tool's own, with ideal clocks and
-wires by fan-out before any repair. R02 has ideal clocks. R03 is the flow's
-extraction with the kit's rules, R04 the sign-off command's.
+wires by fan-out before any repair. R02 has ideal clocks. R03 and R06 are the
+flow's extraction with the kit's rules, R04 and R07 the sign-off command's,
+over every mode and corner.
 
 Each run has a record of its own in this folder, titled by its run number.
