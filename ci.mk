@@ -7,7 +7,7 @@ CI_LEVELS := pic_lane pic_top
 CI_DIR := build/ci
 
 # Checks of the sources at every landing: the testbench passes, so mutants run too, and coverage joins at RTL freeze
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The flow at full size as far as it goes, with the timing reports of its final layout
 CI_FLOW ?= flow timing
