@@ -363,42 +363,42 @@ line ``l``, beat ``c``, checks centre line ``l-4``, beat ``c``; flush line
 Lane partition ports
 --------------------
 
-``pic_lane`` is instanced four times with no parameter override. Every lane
+``pic_lane`` is ins tanced four times with no parameter override. Every lane
 input comes from a top register and every lane output goes to one, except the
 scan ports, which run straight to the top's pins. The lane
 fills the head field of its records with 0, and the top writes the lane's
 index there.
 
-===================  ====  =====  ============================================================
-Port                 Dir   Width  Meaning
-===================  ====  =====  ============================================================
-``clk``              in    1      clock
-``rst_n``            in    1      lane reset, active low, synchronous (the top's third register)
-``scan_en``          in    1      scan shift enable
-``scan_in``          in    4      scan chain inputs
-``scan_out``         out   4      scan chain outputs (0 in the RTL)
-``win_valid``        in    1      a window beat (live or flush)
-``win_first``        in    1      the window beat is beat 0 of its line
-``win_live``         in    8      live line pixels (0 in a flush beat)
-``win_north``        in    32     the even-line SRAM's four lines, byte ``k`` = ``k``-th newest
-``win_south``        in    32     the odd-line SRAM's four lines, byte ``k`` = ``k``-th newest
-``win_parity``       in    1      bit 0 of the live line's count
-``win_inside``       in    9      row ``r`` (0 = live, 8 = oldest) lies inside the stripe
-``win_check``        in    1      the centre line of this beat is checked
-``win_centre_start`` in    1      the centre line of this beat is the stripe's first line
-``win_end``          in    1      pulse: make the stripe-end record after all earlier beats
-``win_end_short``    in    1      with ``win_end``: the stripe had fewer than 4 lines
-``ref_valid``        in    1      the comparator is on for the window beat 3 cycles earlier
-``ref_inner``        in    8      inner tile bits for that beat's 8 centre pixels
-``ref_outer``        in    8      outer tile bits for that beat's 8 centre pixels
-``cfg_valid``        in    1      settings write to the staged copy
-``cfg_addr``         in    4      checker index ``k`` (0 to 4)
-``cfg_data``         in    27     [24:0] element, [25] polarity, [26] enable
-``cfg_arm``          in    1      copy staged settings to armed (beat 0 of a stripe)
-``rec_valid``        out   1      a record on ``rec_data``
-``rec_data``         out   32     record, head field 0
-``rec_credit``       in    1      one record slot freed in the top
-===================  ====  =====  ============================================================
+====================  ====  =====  ============================================================
+Port                  Dir   Width  Meaning
+====================  ====  =====  ============================================================
+``clk``               in    1      clock
+``rst_n``             in    1      lane reset, active low, synchronous (the top's third register)
+``scan_en``           in    1      scan shift enable
+``scan_in``           in    4      scan chain inputs
+``scan_out``          out   4      scan chain outputs (0 in the RTL)
+``win_valid``         in    1      a window beat (live or flush)
+``win_first``         in    1      the window beat is beat 0 of its line
+``win_live``          in    8      live line pixels (0 in a flush beat)
+``win_north``         in    32     the even-line SRAM's four lines, byte ``k`` = ``k``-th newest
+``win_south``         in    32     the odd-line SRAM's four lines, byte ``k`` = ``k``-th newest
+``win_parity``        in    1      bit 0 of the live line's count
+``win_inside``        in    9      row ``r`` (0 = live, 8 = oldest) lies inside the stripe
+``win_check``         in    1      the centre line of this beat is checked
+``win_centre_start``  in    1      the centre line of this beat is the stripe's first line
+``win_end``           in    1      pulse: make the stripe-end record after all earlier beats
+``win_end_short``     in    1      with ``win_end``: the stripe had fewer than 4 lines
+``ref_valid``         in    1      the comparator is on for the window beat 3 cycles earlier
+``ref_inner``         in    8      inner tile bits for that beat's 8 centre pixels
+``ref_outer``         in    8      outer tile bits for that beat's 8 centre pixels
+``cfg_valid``         in    1      settings write to the staged copy
+``cfg_addr``          in    4      checker index ``k`` (0 to 4)
+``cfg_data``          in    27     [24:0] element, [25] polarity, [26] enable
+``cfg_arm``           in    1      copy staged settings to armed (beat 0 of a stripe)
+``rec_valid``         out   1      a record on ``rec_data``
+``rec_data``          out   32     record, head field 0
+``rec_credit``        in    1      one record slot freed in the top
+====================  ====  =====  ============================================================
 
 Window port rules. Rows are the live line (row 0) and the 8 lines before it.
 With live line count parity ``p``, row ``2k+1`` is ``win_south`` byte ``k``

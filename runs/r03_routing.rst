@@ -25,12 +25,12 @@ Results
 Setup at ss_100C_1v60 and hold at ff_n40C_1v95, on the final layout with the
 flow's own extraction (kit calibre rules), function mode:
 
-=========  ==========  ======  ==========  ========  =========  ========
+=========  ==========  ======  ==========  ========  ==========  ========
 Level      Setup WNS   TNS     Hold WNS    Overflow  Router DRC  Antenna
-=========  ==========  ======  ==========  ========  =========  ========
-pic_lane   +0.550 ns   0       +0.092 ns   0         0          0
-pic_top    +0.266 ns   0       +0.103 ns   0         0          0
-=========  ==========  ======  ==========  ========  =========  ========
+=========  ==========  ======  ==========  ========  ==========  ========
+pic_lane   +0.550 ns   0       +0.092 ns   0         0           0
+pic_top    +0.266 ns   0       +0.103 ns   0         0           0
+=========  ==========  ======  ==========  ========  ==========  ========
 
 Shift mode has +20.5 ns (lane) and +16.9 ns (top) of setup. Clock insertion
 delay at ss: lane registers 2.24 to 2.42 ns (spread 0.18 ns); top registers

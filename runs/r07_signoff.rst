@@ -36,24 +36,24 @@ The top took three whole runs before this one.
 Figures
 -------
 
-==================================  ===============  ===============
-Figure                              pic_lane         pic_top
-==================================  ===============  ===============
-setup slack (worst mode and corner) +0.097 ns        +0.247 ns
-hold slack                          +0.015 ns        +0.149 ns
-clock latency / skew (ss)           2.74 / 0.16 ns   5.05 / 0.62 ns
-clock slew at registers (tt)        121 ps           103 ps
-port skew                           0.085 ns         0.319 ns
-power (workload, tt)                28.5 mW          310.5 mW
-static IR drop                      0.05% (1%)       1.70% (2%)
-lines / branches covered            98.4% / 96.5%    99.5% / 99.1%
-mutants caught, all / control       93% / 85%        93% / 95%
-cells, synthesis / placed           13,589 / 16,751  13,036 / 19,581
-utilization (cells, taps, macros)   70.2%            80.8%
-die                                 1,032.24 x       4,419.68 x
-                                    231.20 um        1,262.76 um
-router / DRC markers                0 / 0            0 / 0
-==================================  ===============  ===============
+===================================  ===============  ===============
+Figure                               pic_lane         pic_top
+===================================  ===============  ===============
+setup slack (worst mode and corner)  +0.097 ns        +0.247 ns
+hold slack                           +0.015 ns        +0.149 ns
+clock latency / skew (ss)            2.74 / 0.16 ns   5.05 / 0.62 ns
+clock slew at registers (tt)         121 ps           103 ps
+port skew                            0.085 ns         0.319 ns
+power (workload, tt)                 28.5 mW          310.5 mW
+static IR drop                       0.05% (1%)       1.70% (2%)
+lines / branches covered             98.4% / 96.5%    99.5% / 99.1%
+mutants caught, all / control        93% / 85%        93% / 95%
+cells, synthesis / placed            13,589 / 16,751  13,036 / 19,581
+utilization (cells, taps, macros)    70.2%            80.8%
+die                                  1,032.24 x       4,419.68 x
+                                     231.20 um        1,262.76 um
+router / DRC markers                 0 / 0            0 / 0
+===================================  ===============  ===============
 
 The top's power includes 267.5 mW of macros: 8 mW for each SRAM, and each
 lane copy at its own run's power. The goals of the top pass: 32.0 pixels a
