@@ -33,7 +33,7 @@ ci:
 	mkdir -p $(CI_DIR)
 	$(MAKE) -k ci-function; function=$$?; \
 	$(MAKE) -k $(CI_FLOW); \
-	$(MAKE) -k ci-early ci-floorplan ci-layout equivalence || exit 1; \
+	$(MAKE) -k ci-early ci-floorplan ci-layout equivalence clocks flat-timing || exit 1; \
 	exit $$function
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
