@@ -18,7 +18,7 @@ records are in `runs/`.
 ## Status
 
 Both levels give SIGNOFF PASS: the lane at commit e110d26 and the top at
-commit 00509eb, whose layouts these are (run R07 in the run records). The
+commit 00509eb, and later commits change no layout (run R07 in the run records). The
 project's own checks pass, except the top's utilization, which misses the
 requirements' 54% and is listed in `signoff/pending`. The RTL is frozen at
 commit 5e1424a. The ECO of the isolated-pixel class has not been taken yet.
