@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.27]
+
+# Outline at RTL freeze: 1,032.24 x 231.20 um, 60% utilization (specification, Sizes). The ECO keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 238660

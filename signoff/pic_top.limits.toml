@@ -66,12 +66,15 @@ figure = "bench_pixels_per_cycle"
 min = 32.0
 
 [[goal]]
-figure = "bench_max_passthrough_cycles"
+figure = "bench_passthrough_cycles"
 max = 4
 
+# Outline at RTL freeze: 4,419.68 x 1,262.76 um, the smallest rectangle at 3.5:1 that holds SRAM row N and the
+# lane band (specification, Sizes). It lies under the 7 mm2 limit. The 54% top utilization that the formula asks
+# for would give 4.34 mm2, which cannot hold row N, so that shortfall stays a listed miss of its own.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5581000
 
 [[goal]]
 figure = "die_aspect"
