@@ -30,6 +30,7 @@
       "rtl/pic_deframer.sv",
       "rtl/pic_east_link.sv",
       "rtl/pic_line_buffer.sv",
+      "rtl/pic_line_writer.sv",
       "rtl/pic_parser.sv",
       "rtl/pic_pass_through.sv",
       "rtl/pic_record_merger.sv",

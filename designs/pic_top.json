@@ -11,6 +11,7 @@
     "rtl/pic_lane.sv",
     "rtl/pic_lane_settings.sv",
     "rtl/pic_line_buffer.sv",
+    "rtl/pic_line_writer.sv",
     "rtl/pic_parser.sv",
     "rtl/pic_pass_through.sv",
     "rtl/pic_record_merger.sv",

@@ -5,6 +5,9 @@
 // column a cycle before the write of the same beat, the read words are captured
 // at the macro pins, and each SRAM's four lines are rotated into age order for
 // the lane. The other window signals are delayed to the same register stage.
+// The odd-line SRAM sits south of the lane band, so its ports, capture and
+// rotation take their control from a second deframer in channel S, and only
+// the head's input beat crosses the band.
 
 module pic_line_buffer (
   input  logic        clk,
@@ -25,6 +28,14 @@ module pic_line_buffer (
   input  logic [8:0]  write_column,
   input  logic [2:0]  write_count,
   input  logic [7:0]  write_pixels,
+
+  input  logic        south_window_valid,
+  input  logic [8:0]  south_window_column,
+  input  logic [2:0]  south_window_count,
+  input  logic        south_write_valid,
+  input  logic [8:0]  south_write_column,
+  input  logic [2:0]  south_write_count,
+  input  logic [7:0]  south_write_pixels,
 
   output logic        win_valid,
   output logic        win_first,
@@ -67,97 +78,98 @@ module pic_line_buffer (
     centre_start2 <= window_centre_start;
   end
 
-  // Stage 2 write
-  logic       store_valid;
-  logic [8:0] store_column;
-  logic [2:0] store_count;
-  logic [7:0] store_pixels;
-  logic       store_clk;
-
-  pic_clock_gate store_gate (
-    .clk         (clk),
-    .enable      (write_valid),
-    .test_enable (scan_en),
-    .gated_clk   (store_clk)
-  );
-
-  always_ff @(posedge store_clk) begin
-    store_column <= write_column;
-    store_count <= write_count;
-    store_pixels <= write_pixels;
-  end
-
-  // Write buffer
-  // A write that meets the read of its own address in one cycle waits here for
-  // a cycle, and later writes queue behind it. This happens while a flush reads
-  // and the next stripe writes the same columns.
-  logic       held_valid;
-  logic [8:0] held_column;
-  logic [2:0] held_count;
-  logic [7:0] held_pixels;
-  logic       pending_valid;
-  logic [8:0] pending_column;
-  logic [2:0] pending_count;
-  logic [7:0] pending_pixels;
-  logic       collide;
-  logic       write_now;
-  logic       hold_load;
-  logic       held_clk;
-
-  assign pending_valid = held_valid | store_valid;
-  assign pending_column = held_valid ? held_column : store_column;
-  assign pending_count = held_valid ? held_count : store_count;
-  assign pending_pixels = held_valid ? held_pixels : store_pixels;
-  assign collide = pending_valid & window_valid & (pending_column == window_column);
-  assign write_now = pending_valid & ~collide;
-  assign hold_load = store_valid & (held_valid ? ~collide : collide);
-
-  pic_clock_gate held_gate (
-    .clk         (clk),
-    .enable      (hold_load),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_column <= store_column;
-    held_count <= store_count;
-    held_pixels <= store_pixels;
-  end
-
   // Stage 2 control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
       end2 <= 1'b0;
       end_short2 <= 1'b0;
-      store_valid <= 1'b0;
-      held_valid <= 1'b0;
     end else begin
       valid2 <= window_valid;
       end2 <= window_end;
       end_short2 <= window_end_short;
-      store_valid <= write_valid;
-      held_valid <= held_valid ? (collide | store_valid) : (store_valid & collide);
+    end
+  end
+
+  // Stage 2 south control
+  logic       south_valid2;
+  logic [2:0] south_count2;
+  logic       south_window2_clk;
+
+  pic_clock_gate south_window2_gate (
+    .clk         (clk),
+    .enable      (south_window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (south_window2_clk)
+  );
+
+  always_ff @(posedge south_window2_clk) begin
+    south_count2 <= south_window_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      south_valid2 <= 1'b0;
+    end else begin
+      south_valid2 <= south_window_valid;
     end
   end
 
   // SRAMs
-  logic [3:0]  write_mask;
-  logic [31:0] write_word;
+  logic        even_write_enable;
+  logic [3:0]  even_write_mask;
+  logic [8:0]  even_write_address;
+  logic [31:0] even_write_data;
+  logic        odd_write_enable;
+  logic [3:0]  odd_write_mask;
+  logic [8:0]  odd_write_address;
+  logic [31:0] odd_write_data;
   logic [31:0] even_read;
   logic [31:0] odd_read;
 
-  assign write_mask = 4'b0001 << pending_count[2:1];
-  assign write_word = {4{pending_pixels}};
+  pic_line_writer #(
+    .PARITY (1'b0)
+  ) even_writer (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read_valid         (window_valid),
+    .read_column        (window_column),
+    .write_valid        (write_valid),
+    .write_column       (write_column),
+    .write_count        (write_count),
+    .write_pixels       (write_pixels),
+    .sram_write_enable  (even_write_enable),
+    .sram_write_mask    (even_write_mask),
+    .sram_write_address (even_write_address),
+    .sram_write_data    (even_write_data)
+  );
+
+  pic_line_writer #(
+    .PARITY (1'b1)
+  ) odd_writer (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read_valid         (south_window_valid),
+    .read_column        (south_window_column),
+    .write_valid        (south_write_valid),
+    .write_column       (south_write_column),
+    .write_count        (south_write_count),
+    .write_pixels       (south_write_pixels),
+    .sram_write_enable  (odd_write_enable),
+    .sram_write_mask    (odd_write_mask),
+    .sram_write_address (odd_write_address),
+    .sram_write_data    (odd_write_data)
+  );
 
   pic_sram_512x32 even_lines (
     .clk           (clk),
     .scan_en       (scan_en),
-    .write_enable  (write_now & ~pending_count[0]),
-    .write_mask    (write_mask),
-    .write_address (pending_column),
-    .write_data    (write_word),
+    .write_enable  (even_write_enable),
+    .write_mask    (even_write_mask),
+    .write_address (even_write_address),
+    .write_data    (even_write_data),
     .read_enable   (window_valid),
     .read_address  (window_column),
     .read_data     (even_read)
@@ -166,12 +178,12 @@ module pic_line_buffer (
   pic_sram_512x32 odd_lines (
     .clk           (clk),
     .scan_en       (scan_en),
-    .write_enable  (write_now & pending_count[0]),
-    .write_mask    (write_mask),
-    .write_address (pending_column),
-    .write_data    (write_word),
-    .read_enable   (window_valid),
-    .read_address  (window_column),
+    .write_enable  (odd_write_enable),
+    .write_mask    (odd_write_mask),
+    .write_address (odd_write_address),
+    .write_data    (odd_write_data),
+    .read_enable   (south_window_valid),
+    .read_address  (south_window_column),
     .read_data     (odd_read)
   );
 
@@ -187,6 +199,8 @@ module pic_line_buffer (
   logic            centre_start3;
   logic [3:0][7:0] north_word;
   logic [3:0][7:0] south_word;
+  logic            south_valid3;
+  logic [2:0]      south_count3;
   logic            north_capture_clk;
   logic            south_capture_clk;
   logic            window3_clk;
@@ -200,7 +214,7 @@ module pic_line_buffer (
 
   pic_clock_gate south_capture_gate (
     .clk         (clk),
-    .enable      (valid2),
+    .enable      (south_valid2),
     .test_enable (scan_en),
     .gated_clk   (south_capture_clk)
   );
@@ -218,6 +232,7 @@ module pic_line_buffer (
 
   always_ff @(posedge south_capture_clk) begin
     south_word <= odd_read;
+    south_count3 <= south_count2;
   end
 
   always_ff @(posedge window3_clk) begin
@@ -234,10 +249,12 @@ module pic_line_buffer (
       valid3 <= 1'b0;
       end3 <= 1'b0;
       end_short3 <= 1'b0;
+      south_valid3 <= 1'b0;
     end else begin
       valid3 <= valid2;
       end3 <= end2;
       end_short3 <= end_short2;
+      south_valid3 <= south_valid2;
     end
   end
 
@@ -253,7 +270,7 @@ module pic_line_buffer (
   logic            window4_clk;
 
   assign north_newest = count3[0] ? count3[2:1] : count3[2:1] - 2'd1;
-  assign south_newest = count3[2:1] - 2'd1;
+  assign south_newest = south_count3[2:1] - 2'd1;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -271,7 +288,7 @@ module pic_line_buffer (
 
   pic_clock_gate south_rotate_gate (
     .clk         (clk),
-    .enable      (valid3),
+    .enable      (south_valid3),
     .test_enable (scan_en),
     .gated_clk   (south_rotate_clk)
   );

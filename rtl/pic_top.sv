@@ -211,6 +211,46 @@ module pic_top (
       .write_count         (write_count),
       .write_pixels        (write_pixels),
       .stripe_start        (stripe_start),
+      .line_event          (),
+      .stripe_end_event    (),
+      .framing_errors      ()
+    );
+
+    // Deframer copy in channel S
+    // It drives the odd-line SRAM and the head's events to the counters at the
+    // east end of row S, so that only the input beat crosses the lane band.
+    logic       south_window_valid;
+    logic [8:0] south_window_column;
+    logic [2:0] south_window_count;
+    logic       south_write_valid;
+    logic [8:0] south_write_column;
+    logic [2:0] south_write_count;
+    logic [7:0] south_write_pixels;
+
+    pic_deframer south_deframer (
+      .clk                 (clk),
+      .rst_n               (top_rst_n),
+      .scan_en             (scan_en),
+      .beat_valid          (beat_valid),
+      .beat_pixels         (beat_pixels),
+      .beat_line           (beat_line),
+      .beat_stripe         (beat_stripe),
+      .beat_packet         (beat_packet),
+      .window_valid        (south_window_valid),
+      .window_flush        (),
+      .window_column       (south_window_column),
+      .window_count        (south_window_count),
+      .window_line         (),
+      .window_inside       (),
+      .window_check        (),
+      .window_centre_start (),
+      .window_end          (),
+      .window_end_short    (),
+      .write_valid         (south_write_valid),
+      .write_column        (south_write_column),
+      .write_count         (south_write_count),
+      .write_pixels        (south_write_pixels),
+      .stripe_start        (),
       .line_event          (line_event[h]),
       .stripe_end_event    (stripe_end_event[h]),
       .framing_errors      (framing_errors[h])
@@ -276,6 +316,13 @@ module pic_top (
       .write_column        (write_column),
       .write_count         (write_count),
       .write_pixels        (write_pixels),
+      .south_window_valid  (south_window_valid),
+      .south_window_column (south_window_column),
+      .south_window_count  (south_window_count),
+      .south_write_valid   (south_write_valid),
+      .south_write_column  (south_write_column),
+      .south_write_count   (south_write_count),
+      .south_write_pixels  (south_write_pixels),
       .win_valid           (win_valid[h]),
       .win_first           (win_first[h]),
       .win_live            (win_live[h]),
