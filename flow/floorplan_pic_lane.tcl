@@ -19,53 +19,21 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $lane_utilization}]
 
-# Size of the 512-word SRAM, from its LEF
-set lef [open $sram_views/lef/[lindex $sram_masters 0].lef]
-regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $lef] -> sram_width sram_height
-close $lef
-
-# The top's width is the least that holds SRAM row N and still gives four lanes in one band their area, with the
-# height set by the aspect and everything but the band fixed: margins, two SRAM rows, two channels, and up to a pitch
-# and a row at each row for the SRAM edge rule and the row grid.
-set fixed_height [expr {$top_margin_north + $top_margin_south + 2 * $sram_height + 2 * $channel_least \
-    + 2 * $sram_edge_pitch + 2 * $row_height}]
-set die_width [expr {$row_north_count * $sram_width + ($row_north_count - 1) * $sram_gap_least + 2 * $sram_end_room \
-    + 2 * $top_margin_side}]
-while {1} {
-    set lane_width [expr {($die_width - 2 * $top_margin_side - 2 * $lane_band_end - 3 * $lane_gap) / 4}]
-    set band_height [expr {$die_width / $aspect - $fixed_height}]
-    set room [expr {($lane_width - 2 * $lane_margin_x) * ($band_height - 2 * $lane_margin_y)}]
-    if {$band_height > 2 * $lane_margin_y && $room >= $core_area} {
-        break
-    }
-    set die_width [expr {$die_width + $site_width}]
-}
-
-# Lane core: the band's width in whole sites, and the height in whole rows that gives the utilization
-set sites [expr {int(($lane_width - 2 * $lane_margin_x) / $site_width)}]
+# Outline as frozen; the core is what the margins leave, in whole sites and rows
+lassign $lane_outline lane_width lane_height
+set sites [expr {int(round(($lane_width - 2 * $lane_margin_x) / $site_width))}]
+set rows [expr {int(round(($lane_height - 2 * $lane_margin_y) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set lane_width [expr {$core_width + 2 * $lane_margin_x}]
-set lane_height [expr {$core_height + 2 * $lane_margin_y}]
 puts "Lane outline: [format %.2f $lane_width] x [format %.2f $lane_height] um, core $sites sites x $rows rows,\
-    cells [format %.0f $cell_area] um2, utilization [format %.1f [expr {100 * $cell_area / ($core_width * $core_height)}]]%,\
-    for a top of [format %.0f $die_width] um by [format %.0f [expr {$die_width / $aspect}]] um"
+    cells [format %.0f $cell_area] um2, utilization [format %.1f [expr {100 * $cell_area / ($core_width * $core_height)}]]%"
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $lane_width $lane_height] \
     -core_area [list $lane_margin_x $lane_margin_y [expr {$lane_width - $lane_margin_x}] [expr {$lane_height - $lane_margin_y}]]
 make_tracks
 tapcell -distance $tap_distance -tapcell_master $tap_cell
-
-# Corridors for the top's wires
-set met4 [[ord::get_db_tech] findLayer met4]
-foreach {west east} [lane_corridors $lane_width] {
-    odb::dbObstruction_create $block $met4 [expr {round($west * $dbu)}] 0 [expr {round($east * $dbu)}] \
-        [expr {round($lane_height * $dbu)}]
-}
 
 # Pins: the window, tile, settings and reset from channel N on the north edge, the odd-line window, records and
 # scan on the south edge. The clock sits in the middle of the north edge, at the same place on every copy.

@@ -42,7 +42,8 @@ proc find_sram {pattern} {
 set north [lmap pattern $row_north_srams {find_sram $pattern}]
 set south [lmap pattern $row_south_srams {find_sram $pattern}]
 
-# Width: the widest of the lane band and the two SRAM rows with their least gaps; height from the aspect
+# Outline as frozen. The SRAM rows and the lane band must still fit its width.
+lassign $top_outline die_width die_height
 set band_width [expr {4 * $lane_width + 3 * $lane_gap + 2 * $lane_band_end}]
 set row_width 0.0
 foreach row [list $north $south] {
@@ -50,10 +51,11 @@ foreach row [list $north $south] {
     set width [expr {[tcl::mathop::+ {*}$widths] + ([llength $row] - 1) * $sram_gap_least + 2 * $sram_end_room}]
     set row_width [expr {max($row_width, $width)}]
 }
-set core_width [expr {$site_width * ceil(max($band_width, $row_width) / $site_width)}]
 set core_left [expr {$site_width * ceil($top_margin_side / $site_width)}]
-set die_width [expr {$core_width + 2 * $core_left}]
-set die_height [snap [expr {$die_width / $aspect}] 0.34]
+set core_width [expr {$die_width - 2 * $core_left}]
+if {max($band_width, $row_width) > $core_width} {
+    error "the frozen outline is [format %.2f $core_width] um wide inside its margins, and the SRAM rows or the lane band need [format %.2f [expr {max($band_width, $row_width)}]] um"
+}
 set core_bottom [expr {$row_height * ceil($top_margin_south / $row_height)}]
 set rows [expr {int(($die_height - $top_margin_north - $core_bottom) / $row_height)}]
 set core_top [expr {$core_bottom + $rows * $row_height}]

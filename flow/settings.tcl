@@ -34,6 +34,11 @@ set top_utilization 0.54
 set aspect 3.5
 set lane_instances u_lane*
 
+# Outlines in microns, width by height, as frozen at RTL freeze. The specification derives them, under Sizes, from
+# the utilizations above and the SRAM rows; the floorplans read them, so that no later netlist moves a pin.
+set lane_outline {1032.24 231.20}
+set top_outline {4419.68 1262.76}
+
 # The top's bands, north to south. The north and south strips between core and die carry the SRAMs' write ports, which
 # face the die edge, and the supply ring.
 set sram_gap_least 30.0
@@ -44,11 +49,8 @@ set lane_gap 30.0
 set lane_margin_x 2.76
 set lane_margin_y 2.72
 
-# The lane keeps met4 free in corridors across its height, where the top's wires cross the band over it. Each lies
-# midway between a power and a ground strap, one in every second pair, and holds 13 tracks: 10 corridors a lane add
-# 520 tracks to the 210 of the gaps, where about 375 nets cross.
-set lane_corridor_width 12.0
-set lane_corridor_pitch 100.0
+# The lane keeps no met4 free for the top: the odd-line SRAMs take their control from channel S, so the nets that
+# cross the band (the floorplan check counts them) fit the three gaps and the two band ends.
 
 # SRAM arrangement: the rows, west to east, as patterns on the SRAMs' instance names (letters and digits only, lower
 # case), the least channel between a row and the lane band, and the width of each end of the band. Every wire between
@@ -137,6 +139,7 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root sky130_fd_sc_hd__clkbuf_16
 set setup_margin 0.10
 set hold_margin 0.10
+set hold_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set clock_upsizes {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -218,18 +221,6 @@ if {$design eq "pic_top"} {
     foreach master $sram_masters {
         lappend macro_lefs $build/macros/$master.lef
     }
-}
-
-# Corridors of the lane as {west east} pairs in microns, from its width
-proc lane_corridors {width} {
-    global lane_margin_x lane_strap_pitch lane_corridor_width lane_corridor_pitch
-    set corridors {}
-    set centre [expr {$lane_margin_x + $lane_strap_pitch / 2 + $lane_strap_pitch / 4}]
-    while {$centre + $lane_corridor_width / 2 < $width - $lane_margin_x} {
-        lappend corridors [expr {$centre - $lane_corridor_width / 2}] [expr {$centre + $lane_corridor_width / 2}]
-        set centre [expr {$centre + $lane_corridor_pitch}]
-    }
-    return $corridors
 }
 
 # The scan enable stays free in the layout, so that its tree is built and shift paths are repaired too. Its own paths

@@ -1,4 +1,8 @@
 // Input register, relay and output register of one head's bus
+//
+// The input stage has two copies at the north pins. One feeds the head's logic
+// in channel N, the other crosses the lane band once to the relay and to the
+// deframer copy in channel S, so that neither net spans both channels.
 
 module pic_pass_through (
   input  logic       clk,
@@ -17,6 +21,12 @@ module pic_pass_through (
   output logic       beat_stripe,
   output logic       beat_packet,
 
+  output logic [7:0] south_pixels,
+  output logic       south_valid,
+  output logic       south_line,
+  output logic       south_stripe,
+  output logic       south_packet,
+
   output logic [7:0] fmt_pixels,
   output logic       fmt_valid,
   output logic       fmt_line,
@@ -30,8 +40,10 @@ module pic_pass_through (
   logic       relay_stripe;
   logic       relay_packet;
   logic       data_clk;
+  logic       relay_clk;
 
-  // The data stages hold during reset, so the outputs keep their last value
+  // The data stages hold during reset, so the outputs keep their last value.
+  // Each channel has a gate of its own.
   pic_clock_gate data_gate (
     .clk         (clk),
     .enable      (rst_n),
@@ -39,14 +51,23 @@ module pic_pass_through (
     .gated_clk   (data_clk)
   );
 
+  pic_clock_gate relay_gate (
+    .clk         (clk),
+    .enable      (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (relay_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      south_valid <= 1'b0;
       relay_valid <= 1'b0;
       fmt_valid <= 1'b0;
     end else begin
       beat_valid <= rast_valid;
-      relay_valid <= beat_valid;
+      south_valid <= rast_valid;
+      relay_valid <= south_valid;
       fmt_valid <= relay_valid;
     end
   end
@@ -56,10 +77,17 @@ module pic_pass_through (
     beat_line <= rast_line;
     beat_stripe <= rast_stripe;
     beat_packet <= rast_packet;
-    relay_pixels <= beat_pixels;
-    relay_line <= beat_line;
-    relay_stripe <= beat_stripe;
-    relay_packet <= beat_packet;
+    south_pixels <= rast_pixels;
+    south_line <= rast_line;
+    south_stripe <= rast_stripe;
+    south_packet <= rast_packet;
+  end
+
+  always_ff @(posedge relay_clk) begin
+    relay_pixels <= south_pixels;
+    relay_line <= south_line;
+    relay_stripe <= south_stripe;
+    relay_packet <= south_packet;
     fmt_pixels <= relay_pixels;
     fmt_line <= relay_line;
     fmt_stripe <= relay_stripe;

@@ -148,26 +148,36 @@ module pic_top (
     logic       beat_line;
     logic       beat_stripe;
     logic       beat_packet;
+    logic       south_valid;
+    logic [7:0] south_pixels;
+    logic       south_line;
+    logic       south_stripe;
+    logic       south_packet;
 
     pic_pass_through pass_through (
-      .clk         (clk),
-      .rst_n       (top_rst_n),
-      .scan_en     (scan_en),
-      .rast_pixels (rast_pixels[h]),
-      .rast_valid  (rast_valid[h]),
-      .rast_line   (rast_line[h]),
-      .rast_stripe (rast_stripe[h]),
-      .rast_packet (rast_packet[h]),
-      .beat_pixels (beat_pixels),
-      .beat_valid  (beat_valid),
-      .beat_line   (beat_line),
-      .beat_stripe (beat_stripe),
-      .beat_packet (beat_packet),
-      .fmt_pixels  (fmt_pixels[h]),
-      .fmt_valid   (fmt_valid[h]),
-      .fmt_line    (fmt_line[h]),
-      .fmt_stripe  (fmt_stripe[h]),
-      .fmt_packet  (fmt_packet[h])
+      .clk          (clk),
+      .rst_n        (top_rst_n),
+      .scan_en      (scan_en),
+      .rast_pixels  (rast_pixels[h]),
+      .rast_valid   (rast_valid[h]),
+      .rast_line    (rast_line[h]),
+      .rast_stripe  (rast_stripe[h]),
+      .rast_packet  (rast_packet[h]),
+      .beat_pixels  (beat_pixels),
+      .beat_valid   (beat_valid),
+      .beat_line    (beat_line),
+      .beat_stripe  (beat_stripe),
+      .beat_packet  (beat_packet),
+      .south_pixels (south_pixels),
+      .south_valid  (south_valid),
+      .south_line   (south_line),
+      .south_stripe (south_stripe),
+      .south_packet (south_packet),
+      .fmt_pixels   (fmt_pixels[h]),
+      .fmt_valid    (fmt_valid[h]),
+      .fmt_line     (fmt_line[h]),
+      .fmt_stripe   (fmt_stripe[h]),
+      .fmt_packet   (fmt_packet[h])
     );
 
     // Deframer
@@ -231,11 +241,11 @@ module pic_top (
       .clk                 (clk),
       .rst_n               (top_rst_n),
       .scan_en             (scan_en),
-      .beat_valid          (beat_valid),
-      .beat_pixels         (beat_pixels),
-      .beat_line           (beat_line),
-      .beat_stripe         (beat_stripe),
-      .beat_packet         (beat_packet),
+      .beat_valid          (south_valid),
+      .beat_pixels         (south_pixels),
+      .beat_line           (south_line),
+      .beat_stripe         (south_stripe),
+      .beat_packet         (south_packet),
       .window_valid        (south_window_valid),
       .window_flush        (),
       .window_column       (south_window_column),
