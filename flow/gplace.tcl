@@ -146,12 +146,46 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set along [expr {1 - $across}]
 set pins [lsort -integer -index $across $pins]
 
+# At the top the lane band parts the flops into channel N and channel S. Each side gets its share of the chains, so
+# that no chain crosses the band: a stripe that straddled it took the chain across in every column.
+set middle {}
+foreach inst [$block getInsts] {
+    if {[string match $lane_instances [$inst getName]]} {
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
 set flops [lsort -integer -index $across $flops]
+set sides [list $flops]
+set shares [list $chains]
+if {$middle ne ""} {
+    set south {}
+    set north {}
+    foreach flop $flops {
+        if {[lindex $flop 1] < $middle} {
+            lappend south $flop
+        } else {
+            lappend north $flop
+        }
+    }
+    set south_chains [expr {max(1, min($chains - 1, round(double($chains) * [llength $south] / $count)))}]
+    set sides [list $south $north]
+    set shares [list $south_chains [expr {$chains - $south_chains}]]
+}
+set groups {}
+foreach side $sides share $shares {
+    set size [llength $side]
+    for {set part 0} {$part < $share} {incr part} {
+        lappend groups [lrange $side [expr {$part * $size / $share}] [expr {($part + 1) * $size / $share - 1}]]
+    }
+}
+
 set longest 0
 for {set group 0} {$group < $chains} {incr group} {
-    set first [expr {$group * $count / $chains}]
-    set last [expr {($group + 1) * $count / $chains - 1}]
-    set members [lrange $flops $first $last]
+    set members [lindex $groups $group]
+    if {[llength $members] > $chain_limit} {
+        error "chain $group would hold [llength $members] flops, over $chain_limit"
+    }
     set half [expr {[llength $members] / 2}]
     set ordered [concat [snake [lrange $members 0 [expr {$half - 1}]] 1] [snake [lrange $members $half end] 0]]
     set order [lmap member $ordered {lindex $member 2}]

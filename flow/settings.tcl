@@ -139,7 +139,7 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root sky130_fd_sc_hd__clkbuf_16
 set setup_margin 0.10
 set hold_margin 0.10
-set hold_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set hold_delay_cell sky130_fd_sc_hd__buf_1
 set clock_upsizes {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
