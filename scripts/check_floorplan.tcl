@@ -23,6 +23,7 @@ set utilization_top_target 54.0
 set utilization_tolerance 5.0
 set aspect_range {3.465 3.535}
 set die_area_limit 7.0e6
+set frozen_outline [dict create pic_lane {1032.24 231.20} pic_top {4419.68 1262.76}]
 set lane_channel_limit 30.0
 set chain_count_target [dict create pic_lane 4 pic_top 8]
 set chain_length_limit 2000
@@ -517,6 +518,127 @@ if {$design eq "pic_lane"} {
     }
     set supply_layers [lsort -unique $supply_layers]
     check layers/supply_pins [expr {$supply_layers eq $limit}] "supply pins on $supply_layers, for the top to join from above"
+}
+
+# Outline as frozen at RTL freeze
+set width [microns [expr {[$die xMax] - [$die xMin]}]]
+set height [microns [expr {[$die yMax] - [$die yMin]}]]
+lassign [dict get $frozen_outline $design] frozen_width frozen_height
+check outline/frozen [expr {abs($width - $frozen_width) < 0.005 && abs($height - $frozen_height) < 0.005}] \
+    "[format %.2f $width] x [format %.2f $height] um, frozen at $frozen_width x $frozen_height um"
+
+# Nets across the lane band: a top net crosses when it has a pin on each side of the band, the lanes' own edge
+# pins included. The plan expects the pass-through and the live write path of each head (about 96), besides the
+# clock, reset and scan.
+proc source_of {net} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return "(undriven)"
+        }
+        set inst [$driver getInst]
+        set kind [repeater [$inst getMaster]]
+        if {![llength $kind]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm [lindex $kind 0]] getNet]
+        if {$net eq "NULL"} {
+            return "(undriven)"
+        }
+    }
+    return "(deep)"
+}
+
+if {$design eq "pic_top"} {
+    set band_bottom Inf
+    set band_top -Inf
+    foreach lane $lanes {
+        set box [[lindex $lane 1] getBBox]
+        set band_bottom [expr {min($band_bottom, [microns [$box yMin]])}]
+        set band_top [expr {max($band_top, [microns [$box yMax]])}]
+    }
+    set crossing [dict create clock 0 reset 0 scan_enable 0 scan_chain 0 data 0]
+    set data_sources [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        # Sides of all pins, and of the pins other than scan-chain ones
+        set sides [dict create all {} functional {}]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                set box [[$iterm getInst] getBBox]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend pins [list [microns $y] [[$iterm getMTerm] getName]]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend pins [list [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [$bterm getName]]
+        }
+        foreach pin $pins {
+            lassign $pin y name
+            if {$y >= $band_top - 1.0} {
+                set side north
+            } elseif {$y <= $band_bottom + 1.0} {
+                set side south
+            } else {
+                continue
+            }
+            dict lappend sides all $side
+            if {![regexp {^(SCD|scan_in\[\d+\]|scan_out\[\d+\])$} $name]} {
+                dict lappend sides functional $side
+            }
+        }
+        if {[llength [lsort -unique [dict get $sides all]]] < 2} {
+            continue
+        }
+        set source [source_of $net]
+        if {$source eq "clk" || [$net getSigType] eq "CLOCK"} {
+            set kind clock
+        } elseif {$source eq $scan_enable} {
+            set kind scan_enable
+        } elseif {[string match *reset_pipe* $source]} {
+            set kind reset
+        } elseif {[llength [lsort -unique [dict get $sides functional]]] < 2} {
+            set kind scan_chain
+        } else {
+            set kind data
+            set name [string map [list "\\" ""] $source]
+            set path [split $name ./]
+            if {[string match {head\[*} $name] || [string match {pair\[*} $name]} {
+                set group [join [lrange $path 0 1] .]
+            } elseif {[llength $path] > 2} {
+                set group [lindex $path 0]
+            } else {
+                set group (logic)
+            }
+            dict incr data_sources $group
+        }
+        dict incr crossing $kind
+    }
+    set groups {}
+    foreach group [lsort [dict keys $data_sources]] {
+        lappend groups "$group [dict get $data_sources $group]"
+    }
+    puts "NOTE  crossings: [dict get $crossing data] data nets by source: [join $groups {, }]"
+    set data_limit 96
+    check band/crossings [expr {[dict get $crossing data] <= $data_limit}] \
+        "[dict get $crossing data] data nets cross the lane band (at most $data_limit), besides\
+        [dict get $crossing clock] clock, [dict get $crossing reset] reset, [dict get $crossing scan_enable] scan enable\
+        and [dict get $crossing scan_chain] scan chain nets"
 }
 
 # Outline and channels of the top
