@@ -125,6 +125,15 @@ set pin_layer_horizontal met3
 
 # Placement
 set place_density 0.70
+
+# Sides of the lane band at the top, by instance name: the south half of each head (its deframer copy, the odd-line
+# SRAM's writer, capture and rotation, the pass-through's channel S stages) and the record path in channel S, the rest
+# of each head and the tile stores in channel N
+set channel_south_patterns {
+    head*.south_* head*.line_buffer.odd_* head*.line_buffer.win_south* head*.pass_through.relay_*
+    head*.pass_through.fmt_* record_merger.* counters.* defect_fifo.* east_link.*
+}
+set channel_north_patterns {head*.* pair*.*}
 set lane_chains 4
 set top_chains 8
 set top_chain_first 16

@@ -620,10 +620,15 @@ if {$design eq "pic_top"} {
             set path [split $name ./]
             if {[string match {head\[*} $name] || [string match {pair\[*} $name]} {
                 set group [join [lrange $path 0 1] .]
+            } elseif {[$block findBTerm $source] ne "NULL"} {
+                regsub {_.*$} $source {} group
             } elseif {[llength $path] > 2} {
                 set group [lindex $path 0]
             } else {
                 set group (logic)
+                if {[info exists ::env(CROSSING_DETAIL)]} {
+                    puts "DETAIL [$net getName] from $source: $pins"
+                }
             }
             dict incr data_sources $group
         }
