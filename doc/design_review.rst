@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added cases D1 to D6. Case D7 came from the top's
-first global route and was reviewed the same way as a change of the plan. Each finding below has the
+second reading of the plan added cases D1 to D6. Cases D7 to D9 came from
+the placed and routed top, after RTL freeze. Each finding below has the
 failing case, its severity, the fix that the specification now carries, and
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -137,13 +137,32 @@ the testbench run (``+test=NAME``) or flow run that covers it.
        first centre beat passes.
      - ``stripes``
    * - D7
-     - About 375 nets cross the lane band, not the plan's 96: the odd-line
-       SRAMs' ports are driven from channel N. With 30 um gaps and met5 over
-       the lanes, the top's global route overflowed in the gaps.
+     - About 375 nets cross the lane band, not the plan's 96 (304 data nets
+       by the floorplan check): the odd-line SRAMs' ports are driven from
+       channel N. With 30 um gaps and met5 over the lanes, the top's global
+       route overflowed in the gaps, and the lanes gave up ten 12 um met4
+       corridors for these wires, which neither level's extraction sees
+       together.
      - high
-     - The lane keeps met4 free in ten 12 um corridors, which its abstract
-       leaves open, and the top routes north-south on met4 there; band ends
-       of 80 um. Open: registering the odd-line SRAM ports in channel S would
-       bring the crossings back towards the plan's count.
-     - top global and detailed route (no overflow, no DRC); review of the
-       change: the pin drivers of R11 must stay beside their SRAM pins
+     - A second deframer in channel S, fed by the head's input beat, drives
+       the odd-line SRAM through its own write buffer, capture and rotation,
+       and the head's events to the counters. The corridors are gone. The
+       pin drivers of R11 stay beside their SRAM pins.
+     - run R08: 72 data nets cross (floorplan check, limit 96); the
+       testbench runs, equivalence and the reset simulation pass
+   * - D8
+     - The input register of each head fed channel N and, across the band,
+       channel S, so one buffered net spanned both and the parser's paths
+       behind it missed setup by 0.5 ns at global route.
+     - medium
+     - A second input register feeds channel S alone; the relay and output
+       stages have a clock gate of their own.
+     - run R08: top setup at global route +0.27 ns
+   * - D9
+     - With more flops in channel S, the top's scan stripes straddled the
+       lane band, and each chain crossed it in every column (79 crossing
+       chain nets).
+     - medium
+     - The chains are shared between channel N and channel S in proportion
+       to their flops.
+     - run R08: 2 chain nets cross; the scan-shift simulation passes

@@ -143,6 +143,15 @@ channel's rotator puts its SRAM's four lines in age order, so 32 window bits
 reach the lane on its north edge and 32 on its south edge. The lane
 interleaves them by the live line's parity and adds the live line.
 
+The odd-line SRAM sits in row S, across the lane band from the deframer. So
+that its ports do not have to cross the band, each head has a second deframer
+in channel S, fed by its own copy of the input register. It counts exactly as
+the one in channel N does and drives the odd-line SRAM's addresses, enables,
+mask and write data through its own copy of the write buffer, and the capture
+and rotation of the odd lines. It also sends the head's line, stripe-end and
+framing events to the counters at the east end of row S. Only the input beat
+(8 pixels and 4 flags) crosses the band for this.
+
 Reference tile
 ~~~~~~~~~~~~~~
 
@@ -184,8 +193,11 @@ the same cycle. The east link's output and skid registers let
 Pass-through
 ~~~~~~~~~~~~
 
-Three registers a head (input, one relay in the lane band's gap, output) give
-exactly 3 cycles, against the limit of 4. Every beat passes, packets included.
+Three registers a head (input at the north pins, relay in channel S, output
+at the south pins) give exactly 3 cycles, against the limit of 4. Every beat
+passes, packets included. The input register has a second copy that feeds only
+the head's logic in channel N, so the copy that crosses the band drives only
+the relay and the deframer copy in channel S.
 
 Reset
 ~~~~~
@@ -241,14 +253,27 @@ north to south there are five bands.
 Row N holds the even-line SRAMs and both tile SRAMs, mirrored so that their
 read ports face south towards channel N. Row S holds the odd-line SRAMs and
 the FIFO, unmirrored so that their read ports face north. Every window and
-tile bit reaches its lane across one channel. The lanes use met1 to met4.
-The top crosses the lane band in the 30 um gaps between lanes, at the band's
-80 um ends, and on met4 in ten 12 um corridors that each lane leaves free of
-its own wiring and that its abstract leaves open. What crosses is the
-pass-through (48 signals), the ports of the odd-line SRAMs, which are driven
-from channel N (about 300 signals), and scan and reset. The corridors give
-480 met4 tracks over the four lanes, against at most 9 nets in the busiest
-one.
+tile bit reaches its lane across one channel. The lanes use met1 to met4 over
+their whole area. The top crosses the lane band only in the 30 um gaps between
+lanes and at the band's 80 um ends, and runs met5 over the lanes.
+
+What crosses is counted by the floorplan check on the placed top. In run R08
+it was 72 data nets (the input beat of each head to channel S, 48, the
+parser's dump and packet-error requests to the counters, and single nets of
+logic that the placer left across the band), besides 1 clock, 5 reset, 12 scan
+enable and 2 scan chain nets. The gaps and ends give about 800 tracks on met2
+and met4 for them. Before the deframer copy in channel S drove the odd-line
+SRAMs, 304 data nets crossed, and each lane kept ten 12 um met4 corridors
+free for them.
+
+Placement keeps each cell on its side of the band. Registers and named cells
+take their side from their instance name (the deframer copy, the odd-line
+writer, capture and rotation, the pass-through's relay and output stages and
+the record path in channel S, the rest of each head in channel N), other cells
+take the side of most of their neighbours, and a cell found on the wrong side
+after global placement is moved across before placement goes on. The top's 8
+scan chains are shared between the two channels in proportion to their flops,
+so that no chain crosses the band.
 
 Sizes
 ~~~~~
@@ -275,7 +300,10 @@ At an aspect of 3.5 that is 3,898 x 1,114 um, which cannot hold row N. The
 lanes are held at 60%, and the die is the smallest that holds row N and gives
 the four lanes their area in one band: 4,419.68 x 1,262.76 um (aspect 3.5000,
 5.58 mm2, under the 7 mm2 limit), with 30 um gaps between the lanes and 80 um
-band ends. The top's utilization then comes to 15.0%. Two other arrangements
+band ends. Both outlines are fixed numbers in the flow's settings from then
+on (lane 1,032.24 x 231.20 um, top 4,419.68 x 1,262.76 um), so that no later
+netlist moves the lane's pins, and the floorplan check fails on any other
+outline. The top's utilization then comes to 15.0%. Two other arrangements
 of the SRAMs were tried and neither comes near 54%: the tile SRAMs in row S
 (8.0%) and REF23 in row S with narrower channels (18.6%, which did not route
 clean). With channels of zero width the bound would be 47.5%. The shortfall
@@ -324,4 +352,8 @@ RTL freeze
 The RTL is frozen at commit 5e1424a, after the first whole sign-off of the
 lane and flat timing across both levels. The outline above was computed at
 that point. From then on an RTL change names, in its commit, the report, the
-review finding or the failing test that calls for it.
+review finding or the failing test that calls for it. Two such changes were
+made, both at the top and both from the band crossings that the placed top
+showed (design review D7 and D8): the deframer copy and write buffer copy that
+drive the odd-line SRAMs from channel S, and the second input register of the
+pass-through with a clock gate for each channel.
