@@ -90,7 +90,7 @@ build/%/4_gplace.odb: build/%/3_scan.odb flow/gplace.tcl flow/sram_drivers.tcl c
 build/%/5_dplace.odb: build/%/4_gplace.odb flow/dplace.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,5_dplace,$(call layout,$*,flow/dplace.tcl,5_dplace))
 
-build/%/6_cts.odb: build/%/5_dplace.odb flow/cts.tcl flow/clock_tree.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+build/%/6_cts.odb: build/%/5_dplace.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_trunk.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,6_cts,$(call layout,$*,flow/cts.tcl,6_cts))
 
 build/%/7_groute.odb: build/%/6_cts.odb flow/groute.tcl flow/clock_tree.tcl flow/sram_drivers.tcl constraints/%.func.sdc \

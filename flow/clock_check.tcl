@@ -1,6 +1,7 @@
 # Clock tree of the final layout in one mode at one corner: insertion delay and skew at the sinks of the tree, and the
 # slew at every pin of it. Every register, SRAM clock pin and lane (by its registers) must lie within the clock
-# window of the registers' mean arrival, and every pin of the tree within the SDC's slew limit; exits 1 otherwise.
+# window of the registers' mean arrival, every SRAM read clock within its own limit of its capture flops' mean, and
+# every pin of the tree within the SDC's slew limit; exits 1 otherwise.
 
 source flow/settings.tcl
 set mode $::env(MODE)
@@ -28,6 +29,10 @@ set skew_limit $clock_window
 if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
     set skew_limit $::env(CLOCK_SKEW_LIMIT)
 }
+set capture_limit $clock_capture_window
+if {[info exists ::env(CLOCK_CAPTURE_LIMIT)]} {
+    set capture_limit $::env(CLOCK_CAPTURE_LIMIT)
+}
 
 # Latency of each sink, midway between early and late as sign-off takes it, and the slew at every pin of the tree
 source flow/clock_tree.tcl
@@ -43,30 +48,6 @@ foreach entry [clock_tree_pins] {
     if {[dict exists $sinks $kind]} {
         dict lappend sinks $kind [list [latency $pin] [get_full_name $pin]]
     }
-}
-
-# Clock tree delay inside the lane, from its Liberty view, at the slew at its clock pin
-proc lane_internal {library slew} {
-    set file [open $library]
-    set text [read $file]
-    close $file
-    set found {}
-    foreach side {min max} {
-        if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*\{\\s*values\\(\"(\[^\"\]+)\"" \
-                $text -> template values]} {
-            error "$library has no $side clock tree path"
-        }
-        regexp "lu_table_template\\($template\\)\\s*\{\[^\}\]*index_1\\(\"(\[^\"\]+)\"" $text -> index
-        set index [split $index ,]
-        set values [split $values ,]
-        set at [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
-        for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $at} {incr i} {}
-        set low [lindex $index [expr {$i - 1}]]
-        set high [lindex $index $i]
-        set share [expr {$high > $low ? ($at - $low) / ($high - $low) : 0}]
-        lappend found [expr {[lindex $values [expr {$i - 1}]] * (1 - $share) + [lindex $values $i] * $share}]
-    }
-    expr {([lindex $found 0] + [lindex $found 1]) / 2}
 }
 
 proc figures {entries} {
@@ -106,6 +87,28 @@ foreach group {sram lane} {
         if {abs($time - $mean) > $skew_limit} {
             lappend failures [format "%s at %.3f ns is %.3f ns from the registers' mean, over %.3f ns" $name $time \
                 [expr {$time - $mean}] $skew_limit]
+        }
+    }
+}
+
+# SRAM read clocks against the mean of their own capture flops
+set reads [sram_read_clocks]
+if {[llength $reads]} {
+    set offsets {}
+    foreach entry $reads {
+        lassign $entry clock captures
+        set offset [expr {[latency $clock] - [mean [lmap pin $captures {latency $pin}]]}]
+        lappend offsets [list $offset [get_full_name $clock] [llength $captures]]
+    }
+    set values [lmap entry $offsets {lindex $entry 0}]
+    lappend lines [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f" "SRAM read clocks - capture flops" [llength $offsets] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    foreach entry $offsets {
+        lassign $entry offset name count
+        if {abs($offset) > $capture_limit} {
+            lappend failures [format "%s is %.3f ns from the mean of its %d capture flops, over %.3f ns" $name $offset \
+                $count $capture_limit]
         }
     }
 }

@@ -1,11 +1,17 @@
 # Clock tree walk from the clock port through buffers, inverters and gates, shared by the tree stage and the clock check
 
-# {kind pin} for every pin of the tree: port, input and output of a tree cell, and the sinks register, sram and lane
-proc clock_tree_pins {} {
+# {kind pin} for every pin of the tree: port, input and output of a tree cell, and the sinks register, sram and lane.
+# Given a net, the walk starts there instead of at the clock port.
+proc clock_tree_pins {{start {}}} {
     global clock_tree_masters sram_masters
-    set port [get_ports clk]
-    set found [list [list port $port]]
-    set front [list [get_nets -of_objects $port]]
+    if {$start eq ""} {
+        set port [get_ports clk]
+        set found [list [list port $port]]
+        set front [list [get_nets -of_objects $port]]
+    } else {
+        set found {}
+        set front [list $start]
+    }
     while {[llength $front]} {
         set net [lindex $front 0]
         set front [lrange $front 1 end]
@@ -144,4 +150,297 @@ proc split_clock_nets {aim} {
     }
     global_connect
     return $split
+}
+
+# Clock tree delay inside the lane, from its Liberty view, at the slew at its clock pin
+proc lane_internal {library slew} {
+    set file [open $library]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach side {min max} {
+        if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*\{\\s*values\\(\"(\[^\"\]+)\"" \
+                $text -> template values]} {
+            error "$library has no $side clock tree path"
+        }
+        regexp "lu_table_template\\($template\\)\\s*\{\[^\}\]*index_1\\(\"(\[^\"\]+)\"" $text -> index
+        set index [split $index ,]
+        set values [split $values ,]
+        set at [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
+        for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $at} {incr i} {}
+        set low [lindex $index [expr {$i - 1}]]
+        set high [lindex $index $i]
+        set share [expr {$high > $low ? ($at - $low) / ($high - $low) : 0}]
+        lappend found [expr {[lindex $values [expr {$i - 1}]] * (1 - $share) + [lindex $values $i] * $share}]
+    }
+    expr {([lindex $found 0] + [lindex $found 1]) / 2}
+}
+
+# {clock_pin capture_clock_pins} for the read port of every SRAM: the port whose data pins have loads, and the
+# registers that those pins reach first
+proc sram_read_clocks {} {
+    global sram_masters
+    set found {}
+    foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+        if {[get_property $inst ref_name] ni $sram_masters} {
+            continue
+        }
+        set name [get_full_name $inst]
+        foreach clock [get_pins -of_objects $inst -filter "name =~ clk*"] {
+            set port [string range [get_property $clock name] 3 end]
+            set data {}
+            foreach pin [get_pins -of_objects $inst -filter "name =~ dout$port*"] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+                    lappend data $pin
+                }
+            }
+            if {![llength $data]} {
+                continue
+            }
+            set captures {}
+            foreach end [get_fanout -from $data -endpoints_only] {
+                if {[get_property $end direction] ne "input"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $end]
+                foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                    if {[get_property $pin is_register_clock]} {
+                        lappend captures $pin
+                    }
+                }
+            }
+            if {![llength $captures]} {
+                error "the read data of $name reaches no register"
+            }
+            lappend found [list $clock [lsort -unique $captures]]
+        }
+    }
+    return $found
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Trunk of the top
+
+# A trunk buffer centred on {x y} in microns and fed from a net; gives its output net
+proc trunk_cell {name x y input} {
+    global trunk_buffer trunk_nets
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $trunk_buffer]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    lappend trunk_nets $net
+    return $net
+}
+
+# A run from a net driven at {x0 y0} to a trunk buffer at {x1 y1}, with repeaters spread evenly along it where it
+# is longer than the trunk's distance; gives the output net of the buffer at the end
+proc trunk_run {name input x0 y0 x1 y1} {
+    global trunk_distance
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int(ceil($length / $trunk_distance)))}]
+    set net $input
+    for {set step 1} {$step <= $steps} {incr step} {
+        set share [expr {double($step) / $steps}]
+        set suffix [expr {$step < $steps ? "_repeater$step" : ""}]
+        set net [trunk_cell $name$suffix [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}] $net]
+    }
+    return $net
+}
+
+# Balanced tree along a channel at height y over pins at the positions xs, west to east. Each node lies midway
+# between the outermost pins of its group and feeds the nodes of the group's west and east halves. Gives the net of
+# the node above each pin.
+proc trunk_tree {name input x0 y0 xs y} {
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set net [trunk_run $name $input $x0 $y0 $x $y]
+    if {[llength $xs] == 1} {
+        return [list $net]
+    }
+    set half [expr {[llength $xs] / 2}]
+    concat [trunk_tree ${name}_west $net $x $y [lrange $xs 0 [expr {$half - 1}]] $y] \
+        [trunk_tree ${name}_east $net $x $y [lrange $xs $half end] $y]
+}
+
+# Puts one delay stage in front of a pin of the tree, beside it
+proc delay_stage {pin name} {
+    global clock_stage_buffer
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] -> x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $clock_stage_buffer -load_pins [list $pin] -buffer_name $name -net_name ${name}_clock \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Delay stages in front of the top's roots and the lanes' taps until each lies within the step of the group that
+# came out latest: a root by the mean late arrival at its registers, a lane by that at its pin with its internal
+# delay. The aim stays where the first round put it, since a group that a stage takes past it would otherwise raise
+# it again for all. Gives the count.
+proc balance_roots {roots taps} {
+    global clock_balance_step clock_late_derate slow_corner
+    set library build/pic_lane/views/pic_lane_$slow_corner.lib
+    set added 0
+    for {set round 0} {$round < 20} {incr round} {
+        estimate_parasitics -placement
+        set groups {}
+        foreach net $roots {
+            set arrivals {}
+            foreach entry [clock_tree_pins [get_nets [$net getName]]] {
+                lassign $entry kind pin
+                if {$kind eq "register"} {
+                    lappend arrivals [get_property $pin arrival_max_rise]
+                }
+            }
+            if {[llength $arrivals]} {
+                lappend groups [list [mean $arrivals] $net]
+            }
+        }
+        foreach net $taps {
+            foreach entry [clock_tree_pins [get_nets [$net getName]]] {
+                lassign $entry kind pin
+                if {$kind eq "lane"} {
+                    set internal [lane_internal $library [get_property $pin slew_max]]
+                    lappend groups [list [expr {[get_property $pin arrival_max_rise] + $clock_late_derate * $internal}] $net]
+                }
+            }
+        }
+        if {$round == 0} {
+            set aim [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 0}]]
+        }
+        set early 0
+        foreach group $groups {
+            lassign $group time net
+            if {$time < $aim - $clock_balance_step} {
+                set driver [$net getFirstOutput]
+                delay_stage [get_pins [[$driver getInst] getName]/A] [$net getName]_delay$round
+                incr early
+            }
+        }
+        puts [format "Clock balance round %d: aim %.3f ns, groups from %.3f ns, %d stages added" $round $aim \
+            [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 0}]] $early]
+        if {!$early} {
+            break
+        }
+        incr added $early
+    }
+    return $added
+}
+
+# Each SRAM's read clock to the mean of its capture flops: a stage in front of a pin that is early, and a pin that
+# is late moved once up to the net ahead of its driver. Gives the count of changes.
+proc balance_sram_reads {} {
+    global clock_balance_step
+    set reads [sram_read_clocks]
+    set raised {}
+    set changes 0
+    for {set round 0} {$round < 20} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach entry $reads {
+            lassign $entry clock captures
+            set name [get_full_name $clock]
+            set aim [mean [lmap pin $captures {get_property $pin arrival_max_rise}]]
+            set time [get_property $clock arrival_max_rise]
+            set iterm [sta::sta_to_db_pin $clock]
+            if {$time < $aim - $clock_balance_step} {
+                regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _ base
+                delay_stage $clock clock_sram_${base}_[[$iterm getMTerm] getName]_delay$round
+                incr changed
+            } elseif {$time > $aim + $clock_balance_step && $name ni $raised} {
+                lappend raised $name
+                set net [$iterm getNet]
+                set driver [[$net getFirstOutput] getInst]
+                if {![tree_cell [[$driver getMaster] getName]] || [string match *sdlclkp* [[$driver getMaster] getName]]} {
+                    continue
+                }
+                set above [[$driver findITerm A] getNet]
+                $iterm disconnect
+                $iterm connect $above
+                if {[llength [$net getITerms]] == 1} {
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $net
+                }
+                incr changed
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        incr changes $changed
+    }
+    return $changes
+}
+
+# Moves the first buffers behind a clock gate beside it where the gate's own net is over the aim, on the
+# parasitics that the caller estimated: the tree builder puts them at the middle of their sinks, which can lie across
+# the lane band from the gate, and the gate is too weak for that wire. Gives the count.
+proc move_gated_roots {nets aim} {
+    set moved 0
+    foreach name $nets {
+        set net [get_nets $name]
+        set gate [get_pins -of_objects $net -filter "direction == output"]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]] <= $aim} {
+            continue
+        }
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $gate]] getLocation]
+        foreach load $loads {
+            set cell [get_cells -of_objects $load]
+            if {[tree_cell [get_property $cell ref_name]]} {
+                [sta::sta_to_db_inst $cell] setLocation {*}$location
+                incr moved
+            }
+        }
+    }
+    return $moved
+}
+
+# Tree buffers that drive SRAM clock pins alone stand beside the pin, outside the macro's nearest edge: the tree
+# builder leaves them in the channel, and a write clock's pin lies at the macro's far end. Gives the count.
+proc place_macro_leaves {} {
+    global macro_halo_x macro_halo_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set moved 0
+    foreach entry [clock_tree_pins] {
+        lassign $entry kind pin
+        if {$kind ne "sram"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![tree_cell [[$driver getMaster] getName]] || [string match *sdlclkp* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set others [lmap load [$net getITerms] {
+            expr {[$load isOutputSignal] || [[[$load getInst] getMaster] isBlock] ? [continue] : $load}
+        }]
+        if {[llength $others]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] -> x y
+        set box [[$iterm getInst] getBBox]
+        set width [[$driver getMaster] getWidth]
+        set height [[$driver getMaster] getHeight]
+        set room_x [expr {round($macro_halo_x * $dbu) + $width}]
+        set room_y [expr {round($macro_halo_y * $dbu) + $height}]
+        set sides [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $room_x}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $room_x - $width}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $room_y}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $room_y - $height}]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] -> place_x place_y
+        $driver setLocation $place_x $place_y
+        incr moved
+    }
+    return $moved
 }

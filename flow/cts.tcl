@@ -7,17 +7,41 @@ read_sdc constraints/$design.func.sdc
 free_scan_enable
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
+source flow/clock_tree.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_nets {}
+if {$clock_trunk} {
+    source flow/clock_trunk.tcl
+}
+
 estimate_parasitics -placement
 if {$clock_cluster_diameter ne ""} {
     lappend clock_tree_options -sink_clustering_max_diameter $clock_cluster_diameter
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -distance_between_buffers $clock_buffer_distance \
-    {*}$clock_tree_options
-report_cts
+if {![llength $clock_nets]} {
+    set clock_nets [list {}]
+}
+foreach nets $clock_nets {
+    set options $clock_tree_options
+    if {[llength $nets]} {
+        lappend options -clk_nets $nets
+    }
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -distance_between_buffers $clock_buffer_distance \
+        {*}$options
+    report_cts
+    if {$clock_trunk && $nets eq $gated} {
+        estimate_parasitics -placement
+        puts "Clock trunk: [move_gated_roots $gated $clock_slew_aim] buffers moved beside their clock gates"
+    }
+}
+
+if {$clock_trunk} {
+    puts "Clock trunk: [place_macro_leaves] buffers moved beside their SRAM clock pins"
+}
 
 # Inner nets of the tree came out near 0.27 ns at the slow corner after extraction, so their drivers are upsized
 # against an aim below the limit
-source flow/clock_tree.tcl
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set resized [sharpen_clock_tree $clock_slew_aim]
@@ -30,6 +54,10 @@ if {$clock_split} {
     estimate_parasitics -placement
     puts "Clock tree: [split_clock_nets $clock_slew_aim] nets split"
 }
+if {$clock_trunk} {
+    puts "Clock trunk: [balance_roots $roots $lane_taps] delay stages at the roots and lane taps"
+    puts "Clock trunk: [balance_sram_reads] changes at the SRAM read clocks"
+}
 detailed_placement
 
 # SRAM write clocks reach round the macro to its far edge, and their wires' resistance alone slowed the edge past the
@@ -40,6 +68,9 @@ foreach entry [clock_tree_pins] {
     if {$kind eq "sram"} {
         lappend wide [get_full_name [get_nets -of_objects $pin]]
     }
+}
+if {$clock_trunk} {
+    lappend wide {*}[lmap net $trunk_nets {$net getName}]
 }
 if {[llength $wide]} {
     create_ndr -name clock_wide -width *2 -spacing *2

@@ -211,6 +211,33 @@ if {$design eq "pic_lane"} {
     set chain_first $top_chain_first
 }
 
+# Clock trunk of the top. The trunk's buffers are placed by query from the floorplan: one under the clock pin, one
+# in channel N below it, then a balanced tree along channel N to a node above each lane's clock pin. Each node feeds
+# the lane's pin through a buffer of its own, a root for its part of channel N and one for its part of channel S; the
+# easternmost node also feeds a root for the east end of row S. The tree builder makes the leaf level under each
+# root. The trunk's runs take a repeater every 600 um at most, because the nets at 800 um came out over the slew
+# limit at ss.
+if {$design eq "pic_top"} {
+    set clock_trunk 1
+} else {
+    set clock_trunk 0
+}
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_distance 600.0
+
+# After the leaf level is built, the top's roots and the lanes' taps are brought to one latency, the lanes' counted
+# with their internal delay from the lane's view, and each SRAM's read clock to the mean of its own capture flops.
+# Both take whole delay stages, added until no group lies more than the step before its aim; one clkbuf_4 stage
+# gives 0.15 to 0.25 ns at ss. Latencies in the tree stage are the slow corner's late arrivals, so the lane's
+# internal delay, which its view gives without derates, is scaled by the SDC's late derate.
+set clock_stage_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_balance_step 0.10
+set clock_late_derate 1.05
+
+# The clock check holds each SRAM's read clock to this distance from the mean of its capture flops, at every corner:
+# two balance steps, of which one covers what the final extraction moves against the placement estimates.
+set clock_capture_window 0.20
+
 # Macros of the level
 set macro_lefs {}
 if {$design eq "pic_top"} {

@@ -1,0 +1,165 @@
+# Trunk of the top's clock, from the floorplan, with every sink moved to the root of its region
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+# Lane band and channels
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[string match $lane_instances [$inst getName]]} {
+        lappend lanes $inst
+    }
+}
+set band_bottom [tcl::mathfunc::min {*}[lmap inst $lanes {microns [[$inst getBBox] yMin]}]]
+set band_top [tcl::mathfunc::max {*}[lmap inst $lanes {microns [[$inst getBBox] yMax]}]]
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set row_north_bottom [microns [[$block getCoreArea] yMax]]
+set row_south_top [microns [[$block getCoreArea] yMin]]
+set row_south {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[microns [$box yMin]] >= $band_top} {
+        set row_north_bottom [expr {min($row_north_bottom, [microns [$box yMin]])}]
+    } elseif {[microns [$box yMax]] <= $band_bottom} {
+        set row_south_top [expr {max($row_south_top, [microns [$box yMax]])}]
+        lappend row_south [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+}
+set channel_north [expr {($band_top + $row_north_bottom) / 2}]
+set channel_south [expr {($row_south_top + $band_bottom) / 2}]
+
+# The east end of row S lies beyond the second SRAM from the east, which is the last line-buffer SRAM
+set row_south [lsort -real -index 0 $row_south]
+set east_end [lindex $row_south end-1 1]
+
+# Lanes' clock pins, west to east
+set port_net [$block findNet clk]
+set lane_pins {}
+foreach inst $lanes {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $port_net} {
+            lassign [$iterm getAvgXY] -> x y
+            lappend lane_pins [list [microns $x] $iterm]
+        }
+    }
+}
+set lane_pins [lsort -real -index 0 $lane_pins]
+set lane_x [lmap entry $lane_pins {lindex $entry 0}]
+
+# Sinks on the clock port's net, before any is moved
+set sinks {}
+foreach iterm [$port_net getITerms] {
+    if {[lsearch -index 1 $lane_pins $iterm] < 0} {
+        lassign [$iterm getAvgXY] -> x y
+        lappend sinks [list [microns $x] [microns $y] $iterm]
+    }
+}
+
+# Entry buffer under the clock pin, inside the core, unless a macro stands there; then the drop to channel N and
+# the tree along it
+set trunk_nets {}
+set pin_box [[$block findBTerm clk] getBBox]
+set entry_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set entry_y [expr {min([microns [$pin_box yMin]], [microns [[$block getCoreArea] yMax]]) - $row_height}]
+set entry_net $port_net
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [microns [$box xMin]] <= $entry_x && [microns [$box xMax]] >= $entry_x &&
+            [microns [$box yMin]] <= $entry_y && [microns [$box yMax]] >= $entry_y} {
+        set entry_net ""
+    }
+}
+if {$entry_net ne ""} {
+    set entry_net [trunk_cell clock_trunk_entry $entry_x $entry_y $port_net]
+} else {
+    set entry_net $port_net
+    set entry_y [microns [$pin_box yMin]]
+}
+set nodes [trunk_tree clock_trunk $entry_net $entry_x $entry_y $lane_x $channel_north]
+
+# Each node feeds its lane's clock pin through a tap beside it, and roots for its parts of channels N and S
+set lane_taps {}
+set north_roots {}
+set south_roots {}
+set index 0
+foreach node $nodes entry $lane_pins {
+    lassign $entry x iterm
+    set tap [trunk_cell clock_lane$index $x [expr {$band_top + $row_height}] $node]
+    $iterm disconnect
+    $iterm connect $tap
+    lappend lane_taps $tap
+    lappend north_roots [trunk_cell clock_root_north$index $x $channel_north $node]
+    lappend south_roots [trunk_cell clock_root_south$index $x $channel_south $node]
+    incr index
+}
+
+# The east end of row S gets its root at the middle of its sinks, fed from the easternmost node
+set east {}
+foreach entry $sinks {
+    lassign $entry x y
+    if {$y < $band_middle && $x > $east_end} {
+        lappend east $entry
+    }
+}
+set east_root ""
+if {[llength $east]} {
+    set xs [lmap entry $east {lindex $entry 0}]
+    set ys [lmap entry $east {lindex $entry 1}]
+    set east_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set east_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set east_root [trunk_run clock_root_east [lindex $nodes end] [lindex $lane_x end] $channel_north $east_x $east_y]
+}
+
+# Sinks to their roots: north of the band's middle to the channel N root nearest across, south of it to the east
+# end's root or the nearest channel S root
+proc nearest {x} {
+    set best 0
+    for {set i 1} {$i < [llength $::lane_x]} {incr i} {
+        if {abs([lindex $::lane_x $i] - $x) < abs([lindex $::lane_x $best] - $x)} {
+            set best $i
+        }
+    }
+    return $best
+}
+
+set moved [dict create]
+foreach entry $sinks {
+    lassign $entry x y iterm
+    if {$y >= $band_middle} {
+        set root [lindex $north_roots [nearest $x]]
+    } elseif {$east_root ne "" && $x > $east_end} {
+        set root $east_root
+    } else {
+        set root [lindex $south_roots [nearest $x]]
+    }
+    $iterm disconnect
+    $iterm connect $root
+    dict incr moved [$root getName]
+}
+global_connect
+foreach {name count} $moved {
+    puts "Clock root $name: $count sinks"
+}
+
+# The tree builder makes the leaf level under each root, and under each clock gate, whose branch it leaves alone
+# unless listed. It balances a root's tree against the delay behind its gates only where their own trees already
+# stand, so those are built first.
+set roots [concat $north_roots $south_roots [expr {$east_root ne "" ? [list $east_root] : {}}]]
+set clock_nets [list [lmap net $roots {$net getName}]]
+set gated {}
+foreach net $roots {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match *sdlclkp* [[$inst getMaster] getName]]} {
+            lappend gated [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+}
+if {[llength $gated]} {
+    set clock_nets [linsert $clock_nets 0 $gated]
+}
+puts "Clock trunk: [llength $trunk_nets] nets, [llength $roots] roots, [llength $gated] gated nets"
