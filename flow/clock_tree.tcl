@@ -404,8 +404,9 @@ proc move_gated_roots {nets aim} {
     return $moved
 }
 
-# Tree buffers that drive SRAM clock pins alone stand beside the pin, outside the macro's nearest edge: the tree
-# builder leaves them in the channel, and a write clock's pin lies at the macro's far end. Gives the count.
+# Tree buffers that drive SRAM clock pins alone stand at the macro's corner on the channel side nearest the pin, or
+# beside the pin where it faces the channel: the tree builder leaves them amid the channel's registers, and a write
+# clock's pin lies at the macro's far end. Gives the count.
 proc place_macro_leaves {} {
     global macro_halo_x macro_halo_y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -433,14 +434,35 @@ proc place_macro_leaves {} {
         set height [[$driver getMaster] getHeight]
         set room_x [expr {round($macro_halo_x * $dbu) + $width}]
         set room_y [expr {round($macro_halo_y * $dbu) + $height}]
-        set sides [list \
-            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $room_x}] $y] \
-            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $room_x - $width}] $y] \
-            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $room_y}]] \
-            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $room_y - $height}]]]
-        lassign [lindex [lsort -integer -index 0 $sides] 0] -> place_x place_y
+        set middle [expr {round($::band_middle * $dbu)}]
+        if {[$box yMin] >= $middle} {
+            set place_y [expr {[$box yMin] - $room_y}]
+        } else {
+            set place_y [expr {[$box yMax] + $room_y - $height}]
+        }
+        if {$x - [$box xMin] < $room_x} {
+            set place_x [expr {[$box xMin] - $room_x}]
+        } elseif {[$box xMax] - $x < $room_x} {
+            set place_x [expr {[$box xMax] + $room_x - $width}]
+        } else {
+            set place_x [expr {$x - $width / 2}]
+        }
         $driver setLocation $place_x $place_y
         incr moved
     }
     return $moved
+}
+
+# Whether the pins of a net span more than a length, in microns, across and along together
+proc long_net {net length} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] -> x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+        [tcl::mathfunc::min {*}$ys] > $length * $dbu}
 }

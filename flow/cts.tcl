@@ -61,7 +61,8 @@ if {$clock_trunk} {
 detailed_placement
 
 # SRAM write clocks reach round the macro to its far edge, and their wires' resistance alone slowed the edge past the
-# limit, so those nets are routed at twice the width and spacing
+# limit, so those nets are routed at twice the width and spacing. At the top, so are the trunk and the long tree
+# nets, such as those behind a clock gate whose registers lie far apart along a channel.
 set wide {}
 foreach entry [clock_tree_pins] {
     lassign $entry kind pin
@@ -71,6 +72,13 @@ foreach entry [clock_tree_pins] {
 }
 if {$clock_trunk} {
     lappend wide {*}[lmap net $trunk_nets {$net getName}]
+    foreach entry [clock_tree_pins] {
+        lassign $entry kind pin
+        if {$kind eq "output" && [long_net [sta::sta_to_db_net [get_nets -of_objects $pin]] $clock_wide_length]} {
+            lappend wide [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+    set wide [lsort -unique $wide]
 }
 if {[llength $wide]} {
     create_ndr -name clock_wide -width *2 -spacing *2

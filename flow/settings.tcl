@@ -230,6 +230,10 @@ set trunk_distance 600.0
 # Both take whole delay stages, added until no group lies more than the step before its aim; one clkbuf_4 stage
 # gives 0.15 to 0.25 ns at ss. Latencies in the tree stage are the slow corner's late arrivals, so the lane's
 # internal delay, which its view gives without derates, is scaled by the SDC's late derate.
+# Tree nets of the top that span more than this are routed wide, like the trunk: a gated branch's net of 700 um along
+# channel S came out at 0.32 ns with a buf_16 at default width.
+set clock_wide_length 300.0
+
 set clock_stage_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_balance_step 0.10
 set clock_late_derate 1.05
