@@ -211,14 +211,56 @@ most 2,000 flops each. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind the
 wrapper ``pic_clock_gate``, with the test enable on ``scan_en``. In the lane
 they hold each wide pipeline stage while its valid is low.
 
-The clock enters at the middle of the north edge. One trunk runs south to
-channel N and then east and west, with taps at the four lanes' clock pins
-(the same place on each copy) and at the top's register groups. The top's
-registers are balanced to the insertion delay inside the lanes, which the
-lanes' timing views give, and the SRAM clock pins to their capture flops.
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the north edge, above the gap between the
+SRAMs of heads 1 and 2. The top's trunk is placed by the tree stage from the
+floorplan, by query: a buffer under the pin, one in channel N straight below
+it, and from there a balanced tree along channel N to a node above each lane's
+clock pin. The nodes lie midway between the outermost lane pins of their
+group, so each run from the centre is the same length on both sides, and a run
+longer than 600 um gets a repeater at its middle. Each lane's node feeds:
+
+* the lane's clock pin, through a tap buffer beside it,
+* the root for the part of channel N nearest that lane,
+* the root for the part of channel S below it, across the lane band.
+
+The easternmost node also feeds a root for the east end of row S (the merger,
+FIFO control, counters and east link), which serves every sink south of the
+band and east of the last line-buffer SRAM. Every other register, clock gate
+and SRAM clock pin is moved to the root nearest it on its side of the band.
+Only the leaf level is left to the tree builder: first the trees behind the
+clock gates, then each root's tree, which is then balanced against the delay
+behind its gates. The trunk and tree nets that span more than 300 um are
+routed at twice the width and spacing.
+
+Two balances follow, both by whole delay stages (a clkbuf_4, 0.15 to 0.25 ns at
+ss) until each group lies within 0.1 ns of its aim:
+
+* The roots and the lanes' taps are brought to the latest of them, a root by
+  the mean arrival at its registers and a lane by the arrival at its pin plus
+  the internal insertion delay that the lane's timing view gives. So the top's
+  registers are balanced to the registers inside the lanes.
+* Each SRAM's read clock (``clk1``) is brought to the mean arrival at its own
+  capture flops. The read is launched by the falling edge and captured at the
+  next rising edge, so an offset between the two comes straight off the half
+  cycle that the read data has to reach the channel.
+
 Port budgets count from the mean clock arrival at the top's registers, so the
-insertion delay is not charged to them. Every port register lies within the
-clock check's window of that mean (3% of the period or 500 ps, with macros).
+insertion delay is not charged to them. The clock check of the layout holds:
+
+===============================================  ==============================
+Figure, every mode and corner                    Limit
+===============================================  ==============================
+every register, SRAM clock pin and lane (by its  the clock window of the
+registers) from the registers' mean arrival      registers' mean (3% of the
+                                                 period or 500 ps, with macros)
+each SRAM read clock from its capture flops'     0.20 ns
+mean arrival
+slew at every pin of the tree                    0.30 ns (the SDC's clock-path
+                                                 limit)
+===============================================  ==============================
 
 Floorplan
 ---------
