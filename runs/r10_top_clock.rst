@@ -118,6 +118,9 @@ Open and unchecked
   it was 103 ps: a gated branch of the tile reader, whose gate lies in
   channel S and its registers in channel N. The worst tree pin at ss is
   0.291 ns against 0.30 ns. Both are thin and will move with the layout.
+* One try to keep leaf buffers by their registers instead of beside the gate
+  (for the slew above) left the tile reader's gate driving 0.532 ns across
+  the band at ss, so it was taken back.
 * The register spread at ss is 0.605 ns, against 0.579 ns before. The delay
   stages come in steps of about 0.2 ns at ss, so roots lie up to 0.1 ns from
   their aim, and the spread inside a root's gated branches stays 0.3 to
