@@ -2,18 +2,18 @@ name,figure,value
 pic_lane,bench_cycles,21324
 pic_lane,bench_passthrough_cycles,3
 pic_lane,bench_pixels_per_cycle,32
-pic_lane,cell_area_um2,158723
+pic_lane,cell_area_um2,158421
 pic_lane,core_area_um2,231792
 pic_lane,die_area_um2,238654
 pic_lane,excepted_endpoints,0
 pic_lane,exceptions,2
-pic_lane,hold_slack_ns,0.015489
+pic_lane,hold_slack_ns,0.042026
 pic_lane,period_ns,9.0909
-pic_lane,power_mw,28.518
-pic_lane,setup_slack_ns,0.097144
+pic_lane,power_mw,28.1852
+pic_lane,setup_slack_ns,0.050872
 pic_lane,synth_cells,13589
 pic_lane,timed_endpoints,9784
-pic_lane,wire_length_um,789668
+pic_lane,wire_length_um,799346
 pic_top,bench_cycles,21324
 pic_top,bench_passthrough_cycles,3
 pic_top,bench_pixels_per_cycle,32
