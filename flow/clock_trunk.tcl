@@ -81,6 +81,33 @@ if {$entry_net ne ""} {
 }
 set nodes [trunk_tree clock_trunk $entry_net $entry_x $entry_y $lane_x $channel_north]
 
+# Places where a wire may cross the lane band: the middle of each gap between lanes and of each band end
+set lane_boxes [lsort -real -index 0 [lmap inst $lanes {list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]}]]
+set crossings [list [expr {([microns [[$block getCoreArea] xMin]] + [lindex $lane_boxes 0 0]) / 2}]]
+for {set i 1} {$i < [llength $lane_boxes]} {incr i} {
+    lappend crossings [expr {([lindex $lane_boxes [expr {$i - 1}] 1] + [lindex $lane_boxes $i 0]) / 2}]
+}
+lappend crossings [expr {([lindex $lane_boxes end 1] + [microns [[$block getCoreArea] xMax]]) / 2}]
+
+proc nearest_crossing {x} {
+    set best [lindex $::crossings 0]
+    foreach crossing $::crossings {
+        if {abs($crossing - $x) < abs($best - $x)} {
+            set best $crossing
+        }
+    }
+    return $best
+}
+
+# A run from channel N to a point south of the band, through the nearest gap or band end, since the lanes leave no
+# room for the top's wires over them: a buffer at each mouth of the gap, then on to the end
+proc band_run {name input x0 y0 x1 y1} {
+    set gap [nearest_crossing [expr {($x0 + $x1) / 2.0}]]
+    set net [trunk_run ${name}_north $input $x0 $y0 $gap $y0]
+    set net [trunk_run ${name}_south $net $gap $y0 $gap $::channel_south]
+    trunk_run $name $net $gap $::channel_south $x1 $y1
+}
+
 # Each node feeds its lane's clock pin through a tap beside it, and roots for its parts of channels N and S
 set lane_taps {}
 set north_roots {}
@@ -93,7 +120,7 @@ foreach node $nodes entry $lane_pins {
     $iterm connect $tap
     lappend lane_taps $tap
     lappend north_roots [trunk_cell clock_root_north$index $x $channel_north $node]
-    lappend south_roots [trunk_cell clock_root_south$index $x $channel_south $node]
+    lappend south_roots [band_run clock_root_south$index $node $x $channel_north $x $channel_south]
     incr index
 }
 
@@ -111,7 +138,7 @@ if {[llength $east]} {
     set ys [lmap entry $east {lindex $entry 1}]
     set east_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set east_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set east_root [trunk_run clock_root_east [lindex $nodes end] [lindex $lane_x end] $channel_north $east_x $east_y]
+    set east_root [band_run clock_root_east [lindex $nodes end] [lindex $lane_x end] $channel_north $east_x $east_y]
 }
 
 # Sinks to their roots: north of the band's middle to the channel N root nearest across, south of it to the east
