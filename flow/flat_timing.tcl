@@ -366,6 +366,487 @@ foreach side $sides {
         lappend summary $row
     }
 }
+# Coupling between the levels, which the stitched parasitics leave out. Each level was extracted alone, so the top's
+# wires in and beside the lane band see none of the lane's wires, and the lane's port nets see none of the top's wires
+# over them. We bound it from this corner's extraction rules: each such wire is taken as coupled, over its whole length
+# there, to a neighbour that switches the other way (twice the coupling capacitance), or to a supply strap (once). The
+# bound goes onto the late parasitics alone, so that setup sees it on data and launch clocks and hold on capture clocks.
+
+# Coupling tables by routing level: lateral coupling by spacing, and the capacitance of an isolated wire to a whole
+# layer above or below
+set rules_file [open [dict get $extraction_rules $corner]]
+set lateral_tables {}
+set plane {}
+set table ""
+foreach line [split [read $rules_file] \n] {
+    if {[regexp {^Metal (\d+) (OVER|UNDER) (\d+)( UNDER \d+)?$} $line -> level kind other overunder]} {
+        set table [list $level $kind $other $overunder]
+        dict lappend lateral_tables $level $table
+        continue
+    }
+    if {[string match Metal* $line] || [string match END* $line]} {
+        set table ""
+        continue
+    }
+    if {$table ne "" && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+        lassign $line distance coupling fringe
+        dict lappend rows $table [list $distance $coupling]
+        lassign $table level kind other overunder
+        if {$other > 0 && $overunder eq ""} {
+            set key [list $level $other]
+            if {![dict exists $plane $key] || [dict get $plane $key] < $fringe} {
+                dict set plane $key $fringe
+            }
+        }
+    }
+}
+close $rules_file
+
+# Lateral coupling per micron at one spacing, the largest over the level's tables, and the spacing past which the
+# rules give none
+proc lateral {level distance} {
+    global lateral_tables rows
+    set worst 0.0
+    foreach table [dict get $lateral_tables $level] {
+        set previous {}
+        foreach row [dict get $rows $table] {
+            lassign $row at value
+            if {$distance <= $at} {
+                if {![llength $previous]} {
+                    set found $value
+                } else {
+                    lassign $previous before before_value
+                    set found [expr {$before_value + ($value - $before_value) * ($distance - $before) / ($at - $before)}]
+                }
+                set worst [expr {max($worst, $found)}]
+                break
+            }
+            set previous $row
+        }
+    }
+    return $worst
+}
+proc reach {level} {
+    global lateral_tables rows
+    set farthest 0.0
+    foreach table [dict get $lateral_tables $level] {
+        set farthest [expr {max($farthest, [lindex [dict get $rows $table] end 0])}]
+    }
+    return $farthest
+}
+proc to_plane {level other} {
+    global plane
+    if {[dict exists $plane [list $level $other]]} {
+        return [dict get $plane [list $level $other]]
+    }
+    return 0.0
+}
+
+# Wiring of both levels, from their databases
+set top_nets {}
+set top_wires {}
+set straps {}
+set lane_boxes {}
+set file [open build/flat/crossings_pic_top.txt]
+foreach line [split [read $file] \n] {
+    switch -- [lindex $line 0] {
+        lane {
+            lassign $line - name orientation x0 y0 x1 y1
+            if {$orientation ne "R0"} {
+                error "$name is placed $orientation; only unrotated lanes are handled"
+            }
+            dict set lane_boxes $name [list $x0 $y0 $x1 $y1]
+        }
+        net { dict set top_nets [lindex $line 1] [lrange $line 2 3] }
+        wire { lappend top_wires [lrange $line 1 end] }
+        strap { lappend straps [lrange $line 1 end] }
+    }
+}
+close $file
+set port_wires {}
+set file [open build/flat/crossings_pic_lane.txt]
+foreach line [split [read $file] \n] {
+    switch -- [lindex $line 0] {
+        top_level { set lane_top_level [lindex $line 1] }
+        port {
+            dict set port_wires [lindex $line 2] {}
+            dict set port_of [lindex $line 2] [lindex $line 1]
+        }
+        wire { dict lappend port_wires [lindex $line 1] [lrange $line 2 end] }
+    }
+}
+close $file
+if {[lsort [dict keys $lane_boxes]] ne [lsort $lanes]} {
+    error "the lanes of the top's database ([dict keys $lane_boxes]) are not those of its netlist ($lanes)"
+}
+
+proc add {name key capacitance length} {
+    upvar #0 $name table
+    foreach {field value} [list capacitance $capacitance length $length] {
+        if {![dict exists $table $key $field]} {
+            dict set table $key $field 0.0
+        }
+        dict set table $key $field [expr {[dict get $table $key $field] + $value}]
+    }
+}
+
+# Top wires: over a lane, coupled to the lane's layer below, and in a corridor to the lane's wires along both of its
+# edges; beside a lane, to the lane's wires along its edge
+set top_added {}
+foreach wire $top_wires {
+    lassign $wire net level x0 y0 x1 y1
+    set upright [expr {$y1 - $y0 >= $x1 - $x0}]
+    dict for {lane box} $lane_boxes {
+        lassign $box lx0 ly0 lx1 ly1
+        set inside_x [expr {min($x1, $lx1) - max($x0, $lx0)}]
+        set inside_y [expr {min($y1, $ly1) - max($y0, $ly0)}]
+        if {$inside_x > 0 && $inside_y > 0} {
+            set inside [expr {$upright ? $inside_y : $inside_x}]
+            set per_micron [to_plane $level [expr {$level - 1}]]
+            if {$level == $lane_top_level && $upright} {
+                set centre [expr {($x0 + $x1) / 2 - $lx0}]
+                set edges {0 0}
+                foreach {west east} [lane_corridors [expr {$lx1 - $lx0}]] {
+                    if {$centre >= $west && $centre <= $east} {
+                        set edges [list [expr {max(0, $x0 - $lx0 - $west)}] [expr {max(0, $lx0 + $east - $x1)}]]
+                    }
+                }
+                foreach edge $edges {
+                    set per_micron [expr {$per_micron + [lateral $level $edge]}]
+                }
+            }
+            add top_added $net [expr {2 * $per_micron * $inside}] $inside
+        } elseif {$level <= $lane_top_level} {
+            if {$upright && $inside_y > 0} {
+                set beside $inside_y
+                set spacing [expr {$x1 <= $lx0 ? $lx0 - $x1 : $x0 - $lx1}]
+            } elseif {!$upright && $inside_x > 0} {
+                set beside $inside_x
+                set spacing [expr {$y1 <= $ly0 ? $ly0 - $y1 : $y0 - $ly1}]
+            } else {
+                continue
+            }
+            if {$spacing < [reach $level]} {
+                add top_added $net [expr {2 * [lateral $level $spacing] * $beside}] $beside
+            }
+        }
+    }
+}
+
+# Lane port nets in each placement: under a top wire or strap, coupled to it over the wire's width and the reach of
+# the lane layer's coupling on either side; beside a top wire on the same layer, by their spacing. The top's shapes
+# are sorted into columns of the lane first.
+set column 20.0
+set port_added {}
+foreach lane $lanes {
+    lassign [dict get $lane_boxes $lane] lx0 ly0 lx1 ly1
+    set margin [reach $lane_top_level]
+    set columns {}
+    set index 0
+    foreach {kind shapes} [list wire $top_wires strap $straps] {
+        foreach shape $shapes {
+            lassign $shape net level x0 y0 x1 y1
+            if {$x1 + $margin < $lx0 || $x0 - $margin > $lx1 || $y1 + $margin < $ly0 || $y0 - $margin > $ly1} {
+                continue
+            }
+            set aggressors($index) [list $kind $level $x0 $y0 $x1 $y1]
+            for {set bin [expr {int(floor(($x0 - $margin - $lx0) / $column))}]} \
+                {$bin <= int(floor(($x1 + $margin - $lx0) / $column))} {incr bin} {
+                dict lappend columns $bin $index
+            }
+            incr index
+        }
+    }
+    dict for {net wires} $port_wires {
+        foreach wire $wires {
+            lassign $wire level x0 y0 x1 y1
+            set x0 [expr {$x0 + $lx0}]
+            set x1 [expr {$x1 + $lx0}]
+            set y0 [expr {$y0 + $ly0}]
+            set y1 [expr {$y1 + $ly0}]
+            set upright [expr {$y1 - $y0 >= $x1 - $x0}]
+            set near [reach $level]
+            set candidates {}
+            for {set bin [expr {int(floor(($x0 - $lx0) / $column))}]} {$bin <= int(floor(($x1 - $lx0) / $column))} \
+                {incr bin} {
+                if {[dict exists $columns $bin]} {
+                    lappend candidates {*}[dict get $columns $bin]
+                }
+            }
+            foreach candidate [lsort -integer -unique $candidates] {
+                lassign $aggressors($candidate) kind other ax0 ay0 ax1 ay1
+                set factor [expr {$kind eq "strap" ? 1 : 2}]
+                if {$other > $level} {
+                    set over_x [expr {min($x1, $ax1 + $near) - max($x0, $ax0 - $near)}]
+                    set over_y [expr {min($y1, $ay1 + $near) - max($y0, $ay0 - $near)}]
+                    if {$over_x > 0 && $over_y > 0} {
+                        set length [expr {$upright ? $over_y : $over_x}]
+                        add port_added [list $lane $net] [expr {$factor * [to_plane $level $other] * $length}] $length
+                    }
+                } elseif {$other == $level && ($ay1 - $ay0 >= $ax1 - $ax0) == $upright} {
+                    if {$upright} {
+                        set length [expr {min($y1, $ay1) - max($y0, $ay0)}]
+                        set spacing [expr {max($ax0 - $x1, $x0 - $ax1)}]
+                    } else {
+                        set length [expr {min($x1, $ax1) - max($x0, $ax0)}]
+                        set spacing [expr {max($ay0 - $y1, $y0 - $ay1)}]
+                    }
+                    if {$length > 0 && $spacing >= 0 && $spacing < $near} {
+                        add port_added [list $lane $net] [expr {$factor * [lateral $level $spacing] * $length}] $length
+                    }
+                }
+            }
+        }
+    }
+    array unset aggressors
+}
+
+# Parasitics with the bound: each net's extracted section, with the added capacitance shared among its loads, read
+# over the late parasitics of that net alone
+proc spef_names {text} {
+    set start [string first "\n*NAME_MAP" $text]
+    set end [string first "\n*D_NET" $text $start]
+    set names {}
+    foreach line [split [string range $text $start+10 $end] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 2 && [regexp {^\*\d+$} [lindex $words 0]]} {
+            dict set names {*}$words
+        }
+    }
+    list [string range $text 0 $start] $names
+}
+
+proc bounded_spef {source nets target} {
+    set file [open $source]
+    set text [read $file]
+    close $file
+    lassign [spef_names $text] header names
+    set index {}
+    dict for {key name} $names {
+        dict set index [string map {\\ ""} $name] $key
+    }
+    set output [open $target w]
+    puts -nonewline $output $header
+    set missing {}
+    dict for {net capacitance} $nets {
+        set plain [string map {\\ ""} $net]
+        if {![dict exists $index $plain]} {
+            lappend missing $net
+            continue
+        }
+        set key [dict get $index $plain]
+        set start [string first "\n*D_NET $key " $text]
+        set end [string first "\n*END" $text $start]
+        if {$start < 0 || $end < 0} {
+            lappend missing $net
+            continue
+        }
+        set lines {}
+        foreach line [split [string range $text $start+1 $end] \n] {
+            set words {}
+            foreach word [regexp -all -inline {\S+} $line] {
+                if {[regexp {^(\*\d+)(:.*)?$} $word -> reference pin] && [dict exists $names $reference]} {
+                    set word [dict get $names $reference]$pin
+                }
+                lappend words $word
+            }
+            lappend lines $words
+        }
+        set loads {}
+        set caps 0
+        set last_cap 0
+        set section ""
+        for {set i 0} {$i < [llength $lines]} {incr i} {
+            set words [lindex $lines $i]
+            switch -- [lindex $words 0] {
+                *CONN - *RES { set section [lindex $words 0] }
+                *CAP { set section *CAP }
+                *I { if {[lindex $words 2] eq "I"} { lappend loads [lindex $words 1] } }
+                *P { if {[lindex $words 2] eq "O"} { lappend loads [lindex $words 1] } }
+                default {
+                    if {$section eq "*CAP" && [llength $words] >= 3} {
+                        incr caps
+                        set last_cap $i
+                    }
+                }
+            }
+        }
+        if {![llength $loads]} {
+            lappend missing $net
+            continue
+        }
+        set share [expr {$capacitance / [llength $loads]}]
+        set extra {}
+        foreach load $loads {
+            lappend extra [list [incr caps] $load [format %.6g $share]]
+        }
+        set first [lindex $lines 0]
+        lset first 2 [format %.6g [expr {[lindex $first 2] + $capacitance}]]
+        lset lines 0 $first
+        set lines [linsert $lines [expr {$last_cap + 1}] {*}$extra]
+        puts $output "\n[join [lmap words $lines {join $words " "}] \n]\n*END"
+    }
+    close $output
+    return $missing
+}
+
+# Nets as the timer knows them, by name without escapes
+set timer_nets {}
+foreach net [get_nets *] {
+    dict set timer_nets [string map {\\ ""} [get_full_name $net]] $net
+}
+proc net_slack {pins side} {
+    set worst 1e30
+    foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {[known $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+set coupled {crossing {} beside {} ports {}}
+dict for {net figures} $top_added {
+    set plain [string map {\\ ""} $net]
+    if {![dict exists $timer_nets $plain]} {
+        lappend failures "coupling bound: top net $net is not in the netlist"
+        continue
+    }
+    set group [expr {[lindex [dict get $top_nets $net] 0] ? "crossing" : "beside"}]
+    dict set coupled $group $net [dict merge $figures [dict create pins [get_pins -quiet -of_objects \
+        [dict get $timer_nets $plain]]]]
+}
+dict for {key figures} $port_added {
+    lassign $key lane net
+    dict set coupled ports "$lane/[dict get $port_of $net]" [dict merge $figures \
+        [dict create pins [get_pins $lane/[dict get $port_of $net]]]]
+}
+# The bound is read in two steps, first on the nets that cross the band and the lane's port nets, then on the rest of
+# the top's nets in and beside the band
+proc slacks_now {step} {
+    global coupled sides
+    foreach group [dict keys $coupled] {
+        dict for {net entry} [dict get $coupled $group] {
+            foreach side $sides {
+                dict set coupled $group $net $step $side [net_slack [dict get $entry pins] $side]
+            }
+        }
+    }
+    set worst {}
+    foreach side $sides {
+        dict set worst $side [worst_slack -$side]
+    }
+    return $worst
+}
+set design_worst [dict create before [slacks_now before]]
+
+set missing {}
+foreach {step groups} {crossing {crossing ports} all {beside}} {
+    set top_bounded {}
+    foreach group $groups {
+        dict for {net entry} [dict get $coupled $group] {
+            if {$group ne "ports"} {
+                dict set top_bounded $net [dict get $entry capacitance]
+            }
+        }
+    }
+    if {[dict size $top_bounded]} {
+        lappend missing {*}[bounded_spef $top_build/final_$corner.spef $top_bounded $reports/coupling_${step}_pic_top.spef]
+        read_spef -max $reports/coupling_${step}_pic_top.spef
+    }
+    if {"ports" in $groups} {
+        foreach lane $lanes {
+            set lane_bounded {}
+            dict for {key figures} $port_added {
+                if {[lindex $key 0] eq $lane} {
+                    dict set lane_bounded [lindex $key 1] [dict get $figures capacitance]
+                }
+            }
+            lappend missing {*}[bounded_spef $lane_build/final_$corner.spef $lane_bounded $reports/coupling_$lane.spef]
+            read_spef -max -path $lane $reports/coupling_$lane.spef
+        }
+    }
+    dict set design_worst $step [slacks_now $step]
+}
+foreach net $missing {
+    lappend failures "coupling bound: no extracted section or load for $net"
+}
+
+# Report, by group of nets: the capacitance added, and the worst slack through them without the bound, with it on
+# the crossing and port nets, and with it on every net
+set group_name {crossing "top, crossing the band" ports "lane ports, 4 placements" beside "top, in or beside the band"}
+set steps {before crossing all}
+set details [open $reports/coupling.txt w]
+puts $details "Coupling bound from [dict get $extraction_rules $corner] on the late parasitics: twice the coupling to\
+    the other level's wires, once to its straps. Slack without the bound, with it on the crossing and port nets, and\
+    on every net."
+set line [format "%-40s %-8s %9s %9s" Net Group "Length um" "Added fF"]
+foreach side $sides {
+    foreach step $steps {
+        append line [format " %14s" "[dict get $side_name $side] $step"]
+    }
+}
+puts $details $line
+lappend summary "" "Coupling between the levels that the stitched parasitics leave out, bounded from the extraction\
+    rules (twice the full coupling to a wire of the other level, once to a strap) on the late parasitics. Worst slack\
+    through each group of nets without the bound, with it on the crossing and port nets, and with it on every net."
+set line [format "%-28s %5s %10s %9s %9s" "Nets" Count "Length mm" "Total pF" "Worst fF"]
+foreach side $sides {
+    append line [format " %23s" "[dict get $side_name $side] (ns)"]
+}
+lappend summary $line
+foreach group {crossing ports beside} {
+    set entries [dict get $coupled $group]
+    set length 0.0
+    set total 0.0
+    set largest 0.0
+    set worst {}
+    dict for {net entry} $entries {
+        set capacitance [dict get $entry capacitance]
+        set length [expr {$length + [dict get $entry length]}]
+        set total [expr {$total + $capacitance}]
+        set largest [expr {max($largest, $capacitance)}]
+        set line [format "%-40s %-8s %9.1f %9.2f" $net $group [dict get $entry length] [expr {$capacitance * 1000}]]
+        foreach side $sides {
+            foreach step $steps {
+                set slack [dict get $entry $step $side]
+                if {![dict exists $worst $side $step] || $slack < [dict get $worst $side $step]} {
+                    dict set worst $side $step $slack
+                }
+                append line [format " %14s" [number $slack]]
+            }
+        }
+        puts $details $line
+    }
+    set line [format "%-28s %5d %10.2f %9.3f %9.1f" [dict get $group_name $group] [dict size $entries] \
+        [expr {$length / 1000}] $total [expr {$largest * 1000}]]
+    foreach side $sides {
+        append line " [join [lmap step $steps {format %7s [number [dict get $worst $side $step]]}] ""]"
+    }
+    lappend summary $line
+}
+set line [format "%-54s" "Whole design"]
+foreach side $sides {
+    append line " [join [lmap step $steps {format %7s [number [dict get $design_worst $step $side]]}] ""]"
+}
+lappend summary $line
+close $details
+
+# With the bound on every net no slack may go negative, unless the open items list the miss
+source scripts/checks.tcl
+foreach side $sides {
+    set worst [dict get $design_worst all $side]
+    set key flat/pic_top/coupling_${mode}_${corner}_[dict get $side_name $side]
+    set miss [expr {[known $worst] && $worst < 0}]
+    if {$miss && [dict exists $pending $key]} {
+        lappend summary [format "Open: coupling bound %s %.3f ns, listed as %s" [dict get $side_name $side] $worst $key]
+    } elseif {$miss} {
+        lappend failures [format "coupling bound: %s WNS %.3f ns" [dict get $side_name $side] $worst]
+    } elseif {[dict exists $pending $key]} {
+        lappend failures "coupling bound: [dict get $side_name $side] holds, so the pending row $key must go"
+    }
+}
+
 if {[llength $failures]} {
     lappend summary "Flat timing $mode $corner: FAIL, [llength $failures] violations" {*}[lrange $failures 0 19]
 } else {
