@@ -303,6 +303,87 @@ output from a register, so its port budgets are wire delays, which are the
 same in all four placements except for the record link, whose relays are
 placed beside each lane.
 
+Coupling between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing stitches the top's parasitics to one copy of the lane's for each
+placement. Each level was extracted on its own, so a capacitance between a
+wire of the top and a wire of the lane is in neither file. The top's
+extraction sees the lane as a blockage, and the lane's has no layer above
+met4. What is missing is the coupling of:
+
+* the top's met4 wires in the lanes' corridors, to the lane's met4 along the
+  corridor edges and to its met3 underneath;
+* the top's met5 wires over the lanes, to the lane's met4;
+* the top's wires in the gaps and channels, to the lane's wires along its
+  edges;
+* the lane's port nets, to the top's met5 wires and straps over them and to
+  the top's met4 in the corridors.
+
+The flat timing check bounds it from the extraction rules that the final
+stage uses (the PDK's OpenRCX rules, max at ss and min at ff). Every such
+wire is taken as coupled, along its whole length there, to a wire of the
+other level that switches the other way, so the coupling counts twice (a
+Miller factor of 2). A supply strap counts once. The wiring comes from both
+databases by query: a top net crosses the band when it has pins both north
+and south of it, and each lane port net is taken in all four placements. A
+lane wire under a top wire counts over the top wire's width plus the reach
+of the rules' coupling on either side (3.6 um on met4). The figures per
+micron are those of an isolated wire:
+
+======================================  ========  ========
+Coupling (fF/um)                        ss (max)  ff (min)
+======================================  ========  ========
+met4 beside met4, 0.3 um apart          0.109     0.109
+met4 beside met4, 3.0 um apart          0.028     0.028
+met4 over a met3 layer                  0.083     0.061
+met5 over a met4 layer                  0.150     0.101
+met4 under a met5 layer                 0.072     0.057
+======================================  ========  ========
+
+For example, a net that crosses a lane's 231.2 um in a corridor, 0.3 um from
+its edge, gets 2 x (0.109 + 0.083) x 231.2 = 89 fF at ss, and 38 fF in the
+middle of the corridor. A met5 wire over a lane gets 0.30 fF/um. The bound is
+added to the late parasitics only, so setup sees it on data paths and launch
+clocks and hold on capture clocks. The early side keeps the stitched values,
+which are those of a neighbour that switches the same way.
+
+On the signed-off layouts (run R07) the bound gives, with the worst slack
+through each group of nets on the stitched parasitics, with the bound on the
+crossing and port nets, and with it on every net:
+
+==========================  =====  =======  ======  ====================  ====================
+Nets                        Count  Added    Worst   Setup at ss (ns)      Hold at ff (ns)
+==========================  =====  =======  ======  ====================  ====================
+top, crossing the band      293    14.1 pF  197 fF  +0.809 +0.096 -0.595  +0.160 -0.027 -0.027
+lane ports, 4 placements    663    3.0 pF   92 fF   +0.433 +0.433 +0.171  +0.100 +0.100 +0.100
+top, in or beside the band  803    5.8 pF   329 fF  +0.433 +0.134 -0.595  +0.100 -0.027 -0.027
+whole design                                        +0.256 +0.096 -0.595  +0.100 -0.027 -0.027
+==========================  =====  =======  ======  ====================  ====================
+
+Capacitances are those at ss (11.0, 2.6 and 4.5 pF at ff). Of the 348 nets
+with pins on both sides of the band, 55 cross at the band's ends or far
+enough from a lane to take nothing. With the bound on the crossing and port
+nets alone, setup keeps 0.096 ns. Its worst path starts at a deframer flop
+(``sdfxtp_1``) that drives 256 um across the band, whose slew goes from 0.99
+to 2.1 ns under the bound, and its launch clock crosses the band too. The
+lane's ports keep at least 0.171 ns.
+
+Three cases are short of the bound, and are listed as open items. Two
+nets of the record merger run 0.73 and 0.99 mm in and beside the lanes,
+mostly on met5 over them, and take 0.22 and 0.28 pF, which brings setup to -0.595 ns. At ff
+the capture clock of a scan hop into the FIFO's fill count crosses the band
+four times, which brings hold to -0.027 ns in both modes. The margin for
+them has to come from the top's layout: long nets kept off the lanes' met5,
+no ``sdfxtp_1`` driving a crossing net, and hold repair on registers whose
+clock branch crosses the band. The flow does none of this yet, so the three
+cases stay listed until it does. The bound is an envelope, with full coupling
+and every neighbour switching against the victim. No flat extraction has been
+run to measure the real coupling, and the lane's own nets under the top's
+met5, other than its port nets, are not bounded. The check finds the nets by
+query, so it runs unchanged on the next layout of the top, where the odd-line
+SRAMs are driven from channel S and about 100 nets cross the band.
+
 IR drop
 ~~~~~~~
 
@@ -317,6 +398,15 @@ Sizing
 ``RULE_CHECKERS`` may lie from 2 to 5. It is set at the first synthesis to
 bring the lane nearest 20,000 cells, and the locked limits allow twice each
 level's estimate (40,000 cells for the lane, 44,000 for the top).
+
+The cell estimates were high. At ``RULE_CHECKERS`` = 5, the top of its range,
+the lane synthesizes to 13,589 cells against about 20,000, and the top to
+13,036 against about 22,000. The block thus has 4 x 13,589 + 13,036 = 67,392
+cells against about 102,000 (run R07). A rule checker takes about 1,550 cells
+rather than 4,000, because its erosion terms map onto compound cells and the
+checkers share the window (run R01). The planned size is therefore about
+13,600 cells a lane, 13,000 at the top and 67,400 in all, two thirds of the
+estimate. No logic was added to reach the estimate and none was left out.
 
 RTL freeze
 ----------
