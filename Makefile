@@ -161,8 +161,9 @@ timing: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,ss_10
 	build/$(level)/reports/timing_$(mode)_$(corner).txt))) $(SRAM_PINS)
 
 # Flat timing of both levels on their extracted parasitics, one session for each mode and corner: setup and hold at
-# the slow corner, hold at the fast one. Each session checks the lane's port budgets in all four placements too, and
-# bounds the coupling between the levels from the wiring that each level's database gives of the other's surroundings.
+# the slow corner, hold at the fast one. Each session checks the lane's port budgets in all four placements too,
+# bounds the coupling between the levels from the wiring that each level's database gives of the other's surroundings,
+# and times the design again on one extraction of both levels.
 FLAT := build/flat
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLAT_WIRING := $(FLAT)/crossings_pic_top.txt $(FLAT)/crossings_pic_lane.txt
@@ -173,10 +174,20 @@ $(FLAT)/crossings_pic_lane.txt: $(LANE)/final.odb flow/crossings.tcl flow/settin
 $(FLAT)/crossings_pic_top.txt: $(TOP)/final.odb flow/crossings.tcl flow/settings.tcl $(LANE_VIEWS) $(SRAM_LEFS) FORCE
 	$(call hashed,flat,crossings_pic_top,$(call layout,pic_top,flow/crossings.tcl,crossings))
 
+# One layout of the top with every lane's cells and routing in place, and its extraction by corner, which measures
+# what the bound estimates
+$(FLAT)/extracted.def: $(TOP)/final.def $(LANE)/final.def flow/flat_layout.py FORCE
+	$(call hashed,flat,extracted_def,mkdir -p $(FLAT) && python3 flow/flat_layout.py $(TOP)/final.def $(LANE)/final.def $@)
+
+$(FLAT)/extracted_%.spef: $(FLAT)/extracted.def flow/flat_extraction.tcl flow/settings.tcl $(LANE_VIEWS) $(SRAM_LEFS) \
+		FORCE
+	$(call hashed,flat,extracted_$*,$(call layout,pic_top,flow/flat_extraction.tcl,flat_extraction_$*,CORNER=$*))
+
 define flat_check
 $(FLAT)/$(1)_$(2)/status.txt: $(TOP)/final.v $(TOP)/final_$(2).spef $(LANE)/final.v $(LANE)/final_$(2).spef \
 		flow/flat_timing.tcl flow/settings.tcl constraints/pic_top.$(1).sdc constraints/pic_lane.$(1).sdc \
-		constraints/pic_clock.sdc $(SRAM_LIBS) $(FLAT_WIRING) scripts/checks.tcl signoff/pending FORCE
+		constraints/pic_clock.sdc $(SRAM_LIBS) $(FLAT_WIRING) $(FLAT)/extracted_$(2).spef scripts/checks.tcl \
+		signoff/pending FORCE
 	$$(call hashed,flat,timing_$(1)_$(2),$$(call check,flat,flow/flat_timing.tcl,$(1)_$(2),MODE=$(1) CORNER=$(2)))
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_check,$(mode),$(corner)))))

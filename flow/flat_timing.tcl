@@ -27,20 +27,24 @@ foreach lane $lanes {
 
 # A driver without parasitics is one that neither file covers. Only drivers that nothing loads may stay so (unused SRAM
 # outputs, antenna cells); any other would be timed without its wire.
-report_parasitic_annotation -report_unannotated > $reports/annotation.txt
-set failures {}
-set file [open $reports/annotation.txt]
-foreach line [split [read $file] \n] {
-    if {![string match " *" $line]} {
-        continue
+proc check_annotation {report} {
+    global failures
+    report_parasitic_annotation -report_unannotated > $report
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![string match " *" $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [string trim $line]]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $pin] == 1 && [llength $net] == 1 && [llength [get_pins -of_objects $net]] > 1} {
+            lappend failures "[string trim $line] has loads but no parasitics in [file tail $report]"
+        }
     }
-    set pin [get_pins -quiet [string trim $line]]
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $pin] == 1 && [llength $net] == 1 && [llength [get_pins -of_objects $net]] > 1} {
-        lappend failures "[string trim $line] has loads but no parasitics"
-    }
+    close $file
 }
-close $file
+set failures {}
+check_annotation $reports/annotation.txt
 
 # The top's port budgets count from the mean clock arrival of its own registers, as in its sign-off, where the lanes
 # are macros. Flat, the lanes hold two registers for every one of the top's and would pull that mean about 0.09 ns
@@ -371,6 +375,9 @@ foreach side $sides {
 # over them. We bound it from this corner's extraction rules: each such wire is taken as coupled, over its whole length
 # there, to a neighbour that switches the other way (twice the coupling capacitance), or to a supply strap (once). The
 # bound goes onto the late parasitics alone, so that setup sees it on data and launch clocks and hold on capture clocks.
+# Then we measure it on one extraction of the top with all four lanes' routing in place, and time the design on that
+# extraction, and on it with each top net's coupling to the lanes counted twice on the late side. Only that last step
+# is held to positive slack, because the bound assumes a full layer of switching wires wherever a lane lies.
 
 # Coupling tables by routing level: lateral coupling by spacing, and the capacitance of an isolated wire to a whole
 # layer above or below
@@ -616,11 +623,20 @@ proc spef_names {text} {
     list [string range $text 0 $start] $names
 }
 
+proc spef_sections {text} {
+    set starts {}
+    foreach {whole key} [regexp -all -indices -inline -line {^\*D_NET (\S+) } $text] {
+        dict set starts [string range $text {*}$key] [lindex $whole 0]
+    }
+    return $starts
+}
+
 proc bounded_spef {source nets target} {
     set file [open $source]
     set text [read $file]
     close $file
     lassign [spef_names $text] header names
+    set starts [spef_sections $text]
     set index {}
     dict for {key name} $names {
         dict set index [string map {\\ ""} $name] $key
@@ -635,12 +651,12 @@ proc bounded_spef {source nets target} {
             continue
         }
         set key [dict get $index $plain]
-        set start [string first "\n*D_NET $key " $text]
-        set end [string first "\n*END" $text $start]
-        if {$start < 0 || $end < 0} {
+        if {![dict exists $starts $key]} {
             lappend missing $net
             continue
         }
+        set start [expr {[dict get $starts $key] - 1}]
+        set end [string first "\n*END" $text $start]
         set lines {}
         foreach line [split [string range $text $start+1 $end] \n] {
             set words {}
@@ -772,27 +788,171 @@ foreach net $missing {
     lappend failures "coupling bound: no extracted section or load for $net"
 }
 
-# Report, by group of nets: the capacitance added, and the worst slack through them without the bound, with it on
-# the crossing and port nets, and with it on every net
+# The same with one extraction of the top and all four lanes' routing, which holds the coupling itself
+read_spef build/flat/extracted_$corner.spef
+check_annotation $reports/annotation_extracted.txt
+dict set design_worst extracted [slacks_now extracted]
+foreach side $sides {
+    set worst [dict get $design_worst extracted $side]
+    if {[known $worst] && $worst < 0} {
+        lappend failures [format "one extraction of both levels: %s WNS %.3f ns" [dict get $side_name $side] $worst]
+    }
+}
+
+# Coupling capacitance of each top net to the lanes' nets in the one extraction
+proc lane_coupling {source nets} {
+    global lanes
+    set file [open $source]
+    set text [read $file]
+    close $file
+    lassign [spef_names $text] header names
+    set starts [spef_sections $text]
+    set index {}
+    set lane_keys {}
+    dict for {key name} $names {
+        dict set index [string map {\\ ""} $name] $key
+        if {[regexp {^([^/]+)/} $name -> owner] && $owner in $lanes} {
+            dict set lane_keys $key 1
+        }
+    }
+    set sums {}
+    foreach net $nets {
+        set plain [string map {\\ ""} $net]
+        if {![dict exists $index $plain] || ![dict exists $starts [dict get $index $plain]]} {
+            continue
+        }
+        set key [dict get $index $plain]
+        set start [dict get $starts $key]
+        set own {}
+        set sum 0.0
+        set section ""
+        foreach line [split [string range $text $start [string first "\n*END" $text $start]] \n] {
+            set words [regexp -all -inline {\S+} $line]
+            switch -- [lindex $words 0] {
+                *CONN - *CAP - *RES { set section [lindex $words 0] }
+                *I - *P { dict set own [lindex $words 1] 1 }
+                default {
+                    if {$section ne "*CAP" || [llength $words] != 4} {
+                        continue
+                    }
+                    lassign $words - first second value
+                    set other [expr {[dict exists $own $first] || [string match $key:* $first] ? $second : $first}]
+                    if {[dict exists $lane_keys [lindex [split $other :] 0]]} {
+                        set sum [expr {$sum + $value}]
+                    }
+                }
+            }
+        }
+        dict set sums $net $sum
+    }
+    return $sums
+}
+
+# Capacitance that the one extraction adds to each top net over the stitched files. A net on a lane pin is one net
+# there, so the lane's part of it, from the lane's file, comes off.
+proc spef_totals {source} {
+    set file [open $source]
+    set text [read $file]
+    close $file
+    lassign [spef_names $text] header names
+    set totals {}
+    foreach {- key total} [regexp -all -inline -line {^\*D_NET (\S+) (\S+)$} $text] {
+        if {[dict exists $names $key]} {
+            set key [dict get $names $key]
+        }
+        dict set totals [string map {\\ ""} $key] $total
+    }
+    return $totals
+}
+set stitched_totals [spef_totals $top_build/final_$corner.spef]
+set lane_totals [spef_totals $lane_build/final_$corner.spef]
+set extracted_totals [spef_totals build/flat/extracted_$corner.spef]
+set net_of_port {}
+dict for {net port} $port_of {
+    dict set net_of_port [string map {\\ ""} $port] [string map {\\ ""} $net]
+}
+foreach group {crossing beside} {
+    dict for {net entry} [dict get $coupled $group] {
+        set plain [string map {\\ ""} $net]
+        if {![dict exists $extracted_totals $plain] || ![dict exists $stitched_totals $plain]} {
+            lappend failures "one extraction of both levels: no section for $net"
+            continue
+        }
+        set measured [expr {[dict get $extracted_totals $plain] - [dict get $stitched_totals $plain]}]
+        foreach pin [dict get $entry pins] {
+            if {[regexp {^([^/]+)/(.+)$} [get_full_name $pin] -> lane port] && $lane in $lanes} {
+                set port [string map {\\ ""} $port]
+                if {[dict exists $net_of_port $port] && [dict exists $lane_totals [dict get $net_of_port $port]]} {
+                    set measured [expr {$measured - [dict get $lane_totals [dict get $net_of_port $port]]}]
+                }
+            }
+        }
+        dict set coupled $group $net measured $measured
+    }
+}
+
+# The one extraction once more on the late side, with each top net's coupling to the lanes counted again, which is
+# the measured coupling at a Miller factor of 2. The extraction lumps small coupling capacitances to ground, so the
+# larger of the explicit coupling and the net's whole gain over the stitched files is taken. The early side goes back
+# to the stitched files, which have none of it, as a neighbour that switches the same way would leave it.
+set measured_nets [concat [dict keys [dict get $coupled crossing]] [dict keys [dict get $coupled beside]]]
+set lane_couplings [lane_coupling build/flat/extracted_$corner.spef $measured_nets]
+set doubled {}
+foreach group {crossing beside} {
+    dict for {net entry} [dict get $coupled $group] {
+        set coupling [expr {[dict exists $lane_couplings $net] ? [dict get $lane_couplings $net] : 0.0}]
+        if {[dict exists $entry measured]} {
+            set coupling [expr {max($coupling, [dict get $entry measured])}]
+        }
+        if {$coupling > 0} {
+            dict set doubled $net $coupling
+        }
+    }
+}
+read_spef $top_build/final_$corner.spef
+foreach lane $lanes {
+    read_spef -path $lane $lane_build/final_$corner.spef
+}
+read_spef -max build/flat/extracted_$corner.spef
+foreach net [bounded_spef build/flat/extracted_$corner.spef $doubled $reports/coupling_measured.spef] {
+    lappend failures "one extraction of both levels: no section or load for $net"
+}
+read_spef -max $reports/coupling_measured.spef
+dict set design_worst doubled [slacks_now doubled]
+foreach group {crossing beside} {
+    dict for {net entry} [dict get $coupled $group] {
+        if {[dict exists $lane_couplings $net]} {
+            dict set coupled $group $net coupling [dict get $lane_couplings $net]
+        }
+    }
+}
+
+# Report, by group of nets: the capacitance that the bound adds, what the one extraction adds and how much of it
+# couples to the lanes, and the worst slack through the nets at each step
 set group_name {crossing "top, crossing the band" ports "lane ports, 4 placements" beside "top, in or beside the band"}
-set steps {before crossing all}
+set steps {before crossing all extracted doubled}
 set details [open $reports/coupling.txt w]
-puts $details "Coupling bound from [dict get $extraction_rules $corner] on the late parasitics: twice the coupling to\
-    the other level's wires, once to its straps. Slack without the bound, with it on the crossing and port nets, and\
-    on every net."
-set line [format "%-40s %-8s %9s %9s" Net Group "Length um" "Added fF"]
+puts $details "Coupling bound from [dict get $extraction_rules $corner] (twice the coupling to the other level's\
+    wires, once to its straps, on the late side), and the capacitance change and the coupling to the lanes in one\
+    extraction of both levels. Slack on the stitched parasitics, with the bound on the crossing and port nets, with\
+    it on every net, on the one extraction, and on it with the coupling to the lanes counted twice on the late side."
+set line [format "%-40s %-8s %9s %9s %9s %9s" Net Group "Length um" "Bound fF" "Extra fF" "Coupl. fF"]
 foreach side $sides {
     foreach step $steps {
         append line [format " %14s" "[dict get $side_name $side] $step"]
     }
 }
 puts $details $line
-lappend summary "" "Coupling between the levels that the stitched parasitics leave out, bounded from the extraction\
-    rules (twice the full coupling to a wire of the other level, once to a strap) on the late parasitics. Worst slack\
-    through each group of nets without the bound, with it on the crossing and port nets, and with it on every net."
-set line [format "%-28s %5s %10s %9s %9s" "Nets" Count "Length mm" "Total pF" "Worst fF"]
+lappend summary "" "Coupling between the levels that the stitched parasitics leave out: bounded from the extraction\
+    rules (twice the full coupling to a wire of the other level, once to a strap, on the late side), and measured by one\
+    extraction of the top with all four lanes' routing (the change in each top net's capacitance, and its coupling to\
+    the lanes' nets). Worst slack through each group of nets on the stitched parasitics, with the bound on the crossing\
+    and port nets, with it on every net, on the one extraction, and on the one extraction with the coupling to the\
+    lanes counted twice on the late side."
+set line [format "%-28s %5s %10s %9s %9s %9s %9s" "Nets" Count "Length mm" "Bound pF" "Worst fF" "Extra pF" \
+    "Coupl. pF"]
 foreach side $sides {
-    append line [format " %23s" "[dict get $side_name $side] (ns)"]
+    append line [format " %37s" "[dict get $side_name $side] (ns)"]
 }
 lappend summary $line
 foreach group {crossing ports beside} {
@@ -800,13 +960,26 @@ foreach group {crossing ports beside} {
     set length 0.0
     set total 0.0
     set largest 0.0
+    set extra 0.0
+    set lane_coupling_total 0.0
     set worst {}
     dict for {net entry} $entries {
         set capacitance [dict get $entry capacitance]
         set length [expr {$length + [dict get $entry length]}]
         set total [expr {$total + $capacitance}]
         set largest [expr {max($largest, $capacitance)}]
-        set line [format "%-40s %-8s %9.1f %9.2f" $net $group [dict get $entry length] [expr {$capacitance * 1000}]]
+        set measured "-"
+        set coupling "-"
+        if {[dict exists $entry measured]} {
+            set extra [expr {$extra + [dict get $entry measured]}]
+            set measured [format %.2f [expr {[dict get $entry measured] * 1000}]]
+        }
+        if {[dict exists $entry coupling]} {
+            set lane_coupling_total [expr {$lane_coupling_total + [dict get $entry coupling]}]
+            set coupling [format %.2f [expr {[dict get $entry coupling] * 1000}]]
+        }
+        set line [format "%-40s %-8s %9.1f %9.2f %9s %9s" $net $group [dict get $entry length] \
+            [expr {$capacitance * 1000}] $measured $coupling]
         foreach side $sides {
             foreach step $steps {
                 set slack [dict get $entry $step $side]
@@ -818,32 +991,35 @@ foreach group {crossing ports beside} {
         }
         puts $details $line
     }
-    set line [format "%-28s %5d %10.2f %9.3f %9.1f" [dict get $group_name $group] [dict size $entries] \
-        [expr {$length / 1000}] $total [expr {$largest * 1000}]]
+    set line [format "%-28s %5d %10.2f %9.3f %9.1f %9s %9s" [dict get $group_name $group] [dict size $entries] \
+        [expr {$length / 1000}] $total [expr {$largest * 1000}] \
+        [expr {$group eq "ports" ? "-" : [format %.3f $extra]}] \
+        [expr {$group eq "ports" ? "-" : [format %.3f $lane_coupling_total]}]]
     foreach side $sides {
         append line " [join [lmap step $steps {format %7s [number [dict get $worst $side $step]]}] ""]"
     }
     lappend summary $line
 }
-set line [format "%-54s" "Whole design"]
+set line [format "%-74s" "Whole design"]
 foreach side $sides {
     append line " [join [lmap step $steps {format %7s [number [dict get $design_worst $step $side]]}] ""]"
 }
 lappend summary $line
 close $details
 
-# With the bound on every net no slack may go negative, unless the open items list the miss
+# With the measured coupling at a Miller factor of 2 no slack may go negative, unless the open items list the miss
 source scripts/checks.tcl
 foreach side $sides {
-    set worst [dict get $design_worst all $side]
+    set worst [dict get $design_worst doubled $side]
     set key flat/pic_top/coupling_${mode}_${corner}_[dict get $side_name $side]
     set miss [expr {[known $worst] && $worst < 0}]
     if {$miss && [dict exists $pending $key]} {
-        lappend summary [format "Open: coupling bound %s %.3f ns, listed as %s" [dict get $side_name $side] $worst $key]
+        lappend summary [format "Open: measured coupling %s %.3f ns, listed as %s" [dict get $side_name $side] $worst \
+            $key]
     } elseif {$miss} {
-        lappend failures [format "coupling bound: %s WNS %.3f ns" [dict get $side_name $side] $worst]
+        lappend failures [format "measured coupling: %s WNS %.3f ns" [dict get $side_name $side] $worst]
     } elseif {[dict exists $pending $key]} {
-        lappend failures "coupling bound: [dict get $side_name $side] holds, so the pending row $key must go"
+        lappend failures "measured coupling: [dict get $side_name $side] holds, so the pending row $key must go"
     }
 }
 
