@@ -320,16 +320,20 @@ met4. What is missing is the coupling of:
 * the lane's port nets, to the top's met5 wires and straps over them and to
   the top's met4 in the corridors.
 
-The flat timing check bounds it from the extraction rules that the final
-stage uses (the PDK's OpenRCX rules, max at ss and min at ff). Every such
-wire is taken as coupled, along its whole length there, to a wire of the
-other level that switches the other way, so the coupling counts twice (a
-Miller factor of 2). A supply strap counts once. The wiring comes from both
-databases by query: a top net crosses the band when it has pins both north
-and south of it, and each lane port net is taken in all four placements. A
-lane wire under a top wire counts over the top wire's width plus the reach
-of the rules' coupling on either side (3.6 um on met4). The figures per
-micron are those of an isolated wire:
+The flat timing check estimates it twice, by a bound from the extraction
+rules and by one extraction of both levels, and holds the second to positive
+slack.
+
+The bound uses the rules that the final stage extracts with (the PDK's
+OpenRCX rules, max at ss and min at ff). Every such wire is taken as coupled,
+along its whole length there, to a wire of the other level that switches the
+other way, so the coupling counts twice (a Miller factor of 2). A supply strap
+counts once. The wiring comes from both databases by query: a top net
+crosses the band when it has pins both north and south of it, and each lane
+port net is taken in all four placements. A lane wire under a top wire
+counts over the top wire's width plus the reach of the rules' coupling on
+either side (3.6 um on met4). The figures per micron are those of an
+isolated wire:
 
 ======================================  ========  ========
 Coupling (fF/um)                        ss (max)  ff (min)
@@ -348,41 +352,60 @@ added to the late parasitics only, so setup sees it on data paths and launch
 clocks and hold on capture clocks. The early side keeps the stitched values,
 which are those of a neighbour that switches the same way.
 
-On the signed-off layouts (run R07) the bound gives, with the worst slack
-through each group of nets on the stitched parasitics, with the bound on the
-crossing and port nets, and with it on every net:
+The measurement places all four lanes' cells, routing and straps in the top's
+layout, joins each lane port net to the top's net on its pin, and extracts
+the whole by the same rules. The design is timed on that extraction, with
+the coupling grounded as the sign-off does within a level, and again with
+each top net's coupling to the lanes counted twice on the late side. The
+extraction lumps small couplings to ground, so the larger of a net's explicit
+coupling to the lanes and its whole gain in capacitance is doubled.
 
-==========================  =====  =======  ======  ====================  ====================
-Nets                        Count  Added    Worst   Setup at ss (ns)      Hold at ff (ns)
-==========================  =====  =======  ======  ====================  ====================
-top, crossing the band      293    14.1 pF  197 fF  +0.809 +0.096 -0.595  +0.160 -0.027 -0.027
-lane ports, 4 placements    663    3.0 pF   92 fF   +0.433 +0.433 +0.171  +0.100 +0.100 +0.100
-top, in or beside the band  803    5.8 pF   329 fF  +0.433 +0.134 -0.595  +0.100 -0.027 -0.027
-whole design                                        +0.256 +0.096 -0.595  +0.100 -0.027 -0.027
-==========================  =====  =======  ======  ====================  ====================
+On the signed-off layouts (run R07) the capacitance that each estimate adds
+at ss is:
 
-Capacitances are those at ss (11.0, 2.6 and 4.5 pF at ff). Of the 348 nets
-with pins on both sides of the band, 55 cross at the band's ends or far
-enough from a lane to take nothing. With the bound on the crossing and port
-nets alone, setup keeps 0.096 ns. Its worst path starts at a deframer flop
-(``sdfxtp_1``) that drives 256 um across the band, whose slew goes from 0.99
-to 2.1 ns under the bound, and its launch clock crosses the band too. The
-lane's ports keep at least 0.171 ns.
+==========================  =====  ========  ===============
+Nets                        Count  Bound     One extraction
+==========================  =====  ========  ===============
+top, crossing the band      293    14.1 pF   2.8 pF
+lane ports, 4 placements    663    3.0 pF    (in the top's)
+top, in or beside the band  803    5.8 pF    1.2 pF
+==========================  =====  ========  ===============
 
-Three cases are short of the bound, and are listed as open items. Two
-nets of the record merger run 0.73 and 0.99 mm in and beside the lanes,
-mostly on met5 over them, and take 0.22 and 0.28 pF, which brings setup to -0.595 ns. At ff
-the capture clock of a scan hop into the FIFO's fill count crosses the band
-four times, which brings hold to -0.027 ns in both modes. The margin for
-them has to come from the top's layout: long nets kept off the lanes' met5,
-no ``sdfxtp_1`` driving a crossing net, and hold repair on registers whose
-clock branch crosses the band. The flow does none of this yet, so the three
-cases stay listed until it does. The bound is an envelope, with full coupling
-and every neighbour switching against the victim. No flat extraction has been
-run to measure the real coupling, and the lane's own nets under the top's
-met5, other than its port nets, are not bounded. The check finds the nets by
-query, so it runs unchanged on the next layout of the top, where the odd-line
-SRAMs are driven from channel S and about 100 nets cross the band.
+Of the 348 nets with pins on both sides of the band, 55 cross at the band's
+ends or far enough from a lane to take nothing. For a net that takes more
+than 20 fF of bound, the extraction adds a median of a fifth of it and at
+most 42%. The worst slack comes to:
+
+=======================================  ============  ============  ==========
+Parasitics                               Setup at ss   Setup, nets   Hold at ff
+                                                       crossing
+=======================================  ============  ============  ==========
+stitched                                 +0.256 ns     +0.809 ns     +0.100 ns
+bound on crossing and port nets          +0.096 ns     +0.096 ns     -0.027 ns
+bound on every net                       -0.595 ns     -0.595 ns     -0.027 ns
+one extraction                           +0.307 ns     +0.619 ns     +0.101 ns
+one extraction, coupling counted twice   +0.110 ns     +0.110 ns     +0.094 ns
+=======================================  ============  ============  ==========
+
+The one extraction alone gives more setup slack than the stitched files,
+because the capture clocks that cross the band get later. With its coupling
+counted twice, 0.110 ns of setup slack is left, on a path of the record
+merger whose nets _01645_ and net3512 run 0.73 and 0.99 mm in and beside the
+lanes, mostly on met5 over them. The extraction adds 88 and 71 fF to them,
+where the bound gives 219 and 278 fF and takes that path to -0.595 ns. At ff
+the bound takes a scan hop into the FIFO's fill count to -0.027 ns of hold,
+because its capture clock crosses the band four times. Measured, hold keeps
+0.094 ns. So the margin that matters is setup on the long merger nets over
+the lanes and on crossing nets driven by a ``sdfxtp_1`` (a deframer flop
+that drives 256 um across the band has its slew go from 0.99 to 2.1 ns under
+the bound).
+
+The measured case is an envelope of the extraction's own coupling, with every
+lane wire switching against the top's. The lane port nets' share is counted
+once there, and the lane's own nets under the top's met5 are timed in the
+extraction but their coupling is not counted twice. The check finds the nets
+by query, so it runs unchanged on the next layout of the top, where the
+odd-line SRAMs are driven from channel S and about 100 nets cross the band.
 
 IR drop
 ~~~~~~~
