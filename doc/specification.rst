@@ -355,7 +355,7 @@ which are those of a neighbour that switches the same way.
 The measurement places all four lanes' cells, routing and straps in the top's
 layout, joins each lane port net to the top's net on its pin, and extracts
 the whole by the same rules. The design is timed on that extraction, with
-the coupling grounded as the sign-off does within a level, and again with
+the coupling grounded as in each level's own timing, and again with
 each top net's coupling to the lanes counted twice on the late side. The
 extraction lumps small couplings to ground, so the larger of a net's explicit
 coupling to the lanes and its whole gain in capacitance is doubled.
