@@ -20,7 +20,8 @@ def section(text, name):
 
 def entries(body):
     """Entries of a section body, each without its closing semicolon."""
-    return [entry.rstrip().rstrip(";").rstrip() for entry in re.split(r";\n(?=\s+- )", body.strip("\n")) if entry.strip()]
+    parts = re.split(r";\n(?=\s+- )", body.strip("\n"))
+    return [entry.rstrip().rstrip(";").rstrip() for entry in parts if entry.strip()]
 
 
 # Lane placements. Only unrotated lanes are handled, so a lane's coordinates move by its origin alone.
@@ -35,7 +36,7 @@ if not placements:
 # The lane's own vias, renamed apart from the top's
 _, body, end = section(lane, "VIAS")
 lane_vias = [line for line in lane[body:end].split("\n") if line.strip()]
-via_names = {re.match(r"\s+- (\S+)", line).group(1): "lane_" + re.match(r"\s+- (\S+)", line).group(1) for line in lane_vias}
+via_names = {name: "lane_" + name for name in (re.match(r"\s+- (\S+)", line).group(1) for line in lane_vias)}
 lane_vias = [re.sub(r"- (\S+)", lambda match: "- " + via_names[match.group(1)], line, count=1) for line in lane_vias]
 via_pattern = re.compile(r"\b(%s)\b" % "|".join(re.escape(name) for name in via_names)) if via_names else None
 
@@ -87,7 +88,8 @@ for name, (dx, dy) in sorted(placements.items()):
         split = net.find("+ ")
         head, options = net[:split], net[split:]
         port = re.search(r"\( PIN (\S+) \)", head)
-        connections = [f"( {prefix}{cell} {pin} )" for cell, pin in re.findall(r"\( (\S+) (\S+) \)", head) if cell != "PIN"]
+        pins = re.findall(r"\( (\S+) (\S+) \)", head)
+        connections = [f"( {prefix}{cell} {pin} )" for cell, pin in pins if cell != "PIN"]
         kept, _, routing = options.partition("+ ROUTED")
         if port is not None and port.group(1) in ("VPWR", "VGND"):
             continue

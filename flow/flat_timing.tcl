@@ -423,7 +423,8 @@ proc lateral {level distance} {
                     set found $value
                 } else {
                     lassign $previous before before_value
-                    set found [expr {$before_value + ($value - $before_value) * ($distance - $before) / ($at - $before)}]
+                    set found [expr {$before_value + ($value - $before_value) * ($distance - $before) \
+                        / ($at - $before)}]
                 }
                 set worst [expr {max($worst, $found)}]
                 break
@@ -767,8 +768,9 @@ foreach {step groups} {crossing {crossing ports} all {beside}} {
         }
     }
     if {[dict size $top_bounded]} {
-        lappend missing {*}[bounded_spef $top_build/final_$corner.spef $top_bounded $reports/coupling_${step}_pic_top.spef]
-        read_spef -max $reports/coupling_${step}_pic_top.spef
+        set bounded $reports/coupling_${step}_pic_top.spef
+        lappend missing {*}[bounded_spef $top_build/final_$corner.spef $top_bounded $bounded]
+        read_spef -max $bounded
     }
     if {"ports" in $groups} {
         foreach lane $lanes {
@@ -944,11 +946,11 @@ foreach side $sides {
 }
 puts $details $line
 lappend summary "" "Coupling between the levels that the stitched parasitics leave out: bounded from the extraction\
-    rules (twice the full coupling to a wire of the other level, once to a strap, on the late side), and measured by one\
-    extraction of the top with all four lanes' routing (the change in each top net's capacitance, and its coupling to\
-    the lanes' nets). Worst slack through each group of nets on the stitched parasitics, with the bound on the crossing\
-    and port nets, with it on every net, on the one extraction, and on the one extraction with the coupling to the\
-    lanes counted twice on the late side."
+    rules (twice the full coupling to a wire of the other level, once to a strap, on the late side), and measured by\
+    one extraction of the top with all four lanes' routing (the change in each top net's capacitance, and its coupling\
+    to the lanes' nets). Worst slack through each group of nets on the stitched parasitics, with the bound on the\
+    crossing and port nets, with it on every net, on the one extraction, and on the one extraction with the coupling\
+    to the lanes counted twice on the late side."
 set line [format "%-28s %5s %10s %9s %9s %9s %9s" "Nets" Count "Length mm" "Bound pF" "Worst fF" "Extra pF" \
     "Coupl. pF"]
 foreach side $sides {
