@@ -373,6 +373,110 @@ output from a register, so its port budgets are wire delays, which are the
 same in all four placements except for the record link, whose relays are
 placed beside each lane.
 
+Coupling between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing stitches the top's parasitics to one copy of the lane's for each
+placement. Each level was extracted on its own, so a capacitance between a
+wire of the top and a wire of the lane is in neither file. The top's
+extraction sees the lane as a blockage, and the lane's has no layer above
+met4. What is missing is the coupling of:
+
+* the top's met4 wires in the lanes' corridors, to the lane's met4 along the
+  corridor edges and to its met3 underneath;
+* the top's met5 wires over the lanes, to the lane's met4;
+* the top's wires in the gaps and channels, to the lane's wires along its
+  edges;
+* the lane's port nets, to the top's met5 wires and straps over them and to
+  the top's met4 in the corridors.
+
+The flat timing check estimates it twice, by a bound from the extraction
+rules and by one extraction of both levels, and holds the second to positive
+slack.
+
+The bound uses the rules that the final stage extracts with (the PDK's
+OpenRCX rules, max at ss and min at ff). Every such wire is taken as coupled,
+along its whole length there, to a wire of the other level that switches the
+other way, so the coupling counts twice (a Miller factor of 2). A supply strap
+counts once. The wiring comes from both databases by query: a top net
+crosses the band when it has pins both north and south of it, and each lane
+port net is taken in all four placements. A lane wire under a top wire
+counts over the top wire's width plus the reach of the rules' coupling on
+either side (3.6 um on met4). The figures per micron are those of an
+isolated wire:
+
+======================================  ========  ========
+Coupling (fF/um)                        ss (max)  ff (min)
+======================================  ========  ========
+met4 beside met4, 0.3 um apart          0.109     0.109
+met4 beside met4, 3.0 um apart          0.028     0.028
+met4 over a met3 layer                  0.083     0.061
+met5 over a met4 layer                  0.150     0.101
+met4 under a met5 layer                 0.072     0.057
+======================================  ========  ========
+
+For example, a net that crosses a lane's 231.2 um in a corridor, 0.3 um from
+its edge, gets 2 x (0.109 + 0.083) x 231.2 = 89 fF at ss, and 38 fF in the
+middle of the corridor. A met5 wire over a lane gets 0.30 fF/um. The bound is
+added to the late parasitics only, so setup sees it on data paths and launch
+clocks and hold on capture clocks. The early side keeps the stitched values,
+which are those of a neighbour that switches the same way.
+
+The measurement places all four lanes' cells, routing and straps in the top's
+layout, joins each lane port net to the top's net on its pin, and extracts
+the whole by the same rules. The design is timed on that extraction, with
+the coupling grounded as in each level's own timing, and again with
+each top net's coupling to the lanes counted twice on the late side. The
+extraction lumps small couplings to ground, so the larger of a net's explicit
+coupling to the lanes and its whole gain in capacitance is doubled.
+
+On the signed-off layouts (run R07) the capacitance that each estimate adds
+at ss is:
+
+==========================  =====  ========  ===============
+Nets                        Count  Bound     One extraction
+==========================  =====  ========  ===============
+top, crossing the band      293    14.1 pF   2.8 pF
+lane ports, 4 placements    663    3.0 pF    (in the top's)
+top, in or beside the band  803    5.8 pF    1.2 pF
+==========================  =====  ========  ===============
+
+Of the 348 nets with pins on both sides of the band, 55 cross at the band's
+ends or far enough from a lane to take nothing. For a net that takes more
+than 20 fF of bound, the extraction adds a median of a fifth of it and at
+most 42%. The worst slack comes to:
+
+=======================================  ============  ============  ==========
+Parasitics                               Setup at ss   Setup, nets   Hold at ff
+                                                       crossing
+=======================================  ============  ============  ==========
+stitched                                 +0.256 ns     +0.809 ns     +0.100 ns
+bound on crossing and port nets          +0.096 ns     +0.096 ns     -0.027 ns
+bound on every net                       -0.595 ns     -0.595 ns     -0.027 ns
+one extraction                           +0.307 ns     +0.619 ns     +0.101 ns
+one extraction, coupling counted twice   +0.110 ns     +0.110 ns     +0.094 ns
+=======================================  ============  ============  ==========
+
+The one extraction alone gives more setup slack than the stitched files,
+because the capture clocks that cross the band get later. With its coupling
+counted twice, 0.110 ns of setup slack is left, on a path of the record
+merger whose nets _01645_ and net3512 run 0.73 and 0.99 mm in and beside the
+lanes, mostly on met5 over them. The extraction adds 88 and 71 fF to them,
+where the bound gives 219 and 278 fF and takes that path to -0.595 ns. At ff
+the bound takes a scan hop into the FIFO's fill count to -0.027 ns of hold,
+because its capture clock crosses the band four times. Measured, hold keeps
+0.094 ns. So the margin that matters is setup on the long merger nets over
+the lanes and on crossing nets driven by a ``sdfxtp_1`` (a deframer flop
+that drives 256 um across the band has its slew go from 0.99 to 2.1 ns under
+the bound).
+
+The measured case is an envelope of the extraction's own coupling, with every
+lane wire switching against the top's. The lane port nets' share is counted
+once there, and the lane's own nets under the top's met5 are timed in the
+extraction but their coupling is not counted twice. The check finds the nets
+by query, so it runs unchanged on the next layout of the top, where the
+odd-line SRAMs are driven from channel S and about 100 nets cross the band.
+
 IR drop
 ~~~~~~~
 
@@ -387,6 +491,15 @@ Sizing
 ``RULE_CHECKERS`` may lie from 2 to 5. It is set at the first synthesis to
 bring the lane nearest 20,000 cells, and the locked limits allow twice each
 level's estimate (40,000 cells for the lane, 44,000 for the top).
+
+The cell estimates were high. At ``RULE_CHECKERS`` = 5, the top of its range,
+the lane synthesizes to 13,589 cells against about 20,000, and the top to
+13,036 against about 22,000. The block thus has 4 x 13,589 + 13,036 = 67,392
+cells against about 102,000 (run R07). A rule checker takes about 1,550 cells
+rather than 4,000, because its erosion terms map onto compound cells and the
+checkers share the window (run R01). The planned size is therefore about
+13,600 cells a lane, 13,000 at the top and 67,400 in all, two thirds of the
+estimate. No logic was added to reach the estimate and none was left out.
 
 RTL freeze
 ----------
