@@ -125,13 +125,24 @@ build/%.png: build/%.def flow/picture.tcl FORCE
 $(foreach stage,1_floorplan 2_pdn 3_scan 4_gplace 5_dplace 6_cts 7_groute 8_droute final,$(TOP)/$(stage).odb): \
 	$(LANE_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS)
 
-# Lane views for the top, from the routed lane, each Liberty file from a session with its corner alone
-$(LANE)/views/pic_lane.lef: $(LANE)/final.odb flow/views.tcl $(FLOW_COMMON) FORCE
-	$(call hashed,pic_lane,views_abstract,$(call layout,pic_lane,flow/views.tcl,views_abstract,VIEW=abstract))
+# Views of each level, from its routed layout: the abstract, each Liberty file from a session with its corner alone,
+# and the constraints of each mode. The lane's abstract and Liberty serve the top as well as the hand-off.
+define level_views
+build/$(1)/views/$(1).lef: build/$(1)/final.odb flow/views.tcl $(FLOW_COMMON) \
+		$(if $(filter pic_top,$(1)),$(LANE_VIEWS) $(SRAM_LEFS)) FORCE
+	$$(call hashed,$(1),views_abstract,$$(call layout,$(1),flow/views.tcl,views_abstract,VIEW=abstract))
 
-$(LANE)/views/pic_lane_%.lib: $(LANE)/final.odb $(LANE)/final_%.spef flow/views.tcl constraints/pic_lane.func.sdc \
-		$(FLOW_COMMON) FORCE
-	$(call hashed,pic_lane,views_$*,$(call layout,pic_lane,flow/views.tcl,views_$*,VIEW=$*))
+$(foreach corner,$(CORNERS),build/$(1)/views/$(1)_$(corner).lib): build/$(1)/views/$(1)_%.lib: build/$(1)/final.odb \
+		build/$(1)/final_%.spef flow/views.tcl constraints/$(1).func.sdc $(FLOW_COMMON) \
+		$(if $(filter pic_top,$(1)),$(LANE_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS)) FORCE
+	$$(call hashed,$(1),views_$$*,$$(call layout,$(1),flow/views.tcl,views_$$*,VIEW=$$*))
+
+$(foreach mode,$(MODES),build/$(1)/views/$(1).$(mode).sdc): build/$(1)/views/$(1).%.sdc: build/$(1)/final.odb \
+		build/$(1)/final_ss_100C_1v60.spef constraints/$(1).%.sdc flow/sdc.tcl $(FLOW_COMMON) \
+		$(if $(filter pic_top,$(1)),$(LANE_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS)) FORCE
+	$$(call hashed,$(1),sdc_$$*,$$(call layout,$(1),flow/sdc.tcl,sdc_$$*,MODE=$$*))
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 
 # Checks and timing of the final layout, by mode and corner: the clock tree at every corner, setup and hold at the
 # slow corner and hold at the fast one
@@ -175,34 +186,44 @@ $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_chec
 flat-timing: $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)/status.txt))
 	@cat $(^:status.txt=summary.txt)
 
-# Hand-off views in build/views: GDS, netlist, parasitics by corner and constraints by mode for each level, with the
-# lane's abstract and its Liberty by corner
+# Hand-off views in build/views: for each level its GDS, abstract, Liberty and parasitics by corner, netlist and
+# constraints by mode, all taken from build/LEVEL, and the flat timing report across both levels. A level joins the
+# hand-off by its name in HANDOFF_LEVELS, once build/LEVEL holds these files under the names that the lane's have.
 HANDOFF := build/views
-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
-		$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
-		$(foreach mode,$(MODES),$(HANDOFF)/$(level).$(mode).sdc)) \
-	$(HANDOFF)/pic_lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/pic_lane_$(corner).lib)
+HANDOFF_LEVELS := $(LEVELS)
+HANDOFF_FLAT := $(HANDOFF)/pic_flat_timing.txt
 
-$(HANDOFF)/%.gds: build/%/final.gds
-	mkdir -p $(@D) && cp $< $@
+level_handoff = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v \
+	$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc)
 
-$(HANDOFF)/%.v: build/%/final.v
-	mkdir -p $(@D) && cp $< $@
+views: $(foreach level,$(HANDOFF_LEVELS),$(call level_handoff,$(level))) $(HANDOFF_FLAT)
 
-$(HANDOFF)/pic_lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/pic_lane_$(corner).lib): $(HANDOFF)/%: $(LANE)/views/%
-	mkdir -p $(@D) && cp $< $@
-
-define handoff_corner
-$(HANDOFF)/$(1)_$(2).spef: build/$(1)/final_$(2).spef
-	mkdir -p $$(@D) && cp $$< $$@
+define handoff
+$(HANDOFF)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1).v: build/$(1)/final.v
+$(HANDOFF)/$(1).lef: build/$(1)/views/$(1).lef
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)_$(corner).lib): $(HANDOFF)/%: build/$(1)/views/%
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF)/$(1)_%.spef: build/$(1)/final_%.spef
+$(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc): $(HANDOFF)/%: build/$(1)/views/%
 endef
-define handoff_mode
-$(HANDOFF)/$(1).$(2).sdc: build/$(1)/final.odb constraints/$(1).$(2).sdc flow/sdc.tcl $(FLOW_COMMON) \
-		$(if $(filter pic_top,$(1)),$(LANE_VIEWS)) FORCE
-	$$(call hashed,$(1),sdc_$(2),$$(call layout,$(1),flow/sdc.tcl,sdc_$(2),MODE=$(2)))
-endef
-$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))) \
-	$(foreach mode,$(MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff,$(level))))
+
+$(foreach level,$(HANDOFF_LEVELS),$(call level_handoff,$(level))):
+	mkdir -p $(@D) && cp $< $@
+
+# Flat timing as one file: each session's summary first, then its reports
+FLAT_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+$(HANDOFF_FLAT): $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/status.txt)
+	mkdir -p $(@D)
+	{ for session in $(FLAT_SESSIONS); do cat $(FLAT)/$$session/summary.txt; echo; done; \
+	for session in $(FLAT_SESSIONS); do \
+		for file in $(addprefix $(FLAT)/$$session/,budgets.txt setup.txt hold.txt) $(FLAT)/$$session/u_lane*.txt \
+				$(FLAT)/$$session/annotation.txt; do \
+			[ -f $$file ] || continue; \
+			echo "==== $$file"; cat $$file; echo; \
+		done; \
+	done; } > $@
 
 clean-lane:
 	rm -rf $(LANE)

@@ -10,8 +10,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram*]
 # Function mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# Drivers and loads. The timing views leave the driver out, because it would be counted into every arc of the view.
+if {![info exists ::without_drivers]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets against the mean clock arrival of the top's registers

@@ -8,5 +8,5 @@ read_db $build/final.odb
 read_spef $build/final_$slow_corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
-file mkdir build/views
-write_sdc build/views/$design.$mode.sdc
+file mkdir $build/views
+write_sdc $build/views/$design.$mode.sdc

@@ -1,5 +1,5 @@
-# Lane views for the top, from the routed lane: the abstract, or the Liberty of one corner in a session of that corner
-# alone, because with several corners loaded every view takes the slow corner's clock to output
+# Views of a routed level for the level above and for the hand-off: the abstract, or the Liberty of one corner in a
+# session of that corner alone, because with several corners loaded every view takes the slow corner's clock to output
 
 source flow/settings.tcl
 set view $::env(VIEW)
@@ -13,14 +13,14 @@ read_db $build/final.odb
 file mkdir $build/views
 
 if {$view eq "abstract"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/pic_lane.lef
+    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 } else {
     read_spef $build/final_$view.spef
     set ::clock_tree_built 1
     set ::without_drivers 1
-    read_sdc constraints/pic_lane.func.sdc
+    read_sdc constraints/$design.func.sdc
 
     # The view serves both modes, so the scan enable stays free in it
     unset_case_analysis [get_ports $scan_enable]
-    write_timing_model -library_name pic_lane_$view $build/views/pic_lane_$view.lib
+    write_timing_model -library_name ${design}_$view $build/views/${design}_$view.lib
 }
