@@ -1,0 +1,332 @@
+Bowenite-PIC integration notes
+==============================
+
+Bowenite-PIC (``pic_top``) is a hard block of 4,419.68 x 1,262.76 um
+(5.58 mm2, run R07, frozen since) in sky130hd. It is placed with its long
+edges north and south, between the rasterizer on the north side and the
+modulator formatter on the south side, and the stripe controller joins it on
+the east edge. It holds 11 SRAMs and four copies of the lane partition
+``pic_lane``, runs on one clock, ``clk``, and takes one supply pair, ``VPWR``
+and ``VGND``. The block routes on met1 to met5, the kit's top metal, so no
+chip wiring may cross it.
+
+What is seen at the ports (the beats, packets, records and the reset) is
+given in the interface document (Bowenite-PIC interface). These notes give
+what the chip needs around the block. They describe the layouts of run R08.
+A figure that waits for the record of that run reads "(figure from run R08)".
+
+Pins
+----
+
+Signal pins are on met2 on the north and south edges and on met3 on the east
+and west edges. The floorplan places the lanes west to east at x = 100.28,
+1,162.42, 2,224.56 and 3,286.70 um, each 1,032.24 um wide with 29.90 um
+between them (run R06), and keeps the pins of head ``h`` within the span of
+lane ``h``. The positions below are those of the layout of run R08, and the
+abstract gives every pin's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 8 8 30
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Position
+   * - Rasterizer
+     - ``rast{h}_pixels[7:0]``, ``rast{h}_valid``, ``rast{h}_line``,
+       ``rast{h}_stripe``, ``rast{h}_packet`` (48 pins)
+     - north
+     - met2
+     - over lane ``h``
+   * - Formatter
+     - ``fmt{h}_pixels[7:0]``, ``fmt{h}_valid``, ``fmt{h}_line``,
+       ``fmt{h}_stripe``, ``fmt{h}_packet`` (48 pins)
+     - south
+     - met2
+     - under lane ``h``
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - north
+     - met2
+     - middle of the edge, x = 2,210.07 and 2,211.91 um, over the channel
+       between lanes 1 and 2
+   * - Stripe controller
+     - ``defect_data[31:0]``, ``defect_valid``, ``defect_ready``
+     - east
+     - met3
+     - y = 436.90 to 481.78 um, beside the FIFO
+   * - Test
+     - ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - west
+     - met3
+     - y = 41.14 to 1,221.62 um
+   * - Supply
+     - ``VPWR``, ``VGND``
+     - all
+     - met5
+     - ring and straps (see Supply)
+
+Clock
+-----
+
+``clk`` runs at 110 MHz (9.0909 ns) in function mode and at 25 MHz (40 ns)
+in scan shift. It enters at the middle of the north edge and drives one tree
+for the whole block, with taps at the four lanes' clock pins and at the top's
+register groups. The top's registers are balanced to the insertion delay
+inside the lanes. For the chip's clock tree the block is one sink with a
+large insertion delay. The Liberty views give it as the clock tree path of
+``clk`` (``min_clock_tree_path`` and ``max_clock_tree_path``), and the chip's
+registers that talk to the block must be balanced against that delay, not
+against the pin.
+
+==============  ================================  ================================
+Corner          Mean insertion delay at the       Largest distance of a register
+                top's registers                   from that mean
+==============  ================================  ================================
+ss_100C_1v60    (figure from run R08)             (figure from run R08)
+tt_025C_1v80    (figure from run R08)             (figure from run R08)
+ff_n40C_1v95    (figure from run R08)             (figure from run R08)
+==============  ================================  ================================
+
+The port budgets below count from that mean arrival, so the insertion delay
+is not charged to them. The clock check holds every register of the top,
+every SRAM clock pin and the registers of each lane within 0.50 ns of the
+mean at every corner, so a port register can launch or capture up to 0.50 ns
+away from the edge that the budgets assume. Inside the lane the
+window is 0.30 ns around the lane's own mean. In the SDC views the mean
+appears as the clock pin of the register nearest to it (``-reference_pin``).
+
+Both modes take 0.27 ns of setup and 0.05 ns of hold uncertainty, 5% on-chip
+variation on cells and wires, a transition limit of 1.5 ns, and 0.30 ns on
+clock paths. Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every
+output drives 20 fF.
+
+Port budgets
+------------
+
+A budget is the share of the period that lies outside the block, counted
+from the mean clock arrival. For an input it is the latest (late) and
+earliest (early) time at which the chip's path may bring a new value to the
+pin. For an output it is the time that the chip's path takes from the pin to
+its capturing register, setup or hold included. The function-mode inputs
+and outputs (``rast``, ``fmt``, ``defect`` and ``rst_n``) are registered at
+their pins.
+
+.. list-table:: Top (``pic_top``), late / early in ns
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - Function, 9.0909 ns
+     - Scan shift, 40 ns
+   * - ``rast{h}_*`` (in)
+     - 3.6 / 0.0
+     - 16.0 / 0.0
+   * - ``fmt{h}_*`` (out)
+     - 4.1 / 0.0
+     - 16.0 / 0.0
+   * - ``defect_ready`` (in)
+     - 4.5 / 0.0
+     - 16.0 / 0.0
+   * - ``defect_data``, ``defect_valid`` (out)
+     - 4.5 / 0.0
+     - 16.0 / 0.0
+   * - ``rst_n``, ``scan_en``, ``scan_in`` (in)
+     - 3.6 / 0.0
+     - 16.0 / 0.0
+   * - ``scan_out`` (out)
+     - 4.1 / 0.0
+     - 16.0 / 0.0
+
+The lane's budgets count from the lane's own mean clock arrival. Every lane
+input but the scan inputs comes from a top register and every output but the
+scan outputs goes to one. The scan ports run straight to the top's west pins,
+so they carry the top's own budget and the wire across it. One set of budgets
+serves all four copies, and flat timing across both levels checks every lane
+port against it in each placement.
+
+.. list-table:: Lane (``pic_lane``), late / early in ns
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - Function, 9.0909 ns
+     - Scan shift, 40 ns
+   * - ``win_*``, ``ref_*``, ``cfg_*``, ``rec_credit``, ``rst_n``,
+       ``scan_en`` (in)
+     - 5.0 / 0.0
+     - 16.0 / 0.0
+   * - ``rec_valid``, ``rec_data`` (out)
+     - 5.0 / 0.0
+     - 16.0 / 0.0
+   * - ``scan_in`` (in)
+     - 7.5 / 0.0
+     - 20.0 / 0.0
+   * - ``scan_out`` (out)
+     - 7.0 / 0.0
+     - 20.0 / 0.0
+
+===========================================  =====================  =====================
+Timing of the layouts                        ``pic_lane``           ``pic_top``
+===========================================  =====================  =====================
+setup slack, function mode at ss             (figure from run R08)  (figure from run R08)
+hold slack, worst mode and corner            (figure from run R08)  (figure from run R08)
+flat timing, setup slack at ss               (figure from run R08)
+flat timing, hold slack at ff                (figure from run R08)
+least margin of a lane port to its budget    (figure from run R08)
+===========================================  =====================  =====================
+
+Reset
+-----
+
+``rst_n`` is a synchronous reset, active low. It is sampled at every edge of
+``clk`` and acts two edges later, and it must stay low for at least 8 cycles,
+which clears every pipeline, relay and credit between the levels (Bowenite-PIC
+interface, Reset). It is timed as an ordinary input with the 3.6 ns budget
+above, so the chip must drive it from a register on ``clk``, with its release
+synchronous to that clock. During reset ``defect_valid`` and every
+``fmt{h}_valid`` are 0, and the SRAM contents are kept.
+
+Scan
+----
+
+Every flop is a ``sky130_fd_sc_hd__sdfxtp`` on one of 24 chains, which are
+stitched by location in the layout.
+
+==============  ========================================  =====================
+Chains          Path                                      Flops each
+==============  ========================================  =====================
+0 to 15         chain ``4h+i`` is chain ``i`` of lane     606 or 607 (run R06)
+                ``h``, from the west pins straight
+                through the lane, with no top flop
+16 to 23        the top's own flops, shared between       (figure from run R08)
+                channel N and channel S
+==============  ========================================  =====================
+
+In scan shift ``scan_en`` is 1 and ``clk`` runs at 25 MHz. Every clock gate
+is then open through its test enable, and every SRAM chip select is inactive,
+so the SRAM contents are kept. In function mode ``scan_out`` carries the last
+flop of each chain and its value is not defined.
+
+Note that both modes hold ``scan_en`` constant by case analysis, so neither
+SDC times a change of it. The layout times its own paths over four function
+periods (36.4 ns), so it must change at least that long before the next
+clock edge.
+
+Supply
+------
+
+The block has one supply, ``VPWR`` at 1.80 V (1.60 V at ss, 1.95 V at ff),
+and ``VGND``. Its grid has a core ring 5.0 um wide with 1.7 um spacing (met5
+on the north and south sides, met4 on the east and west sides, ``VGND``
+outside), met5 straps 4.8 um wide across the whole length of the die,
+``VPWR`` and ``VGND`` alternating 50 um apart, met4 straps 3.2 um wide at the
+same pitch, and met1 rails. The grid joins the SRAMs' met4 rings and the lanes'
+met4 straps from met5. The abstract's supply pins are the met5 shapes: the
+ring's north and south sides and the straps, whose ends reach to 6.54 um from
+the west and east edges.
+
+The chip feeds the block at its ring. Sign-off fed each net at 28 points:
+11 on each of the north and south met5 sides, at x = 200, 600, ... 4,200 um,
+and 3 on each of the east and west met4 sides, at y = 314, 628 and 942 um.
+The chip's grid should join the ring at least there.
+
+The limit of 3% static drop a rail is shared between the levels, because
+their drops add: 2% in the top and 1% in the lane. These figures take the
+feed points as ideal, so the drop in the chip's grid up to the ring comes on
+top of them. They count 8 mW for each SRAM.
+
+============================  =====================  =====================
+Supply figure                 ``pic_lane``           ``pic_top``
+============================  =====================  =====================
+static IR drop, VPWR          (figure from run R08)  (figure from run R08)
+static IR drop, VGND          (figure from run R08)  (figure from run R08)
+power, workload at tt         (figure from run R08)  (figure from run R08)
+============================  =====================  =====================
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views``. Each Liberty
+view is written in a session of its own corner, from the function-mode
+constraints without the input drivers and with ``scan_en`` free, so that one
+view serves both modes. Its arcs count from the ``clk`` pin and include the
+insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - File
+     - Contents
+     - Corner
+   * - ``pic_top.gds``, ``pic_lane.gds``
+     - layout, the top's with the lanes, the SRAMs and the cells merged in
+     -
+   * - ``pic_top.lef``, ``pic_lane.lef``
+     - abstract: outline, pins and blockages
+     -
+   * - ``pic_top_ss_100C_1v60.lib``, ``pic_lane_ss_100C_1v60.lib``
+     - timing model
+     - ss, 1.60 V, 100 C
+   * - ``pic_top_tt_025C_1v80.lib``, ``pic_lane_tt_025C_1v80.lib``
+     - timing model
+     - tt, 1.80 V, 25 C
+   * - ``pic_top_ff_n40C_1v95.lib``, ``pic_lane_ff_n40C_1v95.lib``
+     - timing model
+     - ff, 1.95 V, -40 C
+   * - ``pic_top.v``, ``pic_lane.v``
+     - routed netlist, the top's with the lanes and the SRAMs as cells
+     -
+   * - ``pic_top_CORNER.spef``, ``pic_lane_CORNER.spef``
+     - extracted parasitics, with the kit's largest, nominal and least RC
+       for ss, tt and ff
+     - each corner
+   * - ``pic_top.func.sdc``, ``pic_top.shift.sdc``, and the lane's
+     - constraints of each mode
+     - resolved at ss
+   * - ``pic_flat_timing.txt``
+     - flat timing across both levels: a summary of each session, the lane
+       ports against their budgets in all four placements, and the worst
+       paths
+     - function and shift, ss and ff
+
+The top's parasitics cover its own nets. The lanes' come from
+``pic_lane_CORNER.spef``, read once for each instance (``u_lane0`` to
+``u_lane3``), as flat timing reads them.
+
+The SRAMs have a typical model only (1.8 V, 25 C), which every corner uses
+with a derate of 10% on their delays. Every figure that rests on it is an
+estimate: the top's timing on paths to and from the SRAMs at ss and ff, in
+its sign-off and in flat timing alike. The SRAMs' power is not computed but
+taken as 8 mW each, so the top's power and IR drop are estimates too.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Sign-off of the current layouts, after the RTL change that drives the
+       odd-line SRAMs from channel S (both levels passed on the earlier
+       layouts)
+     - (figure from run R08)
+     - R07, R08
+   * - Top utilization, against 54% at RTL freeze
+     - 20.5% of the core beside the macros in the final layout (17.8% after
+       placement, 16.5% at the floorplan). The SRAM rows set the outline,
+       which the top's cells cannot fill, and three arrangements were tried.
+     - R05, R08
+   * - ECO of the isolated-pixel class in the lane
+     - not taken yet. The lane's outline, pins and abstract stay as they
+       are, and every view is written again after it.
+     -
+   * - SRAM timing and power
+     - estimates from the typical model and 8 mW a macro, as above
+     -
