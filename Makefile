@@ -221,7 +221,7 @@ $(HANDOFF_FLAT): $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/status.tx
 		for file in $(addprefix $(FLAT)/$$session/,budgets.txt setup.txt hold.txt) $(FLAT)/$$session/u_lane*.txt \
 				$(FLAT)/$$session/annotation.txt; do \
 			[ -f $$file ] || continue; \
-			echo "==== $$file"; cat $$file; echo; \
+			echo "==== $${file#$(FLAT)/}"; cat $$file; echo; \
 		done; \
 	done; } > $@
 
