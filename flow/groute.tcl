@@ -41,6 +41,37 @@ puts "Port hold: $mended endpoints given a delay cell"
 global_route -start_incremental
 source flow/sram_drivers.tcl
 puts "SRAM pin drivers: [tie_sram_drivers] tie cells of their own"
+
+# A diode beside each input pin of a lane. The lane's abstract carries no gate area, so antenna repair here can't
+# see the gates behind those pins, and sign-off, which reads the layout flat, found one input whose met3 inside
+# the lane held 1,536 times its gate's area once joined to the top's wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![string match $lane_instances [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] -> x y
+        set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $dbu : [$box yMin] - $dbu - [$diode_master getHeight]}]
+        set diode [odb::dbInst_create $block $diode_master "lane_input_diode_$diodes"]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+if {$diodes} {
+    global_connect
+    puts "Lane input diodes: $diodes"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repair.rpt
 

@@ -181,19 +181,20 @@ set extraction_rules [list \
 # holds the port registers (2% of the period or 300 ps, 3% or 500 ps with macros); our own check holds every register
 # and macro clock pin to it. The top's tree takes longer wires between its buffers than the lane's: at 250 um its
 # trunk became a chain of 18 buffers and 7.3 ns of insertion delay at the slow corner, and at 400 and 800 um inner
-# nets came out over the slew limit. Its skew limit is wider too, because the tree builder keeps a reserve for
-# routing of about 0.4 ns there, and a limit below that reserve bounds nothing. The lane's tree may spend skew on the
-# enables of its clock gates, which sit early in the tree and missed by 0.1 ns on a tree built for balance alone; the
-# top's tree is built for balance alone, which took its registers' spread from 0.67 to 0.48 ns at the slow corner.
-# The top's leaf clusters are held to 150 um across, so that none reaches over the lane band: one that did left a
-# 0.2 pF net that no buffer drove under 0.32 ns. Tree nets that still come out over the aim at the top with the
-# largest driver (a gated branch with sinks on both sides of the band, or 0.8 mm of wire) are split after the tree;
-# the lane's shorter nets stay under it. The top's hold margin is wider: with 0.10 ns, the rasterizer inputs into the
-# pass-through registers came out 1.6 ps short of hold at ff in sign-off's extraction after detailed routing. The
-# top's design repair keeps a margin on slew and capacitance, because the hold buffers and antenna loads that come
-# after it left three nets up to 3.5% over the limits in sign-off's extraction. Its tree drivers are upsized on the
-# global routes and split after the tree to lower aims, since one gated branch's root net came out at 0.335 ns in
-# the final extraction.
+# nets came out over the slew limit. Its skew limit is wider too, because the tree builder keeps a reserve for routing
+# of about 0.4 ns there, and a limit below that reserve bounds nothing. The lane's tree may spend skew on the enables
+# of its clock gates, which sit early in the tree and missed by 0.1 ns on a tree built for balance alone; the top's
+# tree is built for balance alone, which took its registers' spread from 0.67 to 0.48 ns at the slow corner. The top's
+# leaf clusters are held to 150 um across, so that none reaches over the lane band: one that did left a 0.2 pF net
+# that no buffer drove under 0.32 ns. Tree nets that still come out over the aim at the top with the largest driver (a
+# gated branch with sinks on both sides of the band, or 0.8 mm of wire) are split after the tree; the lane's shorter
+# nets stay under it. The top's hold margin is wider: with 0.10 ns, the rasterizer inputs into the pass-through
+# registers came out 1.6 ps short of hold at ff in sign-off's extraction after detailed routing. The top's design
+# repair keeps a margin on slew and capacitance, because the hold buffers and antenna loads that come after it left
+# three nets up to 3.5% over the limits in sign-off's extraction, and at a 15% slew margin one write-data net of an
+# odd-line SRAM, which runs round the macro to its south-facing write port, still came out 1.2% over. Its tree drivers
+# are upsized on the global routes and split after the tree to lower aims, since one gated branch's root net came out
+# at 0.335 ns in the final extraction.
 if {$design eq "pic_lane"} {
     set clock_window 0.30
     set clock_skew_limit 0.15
@@ -214,7 +215,7 @@ if {$design eq "pic_lane"} {
     set clock_balance_only 1
     set clock_split 1
     set hold_margin 0.20
-    set repair_design_options {-slew_margin 15 -cap_margin 15}
+    set repair_design_options {-slew_margin 25 -cap_margin 15}
     set clock_route_slew_aim 0.20
     set clock_slew_aim 0.15
     set top_layer $top_top_layer
