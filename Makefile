@@ -214,3 +214,4 @@ clean: clean-lane clean-top
 	rm -rf $(HANDOFF)
 include ci.mk
 include sims.mk
+include eco.mk

@@ -224,7 +224,29 @@ if an enabled checker ``j < k`` of the same polarity flags it too.
 ``U`` at the pixel: class 8 (missing) flags ``I AND NOT A``; class 9 (extra)
 flags ``A AND NOT U``. It runs only while the head's comparator is on.
 
-Class 10 is reserved for a later defect class and is never sent now.
+*Isolated pixel* (class 10, added by the ECO below). The design before the
+ECO never sends class 10.
+
+Isolated-pixel class (ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Class 10 flags a centre pixel ``A(x, y)`` whose eight neighbours
+``A(x+dx, y+dy)``, with ``dx`` and ``dy`` from -1 to 1 and not both 0, all
+differ from it. So it flags a set pixel among clear ones and a clear pixel
+among set ones, in the same record. A neighbour outside the line or outside
+the stripe counts as equal to the pixel, so a pixel with ``x = 0``,
+``x = 4095``, on the stripe's first line or on its last line is never
+flagged.
+
+The class has no setting and is always on. It is not masked by any rule
+checker and masks none, and it does not depend on the comparator. Like the
+other classes it gives no record on a line that is not checked. Its records
+take the defect record's fields unchanged, with class 10, and come after the
+beat's records of classes 0 to 9.
+
+For example, with the stripe clear except pixels 2,000 and 2,002 of line 3,
+centre line 3 gives one class 10 record for beat 250 with pixels ``05``. Had
+the second pixel been 2,001, neither would be flagged.
 
 Records
 -------
@@ -363,7 +385,7 @@ line ``l``, beat ``c``, checks centre line ``l-4``, beat ``c``; flush line
 Lane partition ports
 --------------------
 
-``pic_lane`` is ins tanced four times with no parameter override. Every lane
+``pic_lane`` is instanced four times with no parameter override. Every lane
 input comes from a top register and every lane output goes to one, except the
 scan ports, which run straight to the top's pins. The lane
 fills the head field of its records with 0, and the top writes the lane's

@@ -325,3 +325,66 @@ The RTL is frozen at commit 5e1424a, after the first whole sign-off of the
 lane and flat timing across both levels. The outline above was computed at
 that point. From then on an RTL change names, in its commit, the report, the
 review finding or the failing test that calls for it.
+
+Isolated-pixel class (ECO)
+--------------------------
+
+After the first whole sign-off a defect class was added to the lane as an
+ECO: a pixel whose eight neighbours all differ from it. It is reported as
+class 10, the spare class code, in the same defect record as the others. The
+lane's outline, pins and abstract stay as they were frozen, and both levels
+are signed off again to the same limits. The frozen RTL, testbench and
+scripts are kept, and the ECO's changes to them are patches that the build
+applies to a copy (the interface document gives what is seen at the ports).
+
+Function
+~~~~~~~~
+
+The class flags both an isolated 1 among 0s and an isolated 0 among 1s. The
+requirement asks only that all eight neighbours differ, which holds for
+either value, and both are single-pixel faults of the rasterized data (a
+speck and a pinhole). The record does not say which value the pixel had, since every record bit
+is taken, but the stripe controller has the bitmap.
+
+A neighbour outside the line or the stripe counts as equal to the pixel, so
+a pixel in the first or last column of a line, or in the first or last line
+of a stripe, is never flagged. This is the rule checkers' edge rule again:
+the pattern is taken to continue beyond the edge, so an edge never causes a
+defect. For example, a lone set pixel at x = 0 of line 5 gives no record,
+and the same pixel at x = 1 gives one, with bit 1 of beat 0 set.
+
+The class is independent of the rule checkers. It neither masks nor is
+masked by them, so a lone set pixel usually gives a width record of the
+lowest enabled checker of polarity 0 and an isolated-pixel record for the
+same beat. Like every class it is suppressed on lines that are not checked,
+and it does not depend on the comparator.
+
+No setting turns the class on or off. The lane's pins cannot change, the
+top's parser refuses a checker index of 5 or more, and the payload bits above
+26 do not reach the lane, while every bit that does reach it already has a
+meaning. So the class is always on, and a stripe controller that does not
+want it drops class 10 records.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The isolated-pixel checker reads rows 3 to 5 and columns 3 to 12 of the
+window stage, which holds every neighbour of the eight centre pixels. It
+forms the flags at L2 and holds them for one more stage, so that they meet
+the rule checkers' flags at the encoder's mask stage (L4). The encoder had the
+spare class's input from the start, tied to 0, with its registers kept, so
+the rank, the queue and the record format need no change. The largest beat
+still makes at most 8 records, which the 16-entry queue was sized for.
+
+At synthesis the ECO adds 16 flops and, with them, 38 cells to the lane
+(13,589 to 13,627 cells).
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+The ECO must change fewer than 3% of the lane's instances. An instance is
+changed when the ECO adds it, removes it, gives it another cell (a resize)
+or moves it. The count is the sum of the sign-off command's frozen-check
+figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved``, taken against the frozen routed lane, and it is compared
+with the instances of the frozen lane, filler and tap cells included.

@@ -1,0 +1,106 @@
+# Lane partition after the isolated-pixel ECO, on the patched sources and the layout patched from the frozen one
+include = "signoff/pic_lane.limits.toml"
+design = "designs/pic_lane_eco.json"
+
+[files]
+synth = "build/eco/pic_lane/synth.v"
+def = "build/eco/pic_lane/final.def"
+gds = "build/eco/pic_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pic_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pic_lane.shift.sdc"]
+
+# The lane is tested in place by the top's testbench, which also simulates the SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# Port budgets
+# Every input is launched and every output caught by a top register. The worst of the four placements needs 3.9 ns
+# on the way in (the reset register that reaches all lanes), so 5.0 ns with the clock window's 0.5 ns covers every
+# copy, and 5.0 ns out leaves the top room for its record relays.
+# The scan ports run straight to the top's west pins, so they carry the top's own budget and the wire across it
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Scan flops and chains are put in by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Supply feeds
+# The lane's met4 straps are its supply pins, and the top's met5 straps cross them every 100 um, VPWR at 68.56 and
+# 168.56 um and VGND at 18.56, 118.56 and 218.56 um above the lane's south edge. The vias at those crossings are the
+# only way in, so they are the sources rather than the whole length of each strap.
+[power.sources]
+VPWR = [
+    ["met4", 27.76, 68.56], ["met4", 77.76, 68.56], ["met4", 127.76, 68.56], ["met4", 177.76, 68.56],
+    ["met4", 227.76, 68.56], ["met4", 277.76, 68.56], ["met4", 327.76, 68.56], ["met4", 377.76, 68.56],
+    ["met4", 427.76, 68.56], ["met4", 477.76, 68.56], ["met4", 527.76, 68.56], ["met4", 577.76, 68.56],
+    ["met4", 627.76, 68.56], ["met4", 677.76, 68.56], ["met4", 727.76, 68.56], ["met4", 777.76, 68.56],
+    ["met4", 827.76, 68.56], ["met4", 877.76, 68.56], ["met4", 927.76, 68.56], ["met4", 977.76, 68.56],
+    ["met4", 1027.76, 68.56],
+    ["met4", 27.76, 168.56], ["met4", 77.76, 168.56], ["met4", 127.76, 168.56], ["met4", 177.76, 168.56],
+    ["met4", 227.76, 168.56], ["met4", 277.76, 168.56], ["met4", 327.76, 168.56], ["met4", 377.76, 168.56],
+    ["met4", 427.76, 168.56], ["met4", 477.76, 168.56], ["met4", 527.76, 168.56], ["met4", 577.76, 168.56],
+    ["met4", 627.76, 168.56], ["met4", 677.76, 168.56], ["met4", 727.76, 168.56], ["met4", 777.76, 168.56],
+    ["met4", 827.76, 168.56], ["met4", 877.76, 168.56], ["met4", 927.76, 168.56], ["met4", 977.76, 168.56],
+    ["met4", 1027.76, 168.56],
+]
+VGND = [
+    ["met4", 52.76, 18.56], ["met4", 102.76, 18.56], ["met4", 152.76, 18.56], ["met4", 202.76, 18.56],
+    ["met4", 252.76, 18.56], ["met4", 302.76, 18.56], ["met4", 352.76, 18.56], ["met4", 402.76, 18.56],
+    ["met4", 452.76, 18.56], ["met4", 502.76, 18.56], ["met4", 552.76, 18.56], ["met4", 602.76, 18.56],
+    ["met4", 652.76, 18.56], ["met4", 702.76, 18.56], ["met4", 752.76, 18.56], ["met4", 802.76, 18.56],
+    ["met4", 852.76, 18.56], ["met4", 902.76, 18.56], ["met4", 952.76, 18.56], ["met4", 1002.76, 18.56],
+    ["met4", 52.76, 118.56], ["met4", 102.76, 118.56], ["met4", 152.76, 118.56], ["met4", 202.76, 118.56],
+    ["met4", 252.76, 118.56], ["met4", 302.76, 118.56], ["met4", 352.76, 118.56], ["met4", 402.76, 118.56],
+    ["met4", 452.76, 118.56], ["met4", 502.76, 118.56], ["met4", 552.76, 118.56], ["met4", 602.76, 118.56],
+    ["met4", 652.76, 118.56], ["met4", 702.76, 118.56], ["met4", 752.76, 118.56], ["met4", 802.76, 118.56],
+    ["met4", 852.76, 118.56], ["met4", 902.76, 118.56], ["met4", 952.76, 118.56], ["met4", 1002.76, 118.56],
+    ["met4", 52.76, 218.56], ["met4", 102.76, 218.56], ["met4", 152.76, 218.56], ["met4", 202.76, 218.56],
+    ["met4", 252.76, 218.56], ["met4", 302.76, 218.56], ["met4", 352.76, 218.56], ["met4", 402.76, 218.56],
+    ["met4", 452.76, 218.56], ["met4", 502.76, 218.56], ["met4", 552.76, 218.56], ["met4", 602.76, 218.56],
+    ["met4", 652.76, 218.56], ["met4", 702.76, 218.56], ["met4", 752.76, 218.56], ["met4", 802.76, 218.56],
+    ["met4", 852.76, 218.56], ["met4", 902.76, 218.56], ["met4", 952.76, 218.56], ["met4", 1002.76, 218.56],
+]
