@@ -26,3 +26,75 @@ eco-function: $(foreach level,$(ECO_LEVELS),eco-function-$(level))
 $(foreach level,$(ECO_LEVELS),eco-function-$(level)): eco-function-%: $(ECO_SRC)/patched
 	$(PINNED) $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out $(ECO)/signoff_function/$*
 
+# Layout of the ECO. The frozen stage scripts run unchanged in build/eco, which links the project's scripts and
+# constraints and calls itself build, so that their build/pic_lane is the ECO's own. ECO_FROZEN names the frozen
+# routed lane that the ECO starts from.
+ECO_FROZEN ?= $(LANE)
+ECO_LANE := $(ECO)/pic_lane
+ECO_LINKS := flow constraints tools scripts
+ECO_LANE_VIEWS := $(ECO_LANE)/views/pic_lane.lef $(foreach corner,$(CORNERS),$(ECO_LANE)/views/pic_lane_$(corner).lib)
+ECO_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: eco-lane eco-links
+
+eco-lane: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS)
+
+eco-links:
+	mkdir -p $(ECO)
+	for link in $(ECO_LINKS); do ln -sfn $(CURDIR)/$$link $(ECO)/$$link; done
+	ln -sfn $(CURDIR)/$(ECO) $(ECO)/build
+
+# Synthesis of the patched RTL, the netlist that the ECO must equal
+$(ECO_LANE)/synth.v: $(ECO_SRC)/patched tools/synth.tcl flow/settings.tcl constraints/pic_lane.func.sdc \
+		constraints/pic_clock.sdc | eco-links
+	$(call hashed,eco/pic_lane,synth,cd $(ECO) && export RTL="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv)" MACRO_LIBS= \
+		MACRO_LEFS= BLACKBOXES= && $(call synthesize,pic_lane,build/pic_lane/synth.v))
+
+# Functional patch: what the new netlist has and the frozen routed netlist lacks
+$(ECO_LANE)/eco_patch.txt: $(ECO_LANE)/synth.v $(ECO_FROZEN)/final.v flow/eco_patch.py FORCE
+	$(call hashed,eco/pic_lane,patch,python3 flow/eco_patch.py $(ECO_SLOW_LIB) $(ECO_FROZEN)/final.v $< $@ scan_out \
+		> $(ECO_LANE)/logs/eco_patch.log && head -2 $(ECO_LANE)/logs/eco_patch.log)
+
+# The patch on the frozen routed database, then the frozen final stage: fill, netlist and parasitics
+$(ECO_LANE)/8_droute.odb: $(ECO_FROZEN)/final.odb $(ECO_LANE)/eco_patch.txt flow/eco_lane.tcl \
+		constraints/pic_lane.func.sdc $(FLOW_COMMON) FORCE | eco-links
+	$(call hashed,eco/pic_lane,8_droute,cd $(ECO) && $(call layout,pic_lane,flow/eco_lane.tcl,eco,\
+		FROZEN_DATABASE=$(CURDIR)/$(ECO_FROZEN)/final.odb ECO_PATCH=build/pic_lane/eco_patch.txt))
+
+$(ECO_LANE)/final.odb: $(ECO_LANE)/8_droute.odb flow/final.tcl $(FLOW_COMMON) FORCE | eco-links
+	$(call hashed,eco/pic_lane,9_final,cd $(ECO) && $(call layout,pic_lane,flow/final.tcl,9_final))
+
+$(ECO_LANE)/final.def $(ECO_LANE)/final.v $(foreach corner,$(CORNERS),$(ECO_LANE)/final_$(corner).spef): \
+	$(ECO_LANE)/final.odb ;
+
+$(ECO_LANE)/final.gds: $(ECO_LANE)/final.def flow/gds.py FORCE
+	$(call hashed,eco/pic_lane,gds,python3 flow/gds.py pic_lane $< $@ $(PLATFORM)/sky130hd.lyt \
+		"$(CELL_LEFS)" "$(CELL_GDS)" 1 > $(ECO_LANE)/logs/gds.log)
+
+# Views for the top, each in a session of its own
+$(ECO_LANE)/views/pic_lane.lef: $(ECO_LANE)/final.odb flow/views.tcl $(FLOW_COMMON) FORCE | eco-links
+	$(call hashed,eco/pic_lane,views_abstract,cd $(ECO) && \
+		$(call layout,pic_lane,flow/views.tcl,views_abstract,VIEW=abstract))
+
+$(ECO_LANE)/views/pic_lane_%.lib: $(ECO_LANE)/final.odb $(ECO_LANE)/final_%.spef flow/views.tcl \
+		constraints/pic_lane.func.sdc $(FLOW_COMMON) FORCE | eco-links
+	$(call hashed,eco/pic_lane,views_$*,cd $(ECO) && $(call layout,pic_lane,flow/views.tcl,views_$*,VIEW=$*))
+
+# Timing and clock checks of the ECO layout by mode and corner, as for the frozen one
+define eco_checks
+$(ECO_LANE)/reports/clock_$(1)_$(2).txt: $(ECO_LANE)/final.odb $(ECO_LANE)/final_$(2).spef flow/clock_check.tcl \
+		flow/clock_tree.tcl constraints/pic_lane.$(1).sdc $(FLOW_COMMON) FORCE | eco-links
+	$$(call hashed,eco/pic_lane,clock_$(1)_$(2),cd $(ECO) && \
+		$$(call check,pic_lane,flow/clock_check.tcl,clock_$(1)_$(2),MODE=$(1) CORNER=$(2)))
+
+$(ECO_LANE)/reports/timing_$(1)_$(2).txt: $(ECO_LANE)/final.odb $(ECO_LANE)/final_$(2).spef flow/timing.tcl \
+		constraints/pic_lane.$(1).sdc $(FLOW_COMMON) FORCE | eco-links
+	$$(call hashed,eco/pic_lane,timing_$(1)_$(2),cd $(ECO) && \
+		$$(call check,pic_lane,flow/timing.tcl,timing_$(1)_$(2),MODE=$(1) CORNER=$(2)))
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call eco_checks,$(mode),$(corner)))))
+
+.PHONY: eco-timing eco-clocks
+eco-clocks: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_LANE)/reports/clock_$(mode)_$(corner).txt))
+eco-timing: $(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+	$(ECO_LANE)/reports/timing_$(mode)_$(corner).txt))

@@ -1,0 +1,434 @@
+# Lane ECO on the frozen routed database: the functional patch, its cells in the free space, incremental routing and
+# repair. The frozen cells keep their places; the stage ends where detailed routing ends, and the final stage fills.
+
+source flow/settings.tcl
+source flow/read_views.tcl
+read_db $::env(FROZEN_DATABASE)
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+free_scan_enable
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $build/reports
+file mkdir $reports
+
+set_routing_layers -signal met1-$top_layer -clock $clock_bottom_layer-$top_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Pins of every net and the cell of every instance, to find what the ECO touched
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc snapshot {} {
+    global block
+    set state {}
+    foreach net [$block getNets] {
+        dict set state net [$net getName] [net_pins $net]
+    }
+    foreach inst [$block getInsts] {
+        dict set state inst [$inst getName] [[$inst getMaster] getName]
+    }
+    return $state
+}
+
+# A net whose pins or whose cells changed since the snapshot loses its wires, so that the router joins it anew
+proc clear_changed_wires {before} {
+    global block
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set changed [expr {![dict exists $before net $name] || [dict get $before net $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $before inst [$inst getName]] ||
+                [dict get $before inst [$inst getName]] ne [[$inst getMaster] getName]} {
+                set changed 1
+            }
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# Frozen cells lock where they stand
+proc lock_frozen {frozen} {
+    foreach inst $frozen {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+
+proc unlock_frozen {frozen} {
+    foreach inst $frozen {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Fillers out
+remove_fillers
+set frozen [$block getInsts]
+foreach inst $frozen {
+    dict set frozen_cells [$inst getName] [[$inst getMaster] getName]
+}
+set before [snapshot]
+puts "ECO start: [llength $frozen] instances without fillers"
+global_route -start_incremental
+
+# Functional patch. Flops come as their scan twins, as everywhere in the lane, with the scan enable on SCE.
+set enable [[$block findBTerm $scan_enable] getNet]
+set added {}
+set clocked {}
+set loosened {}
+set patch [open $::env(ECO_PATCH)]
+while {[gets $patch line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    lassign $line command name argument target
+    switch $command {
+        net {
+            odb::dbNet_create $block $name
+        }
+        add {
+            if {[regexp {^sky130_fd_sc_hd__dfxtp_(\d+)$} $argument -> size]} {
+                set argument ${scan_master}_$size
+            }
+            set inst [odb::dbInst_create $block [$db findMaster $argument] $name]
+            if {[string match ${scan_master}_* $argument]} {
+                [$inst findITerm SCE] connect $enable
+            }
+            lappend added $inst
+        }
+        connect - clock {
+            set iterm [[$block findInst $name] findITerm $argument]
+            if {[$iterm getNet] ne "NULL"} {
+                lappend loosened [[$iterm getNet] getName]
+                $iterm disconnect
+            }
+            $iterm connect [$block findNet $target]
+            if {$command eq "clock"} {
+                lappend clocked $iterm
+            }
+        }
+        default {
+            error "unknown patch command: $line"
+        }
+    }
+}
+close $patch
+global_connect
+
+# Cells that the patch left without loads go, with the cells that served only them
+proc sweep {net} {
+    global block
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} {
+        return 0
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $driver
+    set swept 1
+    foreach input $inputs {
+        incr swept [sweep $input]
+    }
+    return $swept
+}
+
+set swept 0
+foreach name [lsort -unique $loosened] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        incr swept [sweep $net]
+    }
+}
+set frozen {}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_cells [$inst getName]]} {
+        lappend frozen $inst
+    }
+}
+puts "ECO patch: [llength $added] cells added, $swept removed"
+
+# New cells start at the mean of the placed cells that they share nets with, which a few rounds spread along the
+# chains of new cells; the clock and other wide nets don't count
+proc neighbour_location {inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 40} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [$neighbour isPlaced]} {
+                lassign [$neighbour getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+    foreach inst $added {
+        if {[$inst isPlaced]} {
+            continue
+        }
+        set location [neighbour_location $inst]
+        if {$location ne ""} {
+            $inst setLocation {*}$location
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+foreach inst $added {
+    if {![$inst isPlaced]} {
+        error "[$inst getName] has no placed neighbour"
+    }
+}
+
+# Then each new cell goes to the mean of all its neighbours, new ones included, so that a chain of new cells spreads
+# between the frozen cells at its ends
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $added {
+        $inst setLocation {*}[neighbour_location $inst]
+    }
+}
+lock_frozen $frozen
+detailed_placement
+unlock_frozen $frozen
+
+# Scan: each new flop joins the chain after the nearest frozen flop whose output feeds the next flop's scan input
+proc nearest_chain_link {flop} {
+    global block scan_master
+    lassign [$flop getLocation] fx fy
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {$inst eq $flop || ![string match ${scan_master}_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Q] getNet]
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set next $iterm
+            }
+        }
+        if {$next eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $net $next]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+foreach inst $added {
+    if {![string match ${scan_master}_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [nearest_chain_link $inst] net next
+    $next disconnect
+    $next connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect $net
+}
+
+# Clock: each new flop takes the leaf of its gated clock's tree whose driver is nearest
+proc clock_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set outputs {}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend outputs [$output getNet]
+                }
+            }
+            if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] ||
+                [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+                lappend nets {*}$outputs
+            } else {
+                incr sinks
+            }
+        }
+        if {$sinks > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+foreach iterm $clocked {
+    set flop [$iterm getInst]
+    lassign [$flop getLocation] fx fy
+    set best ""
+    set best_distance 0
+    foreach leaf [clock_leaves [$iterm getNet]] {
+        foreach pin [$leaf getITerms] {
+            if {[$pin isOutputSignal]} {
+                lassign [[$pin getInst] getLocation] x y
+                set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    $iterm disconnect
+    $iterm connect $best
+}
+
+global_route -end_incremental -congestion_report_file $reports/eco_groute_congestion.rpt
+
+# Repair on global-route parasitics, the frozen cells held in place
+estimate_parasitics -global_routing
+global_route -start_incremental
+lock_frozen $frozen
+# The added stage of logic before the mask registers misses by about 5% of the period, beyond the 4% at which repair
+# may move clock arrivals; a price of 10 area units a period lifts that bound to 8%
+set_opt_config -area_per_period 10
+repair_design {*}$repair_design_options
+repair_timing -setup -setup_margin $setup_margin
+
+# Registers that still miss setup, while the paths that they launch have at least twice the miss in hand, take their
+# clock through a delay cell. That is where the patch's added adder stage ends: the mask stage's record count,
+# whose register feeds the record stage with about 0.9 ns to spare.
+proc clock_pin_slack {inst} {
+    set paths [find_timing_paths -from [get_pins [$inst getName]/CLK] -path_delay max]
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set skewed {}
+set miss 0.0
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set slack [get_property $path slack]
+    if {$inst eq "NULL" || [get_name $pin] ne "D" || [clock_pin_slack $inst] < -2.0 * $slack + $setup_margin} {
+        continue
+    }
+    lappend skewed $inst
+    set miss [expr {min($miss, $slack)}]
+}
+set delays {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+if {[llength $skewed] > 0} {
+    set pins {}
+    foreach inst [lsort -unique $skewed] {
+        lappend pins [get_pins [$inst getName]/CLK]
+    }
+    set delay [insert_buffer -buffer_cell [lindex $delays 0] -load_pins $pins -buffer_name eco_skew \
+        -net_name eco_skew_clk]
+
+    # The delay cell that leaves the most slack on both sides of the registers
+    set best ""
+    set best_slack -1e9
+    foreach cell $delays {
+        replace_cell $delay $cell
+        estimate_parasitics -global_routing
+        set worst 1e9
+        foreach inst [lsort -unique $skewed] {
+            set into [get_property [lindex [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay max] 0] slack]
+            set worst [expr {min($worst, $into, [clock_pin_slack $inst])}]
+        }
+        if {$worst > $best_slack} {
+            set best $cell
+            set best_slack $worst
+        }
+    }
+    replace_cell $delay $best
+    estimate_parasitics -global_routing
+    puts "ECO clock delay: [llength $pins] registers through $best, setup miss [format %.3f $miss] ns before,\
+        [format %.3f $best_slack] ns after"
+}
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+unlock_frozen $frozen
+global_route -end_incremental -congestion_report_file $reports/eco_groute_congestion_repair.rpt
+check_placement -verbose
+
+# Detailed routing of the touched nets, and antennas
+puts "ECO wires cleared: [clear_changed_wires $before]"
+detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
+    -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
+        -verbose 1
+}
+check_antennas -report_file $reports/eco_droute_antennas.txt
+
+write_db $build/8_droute.odb
+write_def $build/8_droute.def
+
+# Timing on the router's wires, in function mode
+set_case_analysis 0 [get_ports $scan_enable]
+estimate_parasitics -global_routing
+puts "ECO timing: setup WNS [format %.3f [worst_slack -max]] ns TNS [format %.3f [total_negative_slack -max]] ns\
+    at $slow_corner, hold WNS [format %.3f [worst_slack -min]] ns"
