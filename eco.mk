@@ -98,3 +98,45 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call eco_checks,$(m
 eco-clocks: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_LANE)/reports/clock_$(mode)_$(corner).txt))
 eco-timing: $(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
 	$(ECO_LANE)/reports/timing_$(mode)_$(corner).txt))
+
+# The top with the ECO lane. Its own layout is the frozen one, linked into build/eco/pic_top, so that the frozen
+# timing scripts run there read the ECO lane's views and parasitics. Its GDS is the frozen top's DEF merged with the
+# ECO lane's GDS.
+ECO_TOP := $(ECO)/pic_top
+ECO_TOP_FILES := final.odb final.def final.v $(foreach corner,$(CORNERS),final_$(corner).spef) macros
+
+.PHONY: eco-top eco-top-links eco-top-timing eco-flat-timing
+
+eco-top: $(ECO_TOP)/final.gds eco-top-timing eco-flat-timing
+
+eco-top-links: | eco-links
+	mkdir -p $(ECO_TOP)
+	for file in $(ECO_TOP_FILES); do ln -sfn $(CURDIR)/$(TOP)/$$file $(ECO_TOP)/$$file; done
+
+$(ECO_TOP)/final.gds: $(TOP)/final.def flow/gds.py $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(SRAM_LEFS) FORCE \
+		| eco-top-links
+	$(call hashed,eco/pic_top,gds,python3 flow/gds.py pic_top $< $@ $(PLATFORM)/sky130hd.lyt \
+		"$(CELL_LEFS) $(ECO_LANE)/views/pic_lane.lef $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS) $(ECO_LANE)/final.gds" 1 \
+		> $(ECO)/logs/gds_pic_top.log)
+
+define eco_top_timing
+$(ECO_TOP)/reports/timing_$(1)_$(2).txt: $(TOP)/final.odb $(TOP)/final_$(2).spef flow/timing.tcl \
+		constraints/pic_top.$(1).sdc $(FLOW_COMMON) $(ECO_LANE_VIEWS) FORCE | eco-top-links
+	$$(call hashed,eco/pic_top,timing_$(1)_$(2),cd $(ECO) && \
+		$$(call check,pic_top,flow/timing.tcl,timing_$(1)_$(2),MODE=$(1) CORNER=$(2)))
+
+$(ECO)/flat/$(1)_$(2)/status.txt: $(TOP)/final.v $(TOP)/final_$(2).spef $(ECO_LANE)/final.v $(ECO_LANE)/final_$(2).spef \
+		flow/flat_timing.tcl flow/settings.tcl constraints/pic_top.$(1).sdc constraints/pic_lane.$(1).sdc \
+		constraints/pic_clock.sdc $(SRAM_LIBS) FORCE | eco-top-links
+	$$(call hashed,eco/flat,timing_$(1)_$(2),cd $(ECO) && \
+		$$(call check,flat,flow/flat_timing.tcl,$(1)_$(2),MODE=$(1) CORNER=$(2)))
+endef
+$(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(eval $(call eco_top_timing,$(mode),$(corner)))))
+
+eco-top-timing: $(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+	$(ECO_TOP)/reports/timing_$(mode)_$(corner).txt))
+
+eco-flat-timing: $(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(ECO)/flat/$(mode)_$(corner)/status.txt))
+	@cat $(^:status.txt=summary.txt)
+
+include tools/equivalence/eco.mk

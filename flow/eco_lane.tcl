@@ -99,6 +99,7 @@ set enable [[$block findBTerm $scan_enable] getNet]
 set added {}
 set clocked {}
 set loosened {}
+set patched_registers {}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
     if {[string match "#*" $line]} {
@@ -120,7 +121,12 @@ while {[gets $patch line] >= 0} {
             lappend added $inst
         }
         connect - clock {
-            set iterm [[$block findInst $name] findITerm $argument]
+            set inst [$block findInst $name]
+            set iterm [$inst findITerm $argument]
+            if {$argument eq "D" && [dict exists $frozen_cells [$inst getName]] &&
+                [string match ${scan_master}_* [dict get $frozen_cells [$inst getName]]]} {
+                lappend patched_registers $inst
+            }
             if {[$iterm getNet] ne "NULL"} {
                 lappend loosened [[$iterm getNet] getName]
                 $iterm disconnect
@@ -343,70 +349,11 @@ foreach iterm $clocked {
 
 global_route -end_incremental -congestion_report_file $reports/eco_groute_congestion.rpt
 
-# Repair on global-route parasitics, the frozen cells held in place
+# Repair on global-route parasitics, the frozen cells held as they are
 estimate_parasitics -global_routing
 global_route -start_incremental
 lock_frozen $frozen
-# The added stage of logic before the mask registers misses by about 5% of the period, beyond the 4% at which repair
-# may move clock arrivals; a price of 10 area units a period lifts that bound to 8%
-set_opt_config -area_per_period 10
 repair_design {*}$repair_design_options
-repair_timing -setup -setup_margin $setup_margin
-
-# Registers that still miss setup, while the paths that they launch have at least twice the miss in hand, take their
-# clock through a delay cell. That is where the patch's added adder stage ends: the mask stage's record count,
-# whose register feeds the record stage with about 0.9 ns to spare.
-proc clock_pin_slack {inst} {
-    set paths [find_timing_paths -from [get_pins [$inst getName]/CLK] -path_delay max]
-    if {[llength $paths] == 0} {
-        return 1e9
-    }
-    return [get_property [lindex $paths 0] slack]
-}
-
-set skewed {}
-set miss 0.0
-foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    set slack [get_property $path slack]
-    if {$inst eq "NULL" || [get_name $pin] ne "D" || [clock_pin_slack $inst] < -2.0 * $slack + $setup_margin} {
-        continue
-    }
-    lappend skewed $inst
-    set miss [expr {min($miss, $slack)}]
-}
-set delays {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
-    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
-if {[llength $skewed] > 0} {
-    set pins {}
-    foreach inst [lsort -unique $skewed] {
-        lappend pins [get_pins [$inst getName]/CLK]
-    }
-    set delay [insert_buffer -buffer_cell [lindex $delays 0] -load_pins $pins -buffer_name eco_skew \
-        -net_name eco_skew_clk]
-
-    # The delay cell that leaves the most slack on both sides of the registers
-    set best ""
-    set best_slack -1e9
-    foreach cell $delays {
-        replace_cell $delay $cell
-        estimate_parasitics -global_routing
-        set worst 1e9
-        foreach inst [lsort -unique $skewed] {
-            set into [get_property [lindex [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay max] 0] slack]
-            set worst [expr {min($worst, $into, [clock_pin_slack $inst])}]
-        }
-        if {$worst > $best_slack} {
-            set best $cell
-            set best_slack $worst
-        }
-    }
-    replace_cell $delay $best
-    estimate_parasitics -global_routing
-    puts "ECO clock delay: [llength $pins] registers through $best, setup miss [format %.3f $miss] ns before,\
-        [format %.3f $best_slack] ns after"
-}
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 unlock_frozen $frozen

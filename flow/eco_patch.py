@@ -6,18 +6,19 @@ usage: eco_patch.py LIBERTY FROZEN_NETLIST NEW_NETLIST PATCH [INSERTED_PORT...]
 Registers, clock gates and ports are matched by name. Every net of both netlists gets a signature from a random
 simulation of its combinational cone, with the same random values on matched registers and ports. A register, clock
 gate or output whose input signature differs in the new netlist, or that the frozen one lacks, is patched: its cone
-is copied from the new netlist until it reaches a net that has a frozen twin of the same signature. The patch is a
-list of commands for the layout script. Ports that the layout inserts or rewires (scan outputs) are not compared.
-The equivalence proof of the patched layout, not this script, shows that
-the patch is right.
+is copied from the new netlist until it reaches a frozen twin, a net of the same signature that depends on the same
+registers and ports (compared over all their values where they are few) and lies no more logic levels from them.
+The patch is a list of commands for the layout script. Ports that the layout inserts or rewires (scan outputs) are
+not compared. The equivalence proof of the patched layout, not this script, shows that the patch is right.
 """
 
 import random
 import re
 import sys
 
-WIDTH = 512
-SLACK_LEVELS = int(__import__("os").environ.get("ECO_SLACK_LEVELS", "0"))
+WIDTH = 4096
+SLACK_LEVELS = 0
+EXHAUSTIVE = 16
 MASK = (1 << WIDTH) - 1
 SEED = 20261225
 
@@ -142,6 +143,67 @@ def levels(netlist, cells):
     return depth
 
 
+def support(netlist, cells, net, cache):
+    """Registers and ports that a net depends on."""
+    if net in cache:
+        return cache[net]
+    leaves = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if re.fullmatch(r"1'b[01]", current):
+            continue
+        if current not in netlist.driver:
+            leaves.add(("port", current))
+            continue
+        name, pin = netlist.driver[current]
+        master, pins = netlist.cells[name]
+        inputs, outputs, sequential = cells[master]
+        if sequential or outputs[pin] is None:
+            leaves.add(("cell", name, pin))
+            continue
+        stack.extend(pins[i] for i in inputs if i in pins)
+    cache[net] = frozenset(leaves)
+    return cache[net]
+
+
+def same_function(frozen, new, cells, frozen_net, new_net, leaves):
+    """Both nets over every value of their inputs."""
+    global MASK
+    width = 1 << len(leaves)
+    values = {}
+    for bit, leaf in enumerate(sorted(leaves)):
+        pattern = 0
+        for block in range(0, width, 1 << (bit + 1)):
+            pattern |= ((1 << (1 << bit)) - 1) << (block + (1 << bit))
+        values[leaf] = pattern
+    saved = MASK
+    MASK = (1 << width) - 1
+    try:
+        return Simulation(frozen, cells, dict(values)).value(frozen_net) == \
+            Simulation(new, cells, dict(values)).value(new_net)
+    finally:
+        MASK = saved
+
+
+def random_word():
+    """Random values in blocks of 256 patterns, each block with its own chance of a 1 (1/32 to 31/32), so that wide
+    AND and OR terms are seen both ways."""
+    word = 0
+    for block in range(WIDTH // 256):
+        terms = random.choice([5, 3, 1, -3, -5])
+        bits = random.getrandbits(256)
+        for _ in range(abs(terms) - 1):
+            other = random.getrandbits(256)
+            bits = bits & other if terms > 0 else bits | other
+        word |= bits << (256 * block)
+    return word
+
+
 class Simulation:
     def __init__(self, netlist, cells, leaves):
         self.netlist = netlist
@@ -152,7 +214,7 @@ class Simulation:
 
     def leaf(self, key):
         if key not in self.leaves:
-            self.leaves[key] = random.getrandbits(WIDTH)
+            self.leaves[key] = random_word()
         return self.leaves[key]
 
     def value(self, net):
@@ -243,14 +305,20 @@ def main():
     commands = []
     added = {}
     built = {}
+    new_support = {}
+    frozen_support = {}
 
     def build(net):
         if net in built:
             return built[net]
         signature = fresh.value(net)
-        shallow = [twin for twin in twins.get(signature, []) if twin[1] <= new_depth.get(net, 0) + SLACK_LEVELS]
-        if shallow or net not in new.driver and signature in twins:
-            built[net] = (shallow or twins[signature])[0][2]
+        leaves = support(new, cells, net, new_support)
+        candidates = [twin for twin in twins.get(signature, [])
+                      if support(frozen, cells, twin[2], frozen_support) == leaves and
+                      (len(leaves) > EXHAUSTIVE or same_function(frozen, new, cells, twin[2], net, leaves))]
+        shallow = [twin for twin in candidates if twin[1] <= new_depth.get(net, 0) + SLACK_LEVELS]
+        if shallow or net not in new.driver and candidates:
+            built[net] = (shallow or candidates)[0][2]
             return built[net]
         if net not in new.driver:
             raise SystemExit("net %s has no frozen twin and no driver" % net)

@@ -104,3 +104,19 @@ VGND = [
     ["met4", 652.76, 218.56], ["met4", 702.76, 218.56], ["met4", 752.76, 218.56], ["met4", 802.76, 218.56],
     ["met4", 852.76, 218.56], ["met4", 902.76, 218.56], ["met4", 952.76, 218.56], ["met4", 1002.76, 218.56],
 ]
+
+# The ECO starts from the frozen routed lane, and its outline, pins and their order stay as they were frozen
+[frozen]
+start = "build/pic_lane/final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Changed instances: added, removed, resized and moved cells against the frozen lane, as a share of the frozen lane's
+# placed cells (fill, decap and tap cells aside), which are the ECO's less what it added and plus what it removed
+[[goal]]
+figure = "eco_changed_instances"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3.0
