@@ -67,18 +67,20 @@ proc clear_changed_wires {before} {
     return $cleared
 }
 
-# Frozen cells lock where they stand
-proc lock_frozen {frozen} {
-    foreach inst $frozen {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+# Frozen cells lock where they stand; repair can take some away, so they are found by name each time
+proc lock_frozen {} {
+    global block frozen_cells
+    foreach inst [$block getInsts] {
+        if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
 }
 
-proc unlock_frozen {frozen} {
-    foreach inst $frozen {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
+proc unlock_frozen {} {
+    global block frozen_cells
+    foreach inst [$block getInsts] {
+        if {[dict exists $frozen_cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
     }
@@ -86,16 +88,14 @@ proc unlock_frozen {frozen} {
 
 # Fillers out
 remove_fillers
-set frozen [$block getInsts]
-foreach inst $frozen {
+foreach inst [$block getInsts] {
     dict set frozen_cells [$inst getName] [[$inst getMaster] getName]
 }
 set before [snapshot]
-puts "ECO start: [llength $frozen] instances without fillers"
+puts "ECO start: [dict size $frozen_cells] instances without fillers"
 global_route -start_incremental
 
-# Functional patch. Flops come as their scan twins, as everywhere in the lane, with the scan enable on SCE.
-set enable [[$block findBTerm $scan_enable] getNet]
+# Functional patch. Flops come as their scan twins, as everywhere in the lane.
 set added {}
 set clocked {}
 set loosened {}
@@ -115,9 +115,6 @@ while {[gets $patch line] >= 0} {
                 set argument ${scan_master}_$size
             }
             set inst [odb::dbInst_create $block [$db findMaster $argument] $name]
-            if {[string match ${scan_master}_* $argument]} {
-                [$inst findITerm SCE] connect $enable
-            }
             lappend added $inst
         }
         connect - clock {
@@ -189,12 +186,6 @@ foreach name [lsort -unique $loosened] {
         incr swept [sweep $net]
     }
 }
-set frozen {}
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen_cells [$inst getName]]} {
-        lappend frozen $inst
-    }
-}
 puts "ECO patch: [llength $added] cells added, $swept removed"
 
 # New cells start at the mean of the placed cells that they share nets with, which a few rounds spread along the
@@ -249,11 +240,12 @@ for {set round 0} {$round < 20} {incr round} {
         $inst setLocation {*}[neighbour_location $inst]
     }
 }
-lock_frozen $frozen
+lock_frozen
 detailed_placement
-unlock_frozen $frozen
+unlock_frozen
 
-# Scan: each new flop joins the chain after the nearest frozen flop whose output feeds the next flop's scan input
+# Scan: each new flop joins the chain after the nearest frozen flop whose output feeds the next flop's scan input,
+# and takes the scan enable from that flop's branch of the scan enable's buffer tree
 proc nearest_chain_link {flop} {
     global block scan_master
     lassign [$flop getLocation] fx fy
@@ -276,7 +268,7 @@ proc nearest_chain_link {flop} {
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $fx) + abs($y - $fy)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best [list $net $next]
+            set best [list $net $next [[$inst findITerm SCE] getNet]]
             set best_distance $distance
         }
     }
@@ -287,14 +279,17 @@ foreach inst $added {
     if {![string match ${scan_master}_* [[$inst getMaster] getName]]} {
         continue
     }
-    lassign [nearest_chain_link $inst] net next
+    lassign [nearest_chain_link $inst] net next enable
     $next disconnect
     $next connect [[$inst findITerm Q] getNet]
     [$inst findITerm SCD] connect $net
+    [$inst findITerm SCE] connect $enable
 }
 
-# Clock: each new flop takes the leaf of its gated clock's tree whose driver is nearest
+# Clock: each new flop takes the leaf of its gated clock's tree whose driver is nearest. A leaf is a net that drives
+# frozen sinks; the new flops, still on the root, don't make it one.
 proc clock_leaves {root} {
+    global frozen_cells
     set leaves {}
     set nets [list $root]
     while {[llength $nets] > 0} {
@@ -315,7 +310,7 @@ proc clock_leaves {root} {
             if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] ||
                 [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
                 lappend nets {*}$outputs
-            } else {
+            } elseif {[dict exists $frozen_cells [$inst getName]]} {
                 incr sinks
             }
         }
@@ -352,11 +347,30 @@ global_route -end_incremental -congestion_report_file $reports/eco_groute_conges
 # Repair on global-route parasitics, the frozen cells held as they are
 estimate_parasitics -global_routing
 global_route -start_incremental
-lock_frozen $frozen
+lock_frozen
 repair_design {*}$repair_design_options
+repair_timing -setup -setup_margin $setup_margin
+
+# The frozen cells on paths that still miss the margin may then be resized, and only those: the patch adds an adder
+# stage after the mask stage's frozen rank, which leaves its cycle short
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+        set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_buffering -skip_buffer_removal -skip_pin_swap
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_cells $name] && [dict get $frozen_cells $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
-unlock_frozen $frozen
+unlock_frozen
 global_route -end_incremental -congestion_report_file $reports/eco_groute_congestion_repair.rpt
 check_placement -verbose
 

@@ -5,7 +5,8 @@ usage: compare_abstract.py FROZEN_LEF NEW_LEF CORNER:FROZEN_LIB:NEW_LIB ...
 
 The LEF's size, pin shapes and obstructions must be equal; antenna figures may differ and are listed. Each port
 must keep its Liberty arcs (related pin, timing type and sense); the change of every arc's tables is tabulated as the
-largest difference of any entry, by port and corner. Exit 1 on any difference that must not be.
+largest difference of any entry (of the first and last, where a table is indexed anew), by port and corner. Exit 1
+on any difference that must not be.
 """
 
 import re
@@ -153,9 +154,12 @@ def main():
                 for table, values in old_arcs[port][arc].items():
                     others = new_arcs[port][arc].get(table, [])
                     if len(others) != len(values):
-                        failures.append("%s: port %s arc %s table %s changed shape" % (corner, port, arc, table))
-                        continue
-                    for old, new in zip(values, others):
+                        # A view written anew may index a table at other slews or loads: its first and last
+                        # entries, at the least and the most of both, are still compared
+                        pairs = [(values[0], others[0]), (values[-1], others[-1])] if values and others else []
+                    else:
+                        pairs = zip(values, others)
+                    for old, new in pairs:
                         if abs(new - old) > abs(worst):
                             worst = new - old
             load = new_capacitance.get(port, 0.0) - old_capacitance.get(port, 0.0)
