@@ -379,6 +379,28 @@ still makes at most 8 records, which the 16-entry queue was sized for.
 At synthesis the ECO adds 16 flops and, with them, 38 cells to the lane
 (13,589 to 13,627 cells).
 
+Layout ECO
+~~~~~~~~~~
+
+The ECO starts from the frozen routed lane. The patched RTL is synthesized as
+a whole, and its netlist is compared with the frozen one: registers and ports
+are matched by name, and every net by its function, found by simulation and,
+for nets of up to 16 inputs, over all input values. Only the cones of the
+registers that are new or whose input changed are copied, down to frozen nets
+of the same function that lie no deeper. That gives 97 cells, 16 of them the
+checker's flops, and rewires the inputs of 13 frozen flops: the spare class's
+8 flag flops, its present flag and the 4 bits of the beat's record count.
+Everything else keeps its cell and its place. The new cells are placed in
+the free space with the frozen cells locked, join the scan chains after their
+nearest frozen flops and the clock tree at its nearest leaves, and are
+routed incrementally. The equivalence of the result with the patched RTL is
+proved.
+
+The record count of the mask stage now adds the spare class after the frozen
+count of the other seven, one adder stage more on a path that had little
+slack. Repair may resize frozen cells on the paths that still miss, and only
+those.
+
 Changed instances
 ~~~~~~~~~~~~~~~~~
 
@@ -386,5 +408,7 @@ The ECO must change fewer than 3% of the lane's instances. An instance is
 changed when the ECO adds it, removes it, gives it another cell (a resize)
 or moves it. The count is the sum of the sign-off command's frozen-check
 figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved``, taken against the frozen routed lane, and it is compared
-with the instances of the frozen lane, filler and tap cells included.
+``cells_moved``, taken against the frozen routed lane. It is compared with
+the frozen lane's placed cells without fill, decap and tap cells (16,752),
+which are the ECO layout's placed cells less those added and plus those
+removed. Fill cells are taken out and put back, and are not counted.
