@@ -99,7 +99,6 @@ global_route -start_incremental
 set added {}
 set clocked {}
 set loosened {}
-set patched_registers {}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
     if {[string match "#*" $line]} {
@@ -118,12 +117,7 @@ while {[gets $patch line] >= 0} {
             lappend added $inst
         }
         connect - clock {
-            set inst [$block findInst $name]
-            set iterm [$inst findITerm $argument]
-            if {$argument eq "D" && [dict exists $frozen_cells [$inst getName]] &&
-                [string match ${scan_master}_* [dict get $frozen_cells [$inst getName]]]} {
-                lappend patched_registers $inst
-            }
+            set iterm [[$block findInst $name] findITerm $argument]
             if {[$iterm getNet] ne "NULL"} {
                 lappend loosened [[$iterm getNet] getName]
                 $iterm disconnect
