@@ -255,3 +255,4 @@ clean: clean-lane clean-top
 	rm -rf $(HANDOFF)
 include ci.mk
 include sims.mk
+include eco.mk

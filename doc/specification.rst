@@ -512,3 +512,90 @@ made, both at the top and both from the band crossings that the placed top
 showed (design review D7 and D8): the deframer copy and write buffer copy that
 drive the odd-line SRAMs from channel S, and the second input register of the
 pass-through with a clock gate for each channel.
+
+Isolated-pixel class (ECO)
+--------------------------
+
+After the first whole sign-off a defect class was added to the lane as an
+ECO: a pixel whose eight neighbours all differ from it. It is reported as
+class 10, the spare class code, in the same defect record as the others. The
+lane's outline, pins and abstract stay as they were frozen, and both levels
+are signed off again to the same limits. The frozen RTL, testbench and
+scripts are kept, and the ECO's changes to them are patches that the build
+applies to a copy (the interface document gives what is seen at the ports).
+
+Function
+~~~~~~~~
+
+The class flags both an isolated 1 among 0s and an isolated 0 among 1s. The
+requirement asks only that all eight neighbours differ, which holds for
+either value, and both are single-pixel faults of the rasterized data (a
+speck and a pinhole). The record does not say which value the pixel had, since every record bit
+is taken, but the stripe controller has the bitmap.
+
+A neighbour outside the line or the stripe counts as equal to the pixel, so
+a pixel in the first or last column of a line, or in the first or last line
+of a stripe, is never flagged. This is the rule checkers' edge rule again:
+the pattern is taken to continue beyond the edge, so an edge never causes a
+defect. For example, a lone set pixel at x = 0 of line 5 gives no record,
+and the same pixel at x = 1 gives one, with bit 1 of beat 0 set.
+
+The class is independent of the rule checkers. It neither masks nor is
+masked by them, so a lone set pixel usually gives a width record of the
+lowest enabled checker of polarity 0 and an isolated-pixel record for the
+same beat. Like every class it is suppressed on lines that are not checked,
+and it does not depend on the comparator.
+
+No setting turns the class on or off. The lane's pins cannot change, the
+top's parser refuses a checker index of 5 or more, and the payload bits above
+26 do not reach the lane, while every bit that does reach it already has a
+meaning. So the class is always on, and a stripe controller that does not
+want it drops class 10 records.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The isolated-pixel checker reads rows 3 to 5 and columns 3 to 12 of the
+window stage, which holds every neighbour of the eight centre pixels. It
+forms the flags at L2 and holds them for one more stage, so that they meet
+the rule checkers' flags at the encoder's mask stage (L4). The encoder had the
+spare class's input from the start, tied to 0, with its registers kept, so
+the rank, the queue and the record format need no change. The largest beat
+still makes at most 8 records, which the 16-entry queue was sized for.
+
+At synthesis the ECO adds 16 flops and, with them, 38 cells to the lane
+(13,589 to 13,627 cells).
+
+Layout ECO
+~~~~~~~~~~
+
+The ECO starts from the frozen routed lane. The patched RTL is synthesized as
+a whole, and its netlist is compared with the frozen one: registers and ports
+are matched by name, and every net by its function, found by simulation and,
+for nets of up to 16 inputs, over all input values. Only the cones of the
+registers that are new or whose input changed are copied, down to frozen nets
+of the same function that lie no deeper. That gives 97 cells, 16 of them the
+checker's flops, and rewires the inputs of 13 frozen flops: the spare class's
+8 flag flops, its present flag and the 4 bits of the beat's record count.
+Everything else keeps its cell and its place. The new cells are placed in
+the free space with the frozen cells locked, join the scan chains after their
+nearest frozen flops and the clock tree at its nearest leaves, and are
+routed incrementally. The equivalence of the result with the patched RTL is
+proved.
+
+The record count of the mask stage now adds the spare class after the frozen
+count of the other seven, one adder stage more on a path that had little
+slack. Repair may resize frozen cells on the paths that still miss, and only
+those.
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+The ECO must change fewer than 3% of the lane's instances. An instance is
+changed when the ECO adds it, removes it, gives it another cell (a resize)
+or moves it. The count is the sum of the sign-off command's frozen-check
+figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved``, taken against the frozen routed lane. It is compared with
+the frozen lane's placed cells without fill, decap and tap cells (16,752),
+which are the ECO layout's placed cells less those added and plus those
+removed. Fill cells are taken out and put back, and are not counted.
