@@ -38,6 +38,12 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes $fast
         -net_name port_hold_net_$mended
 }
 puts "Port hold: $mended endpoints given a delay cell"
+
+# At the top, hold buffers came to drive long nets into SRAM data pins (one at 1.51 ns of slew against 1.5 in
+# sign-off), so the design rules are repaired again behind them
+if {$repair_after_hold} {
+    repair_design {*}$repair_design_options
+}
 global_route -start_incremental
 source flow/sram_drivers.tcl
 puts "SRAM pin drivers: [tie_sram_drivers] tie cells of their own"

@@ -191,10 +191,9 @@ set extraction_rules [list \
 # nets stay under it. The top's hold margin is wider: with 0.10 ns, the rasterizer inputs into the pass-through
 # registers came out 1.6 ps short of hold at ff in sign-off's extraction after detailed routing. The top's design
 # repair keeps a margin on slew and capacitance, because the hold buffers and antenna loads that come after it left
-# three nets up to 3.5% over the limits in sign-off's extraction, and at a 15% slew margin one write-data net of an
-# odd-line SRAM, which runs round the macro to its south-facing write port, still came out 1.2% over. Its tree drivers
-# are upsized on the global routes and split after the tree to lower aims, since one gated branch's root net came out
-# at 0.335 ns in the final extraction.
+# three nets up to 3.5% over the limits in sign-off's extraction, and it runs again behind the hold repair. Its tree
+# drivers are upsized on the global routes and split after the tree to lower aims, since one gated branch's root net
+# came out at 0.335 ns in the final extraction.
 if {$design eq "pic_lane"} {
     set clock_window 0.30
     set clock_skew_limit 0.15
@@ -203,6 +202,7 @@ if {$design eq "pic_lane"} {
     set clock_balance_only 0
     set clock_split 0
     set repair_design_options {}
+    set repair_after_hold 0
     set top_layer $lane_top_layer
     set layer_adjustments $lane_layer_adjustments
     set chains $lane_chains
@@ -215,7 +215,8 @@ if {$design eq "pic_lane"} {
     set clock_balance_only 1
     set clock_split 1
     set hold_margin 0.20
-    set repair_design_options {-slew_margin 25 -cap_margin 15}
+    set repair_design_options {-slew_margin 15 -cap_margin 15}
+    set repair_after_hold 1
     set clock_route_slew_aim 0.20
     set clock_slew_aim 0.15
     set top_layer $top_top_layer
