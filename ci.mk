@@ -22,7 +22,7 @@ timing_reports = $$(stage=$$(basename $(1) .def); folder=$$(dirname $(1))/report
 	if [ $$stage = final ]; then echo "$$folder/final_*_setup.txt $$folder/final_*_hold.txt"; \
 	else echo "$$folder/$${stage}_setup.txt $$folder/$${stage}_hold.txt"; fi)
 
-.PHONY: ci ci-function ci-early ci-floorplan ci-layout signoff
+.PHONY: ci ci-function ci-early ci-floorplan ci-layout ci-layout-eco signoff
 
 include tools/equivalence/rules.mk
 
@@ -31,9 +31,9 @@ include tools/equivalence/rules.mk
 # layout check fails a level that stops short of its final layout unless the open items list it.
 ci:
 	mkdir -p $(CI_DIR)
-	$(MAKE) -k ci-function; function=$$?; \
-	$(MAKE) -k $(CI_FLOW); \
-	$(MAKE) -k ci-early ci-floorplan ci-layout equivalence clocks flat-timing || exit 1; \
+	$(MAKE) -k ci-function eco-function; function=$$?; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing; \
+	$(MAKE) -k ci-early ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks flat-timing || exit 1; \
 	exit $$function
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
@@ -63,13 +63,25 @@ ci-layout-%:
 		$(PINNED) $(OPENROAD) scripts/check_layout.tcl > $(CI_DIR)/layout_$*.log 2>&1; status=$$?; \
 	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CI_DIR)/layout_$*.log; exit $$status
 
-# Whole sign-off: every level rebuilt to GDS, the command on each, lane first, then the project's own checks. Every
-# step runs, and the target fails if any did.
+# The ECO lane's layout against the same layout check as the frozen one
+ci-layout-eco:
+	mkdir -p $(CI_DIR)
+	DESIGN=pic_lane LAYOUT_DEF=$(ECO_LANE)/final.def \
+		TIMING_REPORTS="$(ECO_LANE)/reports/final_*_setup.txt $(ECO_LANE)/reports/final_*_hold.txt" \
+		DRC_REPORT=$(ECO_LANE)/reports/eco_droute_drc.rpt \
+		$(PINNED) $(OPENROAD) scripts/check_layout.tcl > $(CI_DIR)/layout_pic_lane_eco.log 2>&1; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CI_DIR)/layout_pic_lane_eco.log; exit $$status
+
+# Whole sign-off: every level rebuilt to GDS, the ECO of the lane and the top with it included, the command on each
+# configuration, lane first, then the project's own checks. Every step runs, and the target fails if any did.
+SIGNOFF_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco
+
 signoff:
-	$(MAKE) -k $(CI_FLOW); \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-top-gds; \
 	status=$$?; \
-	for level in $(CI_LEVELS); do \
-		$(PINNED) $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
+		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
-	$(MAKE) -k ci-floorplan ci-layout equivalence clocks flat-timing scan-shift reset-x || status=1; \
+	$(MAKE) -k ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks eco-clocks flat-timing \
+		eco-top scan-shift reset-x eco-sims || status=1; \
 	exit $$status

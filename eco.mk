@@ -105,9 +105,15 @@ eco-timing: $(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
 ECO_TOP := $(ECO)/pic_top
 ECO_TOP_FILES := final.odb final.def final.v $(foreach corner,$(CORNERS),final_$(corner).spef) macros
 
-.PHONY: eco-top eco-top-links eco-top-timing eco-flat-timing
+.PHONY: eco-top eco-top-gds eco-top-links eco-top-timing eco-flat-timing eco-sims
 
 eco-top: $(ECO_TOP)/final.gds eco-top-timing eco-flat-timing
+eco-top-gds: $(ECO_TOP)/final.gds
+
+# Scan shift and the reset simulation on the ECO lane's netlist, with the patched RTL for the reset's reference
+eco-sims: $(ECO_LANE)/final.odb $(ECO_SRC)/patched
+	$(MAKE) scan-shift reset-x LANE_DATABASE=$(ECO_LANE)/final.odb SIMS=$(ECO)/sims \
+		RESET_RTL="$$(echo $(ECO_SRC)/rtl/*.sv)"
 
 eco-top-links: | eco-links
 	mkdir -p $(ECO_TOP)
