@@ -47,5 +47,32 @@ if copy_pins:
         drawing = layout.layer(layer, 20)
         top.shapes(drawing).insert(top.shapes(pins))
 
+# The router keeps no rule on the area of a hole in a wire. Where a net's own wires and a via's pad close a ring
+# round a hole smaller than the kit's least (met4 at 0.2 um2 in the top's channel S), the hole is filled. Only the
+# level's own wires and vias are read, so a hole that touches a macro is left alone, since the macro's metal was not
+# read.
+least_hole = {69: 0.14, 70: 0.2, 71: 0.2}
+macros = db.Region()
+for instance in top.each_inst():
+    cell = layout.cell(instance.cell_index)
+    if not cell.name.startswith("VIA") and cell.bbox().width() > 200 / layout.dbu:
+        macros.insert(instance.bbox())
+filled = 0
+for number, area in least_hole.items():
+    index = layout.find_layer(number, 20)
+    if index is None:
+        continue
+    shapes = db.RecursiveShapeIterator(layout, top, index)
+    shapes.unselect_all_cells()
+    shapes.select_cells("VIA*")
+    shapes.select_cells(design)
+    holes = db.Region(shapes).merged().holes()
+    small = [hole for hole in holes.each() if hole.area() * layout.dbu ** 2 < area]
+    small = db.Region(small).not_interacting(macros)
+    top.shapes(index).insert(small)
+    filled += small.count()
+
 layout.write(out_file)
+if filled:
+    print(f"{out_file}: {filled} small holes filled in wires of met2 to met4")
 print(f"{out_file}: {layout.cells()} cells, top {design}, {len(gds_files)} cell libraries")
