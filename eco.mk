@@ -125,6 +125,25 @@ $(ECO_TOP)/final.gds: $(TOP)/final.def flow/gds.py $(ECO_LANE)/final.gds $(ECO_L
 		"$(CELL_LEFS) $(ECO_LANE)/views/pic_lane.lef $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS) $(ECO_LANE)/final.gds" 1 \
 		> $(ECO)/logs/gds_pic_top.log)
 
+# The wiring tables and the one extraction of both levels that flat timing reads, with the ECO lane
+ECO_FLAT_WIRING := $(ECO)/flat/crossings_pic_top.txt $(ECO)/flat/crossings_pic_lane.txt
+
+$(ECO)/flat/crossings_pic_lane.txt: $(ECO_LANE)/final.odb flow/crossings.tcl flow/settings.tcl FORCE | eco-links
+	$(call hashed,eco/flat,crossings_pic_lane,cd $(ECO) && $(call layout,pic_lane,flow/crossings.tcl,crossings))
+
+$(ECO)/flat/crossings_pic_top.txt: $(TOP)/final.odb flow/crossings.tcl flow/settings.tcl $(ECO_LANE_VIEWS) FORCE \
+		| eco-top-links
+	$(call hashed,eco/flat,crossings_pic_top,cd $(ECO) && $(call layout,pic_top,flow/crossings.tcl,crossings))
+
+$(ECO)/flat/extracted.def: $(TOP)/final.def $(ECO_LANE)/final.def flow/flat_layout.py FORCE
+	$(call hashed,eco/flat,extracted_def,mkdir -p $(ECO)/flat && \
+		python3 flow/flat_layout.py $(TOP)/final.def $(ECO_LANE)/final.def $@)
+
+$(ECO)/flat/extracted_%.spef: $(ECO)/flat/extracted.def flow/flat_extraction.tcl flow/settings.tcl $(ECO_LANE_VIEWS) \
+		FORCE | eco-top-links
+	$(call hashed,eco/flat,extracted_$*,cd $(ECO) && \
+		$(call layout,pic_top,flow/flat_extraction.tcl,flat_extraction_$*,CORNER=$*))
+
 define eco_top_timing
 $(ECO_TOP)/reports/timing_$(1)_$(2).txt: $(TOP)/final.odb $(TOP)/final_$(2).spef flow/timing.tcl \
 		constraints/pic_top.$(1).sdc $(FLOW_COMMON) $(ECO_LANE_VIEWS) FORCE | eco-top-links
@@ -133,7 +152,8 @@ $(ECO_TOP)/reports/timing_$(1)_$(2).txt: $(TOP)/final.odb $(TOP)/final_$(2).spef
 
 $(ECO)/flat/$(1)_$(2)/status.txt: $(TOP)/final.v $(TOP)/final_$(2).spef $(ECO_LANE)/final.v $(ECO_LANE)/final_$(2).spef \
 		flow/flat_timing.tcl flow/settings.tcl constraints/pic_top.$(1).sdc constraints/pic_lane.$(1).sdc \
-		constraints/pic_clock.sdc $(SRAM_LIBS) FORCE | eco-top-links
+		constraints/pic_clock.sdc $(SRAM_LIBS) $(ECO_FLAT_WIRING) $(ECO)/flat/extracted_$(2).spef scripts/checks.tcl \
+		signoff/pending FORCE | eco-top-links
 	$$(call hashed,eco/flat,timing_$(1)_$(2),cd $(ECO) && \
 		$$(call check,flat,flow/flat_timing.tcl,$(1)_$(2),MODE=$(1) CORNER=$(2)))
 endef
@@ -146,3 +166,54 @@ eco-flat-timing: $(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1
 	@cat $(^:status.txt=summary.txt)
 
 include tools/equivalence/eco.mk
+
+# Hand-off views after the ECO, in build/views/eco. The lane's are the ECO lane's own. The top keeps its frozen
+# layout, netlist, abstract, parasitics and constraints; its GDS holds the ECO lane, and its Liberty is written again
+# with the ECO lane's views.
+HANDOFF_ECO := $(HANDOFF)/eco
+ECO_HANDOFF_VIEWS := $(foreach level,pic_lane pic_top,$(HANDOFF_ECO)/$(level).gds $(HANDOFF_ECO)/$(level).lef \
+	$(HANDOFF_ECO)/$(level).v $(foreach corner,$(CORNERS),$(HANDOFF_ECO)/$(level)_$(corner).lib \
+	$(HANDOFF_ECO)/$(level)_$(corner).spef) $(foreach mode,$(MODES),$(HANDOFF_ECO)/$(level).$(mode).sdc)) \
+	$(HANDOFF_ECO)/pic_flat_timing.txt
+
+.PHONY: views-eco
+views-eco: $(ECO_HANDOFF_VIEWS)
+views: views-eco
+
+$(foreach mode,$(MODES),$(ECO_LANE)/views/pic_lane.$(mode).sdc): $(ECO_LANE)/views/pic_lane.%.sdc: \
+		$(ECO_LANE)/final.odb $(ECO_LANE)/final_ss_100C_1v60.spef constraints/pic_lane.%.sdc flow/sdc.tcl \
+		$(FLOW_COMMON) FORCE | eco-links
+	$(call hashed,eco/pic_lane,sdc_$*,cd $(ECO) && $(call layout,pic_lane,flow/sdc.tcl,sdc_$*,MODE=$*))
+
+$(foreach corner,$(CORNERS),$(ECO_TOP)/views/pic_top_$(corner).lib): $(ECO_TOP)/views/pic_top_%.lib: $(TOP)/final.odb \
+		$(TOP)/final_%.spef flow/views.tcl constraints/pic_top.func.sdc $(FLOW_COMMON) $(ECO_LANE_VIEWS) $(SRAM_LIBS) \
+		$(SRAM_LEFS) FORCE | eco-top-links
+	$(call hashed,eco/pic_top,views_$*,cd $(ECO) && $(call layout,pic_top,flow/views.tcl,views_$*,VIEW=$*))
+
+$(HANDOFF_ECO)/pic_lane.gds: $(ECO_LANE)/final.gds
+$(HANDOFF_ECO)/pic_lane.v: $(ECO_LANE)/final.v
+$(HANDOFF_ECO)/pic_lane.lef: $(ECO_LANE)/views/pic_lane.lef
+$(foreach corner,$(CORNERS),$(HANDOFF_ECO)/pic_lane_$(corner).lib): $(HANDOFF_ECO)/%: $(ECO_LANE)/views/%
+$(foreach corner,$(CORNERS),$(HANDOFF_ECO)/pic_lane_$(corner).spef): $(HANDOFF_ECO)/pic_lane_%.spef: \
+	$(ECO_LANE)/final_%.spef
+$(foreach mode,$(MODES),$(HANDOFF_ECO)/pic_lane.$(mode).sdc): $(HANDOFF_ECO)/%: $(ECO_LANE)/views/%
+$(HANDOFF_ECO)/pic_top.gds: $(ECO_TOP)/final.gds
+$(HANDOFF_ECO)/pic_top.v: $(TOP)/final.v
+$(HANDOFF_ECO)/pic_top.lef: $(TOP)/views/pic_top.lef
+$(foreach corner,$(CORNERS),$(HANDOFF_ECO)/pic_top_$(corner).lib): $(HANDOFF_ECO)/%: $(ECO_TOP)/views/%
+$(foreach corner,$(CORNERS),$(HANDOFF_ECO)/pic_top_$(corner).spef): $(HANDOFF_ECO)/pic_top_%.spef: $(TOP)/final_%.spef
+$(foreach mode,$(MODES),$(HANDOFF_ECO)/pic_top.$(mode).sdc): $(HANDOFF_ECO)/%: $(TOP)/views/%
+
+$(filter-out %/pic_flat_timing.txt,$(ECO_HANDOFF_VIEWS)):
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_ECO)/pic_flat_timing.txt: $(foreach session,$(FLAT_SESSIONS),$(ECO)/flat/$(session)/status.txt)
+	mkdir -p $(@D)
+	{ for session in $(FLAT_SESSIONS); do cat $(ECO)/flat/$$session/summary.txt; echo; done; \
+	for session in $(FLAT_SESSIONS); do \
+		for file in $(addprefix $(ECO)/flat/$$session/,budgets.txt setup.txt hold.txt) $(ECO)/flat/$$session/u_lane*.txt \
+				$(ECO)/flat/$$session/annotation.txt; do \
+			[ -f $$file ] || continue; \
+			echo "==== $${file#$(ECO)/}"; cat $$file; echo; \
+		done; \
+	done; } > $@
