@@ -72,7 +72,10 @@ for number, area in least_hole.items():
     top.shapes(index).insert(small)
     filled += small.count()
 
-layout.write(out_file)
+# No time stamps, so that the same layout always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 if filled:
     print(f"{out_file}: {filled} small holes filled in wires of met2 to met4")
 print(f"{out_file}: {layout.cells()} cells, top {design}, {len(gds_files)} cell libraries")
