@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added cases D1 to D6. Cases D7 to D9 came from
+second reading of the plan added cases D1 to D6. Cases D7 to D11 came from
 the placed and routed top, after RTL freeze. Each finding below has the
 failing case, its severity, the fix that the specification now carries, and
 the testbench run (``+test=NAME``) or flow run that covers it.
@@ -166,3 +166,23 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - The chains are shared between channel N and channel S in proportion
        to their flops.
      - run R08: 2 chain nets cross; the scan-shift simulation passes
+   * - D10
+     - The top's tree, built by the tree builder in one call from the clock
+       port, clocked head 0's odd-line SRAM 0.306 ns before its capture
+       flops at ss, which the half-cycle read pays for; register skew was
+       0.62 ns and port skew 0.32 ns.
+     - medium
+     - A trunk written from the floorplan to roots for each lane pin,
+       channel N and channel S of each lane and the east end of row S, with
+       the tree builder making only the leaves; roots balanced to the lanes'
+       views, each SRAM read clock to its own capture flops; channel S
+       roots fed through the nearest gap.
+     - runs R10 and R08: SRAM read clock to capture flops within -0.073 to
+       +0.114 ns at ss; the clock check holds the 0.30 ns tree slew
+   * - D11
+     - Sign-off reads the layout flat, so the lane's input wires count into
+       the top's antenna ratios, while the lane's abstract gives the top no
+       gate area: one lane input had met3 at 1,536 times its gate's area.
+     - medium
+     - A diode beside each lane input pin at the top.
+     - run R08: the antenna check passes at both levels

@@ -382,13 +382,13 @@ wire of the top and a wire of the lane is in neither file. The top's
 extraction sees the lane as a blockage, and the lane's has no layer above
 met4. What is missing is the coupling of:
 
-* the top's met4 wires in the lanes' corridors, to the lane's met4 along the
-  corridor edges and to its met3 underneath;
 * the top's met5 wires over the lanes, to the lane's met4;
 * the top's wires in the gaps and channels, to the lane's wires along its
   edges;
-* the lane's port nets, to the top's met5 wires and straps over them and to
-  the top's met4 in the corridors.
+* the lane's port nets, to the top's met5 wires and straps over them.
+
+Until run R08 the lanes also left met4 corridors free for the top's wires,
+whose coupling to the lane's met4 and met3 was the largest share.
 
 The flat timing check estimates it twice, by a bound from the extraction
 rules and by one extraction of both levels, and holds the second to positive
@@ -415,9 +415,9 @@ met5 over a met4 layer                  0.150     0.101
 met4 under a met5 layer                 0.072     0.057
 ======================================  ========  ========
 
-For example, a net that crosses a lane's 231.2 um in a corridor, 0.3 um from
-its edge, gets 2 x (0.109 + 0.083) x 231.2 = 89 fF at ss, and 38 fF in the
-middle of the corridor. A met5 wire over a lane gets 0.30 fF/um. The bound is
+For example, a met5 wire that runs 1 mm over a lane gets 2 x 0.150 x 1,000 =
+300 fF at ss. At run R07 a net that crossed a lane's 231.2 um in a met4
+corridor, 0.3 um from its edge, got 2 x (0.109 + 0.083) x 231.2 = 89 fF. The bound is
 added to the late parasitics only, so setup sees it on data paths and launch
 clocks and hold on capture clocks. The early side keeps the stitched values,
 which are those of a neighbour that switches the same way.
@@ -430,52 +430,41 @@ each top net's coupling to the lanes counted twice on the late side. The
 extraction lumps small couplings to ground, so the larger of a net's explicit
 coupling to the lanes and its whole gain in capacitance is doubled.
 
-On the signed-off layouts (run R07) the capacitance that each estimate adds
-at ss is:
+On the layouts of run R08, where the odd-line SRAMs are driven from channel
+S and no corridors are left, the capacitance that each estimate adds at ss,
+and the worst slack, are (run R07, with the corridors, in parentheses):
 
-==========================  =====  ========  ===============
-Nets                        Count  Bound     One extraction
-==========================  =====  ========  ===============
-top, crossing the band      293    14.1 pF   2.8 pF
-lane ports, 4 placements    663    3.0 pF    (in the top's)
-top, in or beside the band  803    5.8 pF    1.2 pF
-==========================  =====  ========  ===============
+==========================  ==========  ================  ===============
+Nets                        Count       Bound             One extraction
+==========================  ==========  ================  ===============
+top, crossing the band      48 (293)    0.83 pF (14.1)    0.02 pF (2.8)
+lane ports, 4 placements    652 (663)   1.47 pF (3.0)     (in the top's)
+top, in or beside the band  827 (803)   3.07 pF (5.8)     0.35 pF (1.2)
+==========================  ==========  ================  ===============
 
-Of the 348 nets with pins on both sides of the band, 55 cross at the band's
-ends or far enough from a lane to take nothing. For a net that takes more
-than 20 fF of bound, the extraction adds a median of a fifth of it and at
-most 42%. The worst slack comes to:
+=======================================  ==================  ==================
+Parasitics                               Setup at ss         Hold at ff
+=======================================  ==================  ==================
+stitched                                 +0.214 (+0.256) ns  +0.113 (+0.100) ns
+bound on crossing and port nets          +0.214 (+0.096) ns  +0.113 (-0.027) ns
+bound on every net                       +0.036 (-0.595) ns  +0.113 (-0.027) ns
+one extraction                           +0.204 (+0.307) ns  +0.114 (+0.101) ns
+one extraction, coupling counted twice   +0.192 (+0.110) ns  +0.110 (+0.094) ns
+=======================================  ==================  ==================
 
-=======================================  ============  ============  ==========
-Parasitics                               Setup at ss   Setup, nets   Hold at ff
-                                                       crossing
-=======================================  ============  ============  ==========
-stitched                                 +0.256 ns     +0.809 ns     +0.100 ns
-bound on crossing and port nets          +0.096 ns     +0.096 ns     -0.027 ns
-bound on every net                       -0.595 ns     -0.595 ns     -0.027 ns
-one extraction                           +0.307 ns     +0.619 ns     +0.101 ns
-one extraction, coupling counted twice   +0.110 ns     +0.110 ns     +0.094 ns
-=======================================  ============  ============  ==========
-
-The one extraction alone gives more setup slack than the stitched files,
-because the capture clocks that cross the band get later. With its coupling
-counted twice, 0.110 ns of setup slack is left, on a path of the record
-merger whose nets _01645_ and net3512 run 0.73 and 0.99 mm in and beside the
-lanes, mostly on met5 over them. The extraction adds 88 and 71 fF to them,
-where the bound gives 219 and 278 fF and takes that path to -0.595 ns. At ff
-the bound takes a scan hop into the FIFO's fill count to -0.027 ns of hold,
-because its capture clock crosses the band four times. Measured, hold keeps
-0.094 ns. So the margin that matters is setup on the long merger nets over
-the lanes and on crossing nets driven by a ``sdfxtp_1`` (a deframer flop
-that drives 256 um across the band has its slew go from 0.99 to 2.1 ns under
-the bound).
+The nets that cross the band fell from 293 that take any coupling to 48, and
+the coupling that one extraction of both levels finds on them from 2.8 pF to
+0.02 pF. The judged case keeps 0.192 ns of setup slack, 0.022 ns less than
+the stitched parasitics give, and hold moves by 3 ps. At R07 the bound took a
+record-merger path, whose nets ran up to 0.99 mm in and beside the lanes on
+met5, to -0.595 ns, where one extraction added a fifth of the bound; the
+margin that matters is still setup on long nets over the lanes.
 
 The measured case is an envelope of the extraction's own coupling, with every
 lane wire switching against the top's. The lane port nets' share is counted
 once there, and the lane's own nets under the top's met5 are timed in the
 extraction but their coupling is not counted twice. The check finds the nets
-by query, so it runs unchanged on the next layout of the top, where the
-odd-line SRAMs are driven from channel S and about 100 nets cross the band.
+by query, so it ran unchanged on both layouts.
 
 IR drop
 ~~~~~~~
