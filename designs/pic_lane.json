@@ -56,7 +56,8 @@
       "+test=long",
       "+test=tile",
       "+test=framing",
-      "+test=reset"
+      "+test=reset",
+      "+test=releases"
     ],
     "timescale": "1ns/1ps"
   },

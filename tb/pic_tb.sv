@@ -714,6 +714,30 @@ module pic_tb;
     wait_idle();
   endtask
 
+  // Stripe ends released after a flush, while the next stripe's window lines
+  // run. Every opening during the flush ends the stripe before it as a short
+  // one, and these ends come out one a cycle once the flush is over, so some
+  // arrive with a closing beat 511 and go after its records. The link is open
+  // one cycle in six, so that the waiting end merges up to five of them.
+  task automatic test_releases();
+    foreach (board.board[h]) board.board[h].lossy = 1;
+    for (int h = 0; h < HEADS; h++) send_preset(h, PLAN);
+    wait_idle();
+    for (int h = 0; h < HEADS; h++) begin
+      stripe_pattern first = scatter_pattern(4, 3);
+      stripe_pattern next = scatter_pattern(9, 4);
+      int start = edge_number + 20;
+      driver[h].hold_until(start);
+      driver[h].stripe(first, 4);
+      for (int k = 0; k < 2000; k++) driver[h].line(next, 0, 1, 0, 0, 3, 1);
+      for (int y = 1; y < 5; y++) driver[h].line(next, y, 0, 0, 0, 3, 1);
+      driver[h].idle_for(60 + h);
+      for (int y = 5; y < 9; y++) driver[h].line(next, y, 0, y == 8);
+      for (int t = start + 4096; t < start + 6800; t += 6) ready.stall(t, t + 5);
+      wait_idle();
+    end
+  endtask
+
   // One stripe of 1,540 lines: line marks place every record
   task automatic test_long();
     stripe_pattern quiet;
@@ -881,6 +905,16 @@ module pic_tb;
       for (int y = 0; y < 12 + h; y++) driver[h].line(p, y, y == 0, 0);
       for (int y = 0; y < 9; y++) driver[h].line(p, y, y == 0, 0);
       driver[h].idle_for(40 * h + 1);
+      driver[h].stripe(p, 6);
+    end
+    wait_idle();
+
+    // A line cut inside the window lines with the comparator on. Its partial
+    // centre line is dropped together with its reference bits, so the beats
+    // checked after the suppression, and the next stripe's, compare in step.
+    for (int h = 0; h < HEADS; h++) begin
+      p = new(stepped, h, 9 * h + 20);
+      for (int y = 0; y < 14; y++) driver[h].line(p, y, y == 0, y == 13, 0, 3, y == 5 ? 100 + 50 * h : BEATS);
       driver[h].stripe(p, 6);
     end
     wait_idle();
@@ -1262,6 +1296,7 @@ module pic_tb;
       "stripes": test_stripes();
       "flood": test_flood();
       "long": test_long();
+      "releases": test_releases();
       "tile": test_tile();
       "framing": test_framing();
       "reset": test_reset();
