@@ -1,4 +1,5 @@
-# Scan shift through every chain of both placed levels, and the four-state reset simulation of the top
+# Scan shift through every chain of both placed levels, the four-state reset simulation of the top, and the proofs
+# of the mutants that change no output
 
 include tools/sims.mk
 
@@ -72,3 +73,25 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 			|| { echo "$$log: signature $$signature against $$reference"; exit 1; }; \
 		echo "$$run: $$(sed -n 's/^RESET X PASS: //p' $$log), signature $$signature"; \
 	done
+
+# Proofs that the surviving mutants which no test can reach change no output. Each task must end in PASS, and the
+# tasks that hold the same checks to inputs looser than the interface allows must end in FAIL.
+PROOFS := build/proofs
+PROOF_TASKS := settings_load end_delay window_inside take_mark take_lost first_beat
+PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone
+
+# $(1) task, $(2) status it must end in
+define mutant_proof
+.PHONY: mutant-proof-$(1)
+mutant-proof-$(1):
+	@mkdir -p $(PROOFS)
+	@cd tb/formal && taskset -c $(CPUS) sby -f -d ../../$(PROOFS)/$(1) mutants.sby $(1) > ../../$(PROOFS)/$(1).log 2>&1; \
+	status=$$$$(cut -d' ' -f1 ../../$(PROOFS)/$(1)/status 2>/dev/null); \
+	echo "$(1): $$$${status:-no status}"; [ "$$$$status" = "$(2)" ]
+endef
+
+$(foreach task,$(PROOF_TASKS),$(eval $(call mutant_proof,$(task),PASS)))
+$(foreach task,$(PROOF_FAILS),$(eval $(call mutant_proof,$(task),FAIL)))
+
+.PHONY: mutant-proofs
+mutant-proofs: $(foreach task,$(PROOF_TASKS) $(PROOF_FAILS),mutant-proof-$(task))

@@ -1,0 +1,2 @@
+// Lost-records mutant, in every encoder
+bind pic_encoder blocked_check #(.MUTATION(1)) check (.*);
