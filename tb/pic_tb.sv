@@ -738,6 +738,25 @@ module pic_tb;
     end
   endtask
 
+  // A stripe that follows another at once and cuts its first four lines to
+  // one beat, so that its fifth line, its first centre line, starts while the
+  // flush of the stripe before runs. Its checks resume at its line 12, where
+  // the records must still carry their centre lines. Not among the sign-off
+  // runs: the lane numbers these lines on from the stripe before (run R09).
+  task automatic test_hidden_start();
+    for (int h = 0; h < HEADS; h++) send_preset(h, PLAN);
+    wait_idle();
+    for (int h = 0; h < HEADS; h++) begin
+      stripe_pattern earlier = scatter_pattern(6, 4);
+      stripe_pattern later = scatter_pattern(16, 0);
+      scatter(later, 12, 10, 15);
+      driver[h].stripe(earlier, 6);
+      for (int y = 0; y < 4; y++) driver[h].line(later, y, y == 0, 0, 0, 3, 1);
+      for (int y = 4; y < 16; y++) driver[h].line(later, y, 0, y == 15);
+    end
+    wait_idle();
+  endtask
+
   // One stripe of 1,540 lines: line marks place every record
   task automatic test_long();
     stripe_pattern quiet;
@@ -1297,6 +1316,7 @@ module pic_tb;
       "flood": test_flood();
       "long": test_long();
       "releases": test_releases();
+      "hidden_start": test_hidden_start();
       "tile": test_tile();
       "framing": test_framing();
       "reset": test_reset();
