@@ -718,7 +718,7 @@ module pic_tb;
   // run. Every opening during the flush ends the stripe before it as a short
   // one, and these ends come out one a cycle once the flush is over, so some
   // arrive with a closing beat 511 and go after its records. The link is open
-  // one cycle in six, so that the waiting end merges up to five of them.
+  // one cycle in six, so that a waiting end gathers up to six of them.
   task automatic test_releases();
     foreach (board.board[h]) board.board[h].lossy = 1;
     for (int h = 0; h < HEADS; h++) send_preset(h, PLAN);
