@@ -75,10 +75,12 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 	done
 
 # Proofs that the surviving mutants which no test can reach change no output. Each task must end in PASS, and the
-# tasks that hold the same checks to inputs looser than the interface allows must end in FAIL.
+# tasks that hold the same checks to looser inputs must end in FAIL. The open tasks were still undecided after 70
+# minutes each (run R09); they are run apart and must end in PASS too.
 PROOFS := build/proofs
-PROOF_TASKS := settings_load end_delay window_inside take_mark take_lost first_beat
+PROOF_TASKS := settings_load end_delay window_inside take_lost
 PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone
+PROOF_OPEN := take_mark first_beat
 
 # $(1) task, $(2) status it must end in
 define mutant_proof
@@ -90,8 +92,9 @@ mutant-proof-$(1):
 	echo "$(1): $$$${status:-no status}"; [ "$$$$status" = "$(2)" ]
 endef
 
-$(foreach task,$(PROOF_TASKS),$(eval $(call mutant_proof,$(task),PASS)))
+$(foreach task,$(PROOF_TASKS) $(PROOF_OPEN),$(eval $(call mutant_proof,$(task),PASS)))
 $(foreach task,$(PROOF_FAILS),$(eval $(call mutant_proof,$(task),FAIL)))
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-open
 mutant-proofs: $(foreach task,$(PROOF_TASKS) $(PROOF_FAILS),mutant-proof-$(task))
+mutant-proofs-open: $(foreach task,$(PROOF_OPEN),mutant-proof-$(task))
