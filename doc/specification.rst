@@ -72,6 +72,14 @@ line buffer meanwhile. Its own first centre line comes with its fifth live
 line, at least 2,049 cycles after the end marker, so the flush has always
 finished by then.
 
+That holds only while the following stripe's first four lines are whole.
+If they are cut short (each a framing error), its fifth line can start while
+the flush still runs. Its window beats are then dropped, and with them the
+centre start that the lane numbers its centre lines from, so the lane goes on
+counting from the earlier stripe and the records that follow the suppression
+carry a centre line one too high. This is a known fault, open, shown by the
+testbench run ``hidden_start``.
+
 A stripe of fewer than 4 lines is a framing error. The flush would need its
 centre start after the next stripe's start, when its settings have been
 replaced, so it runs no flush and is not checked. It still gets its stripe-end
