@@ -31,6 +31,7 @@
       "build/eco/src/rtl/pic_deframer.sv",
       "build/eco/src/rtl/pic_east_link.sv",
       "build/eco/src/rtl/pic_line_buffer.sv",
+      "build/eco/src/rtl/pic_line_writer.sv",
       "build/eco/src/rtl/pic_parser.sv",
       "build/eco/src/rtl/pic_pass_through.sv",
       "build/eco/src/rtl/pic_record_merger.sv",
@@ -58,6 +59,7 @@
       "+test=tile",
       "+test=framing",
       "+test=reset",
+      "+test=releases",
       "+test=isolated"
     ],
     "timescale": "1ns/1ps"

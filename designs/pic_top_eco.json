@@ -12,6 +12,7 @@
     "build/eco/src/rtl/pic_lane.sv",
     "build/eco/src/rtl/pic_lane_settings.sv",
     "build/eco/src/rtl/pic_line_buffer.sv",
+    "build/eco/src/rtl/pic_line_writer.sv",
     "build/eco/src/rtl/pic_parser.sv",
     "build/eco/src/rtl/pic_pass_through.sv",
     "build/eco/src/rtl/pic_record_merger.sv",
@@ -57,6 +58,7 @@
       "+test=tile",
       "+test=framing",
       "+test=reset",
+      "+test=releases",
       "+test=isolated"
     ],
     "timescale": "1ns/1ps"
