@@ -1,3 +1,20 @@
+diff -ruN a/rtl/pic_encoder.sv b/rtl/pic_encoder.sv
+--- a/rtl/pic_encoder.sv
++++ b/rtl/pic_encoder.sv
+@@ -76,6 +76,13 @@
+       source_rank[s] = source_total[2:0];
+       source_total = source_total + {3'd0, source_present[s]};
+     end
++
++    // The spare class comes from a register, so its count enters first, ahead of the rule checkers' late ones. The
++    // ranks stay in class order.
++    source_total = {3'd0, source_present[SOURCES - 1]};
++    for (int s = 0; s < SOURCES - 1; s++) begin
++      source_total = source_total + {3'd0, source_present[s]};
++    end
+   end
+ 
+   // Mask stage registers
 diff -ruN a/rtl/pic_isolation_checker.sv b/rtl/pic_isolation_checker.sv
 --- a/rtl/pic_isolation_checker.sv
 +++ b/rtl/pic_isolation_checker.sv
