@@ -345,8 +345,8 @@ lock_frozen
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 
-# The frozen cells on paths that still miss the margin may then be resized, and only those: the patch adds an adder
-# stage after the mask stage's frozen rank, which leaves its cycle short
+# The frozen cells on paths that still miss the margin may then be resized, and only those: the mask stage's record
+# count is copied whole, beside the frozen rank, and its cycle was short already
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
     foreach point [get_property $path points] {
         set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
@@ -377,6 +377,23 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
         -verbose 1
 }
+
+# Repair once more on the slow corner's extracted wires, where global routes foretold the record count's paths up to
+# 0.3 ns short. Again only the frozen cells on paths that miss the margin may be resized.
+set slow_rules [dict get $extraction_rules $slow_corner]
+extract_parasitics -ext_model_file $slow_rules
+lock_frozen
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+        set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $slow_rules] \
+    -repair_args {-skip_cell_moves -skip_gate_cloning} -skip_layers
+unlock_frozen
 check_antennas -report_file $reports/eco_droute_antennas.txt
 
 write_db $build/8_droute.odb
