@@ -113,7 +113,8 @@ while {[gets $patch line] >= 0} {
             if {[regexp {^sky130_fd_sc_hd__dfxtp_(\d+)$} $argument -> size]} {
                 set argument ${scan_master}_$size
             }
-            set inst [odb::dbInst_create $block [$db findMaster $argument] $name]
+            # Brackets are escaped as in the frozen names, or the sign-off's extraction and netlist part on them
+            set inst [odb::dbInst_create $block [$db findMaster $argument] [string map {[ \\[ ] \\]} $name]]
             lappend added $inst
         }
         connect - clock {
@@ -378,8 +379,8 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
         -verbose 1
 }
 
-# Repair once more on the slow corner's extracted wires, where global routes foretold the record count's paths up to
-# 0.3 ns short. Again only the frozen cells on paths that miss the margin may be resized.
+# Repair once more on the slow corner's extracted wires, where global routes foretold the record count's paths about
+# 0.25 ns short. Again only the frozen cells on paths that miss the margin may be resized.
 set slow_rules [dict get $extraction_rules $slow_corner]
 extract_parasitics -ext_model_file $slow_rules
 lock_frozen
