@@ -316,6 +316,8 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+set clock_reach 100000
+set far_sinks {}
 foreach iterm $clocked {
     set flop [$iterm getInst]
     lassign [$flop getLocation] fx fy
@@ -335,6 +337,59 @@ foreach iterm $clocked {
     }
     $iterm disconnect
     $iterm connect $best
+    if {$best_distance > $clock_reach} {
+        dict lappend far_sinks $best $iterm
+    }
+}
+
+# New flops over 100 um from their leaf's driver would load it with long wires past the slew limit at tt. Those under
+# one branch take a leaf buffer of their own, of the leaf's cell, among them and fed from the branch, so that they
+# keep the leaves' arrival.
+set branches {}
+dict for {leaf sinks} $far_sinks {
+    foreach pin [$leaf getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    set branch [[$driver findITerm A] getNet]
+    dict set branch_master [$branch getName] [$driver getMaster]
+    dict lappend branches [$branch getName] {*}$sinks
+}
+set leaf_buffers {}
+dict for {name sinks} $branches {
+    set index [llength $leaf_buffers]
+    set buffer [odb::dbInst_create $block [dict get $branch_master $name] eco_clkbuf_leaf_$index]
+    set net [odb::dbNet_create $block eco_clknet_leaf_$index]
+    $net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    lappend leaf_buffers $buffer
+    puts "ECO clock: [llength $sinks] new flops on leaf buffer [$buffer getName] from $name"
+}
+if {[llength $leaf_buffers] > 0} {
+    global_connect
+    lock_frozen
+    foreach inst $added {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $added {
+        $inst setPlacementStatus PLACED
+    }
+    unlock_frozen
+    lappend added {*}$leaf_buffers
 }
 
 global_route -end_incremental -congestion_report_file $reports/eco_groute_congestion.rpt
