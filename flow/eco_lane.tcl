@@ -86,6 +86,38 @@ proc unlock_frozen {} {
     }
 }
 
+# Frozen cells on the paths that miss the margin may be resized. Cells on a port's net stay, so that the abstract's
+# pin capacitances keep their frozen values.
+proc on_port {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc free_missing_paths {} {
+    global block setup_margin
+    set freed 0
+    set kept 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+            if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+                if {[on_port $inst]} {
+                    incr kept
+                } else {
+                    $inst setPlacementStatus PLACED
+                    incr freed
+                }
+            }
+        }
+    }
+    puts "ECO repair: $freed frozen cells free to be resized, $kept on ports kept"
+}
+
 # Fillers out
 remove_fillers
 foreach inst [$block getInsts] {
@@ -403,14 +435,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # The frozen cells on paths that still miss the margin may then be resized, and only those: the mask stage's record
 # count is copied whole, beside the frozen rank, and its cycle was short already
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
-    foreach point [get_property $path points] {
-        set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
+free_missing_paths
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_buffering -skip_buffer_removal -skip_pin_swap
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -439,14 +464,7 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
 set slow_rules [dict get $extraction_rules $slow_corner]
 extract_parasitics -ext_model_file $slow_rules
 lock_frozen
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
-    foreach point [get_property $path points] {
-        set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
+free_missing_paths
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $slow_rules] \
     -repair_args {-skip_cell_moves -skip_gate_cloning} -skip_layers
 unlock_frozen
