@@ -563,8 +563,16 @@ spare class's input from the start, tied to 0, with its registers kept, so
 the rank, the queue and the record format need no change. The largest beat
 still makes at most 8 records, which the 16-entry queue was sized for.
 
-At synthesis the ECO adds 16 flops and, with them, 38 cells to the lane
-(13,589 to 13,627 cells).
+The one change inside the encoder is the order in which the beat's record
+count is summed. The spare class's present bit is added first rather than
+last, because it comes straight from a register while the rule checkers'
+bits arrive late in the mask stage. Synthesis then builds one balanced adder
+over all eight bits instead of an incrementer behind the frozen count of
+seven. The count's value is the same, and the ranks are still summed in
+class order, so a beat's records keep ascending class order (class 10 last).
+
+At synthesis the ECO adds 16 flops and, with them, 94 cells to the lane
+(13,589 to 13,683 cells).
 
 Layout ECO
 ~~~~~~~~~~
@@ -574,19 +582,27 @@ a whole, and its netlist is compared with the frozen one: registers and ports
 are matched by name, and every net by its function, found by simulation and,
 for nets of up to 16 inputs, over all input values. Only the cones of the
 registers that are new or whose input changed are copied, down to frozen nets
-of the same function that lie no deeper. That gives 97 cells, 16 of them the
+of the same function that lie no deeper. That gives 92 cells, 16 of them the
 checker's flops, and rewires the inputs of 13 frozen flops: the spare class's
-8 flag flops, its present flag and the 4 bits of the beat's record count.
+8 flag flops, its present flag and the 4 bits of the beat's record count. The
+record count's adder is copied whole from the new netlist and reads the
+frozen present bits, beside the frozen adder that still feeds the ranks.
 Everything else keeps its cell and its place. The new cells are placed in
 the free space with the frozen cells locked, join the scan chains after their
 nearest frozen flops and the clock tree at its nearest leaves, and are
-routed incrementally. The equivalence of the result with the patched RTL is
+routed incrementally. New flops over 100 um from every leaf driver of their
+tree share a leaf buffer of their own, fed from the branch above the leaf,
+so that the leaf's slew stays within its limit and their clock arrives with
+the others'. The equivalence of the result with the patched RTL is
 proved.
 
-The record count of the mask stage now adds the spare class after the frozen
-count of the other seven, one adder stage more on a path that had little
-slack. Repair may resize frozen cells on the paths that still miss, and only
-those.
+The record count ends the mask stage's longest path, and the new cells stand
+wherever the crowded encoder had free sites. Repair therefore runs twice:
+on global-route parasitics after placement, and again on the slow corner's
+extracted wires after detailed routing, since global routes foretold the
+count's paths about 0.25 ns short. Both may resize frozen cells on the paths
+that still miss, and only those, except the cells on a port's net, which keep
+the abstract's pin capacitances.
 
 Changed instances
 ~~~~~~~~~~~~~~~~~
@@ -596,6 +612,6 @@ changed when the ECO adds it, removes it, gives it another cell (a resize)
 or moves it. The count is the sum of the sign-off command's frozen-check
 figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``cells_moved``, taken against the frozen routed lane. It is compared with
-the frozen lane's placed cells without fill, decap and tap cells (16,752),
+the frozen lane's placed cells without fill, decap and tap cells (16,775),
 which are the ECO layout's placed cells less those added and plus those
 removed. Fill cells are taken out and put back, and are not counted.
