@@ -2,115 +2,188 @@ R11: isolated-pixel ECO of the lane
 ===================================
 
 Class 10 (a centre pixel whose eight neighbours all differ from it) was
-taken into the lane as an ECO on the frozen routed lane of commit 64437f6,
-as the specification's section "Isolated-pixel class (ECO)" describes. The
-RTL, model and testbench changes are patches in ``eco/``, applied by
-``make eco-src`` to ``build/eco/src``. The layout ECO is ``make eco-lane``
+taken into the lane as an ECO on the frozen routed lane, as the
+specification's section "Isolated-pixel class (ECO)" describes. The RTL,
+model and testbench changes are patches in ``eco/``, applied by ``make
+eco-src`` to ``build/eco/src``. The layout ECO is ``make eco-lane``
 (``flow/eco_patch.py``, then ``flow/eco_lane.tcl``, then the frozen final,
-GDS and view stages run in ``build/eco``). Runs pinned to three cores.
+GDS and view stages run in ``build/eco``). The frozen lane it starts from
+signed off at setup +0.051 ns and hold +0.042 ns. Its stages were not run
+again, and ``build/pic_lane/final.def`` kept its hash through every run.
+Runs pinned to four cores.
 
 What changed
 ------------
 
 * RTL: the isolated-pixel checker in the lane (16 flops), whose flags drive
-  the encoder's spare input. Synthesis: 13,589 to 13,627 cells.
-* Layout: 97 cells from the patched netlist (16 flops), 13 frozen flops with
-  new inputs, repair buffers and resizing, all found by query in the frozen
-  database. Outline, pins and pin order unchanged.
+  the encoder's spare input, and in the encoder the order in which a beat's
+  record count is summed (the spare class's present bit first). Synthesis:
+  13,589 to 13,683 cells.
+* Layout: 92 cells from the patched netlist (16 flops), 13 frozen flops with
+  new inputs, one clock leaf buffer, repair buffers and resizing, all found
+  by query in the frozen database. Outline, pins and pin order unchanged.
 
-Source checks (``make eco-function``) pass at both levels::
+Setup miss and its cause
+------------------------
 
-   PASS  bench        12 of 12 items passed   (pic_lane_eco)
-   PASS  coverage     3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  mutants      2 of 2 items passed     (pic_top_eco)
-         note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+The first ECO on this frozen lane missed setup at ss by 0.56 ns on the
+record count (``encoder.record_total[0..3]``), where the frozen lane has
++0.82 ns::
 
-Changed instances and sign-off figures
---------------------------------------
+   Final timing func ss_100C_1v60: setup WNS -0.560 ns TNS -1.577 ns, hold WNS 0.275 ns TNS 0.000 ns
 
-``signoff run signoff/pic_lane_eco.toml --only
-slack,clocks,electrical,frozen,placement,goals,routing,antenna``::
+   1.02    8.99 v _13939_/SUM (sky130_fd_sc_hd__fa_2)
+   0.54    9.52 ^ _13946_/Y (sky130_fd_sc_hd__xnor2_1)
+   0.36    9.89 v rebuffer4898/Y (sky130_fd_sc_hd__inv_2)
+   0.20   10.09 ^ rebuffer4899/Y (sky130_fd_sc_hd__inv_8)
+   0.20   10.29 v eco__13937_/Y (sky130_fd_sc_hd__o21ai_2)
+   ...
+   0.35   11.55 ^ eco__13943_/X (sky130_fd_sc_hd__xor2_4)
+          -0.56   slack (VIOLATED)
 
-   figures: cells_added=261 cells_removed=3 cells_resized=6 cells_moved=7 placed_cells=17010
-   pass eco_changed_pct: 1.6535 (at most 3)
-   PASS  frozen       3 of 3 items passed   (pins, pin_order, outline: 0 changes)
-   FAIL  slack        29 of 30 items passed
-         fail setup/func/ss_100C_1v60: -0.019329 ns (at least 0), rule[0].rule_checker.flags[0]$_DFF_P_/Q
-         to encoder.record_total[2]$_DFF_P_/D; 2 of 4897 endpoints miss, by 0.0346 ns in all
+Three things added up. The RTL summed the spare class's present bit last,
+so the new netlist put an incrementer of three gates behind the frozen adder
+of the seven other bits, which arrive late in the mask stage, although the
+spare's bit comes almost straight from a register. The new gates stood
+where the legalizer found free sites. The encoder is nearly full (a row
+through it had 3 free sites in the 60 between two taps), so they went 20 to 60 um from their pins and repair put inverter pairs on the
+wires. And the ECO's repair judged the paths on global-route parasitics,
+which foretold them about 0.25 ns shorter than the extraction after
+detailed routing.
 
-So 277 instances changed, 1.65% of the frozen lane's 16,752 placed cells.
-Hold (+0.016 ns), clocks, electrical, routing and antennas pass. The
-equivalence proof (``make eco-equivalence``) of the final netlist against
-the patched RTL gives EQUIVALENT.
+Fix
+---
 
-=====================================  ==============  ==============
-Figure                                 Frozen (R07)    ECO
-=====================================  ==============  ==============
-setup slack at ss, sign-off            +0.704 ns       -0.019 ns
-hold slack at ff, sign-off             +0.095 ns       +0.016 ns
-setup slack at ss, own extraction      +0.097 ns       -0.225 ns
-placed cells (no fill, decap, tap)     16,752          17,010
-clock latency at ss                    2.343 ns        2.761 ns
-=====================================  ==============  ==============
+* The RTL patch adds the spare class's present bit to the count first and
+  the other seven after it. The count's value is unchanged and the ranks are
+  still summed in class order, so a beat's records keep the ascending class
+  order that the interface document gives. Synthesis then builds one
+  balanced adder over the eight bits, which the patch copies whole (92 cells
+  against 89). It reads the frozen present bits, beside the frozen adder
+  that still feeds the ranks, and is no deeper than the frozen count.
+* ``flow/eco_lane.tcl`` repairs once more after detailed routing, on the
+  slow corner's extracted wires (``repair_routed_timing``). The frozen cells
+  stay locked, except those on paths under the margin, which may be resized,
+  and never those on a port's net.
 
-Cause of the setup miss. The encoder's count of a beat's records now adds
-the spare class after the frozen count of the other seven sources, one
-adder stage more on the mask stage's longest path. Reusing the frozen count
-put the increment behind it; the new cells were placed up to 100 um from
-their place, since no room was free nearer. A clock delay on the count's
-registers closed setup (+0.024 ns) but put them 0.53 ns from the mean
-arrival, against the project's clock window of 0.30 ns, so it was dropped.
-Resizing frozen cells on the missing paths alone took the miss from -0.29 to
--0.02 ns. Moving the spare class's count into the record stage (about
-0.9 ns in hand there) was tried in the RTL, but copying the record stage's
-cones took 191 cells and missed by 2 ns, so it was dropped too.
+The whole sign-off then showed three faults of the ECO script that the
+partial checks had not, and these were mended too:
+
+* New instances are named with their brackets escaped, as the frozen ones
+  are. With plain brackets the sign-off's extraction and netlist named the
+  new flops apart, so 46 nets had partial parasitics and the power and IR
+  checks could not read them.
+* With the parasitics read, six of the checker's flops, which stand over
+  100 um from the nearest leaf driver of the flag clock's tree, took that
+  leaf's slew at tt to 154.8 ps (limit 150 ps, 21 pins over). They now share
+  a leaf buffer of the leaf's cell, placed among them and fed from the
+  branch above, and the project's clock check gives at most 143 ps at tt.
+* The routed repair had sized up the input cell of ``scan_in[2]``, which
+  added 0.025 pF to that pin in the abstract. Cells on port nets are now
+  never resized, and the largest pin capacitance change is 0.0035 pF.
+
+What was tried, by the project's own extraction (``make eco-timing``,
+setup WNS in function mode at ss_100C_1v60):
+
+================================================================  ================
+Layout ECO                                                        Setup WNS
+================================================================  ================
+as found: spare bit last, legalizer, repair on global routes      -0.560 ns
+frozen cells near each new cell free to give way (8 sites, 1 row) -0.207 ns
+the same with 30 sites and 2 rows                                 -0.435 ns
+own row legalizer for the new cells (5 variants)                  -0.92 to -0.12 ns
+repair on extracted wires alone                                   -0.277 ns
+spare bit first alone                                             -0.072 ns
+spare bit first, row legalizer, repair on extracted wires         +0.013 ns
+spare bit first, repair on extracted wires                        +0.041 ns
+the same, with the leaf buffer and the port cells kept (final)    +0.036 ns
+================================================================  ================
+
+The legalizer does not push legal cells aside, so freeing frozen cells
+around the new ones changed little. The row legalizer placed each new cell
+of the count at the mean of its pins' cells and opened a gap there by
+shifting frozen cells along the row, or by moving one small frozen cell to
+another gap (17 to 35 frozen cells moved). In rows this full it often found
+no room within three rows, and where it did, the frozen cells it moved cost
+what the shorter wires gained, so it was dropped. The legalizer still takes
+some of the checker's flops up to 107 um from their mean place, which their
+slack allows.
+
+Results
+-------
+
+=====================================  ==============  ==============  ==============
+Figure                                 Frozen lane     ECO as found    ECO
+=====================================  ==============  ==============  ==============
+setup slack, sign-off                  +0.051 ns       not run         +0.048 ns
+hold slack, sign-off                   +0.042 ns       not run         +0.043 ns
+setup slack at ss, own extraction      +0.040 ns       -0.560 ns       +0.036 ns
+slack of ``record_total[2]`` at ss     +0.82 ns        -0.56 ns        +0.12 ns
+clock arrival at ss (mean, spread)     2.578, 0.150    not run         2.601, 0.169
+=====================================  ==============  ==============  ==============
+
+The worst setup path of the ECO lane is now a frozen one
+(``rule[3].rule_checker.eroded[52]``, +0.04 ns, as in the frozen lane). The
+sign-off's frozen check gives the changed instances::
+
+   cells_added=242 cells_removed=0 cells_resized=7 cells_moved=6 placed_cells=17017
+   eco_changed_instances=255 eco_changed_pct=1.5201
+
+So 255 instances changed, 1.52% of the frozen lane's 16,775 placed cells
+(at most 3%). The equivalence proof (``make eco-equivalence``) of the final
+netlist against the patched RTL gives EQUIVALENT.
+
+The whole sign-off of the ECO lane, ``signoff run signoff/pic_lane_eco.toml
+-j 4 --record``, passes and wrote the lane's rows of ``runs/signoff.csv``::
+
+   PASS  frozen       3 of 3 items passed, 96 s
+   PASS  slack        30 of 30 items passed, 329 s
+   PASS  clocks       10 of 10 items passed, 410 s
+   PASS  power        3 of 3 items passed, 376 s
+   PASS  ir           2 of 2 items passed, 591 s
+   PASS  mutants      2 of 2 items passed, 862 s
+   figures: ... power_mw=28.756 period_ns=9.0909 setup_slack_ns=0.048249 hold_slack_ns=0.042973 ...
+   SIGNOFF PASS pic_lane_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
 
 Abstract
 --------
 
-``scripts/compare_abstract.py`` against the frozen views (seen failing on a
-copy of the ECO's LEF with the ``rst_n`` pin moved 0.46 um: ``FAIL LEF pin
-rst_n: shapes differ``, exit 1)::
+``scripts/compare_abstract.py`` of the ECO's final views against the frozen
+ones::
 
-   LEF: size 1032.24 BY 231.2, 185 pins, 17 obstruction shapes compared; antenna figures differ on win_north[22]
+   LEF: size 1032.24 BY 231.2, 185 pins, 7 obstruction shapes compared; antenna figures differ on cfg_data[25], scan_out[3], win_first, win_north[26], win_north[28]
    ABSTRACT KEPT: pins, obstructions, size and arcs as frozen
 
-=============  =====  ====  ======================  =====================  ==========================
-Corner         Ports  Arcs  Largest change          Ports over 10 ps       Largest capacitance change
-=============  =====  ====  ======================  =====================  ==========================
-ss_100C_1v60   183    331   +0.718 ns (scan_en)     183                    +0.0017 pF
-tt_025C_1v80   183    331   +0.385 ns (clk)         111                    +0.0016 pF
-ff_n40C_1v95   183    331   +0.267 ns (scan_en)     12                     +0.0014 pF
-=============  =====  ====  ======================  =====================  ==========================
+=============  =====  ====  =========================  ================  ==========================
+Corner         Ports  Arcs  Largest change             Ports over 10 ps  Largest capacitance change
+=============  =====  ====  =========================  ================  ==========================
+ss_100C_1v60   183    331   +0.332 ns (cfg_addr[3])    152               +0.0035 pF (win_north[26])
+tt_025C_1v80   183    331   +0.271 ns (clk)            72                +0.0031 pF (win_north[26])
+ff_n40C_1v95   183    331   +0.212 ns (clk)            16                +0.0026 pF (win_north[26])
+=============  =====  ====  =========================  ================  ==========================
 
-The lane's minimum period in its slow view goes from 8.659 to 9.317 ns (the
-``clk`` row), which is the setup miss of the project's own extraction, and
-every port's arcs shift with the clock latency (+0.42 ns at ss). Tables
-that the view indexes anew are compared at their first and last entries
-only.
+The lane's minimum period in its slow view goes from 8.749 to 8.974 ns
+(the ``clk`` row), against the 9.091 ns period. Tables that the view
+indexes anew are compared at their first and last entries only.
 
-Top with the ECO lane
----------------------
+Earlier run
+-----------
 
-Timing of the frozen top with the ECO lane's views (``make eco-top``):
-setup +0.256 ns at ss, hold +0.160 ns at ff in function mode. The top's
-layout was not changed. Flat timing across both levels fails where the lane
-does, on the record count inside each lane copy::
-
-   Flat timing func ss_100C_1v60: FAIL, 1 violations
-   setup WNS -0.225 ns
-
-The flat runs of the other mode and corner did not run after that failure.
+An earlier ECO, on an older frozen lane and with the spare bit last, missed
+by 0.019 ns at sign-off on the same count, with 277 instances changed. Three
+tries were made there and dropped. A clock delay on the count's registers
+closed setup (+0.024 ns) but put them 0.53 ns from the mean arrival, against
+the project's clock window of 0.30 ns. Moving the spare class's count into
+the record stage copied that stage's cones (191 cells) and missed by 2 ns.
+Resizing every frozen cell on the missing paths took the miss from -0.29 to
+-0.02 ns only.
 
 Not run or open
 ---------------
 
-* The lane misses setup at ss by 0.019 ns (sign-off) on two endpoints of
-  the record count; both levels are therefore not signed off after the ECO.
-* No whole sign-off of ``pic_lane_eco`` or ``pic_top_eco`` was run; of the
-  lane's layout checks only those above ran, and none of the top's.
-  ``gatesim``, ``equiv``, ``rtl``, ``drc``, ``lvs``, ``power`` and ``ir`` of
-  the ECO lane were not run.
+* The top with these views (``make eco-top`` and ``signoff run
+  signoff/pic_top_eco.toml``) was not run in this run. The views' input
+  arcs are up to 0.33 ns later at ss, and the lane's own sign-off holds them
+  within its 5.0 ns port budget.
 * The project's scan-shift and reset simulations were not run on the ECO
-  netlists.
+  netlists, beyond the sign-off's own gate-level runs.

@@ -14,6 +14,23 @@ pic_lane,setup_slack_ns,0.050872
 pic_lane,synth_cells,13589
 pic_lane,timed_endpoints,9784
 pic_lane,wire_length_um,799346
+pic_lane_eco,bench_cycles,21324
+pic_lane_eco,bench_passthrough_cycles,3
+pic_lane_eco,bench_pixels_per_cycle,32
+pic_lane_eco,cell_area_um2,160199
+pic_lane_eco,core_area_um2,231792
+pic_lane_eco,die_area_um2,238654
+pic_lane_eco,eco_changed_instances,255
+pic_lane_eco,eco_changed_pct,1.52012
+pic_lane_eco,excepted_endpoints,0
+pic_lane_eco,exceptions,2
+pic_lane_eco,hold_slack_ns,0.042973
+pic_lane_eco,period_ns,9.0909
+pic_lane_eco,power_mw,28.7559
+pic_lane_eco,setup_slack_ns,0.048249
+pic_lane_eco,synth_cells,13683
+pic_lane_eco,timed_endpoints,9868
+pic_lane_eco,wire_length_um,826911
 pic_top,bench_cycles,21324
 pic_top,bench_passthrough_cycles,3
 pic_top,bench_pixels_per_cycle,32
