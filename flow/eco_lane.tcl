@@ -86,6 +86,38 @@ proc unlock_frozen {} {
     }
 }
 
+# Frozen cells on the paths that miss the margin may be resized. Cells on a port's net stay, so that the abstract's
+# pin capacitances keep their frozen values.
+proc on_port {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc free_missing_paths {} {
+    global block setup_margin
+    set freed 0
+    set kept 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+            if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+                if {[on_port $inst]} {
+                    incr kept
+                } else {
+                    $inst setPlacementStatus PLACED
+                    incr freed
+                }
+            }
+        }
+    }
+    puts "ECO repair: $freed frozen cells free to be resized, $kept on ports kept"
+}
+
 # Fillers out
 remove_fillers
 foreach inst [$block getInsts] {
@@ -113,7 +145,8 @@ while {[gets $patch line] >= 0} {
             if {[regexp {^sky130_fd_sc_hd__dfxtp_(\d+)$} $argument -> size]} {
                 set argument ${scan_master}_$size
             }
-            set inst [odb::dbInst_create $block [$db findMaster $argument] $name]
+            # Brackets are escaped as in the frozen names, or the sign-off's extraction and netlist part on them
+            set inst [odb::dbInst_create $block [$db findMaster $argument] [string map {[ \\[ ] \\]} $name]]
             lappend added $inst
         }
         connect - clock {
@@ -315,6 +348,8 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+set clock_reach 100000
+set far_sinks {}
 foreach iterm $clocked {
     set flop [$iterm getInst]
     lassign [$flop getLocation] fx fy
@@ -334,6 +369,59 @@ foreach iterm $clocked {
     }
     $iterm disconnect
     $iterm connect $best
+    if {$best_distance > $clock_reach} {
+        dict lappend far_sinks $best $iterm
+    }
+}
+
+# New flops over 100 um from their leaf's driver would load it with long wires past the slew limit at tt. Those under
+# one branch take a leaf buffer of their own, of the leaf's cell, among them and fed from the branch, so that they
+# keep the leaves' arrival.
+set branches {}
+dict for {leaf sinks} $far_sinks {
+    foreach pin [$leaf getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    set branch [[$driver findITerm A] getNet]
+    dict set branch_master [$branch getName] [$driver getMaster]
+    dict lappend branches [$branch getName] {*}$sinks
+}
+set leaf_buffers {}
+dict for {name sinks} $branches {
+    set index [llength $leaf_buffers]
+    set buffer [odb::dbInst_create $block [dict get $branch_master $name] eco_clkbuf_leaf_$index]
+    set net [odb::dbNet_create $block eco_clknet_leaf_$index]
+    $net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    lappend leaf_buffers $buffer
+    puts "ECO clock: [llength $sinks] new flops on leaf buffer [$buffer getName] from $name"
+}
+if {[llength $leaf_buffers] > 0} {
+    global_connect
+    lock_frozen
+    foreach inst $added {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $added {
+        $inst setPlacementStatus PLACED
+    }
+    unlock_frozen
+    lappend added {*}$leaf_buffers
 }
 
 global_route -end_incremental -congestion_report_file $reports/eco_groute_congestion.rpt
@@ -345,16 +433,9 @@ lock_frozen
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 
-# The frozen cells on paths that still miss the margin may then be resized, and only those: the patch adds an adder
-# stage after the mask stage's frozen rank, which leaves its cycle short
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
-    foreach point [get_property $path points] {
-        set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
+# The frozen cells on paths that still miss the margin may then be resized, and only those: the mask stage's record
+# count is copied whole, beside the frozen rank, and its cycle was short already
+free_missing_paths
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_buffering -skip_buffer_removal -skip_pin_swap
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -377,6 +458,16 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
         -verbose 1
 }
+
+# Repair once more on the slow corner's extracted wires, where global routes foretold the record count's paths about
+# 0.25 ns short. Again only the frozen cells on paths that miss the margin may be resized.
+set slow_rules [dict get $extraction_rules $slow_corner]
+extract_parasitics -ext_model_file $slow_rules
+lock_frozen
+free_missing_paths
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $slow_rules] \
+    -repair_args {-skip_cell_moves -skip_gate_cloning} -skip_layers
+unlock_frozen
 check_antennas -report_file $reports/eco_droute_antennas.txt
 
 write_db $build/8_droute.odb
