@@ -121,7 +121,7 @@ eco-top-links: | eco-links
 
 $(ECO_TOP)/final.gds: $(TOP)/final.def flow/gds.py $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(SRAM_LEFS) FORCE \
 		| eco-top-links
-	$(call hashed,eco/pic_top,gds,python3 flow/gds.py pic_top $< $@ $(PLATFORM)/sky130hd.lyt \
+	$(call hashed,eco/pic_top,gds,mkdir -p $(ECO)/logs && python3 flow/gds.py pic_top $< $@ $(PLATFORM)/sky130hd.lyt \
 		"$(CELL_LEFS) $(ECO_LANE)/views/pic_lane.lef $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS) $(ECO_LANE)/final.gds" 1 \
 		> $(ECO)/logs/gds_pic_top.log)
 
