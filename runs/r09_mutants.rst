@@ -155,3 +155,32 @@ stripe's active settings as well. Once the checks resume at line 12, every recor
 centre line ``y - 3`` instead of ``y - 4``. ``test=hidden_start`` shows this
 on all four heads (41 failures) and is left out of the sign-off runs, since
 it fails on the frozen RTL. It is open for the RTL.
+
+After the channel S change
+--------------------------
+
+The top's RTL changed after this record (run R08), so the top's draw is
+new. The whole top sign-off of R08 (commit 8f28252, with the runs above in
+the bench) caught 27 of 30 and 18 of 20. Its survivors, read but neither
+killed nor proved:
+
+===========  ==============================================================
+Mutant       Change
+===========  ==============================================================
+top 8        ``~take_mark`` held at 0 in ``blocked`` (lane 1), as above
+top 22       ``flag_first`` held at 0 (lane 0), as top 21 above
+top 27       bit 3 of ``line_index`` held at 1 in the line count's step of
+             head 3's deframer copy in channel S
+top 93       ``collide`` held at 0 in ``hold_load`` of head 3's even-line
+             write buffer
+top 99       ``take_lost`` inverted (lane 3), proved as above
+===========  ==============================================================
+
+Top 27 changes only when the copy in channel S reads and writes the
+odd-line SRAM, and the window beats that the lane takes come from the copy
+in channel N, so it is likely to be equivalent at the ports; no proof was
+run. Top 93 reaches the write buffer only when a held write meets a second
+write and a read of its column in one cycle, which no run gives. Both stay
+open, with top 8 and top 22. The proofs that run on the whole top
+(``window_inside``, ``take_mark``, ``first_beat``) were written on the RTL
+before the change and were not run again on it.
