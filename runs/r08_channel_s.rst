@@ -50,10 +50,24 @@ The testbench passes unchanged (21,324 cycles before and after), eqcheck
 proves both final netlists equal to the RTL, and the reset simulation gives
 the same signature from every start.
 
-Sign-off on the way
--------------------
+Sign-off
+--------
 
-The first whole top run after the change failed on two items, both mended:
+Whole runs of the sign-off command, lane first (commit 8934085, 8 cores)
+and then the top (commit 148cdc1, 8 cores)::
+
+   SIGNOFF PASS pic_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS pic_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Register skew at ss, by the sign-off's port-skew check, is 0.206 ns at the top
+(0.319 ns at R07) and 0.072 ns in the lane; static IR drop 1.69% of VPWR at
+the top and 0.05% in the lane; power on the workload 316.4 mW at the top with
+its macros and 28.2 mW in a lane. Flat timing, scan shift through all 24
+chains, the reset simulation and eqcheck of both final netlists pass on the
+same layouts.
+
+The first whole top runs after the change failed on three items, each
+mended before the next:
 
 * ``antenna``: ``net969 on met3 at u_lane3/win_north[28] (ratio 1536.15, at
   most 400.00)``. The lane's abstract has no gate area, so the top's antenna
@@ -67,9 +81,14 @@ The first whole top run after the change failed on two items, both mended:
   hold repair, and the worst write-data pin is at 1.135 ns in the flow's
   extraction.
 
-One ``drc`` fault (``m4.7``, a met4 hole under 0.2 um2 at 1072.71, 478.48 um
-in channel S) came with the first layout and was gone from the next one; it
-was not traced further.
+* ``drc``: ``m4.7``, a met4 hole under 0.2 um2 at 1072.71, 478.48 um in
+  channel S, on two of the three layouts. One net's two met4 stubs, a jog
+  and a via pad closed a ring round it, and the router keeps no rule on hole
+  area. The GDS writer now fills such holes in the level's own wires.
+* ``levels`` and ``lvs`` then failed on the lane, whose GDS had been written
+  again with a new time stamp and no other change, so that no lane run had
+  judged the file. The GDS is now written without time stamps, and the lane
+  was signed off again.
 
 Before and after
 ----------------

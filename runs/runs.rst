@@ -20,6 +20,11 @@ R06    62d49c3  pic_lane   GDS                +0.097     0       +0.022      0  
 R06    62d49c3  pic_top    GDS                +0.836     0       +0.012      0         0    5,581,000
 R07    e110d26  pic_lane   sign-off (PASS)    +0.097     0       +0.015      0         0    238,654
 R07    00509eb  pic_top    sign-off (PASS)    +0.247     0       +0.149      0         0    5,580,995
+R08    8934085  pic_lane   sign-off (PASS)    +0.051     0       +0.042      0         0    238,654
+R08    148cdc1  pic_top    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
+R09    9ec9a94  both       mutants            n/a        n/a     n/a         n/a       n/a  n/a
+R10    967f586  pic_top    GDS, new trunk     +0.360     0       +0.159      0         0    5,580,995
+R11    59c732e  lane ECO   sign-off (PASS)    +0.048     0       +0.043      0         0    238,654
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -27,6 +32,8 @@ over the three arrangements for overflow (edges short), DRC and die area.
 Synthesis slack (R01) is the synthesis tool's own, with ideal clocks and
 wires by fan-out before any repair. R02 has ideal clocks. R03 and R06 are the
 flow's extraction with the kit's rules, R04 and R07 the sign-off command's,
-over every mode and corner.
+over every mode and corner. R09 ran the mutants alone; R10 is the top's
+clock trunk on the RTL before the channel S change, timed by the flow's own
+extraction, and its trunk was rebuilt on the R08 layout.
 
 Each run has a record of its own in this folder, titled by its run number.
