@@ -12,8 +12,8 @@ chip wiring may cross it.
 
 What is seen at the ports (the beats, packets, records and the reset) is
 given in the interface document (Bowenite-PIC interface). These notes give
-what the chip needs around the block. They describe the layouts of run R08.
-A figure that waits for the record of that run reads "(figure from run R08)".
+what the chip needs around the block. They describe the layouts of run R08, and after
+the ECO those of run R11, which keep the same pins, outline and abstract.
 
 Pins
 ----
@@ -85,9 +85,9 @@ against the pin.
 Corner          Mean insertion delay at the       Largest distance of a register
                 top's registers                   from that mean
 ==============  ================================  ================================
-ss_100C_1v60    (figure from run R08)             (figure from run R08)
-tt_025C_1v80    (figure from run R08)             (figure from run R08)
-ff_n40C_1v95    (figure from run R08)             (figure from run R08)
+ss_100C_1v60    5.35 ns (run R08)                 0.27 ns (run R08)
+tt_025C_1v80    2.94 ns (run R08)                 0.17 ns (run R08)
+ff_n40C_1v95    1.95 ns (run R08)                 0.12 ns (run R08)
 ==============  ================================  ================================
 
 The port budgets below count from that mean arrival, so the insertion delay
@@ -171,12 +171,15 @@ port against it in each placement.
 ===========================================  =====================  =====================
 Timing of the layouts                        ``pic_lane``           ``pic_top``
 ===========================================  =====================  =====================
-setup slack, function mode at ss             (figure from run R08)  (figure from run R08)
-hold slack, worst mode and corner            (figure from run R08)  (figure from run R08)
-flat timing, setup slack at ss               (figure from run R08)
-flat timing, hold slack at ff                (figure from run R08)
-least margin of a lane port to its budget    (figure from run R08)
+setup slack, function mode at ss             +0.051 ns (R08)        +0.310 ns (R08)
+hold slack, worst mode and corner            +0.042 ns (R08)        +0.157 ns (R08)
+flat timing, setup slack at ss               +0.214 ns (R08)
+flat timing, hold slack at ff                +0.113 ns (R08)
+least margin of a lane port to its budget    0.034 ns (R08)
 ===========================================  =====================  =====================
+
+The least margin is that of ``u_lane1``'s scan outputs against their early
+budget at ff.
 
 Reset
 -----
@@ -201,7 +204,7 @@ Chains          Path                                      Flops each
 0 to 15         chain ``4h+i`` is chain ``i`` of lane     606 or 607 (run R06)
                 ``h``, from the west pins straight
                 through the lane, with no top flop
-16 to 23        the top's own flops, shared between       (figure from run R08)
+16 to 23        the top's own flops, shared between       683 or 753 (run R08)
                 channel N and channel S
 ==============  ========================================  =====================
 
@@ -241,10 +244,28 @@ top of them. They count 8 mW for each SRAM.
 ============================  =====================  =====================
 Supply figure                 ``pic_lane``           ``pic_top``
 ============================  =====================  =====================
-static IR drop, VPWR          (figure from run R08)  (figure from run R08)
-static IR drop, VGND          (figure from run R08)  (figure from run R08)
-power, workload at tt         (figure from run R08)  (figure from run R08)
+static IR drop, VPWR          0.03% (R08)            1.69% (R08)
+static IR drop, VGND          0.05% (R08)            1.40% (R08)
+power, workload at tt         28.2 mW (R08)          316.4 mW (R08)
 ============================  =====================  =====================
+
+After the ECO
+-------------
+
+The isolated-pixel class (class 10 of the defect record, interface document)
+was taken into the lane as an ECO on the frozen lane of run R08 (run R11).
+The lane's outline, pins and pin order are as frozen, and so are the size,
+pins and obstructions of its abstract; the antenna areas that the abstract
+gives differ on 5 pins (``cfg_data[25]``, ``scan_out[3]``, ``win_first``,
+``win_north[26]``, ``win_north[28]``). Its timing views keep every arc, with
+values that move by up to +0.332 ns at ss (``cfg_addr[3]``), and the lane's
+slow view gives a minimum period of 8.974 ns against 9.091 ns. The top's
+layout is unchanged; its GDS holds the ECO lane and its Liberty is written
+again with the ECO lane's views. With the ECO lane, the top's setup slack at
+ss is +0.214 ns and flat timing gives +0.117 ns of setup at ss and
++0.113 ns of hold at ff (flow extraction, run R12 gives the sign-off
+figures). The views after the ECO are in ``build/views/eco`` under the same
+names.
 
 Views
 -----
@@ -313,20 +334,20 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Sign-off of the current layouts, after the RTL change that drives the
-       odd-line SRAMs from channel S (both levels passed on the earlier
-       layouts)
-     - (figure from run R08)
-     - R07, R08
+   * - A stripe whose first four lines are cut can start its centre lines
+       during the earlier stripe's flush; its records then carry a centre
+       line one too high
+     - testbench run ``hidden_start``: 41 failures, not in the sign-off's
+       runs
+     - R09
    * - Top utilization, against 54% at RTL freeze
      - 20.5% of the core beside the macros in the final layout (17.8% after
        placement, 16.5% at the floorplan). The SRAM rows set the outline,
        which the top's cells cannot fill, and three arrangements were tried.
      - R05, R08
-   * - ECO of the isolated-pixel class in the lane
-     - not taken yet. The lane's outline, pins and abstract stay as they
-       are, and every view is written again after it.
-     -
+   * - Surviving mutants at the top that no test kills and no proof covers
+     - 4 of the draw of run R08 (top 8, 22, 27, 93)
+     - R09
    * - SRAM timing and power
      - estimates from the typical model and 8 mW a macro, as above
      -

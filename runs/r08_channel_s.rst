@@ -66,7 +66,7 @@ its macros and 28.2 mW in a lane. Flat timing, scan shift through all 24
 chains, the reset simulation and eqcheck of both final netlists pass on the
 same layouts.
 
-The first whole top runs after the change failed on three items, each
+The first whole top runs after the change failed on these items, each
 mended before the next:
 
 * ``antenna``: ``net969 on met3 at u_lane3/win_north[28] (ratio 1536.15, at
@@ -80,7 +80,6 @@ mended before the next:
   not help (1.514 ns); the top now repairs the design rules again after the
   hold repair, and the worst write-data pin is at 1.135 ns in the flow's
   extraction.
-
 * ``drc``: ``m4.7``, a met4 hole under 0.2 um2 at 1072.71, 478.48 um in
   channel S, on two of the three layouts. One net's two met4 stubs, a jog
   and a via pad closed a ring round it, and the router keeps no rule on hole
