@@ -17,7 +17,7 @@ review; Integration notes). The run records are in `runs/`.
 
 ## Status
 
-RELEASE_STATUS
+The whole release run (`make signoff` from a clean checkout) has not finished at this commit.
 
 Before the ECO both levels give SIGNOFF PASS in whole runs: the lane at
 commit 8934085 and the top at commit 148cdc1 (run R08). The ECO lane gives
@@ -30,8 +30,8 @@ at the top are named in the specification (RTL freeze).
 
 | Target | Limit | Before the ECO | Run | After the ECO | Run |
 |---|---|---|---|---|---|
-| Clock, function mode | 9.0909 ns at ss 1.60 V 100 C, 5% OCV, 0.27 ns setup uncertainty | setup +0.051 ns (lane), +0.310 ns (top) | R08 | +0.048 ns (lane); top TOP_ECO_SETUP | R11, R12 |
-| Hold, ss and ff | 0.05 ns uncertainty | +0.042 ns (lane), +0.157 ns (top) | R08 | +0.043 ns (lane); top TOP_ECO_HOLD | R11, R12 |
+| Clock, function mode | 9.0909 ns at ss 1.60 V 100 C, 5% OCV, 0.27 ns setup uncertainty | setup +0.051 ns (lane), +0.310 ns (top) | R08 | +0.048 ns (lane); top not yet signed off with the ECO lane | R11, R12 |
+| Hold, ss and ff | 0.05 ns uncertainty | +0.042 ns (lane), +0.157 ns (top) | R08 | +0.043 ns (lane); top not yet signed off with the ECO lane | R11, R12 |
 | Scan shift | 40 ns | 24 chains shift; setup +18.1 ns (lane), +16.8 ns (top) | R08 | 24 chains shift | R12 |
 | Flat timing across both levels | no negative slack, lane budgets held in all four placements | setup +0.214 ns, hold +0.113 ns at ff, every budget held; coupling between the levels measured, +0.192 ns with it doubled | R08 | setup +0.117 ns, hold +0.113 ns | R12 |
 | Throughput | 32 pixels a cycle | 32.00 (workload run) | R08 | 32.00 | R11 |
