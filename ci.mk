@@ -77,7 +77,7 @@ ci-layout-eco:
 SIGNOFF_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco
 
 signoff:
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-top-gds; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing eco-top-gds; \
 	status=$$?; \
 	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
 		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
