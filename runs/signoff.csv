@@ -47,3 +47,19 @@ pic_top,setup_slack_ns,0.309673
 pic_top,synth_cells,14619
 pic_top,timed_endpoints,25802
 pic_top,wire_length_um,1.69471e+06
+pic_top_eco,bench_cycles,21324
+pic_top_eco,bench_passthrough_cycles,3
+pic_top_eco,bench_pixels_per_cycle,32
+pic_top_eco,cell_area_um2,265273
+pic_top_eco,core_area_um2,5.25294e+06
+pic_top_eco,die_area_um2,5.581e+06
+pic_top_eco,die_aspect,3.50002
+pic_top_eco,excepted_endpoints,0
+pic_top_eco,exceptions,2
+pic_top_eco,hold_slack_ns,0.156978
+pic_top_eco,period_ns,9.0909
+pic_top_eco,power_mw,318.695
+pic_top_eco,setup_slack_ns,0.309673
+pic_top_eco,synth_cells,14619
+pic_top_eco,timed_endpoints,25802
+pic_top_eco,wire_length_um,1.69471e+06
