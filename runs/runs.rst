@@ -25,6 +25,10 @@ R08    148cdc1  pic_top    sign-off (PASS)    +0.310     0       +0.157      0  
 R09    9ec9a94  both       mutants            n/a        n/a     n/a         n/a       n/a  n/a
 R10    967f586  pic_top    GDS, new trunk     +0.360     0       +0.159      0         0    5,580,995
 R11    59c732e  lane ECO   sign-off (PASS)    +0.048     0       +0.043      0         0    238,654
+R12    6754986  pic_lane   release (PASS)     +0.051     0       +0.042      0         0    238,654
+R12    6754986  pic_top    release (PASS)     +0.310     0       +0.157      0         0    5,580,995
+R12    6754986  lane ECO   release (PASS)     +0.048     0       +0.043      0         0    238,654
+R12    8443a98  top ECO    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -34,6 +38,8 @@ wires by fan-out before any repair. R02 has ideal clocks. R03 and R06 are the
 flow's extraction with the kit's rules, R04 and R07 the sign-off command's,
 over every mode and corner. R09 ran the mutants alone; R10 is the top's
 clock trunk on the RTL before the channel S change, timed by the flow's own
-extraction, and its trunk was rebuilt on the R08 layout.
+extraction, and its trunk was rebuilt on the R08 layout. R12 is the release
+run from a clean checkout; the top with the ECO lane failed only its record
+there and passed in a run of its own on the same build.
 
 Each run has a record of its own in this folder, titled by its run number.
