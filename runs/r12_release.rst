@@ -67,4 +67,19 @@ checkout rebuilt, the top's ECO configuration in a run of its own after the
 release run. ``make signoff`` was not run a second time from a clean
 checkout after the two fixes.
 
-RELEASE_RUNS
+``signoff run --release`` on each configuration, on the same build with the
+checkout moved to commit 8443a98 (which adds the recorded rows and changes
+no source of the build), 14 cores, one run at a time::
+
+   SIGNOFF PASS pic_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pic_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pic_lane_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS pic_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI (``.ci/run``) on a clean clone of commit 6754986 with an empty home
+folder and only PATH and the kit's variables set ended with status 0 after
+2,590 s, on 7 cores while the release run took the other 8.
+
+What was not checked: the testbench run ``hidden_start`` is kept out of the
+runs (open item), and four of the top's mutants survive without a test or a
+proof (run R09).
