@@ -13,7 +13,7 @@ sky130hd at 110 MHz as four copies of one hardened lane partition
 
 The specification, the interface, the design review and the integration notes
 are in `doc/` (Bowenite-PIC specification; Bowenite-PIC interface; Design
-review; Integration notes). The run records are in `runs/`.
+review; Bowenite-PIC integration notes). The run records are in `runs/`.
 
 ## Status
 
