@@ -585,7 +585,7 @@ checker's flops, and rewires the inputs of 13 frozen flops: the spare class's
 record count's adder is copied whole from the new netlist and reads the
 frozen present bits, beside the frozen adder that still feeds the ranks.
 Everything else keeps its cell and its place. The lane carries no spare
-cells: at 60% utilization the frozen lane has about 40% of its core free, and
+cells: the frozen lane has about 30% of its core free after repair, and
 a spare cell serves no function until an ECO uses it. The new cells are
 placed in the free space with the frozen cells locked, join the scan chains after their
 nearest frozen flops and the clock tree at its nearest leaves, and are
