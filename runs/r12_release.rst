@@ -80,6 +80,11 @@ CI (``.ci/run``) on a clean clone of commit 6754986 with an empty home
 folder and only PATH and the kit's variables set ended with status 0 after
 2,590 s, on 7 cores while the release run took the other 8.
 
+``make views`` on the same build then wrote the hand-off views of both
+levels before the ECO (``build/views``) and after it (``build/views/eco``):
+GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF by corner, SDC by mode and
+the flat timing report, 23 files each.
+
 What was not checked: the testbench run ``hidden_start`` is kept out of the
 runs (open item), and four of the top's mutants survive without a test or a
 proof (run R09).
