@@ -78,7 +78,9 @@ no source of the build), 14 cores, one run at a time::
 
 CI (``.ci/run``) on a clean clone of commit 6754986 with an empty home
 folder and only PATH and the kit's variables set ended with status 0 after
-2,590 s, on 7 cores while the release run took the other 8.
+2,590 s, on 7 cores while the release run took the other 8, and on a clean
+clone of commit 3bc5439, which carries the release records, with status 0
+after 1,504 s on 15 cores.
 
 ``make views`` on the same build then wrote the hand-off views of both
 levels before the ECO (``build/views``) and after it (``build/views/eco``):
