@@ -78,8 +78,8 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 # tasks that hold the same checks to looser inputs must end in FAIL. The open tasks were still undecided after 70
 # minutes each (run R09); they are run apart and must end in PASS too.
 PROOFS := build/proofs
-PROOF_TASKS := settings_load end_delay window_inside take_lost
-PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone
+PROOF_TASKS := settings_load end_delay window_inside take_lost end_after
+PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone end_after_alone
 PROOF_OPEN := take_mark first_beat
 
 # $(1) task, $(2) status it must end in
