@@ -76,8 +76,10 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 
 # Proofs that the surviving mutants which no test can reach change no output. Each task must end in PASS, and the
 # tasks that hold the same checks to looser inputs must end in FAIL. The open tasks were still undecided after 70
-# minutes each (run R09); they are run apart and must end in PASS too.
-PROOFS := build/proofs
+# minutes each (run R09); they are run apart and must end in PASS too. PROOF_SOURCES names the tree whose
+# tb/formal and RTL are read, the ECO's patched copy for eco-mutant-proofs.
+PROOF_SOURCES ?= .
+PROOFS ?= build/proofs
 PROOF_TASKS := settings_load end_delay window_inside take_lost end_after
 PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone end_after_alone
 PROOF_OPEN := take_mark first_beat
@@ -87,8 +89,9 @@ define mutant_proof
 .PHONY: mutant-proof-$(1)
 mutant-proof-$(1):
 	@mkdir -p $(PROOFS)
-	@cd tb/formal && taskset -c $(CPUS) sby -f -d ../../$(PROOFS)/$(1) mutants.sby $(1) > ../../$(PROOFS)/$(1).log 2>&1; \
-	status=$$$$(cut -d' ' -f1 ../../$(PROOFS)/$(1)/status 2>/dev/null); \
+	@cd $(PROOF_SOURCES)/tb/formal && taskset -c $(CPUS) sby -f -d $(CURDIR)/$(PROOFS)/$(1) mutants.sby $(1) \
+		> $(CURDIR)/$(PROOFS)/$(1).log 2>&1; \
+	status=$$$$(cut -d' ' -f1 $(CURDIR)/$(PROOFS)/$(1)/status 2>/dev/null); \
 	echo "$(1): $$$${status:-no status}"; [ "$$$$status" = "$(2)" ]
 endef
 
@@ -98,3 +101,7 @@ $(foreach task,$(PROOF_FAILS),$(eval $(call mutant_proof,$(task),FAIL)))
 .PHONY: mutant-proofs mutant-proofs-open
 mutant-proofs: $(foreach task,$(PROOF_TASKS) $(PROOF_FAILS),mutant-proof-$(task))
 mutant-proofs-open: $(foreach task,$(PROOF_OPEN),mutant-proof-$(task))
+
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: eco-src
+	$(MAKE) mutant-proofs PROOF_SOURCES=$(ECO_SRC) PROOFS=$(ECO)/proofs
