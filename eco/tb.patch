@@ -153,3 +153,41 @@ diff -ruN a/tb/pic_tb.sv b/tb/pic_tb.sv
        default: note_failure({"unknown test ", test_name});
      endcase
      drain();
+diff -ruN a/tb/formal/mutants.sby b/tb/formal/mutants.sby
+--- a/tb/formal/mutants.sby
++++ b/tb/formal/mutants.sby
+@@ -23,17 +23,17 @@
+ abc pdr
+ 
+ [script]
+-settings_load: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv settings_load_check.sv
+-end_delay: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv end_delay_check.sv
+-end_delay_short: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules_short.sv end_delay_check.sv
+-window_inside_alone: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv window_inside_check.sv
+-window_inside: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv window_inside_check.sv
+-take_mark: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv blocked_check.sv blocked_take_mark_lane.sv
++settings_load: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv settings_load_check.sv
++end_delay: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv end_delay_check.sv
++end_delay_short: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules_short.sv end_delay_check.sv
++window_inside_alone: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv window_inside_check.sv
++window_inside: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv window_inside_check.sv
++take_mark: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv blocked_check.sv blocked_take_mark_lane.sv
+ take_mark_alone: read_slang --top pic_encoder -G RULE_CHECKERS=5 clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_encoder.sv encoder_rules.sv blocked_check.sv blocked_take_mark.sv
+ take_lost: read_slang --top pic_encoder -G RULE_CHECKERS=5 clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_encoder.sv encoder_rules.sv blocked_check.sv blocked_take_lost.sv
+-first_beat: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv first_beat_check.sv
+-end_after: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv end_after_check.sv end_after_lane.sv end_after_chain.sv
+-end_after_alone: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv end_after_check.sv end_after_encoder.sv
++first_beat: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv first_beat_check.sv
++end_after: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv end_after_check.sv end_after_lane.sv end_after_chain.sv
++end_after_alone: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv end_after_check.sv end_after_encoder.sv
+ prep
+ setundef -zero -init
+ take_mark: flatten
+@@ -68,6 +68,7 @@
+ ../../rtl/pic_deframer.sv
+ ../../rtl/pic_east_link.sv
+ ../../rtl/pic_encoder.sv
++../../rtl/pic_isolation_checker.sv
+ ../../rtl/pic_lane.sv
+ ../../rtl/pic_lane_settings.sv
+ ../../rtl/pic_line_buffer.sv
