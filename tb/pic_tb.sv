@@ -738,6 +738,38 @@ module pic_tb;
     end
   endtask
 
+  // Short stripes on every head, ended by an end marker, by an opening after
+  // a complete line and by an early end marker, then a stripe checked after
+  // them and short stripes during its flush. The counter dumps count a short
+  // stripe's framing error, which a stripe of 2 or 3 lines gives as well as
+  // one of 1.
+  task automatic short_stripes();
+    for (int h = 0; h < HEADS; h++) send_preset(h, h % 2 == 0 ? PLAN : SWAP);
+    wait_idle();
+    for (int h = 0; h < HEADS; h++) begin
+      head_driver d = driver[h];
+      stripe_pattern p = scatter_pattern(4, 4);
+
+      // 2 lines, 3 lines ended by the next opening, 3 lines ended early
+      d.stripe(scatter_pattern(2, 2), 2);
+      for (int y = 0; y < 3; y++) d.line(p, y, y == 0, 0);
+      for (int y = 0; y < 3; y++) d.line(p, y, y == 0, y == 2, 0, 3, y == 2 ? 101 + 60 * h : BEATS);
+      d.stripe(scatter_pattern(1, 1), 1);
+      d.stripe(scatter_pattern(3, 3), 3);
+      d.idle_for(2400);
+      d.packet(single_packet(8'h60));
+
+      // a checked stripe, then short stripes that start during its flush
+      d.stripe(scatter_pattern(9, 8), 9);
+      d.stripe(scatter_pattern(2, 2), 2);
+      for (int y = 0; y < 3; y++) d.line(p, y, y == 0, 0);
+      d.stripe(scatter_pattern(6, 5), 6);
+      d.idle_for(2400);
+      d.packet(single_packet(8'h60));
+    end
+    wait_idle();
+  endtask
+
   // A stripe that follows another at once and cuts its first four lines to
   // one beat, so that its fifth line, its first centre line, starts while the
   // flush of the stripe before runs. Its checks resume at its line 12, where
@@ -962,6 +994,9 @@ module pic_tb;
     byte_queue_t bytes;
     ready.low_percent = 3;
     ready.burst_max = 4;
+
+    // short stripes on every head, before head 2 leaves a tile half written
+    short_stripes();
 
     // head 0: a short line and an overlong line
     d = driver[0];
