@@ -770,6 +770,47 @@ module pic_tb;
     wait_idle();
   endtask
 
+  // A stripe whose lines 3 and 4 are cut after one beat, and which the next
+  // stripe follows at once, so that its flush lines start together with the
+  // next stripe's lines. Its last centre line, line 5, is the eighth line
+  // after the cut. One checker with a T-shaped element is on. Line 5 holds a
+  // pixel at x = 3 that the element covers only with the T's bar on line 3
+  // (x = 1 to 5) and its stem down through lines 4 and 5, so no pixel may be
+  // flagged there whether the line is checked or not, and the stripe before
+  // holds that pixel where line 4's beat 0 would find an older line. The
+  // block runs twice, a line apart, so that line 3 falls on each line-buffer
+  // SRAM once. With last_flagged set, line 5 also holds an isolated pixel at
+  // x = 800, which must not be reported either. That form is not among the
+  // sign-off runs, since the RTL checks line 5 and reports the pixel.
+  task automatic cut_before_flush(bit last_flagged);
+    logic [26:0] setting[CHECKERS];
+    logic [24:0] tee = '0;
+    for (int dx = -2; dx <= 2; dx++) tee[dx + 2] = 1;
+    for (int dy = -1; dy <= 2; dy++) tee[5 * (dy + 2) + 2] = 1;
+    foreach (setting[k]) setting[k] = rule_setting(tee, 0, k == 0);
+    for (int h = 0; h < HEADS; h++) driver[h].rules(setting);
+    wait_idle();
+    for (int h = 0; h < HEADS; h++) begin
+      head_driver d = driver[h];
+      stripe_pattern earlier = new(null, 0, 0);
+      stripe_pattern cut = new(null, 0, 0);
+      stripe_pattern later = new(null, 0, 0);
+      earlier.draw(3, 2);
+      cut.add_rect(1, 5, 3, 3, 1);
+      cut.add_rect(3, 3, 4, 5, 1);
+      if (last_flagged) cut.draw(800, 5);
+      for (int pass = 0; pass < 2; pass++) begin
+        d.stripe(earlier, 6);
+        d.idle_for(2200);
+        for (int y = 0; y < 6; y++) d.line(cut, y, y == 0, y == 5, 0, 3, y == 3 || y == 4 ? 1 : BEATS);
+        d.stripe(later, 6);
+        d.idle_for(2200);
+        if (pass == 0) d.stripe(later, 1);
+      end
+    end
+    wait_idle();
+  endtask
+
   // A stripe that follows another at once and cuts its first four lines to
   // one beat, so that its fifth line, its first centre line, starts while the
   // flush of the stripe before runs. Its checks resume at its line 12, where
@@ -995,8 +1036,10 @@ module pic_tb;
     ready.low_percent = 3;
     ready.burst_max = 4;
 
-    // short stripes on every head, before head 2 leaves a tile half written
+    // short stripes and cut lines on every head, before head 2 leaves a tile
+    // half written
     short_stripes();
+    cut_before_flush(0);
 
     // head 0: a short line and an overlong line
     d = driver[0];
@@ -1351,6 +1394,7 @@ module pic_tb;
       "flood": test_flood();
       "long": test_long();
       "releases": test_releases();
+      "suppression_end": cut_before_flush(1);
       "hidden_start": test_hidden_start();
       "tile": test_tile();
       "framing": test_framing();
