@@ -80,6 +80,17 @@ counting from the earlier stripe and the records that follow the suppression
 carry a centre line one too high. This is a known fault, open, shown by the
 testbench run ``hidden_start``.
 
+The suppression after a line of the wrong length counts line starts, and a
+flush line and a live line that start in the same cycle count as two. When
+the short line is one of a stripe's last lines and the next stripe follows at
+once, the flush lines start together with the next stripe's lines, and the
+count runs out one line early. For example, with lines 3 and 4 cut after one
+beat and line 5 whole, the flush's last line, which centres line 5, is the
+eighth line after line 4 and is still checked. Its window holds lines 3 and 4,
+whose beats after the cut are stale in the line buffer, so it can report
+defects that the stripe does not have. This is a known fault, open, shown by
+the testbench run ``suppression_end``.
+
 A stripe of fewer than 4 lines is a framing error. The flush would need its
 centre start after the next stripe's start, when its settings have been
 replaced, so it runs no flush and is not checked. It still gets its stripe-end
