@@ -97,6 +97,11 @@ a stripe of fewer than 4 lines ends               none of its lines is checked; 
                                                   has the checked flag clear
 ================================================  ======================================================
 
+The events add up where one beat makes several of them. A stripe start that
+cuts the open stripe's line counts as a short line and as a stripe start
+while a stripe is open, so it adds two, and three when the stripe that it ends
+has fewer than 4 lines.
+
 *Suppression.* A line of the wrong length leaves stale pixels in the line
 buffer. The centre lines that are processed while that line or any of the
 next 8 live (or flush) lines is the live line are not checked: they give no

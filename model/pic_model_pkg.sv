@@ -420,6 +420,7 @@ package pic_model_pkg;
       if (state.open) begin
         state.counter[2]++;
         if (state.in_line && state.beat_count < BEATS) begin
+          state.counter[2]++;
           cut_window_line(state);
           state.live.lines = state.line_number;
           mark_bad_line(state);

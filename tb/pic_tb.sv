@@ -1081,6 +1081,15 @@ module pic_tb;
     d.idle_for(2400);
     d.packet(single_packet(8'h60));
 
+    // then openings that cut a line, of a long and of a short stripe
+    p = scatter_pattern(6, 6);
+    for (int y = 0; y < 6; y++) d.line(p, y, y == 0, 0, 0, 3, y == 5 ? 100 : BEATS);
+    p = scatter_pattern(2, 2);
+    for (int y = 0; y < 2; y++) d.line(p, y, y == 0, 0, 0, 3, y == 1 ? 37 : BEATS);
+    d.stripe(scatter_pattern(5, 4), 5);
+    d.idle_for(2400);
+    d.packet(single_packet(8'h60));
+
     // head 2: packet errors around settings that must survive them. The
     // payloads of discarded packets hold bytes that would act as headers.
     d = driver[2];
