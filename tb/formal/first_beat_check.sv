@@ -28,5 +28,3 @@ module first_beat_check (
   end
 
 endmodule
-
-bind pic_top.u_lane0.encoder first_beat_check check (.*);

@@ -1,0 +1,2 @@
+// First-beat mutant, in every encoder
+bind pic_encoder first_beat_check check (.*);
