@@ -2,10 +2,8 @@
 // comes in the slot of a checked centre beat 0 of a line mark (centre line a
 // nonzero multiple of 512), nor as an end after beat 511 in the slot before it.
 // Asserted where the top drives the lane, assumed where the encoder stands alone.
-// With ANY_LINE set the rule covers every centre line but line 0.
 module mark_end_rule #(
-  parameter bit ASSUME = 1'b0,
-  parameter bit ANY_LINE = 1'b0
+  parameter bit ASSUME = 1'b0
 ) (
   input logic        clk,
   input logic        rst_n,
@@ -22,8 +20,8 @@ module mark_end_rule #(
   logic mark_beat;
   logic end_near;
 
-  assign mark_beat = slot_valid & slot_check & (slot_beat == 9'd0) &
-                     (ANY_LINE ? (slot_line != 16'd0) : ((slot_line[8:0] == 9'd0) & (slot_line[15:9] != 7'd0)));
+  assign mark_beat = slot_valid & slot_check & (slot_beat == 9'd0) & (slot_line[8:0] == 9'd0) &
+                     (slot_line[15:9] != 7'd0);
   assign end_near = (slot_end & ~slot_end_after) | after_before;
 
   always @(posedge clk) begin
