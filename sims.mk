@@ -75,12 +75,15 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 	done
 
 # Proofs that the surviving mutants which no test can reach change no output. Each task must end in PASS, and the
-# tasks that hold the same checks to looser inputs must end in FAIL. The open tasks were still undecided after 70
-# minutes each (run R09); they are run apart and must end in PASS too.
+# tasks that hold the same checks to looser inputs must end in FAIL. The open tasks, the halves on the top of the
+# split proofs of the line-mark and first-beat mutants, were still undecided after 45 minutes each; they are run
+# apart and must end in PASS too.
 PROOFS := build/proofs
 PROOF_TASKS := settings_load end_delay window_inside take_lost
 PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone
-PROOF_OPEN := take_mark first_beat
+PROOF_OPEN := mark_head first_on_head first_check_head
+PROOF_TASKS += mark_encoder first_encoder
+PROOF_FAILS += mark_alone first_alone mark_head_loose first_head_loose
 
 # $(1) task, $(2) status it must end in
 define mutant_proof
