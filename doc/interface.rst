@@ -441,8 +441,12 @@ The ``ref_`` signals for a window beat arrive exactly 3 cycles after it.
 
 The stripe-end record of a ``win_end`` pulse follows the records of every
 window beat that came before the pulse or with it, including the closing
-centre beat 511, and comes before those of any later window beat. The top
-raises ``win_end`` in the cycle after the stripe's last flush beat.
+centre beat 511, and comes before those of any later window beat. A beat 0
+(``win_first``) that comes with the pulse is the exception: it starts a line
+of the next stripe, so its records follow the stripe-end record. The top
+raises ``win_end`` in the cycle after the stripe's last flush beat. The end
+of a short stripe that waited behind a flush can come in a later cycle, with
+any window beat.
 
 The lane may send a record in any cycle in which it holds a credit. It has 8
 credits after reset, spends one for each record sent, and gets one back for
