@@ -345,9 +345,17 @@ Open items
        placement, 16.5% at the floorplan). The SRAM rows set the outline,
        which the top's cells cannot fill, and three arrangements were tried.
      - R05, R08
-   * - Surviving mutants at the top that no test kills and no proof covers
-     - 4 of the draw of run R08 (top 8, 22, 27, 93)
-     - R09
+   * - When a stripe's last lines are cut and the next stripe follows at
+       once, the flush's last centre line is checked one line too early,
+       with stale beats of the cut lines in its window
+     - testbench run ``suppression_end``: 8 failures, not in the sign-off's
+       runs
+     - R13
+   * - Surviving mutants at the top that no test kills and no whole proof
+       covers
+     - 2 of the draw (top 8 and 22); the lane halves of their split proofs
+       pass, the top halves are undecided
+     - R13
    * - SRAM timing and power
      - estimates from the typical model and 8 mW a macro, as above
      -

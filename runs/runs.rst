@@ -29,6 +29,10 @@ R12    6754986  pic_lane   release (PASS)     +0.051     0       +0.042      0  
 R12    6754986  pic_top    release (PASS)     +0.310     0       +0.157      0         0    5,580,995
 R12    6754986  lane ECO   release (PASS)     +0.048     0       +0.043      0         0    238,654
 R12    8443a98  top ECO    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
+R13    4d35710  pic_lane   sign-off (PASS)    +0.051     0       +0.042      0         0    238,654
+R13    4d35710  pic_top    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
+R13    4d35710  lane ECO   sign-off (PASS)    +0.048     0       +0.043      0         0    238,654
+R13    4d35710  top ECO    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -40,6 +44,9 @@ over every mode and corner. R09 ran the mutants alone; R10 is the top's
 clock trunk on the RTL before the channel S change, timed by the flow's own
 extraction, and its trunk was rebuilt on the R08 layout. R12 is the release
 run from a clean checkout; the top with the ECO lane failed only its record
-there and passed in a run of its own on the same build.
+there and passed in a run of its own on the same build. R13 ran ``make
+signoff`` again from a clean checkout of commit 1caa0b7 (the same figures),
+then the sign-off with the new tests of commit 4d35710 on that build, whose
+layouts were not rebuilt because their inputs had not changed.
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -1,0 +1,246 @@
+R13: the surviving mutants answered, two faults found, and the release run again
+================================================================================
+
+R12 left five survivors in the top's draw (8, 22, 27, 93 and the proved 99)
+and the release draw of the lane one more (30). We read each one again
+against the RTL, which did not change. Top 27 and top 93 fall to new parts
+of ``test=framing``, lane 30 is proved equivalent, and the proofs of R09 run
+again on the present RTL and on the ECO's patched copy. Top 8 and top 22 are
+split at the encoder's slot inputs: the lane halves are proved, the top
+halves stay undecided, so both stay open. On the way the new tests found a
+fault in the deframer's suppression and a disagreement between the model and
+the deframer on one framing-error count.
+
+Before any of this, ``make signoff`` ran once more from a clean clone, with
+an empty build folder and an empty home folder, on commit 1caa0b7, to check
+the two fixes of R12. Pinned to 5 cores (``CPUS=0-4 SIGNOFF_CORES=5``), it
+took 3,753 s and ended with status 0::
+
+   SIGNOFF PASS pic_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pic_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pic_lane_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS pic_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's own checks passed in the same run (floorplan and layout checks
+of both levels and of the ECO lane, eqcheck of the three final netlists, the
+clock checks, flat timing with either lane, scan shift and the reset
+simulation with either lane), except the top's utilization, which stays
+listed. The slacks and figures are those of R12.
+
+Top 27: short stripes on every head
+-----------------------------------
+
+Top 27 holds bit 3 of the line index at 1 in the line step of head 3's
+deframer copy in channel S, which counts the head's framing errors. After a
+stripe's first line the copy's index jumps to 9, so a stripe of 2 or 3 lines
+counts as long there and makes no short-stripe framing error. Only head 1
+ever ran such stripes. ``test=framing`` now starts with short stripes on
+every head (1, 2 and 3 lines, ended by an end marker, by the next opening
+and by an early end marker, then short stripes during a flush) and two
+counter dumps a head. With the mutant, head 3's first dump reads 3 framing
+errors where 7 are expected.
+
+Top 93: cut lines before a flush
+--------------------------------
+
+Top 93 lets a second write replace a held one in head 3's even-line write
+buffer. That happens when three line starts with window beats come in a row.
+The RTL keeps the first line's beat 0 and the mutant keeps the second's. R09
+read this as unobservable, because both lines are cut after one beat and
+their windows are suppressed. They are not always: when a stripe's lines 3
+and 4 are cut after one beat, line 5 is whole and the next stripe follows at
+once, the flush lines and the next stripe's lines start in the same cycles,
+the suppression runs out one line early (below), and the flush's last centre
+line (line 5) is checked with line 3 in its window. The new part of
+``test=framing`` turns on one checker with a T-shaped element, which covers
+a pixel of line 5 only if beat 0 of line 3 is in the line buffer, and runs
+the case twice, a line apart, so that line 3 falls on each line-buffer SRAM
+once. With the mutant, head 3 gives a width record at centre line 5, beat 0.
+
+A proof on one head's deframer and line buffer with free beats was tried
+first. It stayed undecided after 16 minutes and was dropped once the test
+showed the claim to be false. Note that this kill rests on the suppression
+fault: once the deframer is fixed, line 5 is no longer checked and top 93
+must be answered again.
+
+Lane 30: proof ``end_after``
+----------------------------
+
+The lane's draw holds either mutant 13 or mutant 30, depending on whether
+the sign-off command's own proof of 13 ends within its minute (the release
+run of R12 and the whole runs of this record drew 30, the runs of R12's
+``make signoff`` 13). Mutant 30 inverts the merge term of ``end_compared``
+on the path of a stripe end that comes with a closing beat 511. The new
+value is ANDed with ``new_compared``, which a short stripe's end clears, so
+the mutant changes a record only if the end of a stripe of 4 lines or more
+takes that path. The deframer sends such an end only in the cycle after the
+flush's last beat, column 511, and that beat closes the lane's line first.
+A form of ``test=releases`` with a tile committed on both pairs passes with
+and without the mutant on the mutated build, while mutant 90 still fails it;
+that form was not kept, as it kills nothing.
+
+The proof ``end_after`` shows on the top, for head 0, that such an end never
+goes after a beat. The bare assertion was still unrolling at frame 336 after
+about 9 minutes, so it is written as a chain of one-cycle steps from the
+deframer to the encoder: the long end stays one stage behind column 511, the
+flush beats ahead of it are consecutive columns, and the lane's count
+follows them. ``end_after_alone``, the lane with free inputs, fails.
+
+Top 8 and top 22: split proofs, top halves open
+-----------------------------------------------
+
+The whole-top tasks of R09 no longer read on the top's present RTL, because
+the line buffer now instances ``pic_line_writer``; the file lists are fixed.
+``take_mark`` and ``first_beat`` are replaced by proofs in two halves, split
+at the encoder's slot inputs. A rule states what the lane's front may
+present there. The lane half proves on the encoder alone that under the rule
+the mutation changes nothing, and the top half proves the rule where the top
+drives lane 1 (line mark) or lane 0 (first beat), with the top's outputs
+deleted so that only the heads and the lane's front stay in the cone.
+
+* Line-mark rule: a stripe end never comes in the slot of a checked centre
+  beat 0 of a line mark, nor as an end after beat 511 in the slot before it.
+  The lane numbers a line mark next to an end only after a hidden start
+  (below). That needs cut lines during the flush, the cuts suppress the next
+  8 line starts, and queued short-stripe ends all leave within about 2,049
+  cycles of the last short stripe, in which at most 6 starts fit.
+* First-beat rule: a compared (checked) first centre beat comes only after
+  centre beats that were all compared (checked) since the last stripe end.
+  It rests on the restarted centre-start line being suppressed and compared
+  with the stripe's own flag.
+
+The lane halves ``mark_encoder`` and ``first_encoder`` pass in about 2 s,
+on the RTL and on the ECO's patched encoder, and ``mark_alone`` and
+``first_alone`` (no rule) fail. The top halves ``mark_head``,
+``first_on_head`` and ``first_check_head`` were stopped undecided after 45
+minutes each with ABC's PDR, and the first-beat tasks again after 1,450 s
+of signal correspondence and PDR. Their looser forms fail by BMC
+(``mark_head_loose`` with the suppression, the flush timer and the line
+count left free, 103 s; ``first_head_loose`` with the tile reader's active
+flag left free, 29 s). A random search in simulation, 2 x 1,500 stripe pairs
+around flushes with short stripes and cut lines on lane 0 (15.6 M cycles
+each, a harness that was not kept), found no slot that breaks either rule.
+It did show a checked flush line one slot behind the earlier stripe's end,
+which the rules allow but with a margin of one line start. Top 8 and top 22
+stay open. The cut at the encoder's inputs puts the window former and the
+lane's pipeline on the top's side, and the first-beat top tasks read the
+design before ``prep``, so their registers start at any value, which only
+widens what is proved.
+
+Faults found
+------------
+
+*Suppression that runs out on the flush's last line.* The suppression after
+a line of the wrong length counts line starts, and a flush line and a live
+line that start in the same cycle count as two. When the short line is one
+of a stripe's last lines and the next stripe follows at once, the count runs
+out one line early, and the flush's last centre line is checked although it
+is the eighth line after the short line. Its window holds the cut lines,
+whose beats after the cut are stale, so it can report defects that the
+stripe does not have. ``test=suppression_end`` puts an isolated pixel there,
+and the RTL reports it on all four heads (8 failures). Like
+``test=hidden_start``, the run stays out of the sign-off's runs, and it is
+listed in ``signoff/pending`` and in the specification (Stripes and the
+flush).
+
+*Framing errors of an opening that cuts a line.* The deframer counts a
+stripe start that cuts the open stripe's line as a short line and as a
+stripe start in an open stripe, two framing errors (three when the ended
+stripe is short). The model counted one, and no run dumped the counters
+after such an opening. The interface now states the count (Framing errors),
+the model follows it, and head 1 of ``test=framing`` dumps the counters
+after two such openings. With the model as it was, that dump read 25 where
+23 were expected.
+
+*Lane port order.* The interface said that every window beat that comes
+with a ``win_end`` pulse goes before the stripe-end record. A beat 0 that
+comes with it starts a line of the next stripe and goes after it, as the
+lane does. The text is corrected; no design or test changed.
+
+Results
+-------
+
+==========  =================================================  ==========================  ========
+Mutant      Change                                             Answer                      Commit
+==========  =================================================  ==========================  ========
+top 27      bit 3 of ``line_index`` held at 1 in               ``test=framing``: counter   eb42be6
+            ``index_step``, head 3's deframer copy in          dumps after short stripes
+            channel S
+top 93      ``collide`` held at 0 in ``~collide`` of           ``test=framing``: cut       a350c62
+            ``hold_load``, head 3's even-line writer           lines before a flush
+lane 30     merge term of ``end_compared`` inverted on the     proof ``end_after``         9288999
+            path after a closing beat 511
+top 8       ``~take_mark`` held at 0 in ``blocked`` (lane 1)   lane half proved, top       4339ea2
+                                                               half undecided: open
+top 22      ``flag_first`` held at 0 (lane 0)                  lane half proved, top       4339ea2
+                                                               half undecided: open
+lane 8,     as in R09                                          ``window_inside``,          25c0f88
+13, 107,                                                       ``settings_load``,
+top 99                                                         ``end_delay``,
+                                                               ``take_lost``, on the
+                                                               present RTL and the ECO
+==========  =================================================  ==========================  ========
+
+``make mutant-proofs`` on the merged sources (commit c3ac416, 5 cores) gave
+PASS for settings_load, end_delay, window_inside, take_lost, end_after,
+mark_encoder and first_encoder, and FAIL, as it must, for end_delay_short,
+window_inside_alone, take_mark_alone, end_after_alone, mark_alone,
+first_alone, mark_head_loose and first_head_loose. ``make
+eco-mutant-proofs`` runs the same tasks on the ECO's patched copy, whose
+proof file also reads the isolated-pixel checker.
+
+Sign-off with the new tests
+---------------------------
+
+``make signoff`` then ran on the same build with the checkout moved to
+commit 4d35710, which carries the tests, the model change and the new
+pending row (10 cores, ``CPUS=0-9 SIGNOFF_CORES=10``, empty home folder).
+Every layout stage reported its inputs unchanged, the ECO's synthesis of the
+re-patched copy gave the same netlist, and the sign-off command and the
+project's own checks ran again. It took 2,289 s and ended with status 0::
+
+   SIGNOFF PASS pic_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pic_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pic_lane_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS pic_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+===========  ===================  ===================  ==========================  ===========
+Level        Caught, R12          Caught, R13          Survivors                   Bench runs
+===========  ===================  ===================  ==========================  ===========
+pic_lane     28 of 30, 19 of 20   28 of 30, 19 of 20   8, 13, 107 (proved)         54 s
+pic_top      27 of 30, 18 of 20   28 of 30, 19 of 20   8, 22 (open), 99 (proved)   46 s
+pic_lane_eco 28 of 30, 19 of 20   28 of 30, 19 of 20   9, 14, 107 (proved)         49 s
+pic_top_eco  27 of 30, 18 of 20   28 of 30, 19 of 20   9, 23 (open), 99 (proved)   47 s
+===========  ===================  ===================  ==========================  ===========
+
+The slacks, power, IR drop and coverage are those of R12 (setup +0.051,
++0.310, +0.048 and +0.310 ns; hold +0.042, +0.157, +0.043 and +0.157 ns).
+The bench runs now take 46 to 54 s in all on a loaded machine, over the 40 s
+that the sign-off command advises, which makes its gate and mutant checks
+slower; the added parts of ``test=framing`` take about 1.7 s of it.
+
+What failed or went unchecked
+-----------------------------
+
+* The top halves of the proofs for top 8 and top 22 are undecided, so both
+  mutants stay open.
+* ``test=suppression_end`` and ``test=hidden_start`` fail on the RTL and are
+  kept out of the sign-off's runs. The deframer is not fixed.
+* ``end_after`` covers head 0; the other heads are the same instances.
+* The kill of top 93 rests on the suppression fault and must be looked at
+  again when the deframer is fixed.
+
+Release runs
+------------
+
+``signoff run --release`` on each configuration, one at a time, on the same
+build with the checkout moved to commit 70b98c6 (which changes only proof
+files and documents after 4d35710), 10 cores::
+
+   SIGNOFF PASS pic_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults      (494 s)
+   SIGNOFF PASS pic_top: 31 passed; not applicable: frozen, rebuilt, faults                       (608 s)
+   SIGNOFF PASS pic_lane_eco: 30 passed; not applicable: macros, rebuilt, levels, faults          (475 s)
+   SIGNOFF PASS pic_top_eco: 31 passed; not applicable: frozen, rebuilt, faults                   (629 s)
+
+Their draws left the same survivors as the whole runs, except the lane's,
+which drew mutant 30 in place of 13 (proof ``end_after``).

@@ -17,22 +17,21 @@ review; Bowenite-PIC integration notes). The run records are in `runs/`.
 
 ## Status
 
-Release 1.0. Every level is signed off before and after the ECO. From a
-clean checkout of commit 6754986, `make signoff` rebuilt both levels, the
-lane ECO and the top with the ECO lane, and the sign-off command gave
-SIGNOFF PASS for `pic_lane`, `pic_top` and `pic_lane_eco` (run R12). Its
-run of `pic_top_eco` passed every check but `record`, because that
-configuration had never recorded its figures; run once with `--record` on
-the same build, it gave SIGNOFF PASS, and its rows are committed. `signoff
-run --release` then gave SIGNOFF PASS for each of the four configurations on
-that build (commit 8443a98). The project's own checks pass on the same
-layouts (flat timing with either lane, scan shift, the reset simulation, the
-clock check, the floorplan and layout checks, eqcheck of the three final
-netlists), except the top's utilization, which misses the requirements' 54%
-and is listed in `signoff/pending`; the ECO lane's layout check, whose timing
-reports the release run did not build, passed in CI on the same commit. `make signoff` has not been run again from a clean checkout after
-its two fixes (run R12). The RTL was frozen at commit 5e1424a; two later changes
-at the top are named in the specification (RTL freeze).
+Release 1.1: the design and layouts of release 1.0, with a testbench, model
+and documents that answer all but two of its surviving mutants. Every level is signed off
+before and after the ECO. From a clean checkout of commit 1caa0b7 with an
+empty build folder, `make signoff` rebuilt both levels, the lane ECO and the
+top with the ECO lane, and the sign-off command gave SIGNOFF PASS for
+`pic_lane`, `pic_top`, `pic_lane_eco` and `pic_top_eco`; the project's own
+checks passed (flat timing with either lane, scan shift, the reset
+simulation, the clock check, the floorplan and layout checks, eqcheck of the
+three final netlists), except the top's utilization, which misses the
+requirements' 54% and is listed in `signoff/pending`. With the new tests
+(commit 4d35710), `make signoff` on that build gave SIGNOFF PASS for all four
+again, and `signoff run --release` gave SIGNOFF PASS for each of the four
+configurations on commit 70b98c6 (run R13). The RTL was frozen at commit
+5e1424a; two later changes at the top are named in the specification (RTL
+freeze). Release 1.0 is recorded in run R12.
 
 | Target | Limit | Before the ECO | Run | After the ECO | Run |
 |---|---|---|---|---|---|
@@ -53,7 +52,7 @@ at the top are named in the specification (RTL freeze).
 | Scan | 4 chains a lane, 8 at the top, at most 2,000 flops | longest 607 (lane), 753 (top) | R06, R08 | new flops on the lane's chains | R11 |
 | DRC, LVS, antennas | none | none at either level | R08 | none | R11 |
 | Coverage | 90% lines and branches | 100% / 100% at both levels | R12 | 100% / 100% (lane) | R12 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 27 and 18 | R12 | lane 28 and 19 | R12 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 28 and 19; every survivor proved equivalent but top 8 and 22 | R13 | lane 28 and 19, top 28 and 19 | R13 |
 | ECO changed instances | under 3% of the lane's | | | 255 of 16,775 (1.52%) | R11 |
 | ECO abstract | outline, pins and abstract kept | | | size, pins and obstructions kept; antenna areas differ on 5 pins; arcs move by up to +0.332 ns at ss | R11 |
 
@@ -65,9 +64,16 @@ Open:
   centre line one too high. The testbench run `hidden_start` shows it (41
   failures) and is kept out of the sign-off's runs; the deframer is not
   fixed (listed in `signoff/pending`; specification, Stripes and the flush).
-* Four of the top's mutants survive without a test or a proof (top 8, 22,
-  27 and 93 of the draw of run R08; run R09). Two proofs on the whole top
-  stayed undecided.
+* When a stripe's last lines are cut and the next stripe follows at once,
+  the suppression after the cut runs out one line early, and the flush's
+  last centre line is checked with stale beats in its window. The testbench
+  run `suppression_end` shows it (8 failures) and is kept out of the
+  sign-off's runs; the deframer is not fixed (listed in `signoff/pending`;
+  specification, Stripes and the flush).
+* Two of the top's surviving mutants (top 8 and 22, in the lanes' encoder
+  and line-mark and first-beat logic) have neither a test nor a whole
+  proof: the lane halves of their split proofs pass, the top halves stayed
+  undecided after 45 minutes each (run R13).
 * The SRAMs have a typical timing model only, so the figures on paths to and
   from them are estimates, as are the top's power and IR drop (8 mW a macro).
 * The ECO changes the antenna areas of 5 lane pins in the abstract; the top
