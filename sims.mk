@@ -77,18 +77,17 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 # Proofs that the surviving mutants which no test can reach change no output. Each task must end in PASS, and the
 # tasks that hold the same checks to looser inputs must end in FAIL. The open tasks, the halves on the top of the
 # split proofs of the line-mark and first-beat mutants, were still undecided after 45 minutes each (run R13); they are
-# run apart and must end in PASS too. So must mark_window and first_window, the deframer-alone halves of a further
-# split at the window outputs. PROOF_SOURCES names the tree whose tb/formal and RTL are read, the ECO's patched
+# run apart and must end in PASS too. So must mark_window, the deframer-alone half of the line-mark rule after a
+# further split at the window outputs. PROOF_SOURCES names the tree whose tb/formal and RTL are read, the ECO's patched
 # copy for eco-mutant-proofs.
 PROOF_SOURCES ?= .
 PROOFS ?= build/proofs
 PROOF_TASKS := settings_load end_delay window_inside take_lost end_after mark_encoder first_encoder \
-	mark_front first_front
+	mark_front first_window first_front
 PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone end_after_alone mark_alone first_alone \
 	mark_head_loose first_head_loose \
 	mark_window_loose mark_front_loose first_window_loose first_front_loose
-PROOF_OPEN := mark_head first_on_head first_check_head \
-	mark_window first_window
+PROOF_OPEN := mark_head first_on_head first_check_head mark_window
 
 # $(1) task, $(2) status it must end in
 define mutant_proof
