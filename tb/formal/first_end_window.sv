@@ -3,8 +3,7 @@
 // (the line that carries the stripe's first centre beat) follows a stripe end
 // that came after every earlier window beat. An end in the cycle of a beat
 // counts as after it. Lines are followed as the lane's window former takes
-// them. Asserted on the deframer alone, assumed where the top
-// drives lane 0.
+// them. Asserted on the deframer alone, assumed where the top drives lane 0.
 module first_end_window #(
   parameter bit ASSUME = 1'b0
 ) (
