@@ -353,8 +353,8 @@ Open items
      - R13
    * - Surviving mutants at the top that no test kills and no whole proof
        covers
-     - 2 of the draw (top 8 and 22); the lane halves of their split proofs
-       pass, the top halves are undecided
+     - 2 of the draw (top 8 and 22); every link of their split proofs
+       passes but one each, which is undecided
      - R13
    * - SRAM timing and power
      - estimates from the typical model and 8 mW a macro, as above

@@ -127,6 +127,44 @@ lane's pipeline on the top's side, and the first-beat top tasks read the
 design before ``prep``, so their registers start at any value, which only
 widens what is proved.
 
+Second split at the deframer
+----------------------------
+
+The top halves were split once more, at the window outputs of one head's
+deframer. A rule on those outputs is asserted on the deframer alone, with
+free beat inputs and the top's reset rules (in the top, the deframer's reset
+is the pin reset two registers later, which keeps those rules; that step is
+argued, not proved). The ``_front`` tasks delete that head's window-output
+registers in the top, assume the rule on the freed outputs, and assert the
+slot rule at the encoder's inputs. For the line-mark rule the outputs are
+followed through a copy of the line buffer's stages, the lane's input stage
+and the former's beat sequencing, and the task also proves that the copy
+matches the real logic. The checked term of the first-beat rule is restated
+on the beats alone: a checked line that carries a pending centre start
+follows a stripe end that came after every earlier window beat.
+
+====================  ========================================  ===========================
+Task                  Part, engine                              Result
+====================  ========================================  ===========================
+mark_front            top, lane 1, PDR                          PASS, 28 s
+mark_window           deframer, PDR, and scorr with PDR         undecided after 30 min
+first_window          deframer, scorr with PDR                  PASS, 109 s
+first_front           top, lane 0, PDR                          PASS, 29 s
+mark_window_loose     suppression and flush column free, BMC    FAIL, 8 s (step 49)
+mark_front_loose      no window rule, PDR                       FAIL, 202 s (step 2,649)
+first_window_loose    suppression and flush column free, BMC    FAIL, under 1 s (step 33)
+first_front_loose     no window rule, PDR                       FAIL, 27 s (step 41)
+====================  ========================================  ===========================
+
+So the chain for top 8 is closed but for its first link, the line-mark rule
+on the deframer alone (``mark_window``), which rests on the counting argument
+of the flush and the queued short-stripe ends that neither engine decided.
+For top 22 the checked term is proved from the top's pins to the encoder's
+inputs, but its compared term (``first_on_head``) was not split and is still
+open, so both mutants stay open. ``first_window`` closes only with PDR after
+signal correspondence and without PDR's anytime schedule; the proof file
+says how that is set.
+
 Faults found
 ------------
 
@@ -170,10 +208,11 @@ top 93      ``collide`` held at 0 in ``~collide`` of           ``test=framing``:
             ``hold_load``, head 3's even-line writer           lines before a flush
 lane 30     merge term of ``end_compared`` inverted on the     proof ``end_after``         9288999
             path after a closing beat 511
-top 8       ``~take_mark`` held at 0 in ``blocked`` (lane 1)   lane half proved, top       4339ea2
-                                                               half undecided: open
-top 22      ``flag_first`` held at 0 (lane 0)                  lane half proved, top       4339ea2
-                                                               half undecided: open
+top 8       ``~take_mark`` held at 0 in ``blocked`` (lane 1)   every link proved but       3d055f2
+                                                               ``mark_window``: open
+top 22      ``flag_first`` held at 0 (lane 0)                  checked term proved,        3d055f2
+                                                               compared term undecided:
+                                                               open
 lane 8,     as in R09                                          ``window_inside``,          25c0f88
 13, 107,                                                       ``settings_load``,
 top 99                                                         ``end_delay``,
@@ -204,14 +243,14 @@ project's own checks ran again. It took 2,289 s and ended with status 0::
    SIGNOFF PASS pic_lane_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
    SIGNOFF PASS pic_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
 
-===========  ===================  ===================  ==========================  ===========
-Level        Caught, R12          Caught, R13          Survivors                   Bench runs
-===========  ===================  ===================  ==========================  ===========
-pic_lane     28 of 30, 19 of 20   28 of 30, 19 of 20   8, 13, 107 (proved)         54 s
-pic_top      27 of 30, 18 of 20   28 of 30, 19 of 20   8, 22 (open), 99 (proved)   46 s
-pic_lane_eco 28 of 30, 19 of 20   28 of 30, 19 of 20   9, 14, 107 (proved)         49 s
-pic_top_eco  27 of 30, 18 of 20   28 of 30, 19 of 20   9, 23 (open), 99 (proved)   47 s
-===========  ===================  ===================  ==========================  ===========
+============  ==================  ==================  =========================  ==========
+Level         Caught, R12         Caught, R13         Survivors                  Bench runs
+============  ==================  ==================  =========================  ==========
+pic_lane      28 of 30, 19 of 20  28 of 30, 19 of 20  8, 13, 107 (proved)        54 s
+pic_top       27 of 30, 18 of 20  28 of 30, 19 of 20  8, 22 (open), 99 (proved)  46 s
+pic_lane_eco  28 of 30, 19 of 20  28 of 30, 19 of 20  9, 14, 107 (proved)        49 s
+pic_top_eco   27 of 30, 18 of 20  28 of 30, 19 of 20  9, 23 (open), 99 (proved)  47 s
+============  ==================  ==================  =========================  ==========
 
 The slacks, power, IR drop and coverage are those of R12 (setup +0.051,
 +0.310, +0.048 and +0.310 ns; hold +0.042, +0.157, +0.043 and +0.157 ns).
@@ -222,8 +261,8 @@ slower; the added parts of ``test=framing`` take about 1.7 s of it.
 What failed or went unchecked
 -----------------------------
 
-* The top halves of the proofs for top 8 and top 22 are undecided, so both
-  mutants stay open.
+* ``mark_window`` (top 8) and ``first_on_head`` (the compared term of top
+  22) are undecided, so both mutants stay open.
 * ``test=suppression_end`` and ``test=hidden_start`` fail on the RTL and are
   kept out of the sign-off's runs. The deframer is not fixed.
 * ``end_after`` covers head 0; the other heads are the same instances.

@@ -70,10 +70,11 @@ Open:
   run `suppression_end` shows it (8 failures) and is kept out of the
   sign-off's runs; the deframer is not fixed (listed in `signoff/pending`;
   specification, Stripes and the flush).
-* Two of the top's surviving mutants (top 8 and 22, in the lanes' encoder
-  and line-mark and first-beat logic) have neither a test nor a whole
-  proof: the lane halves of their split proofs pass, the top halves stayed
-  undecided after 45 minutes each (run R13).
+* Two of the top's surviving mutants (top 8 and 22, in the lanes'
+  line-mark and first-beat logic) have neither a test nor a whole proof.
+  Their proofs are split into links: for top 8 every link passes but the
+  line-mark rule on the deframer alone, for top 22 the compared term is
+  undecided (run R13).
 * The SRAMs have a typical timing model only, so the figures on paths to and
   from them are estimates, as are the top's power and IR drop (8 mW a macro).
 * The ECO changes the antenna areas of 5 lane pins in the abstract; the top
