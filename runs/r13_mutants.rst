@@ -220,13 +220,17 @@ top 99                                                         ``end_delay``,
                                                                present RTL and the ECO
 ==========  =================================================  ==========================  ========
 
-``make mutant-proofs`` on the merged sources (commit c3ac416, 5 cores) gave
-PASS for settings_load, end_delay, window_inside, take_lost, end_after,
-mark_encoder and first_encoder, and FAIL, as it must, for end_delay_short,
+``make mutant-proofs`` on the merged sources (commit 18c31b8, 10 cores)
+took 258 s and gave PASS for settings_load, end_delay, window_inside,
+take_lost, end_after, mark_encoder, first_encoder, mark_front, first_window
+and first_front, and FAIL, as it must, for end_delay_short,
 window_inside_alone, take_mark_alone, end_after_alone, mark_alone,
-first_alone, mark_head_loose and first_head_loose. ``make
-eco-mutant-proofs`` runs the same tasks on the ECO's patched copy, whose
-proof file also reads the isolated-pixel checker.
+first_alone, mark_head_loose, first_head_loose, mark_window_loose,
+mark_front_loose, first_window_loose and first_front_loose. ``make
+eco-mutant-proofs`` gave the same statuses on the ECO's patched copy, whose
+proof file also reads the isolated-pixel checker (294 s). The undecided
+tasks are run apart by ``make mutant-proofs-open`` (mark_head,
+first_on_head, first_check_head, mark_window).
 
 Sign-off with the new tests
 ---------------------------
