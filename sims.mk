@@ -83,10 +83,10 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 PROOF_SOURCES ?= .
 PROOFS ?= build/proofs
 PROOF_TASKS := settings_load end_delay window_inside take_lost end_after mark_encoder first_encoder \
-	mark_front first_window first_front
+	mark_front first_window first_front end_queue
 PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone end_after_alone mark_alone first_alone \
 	mark_head_loose first_head_loose \
-	mark_window_loose mark_front_loose first_window_loose first_front_loose
+	mark_window_loose mark_front_loose first_window_loose first_front_loose end_queue_loose
 PROOF_OPEN := mark_head first_on_head first_check_head mark_window
 
 # $(1) task, $(2) status it must end in

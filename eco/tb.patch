@@ -156,8 +156,8 @@ diff -ruN a/tb/pic_tb.sv b/tb/pic_tb.sv
 diff -ruN a/tb/formal/mutants.sby b/tb/formal/mutants.sby
 --- a/tb/formal/mutants.sby
 +++ b/tb/formal/mutants.sby
-@@ -53,32 +53,32 @@
- first_window: abc scorr; pdr -l
+@@ -63,32 +63,32 @@
+ end_queue: smtbmc yices
  
  [script]
 -settings_load: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv settings_load_check.sv
@@ -202,10 +202,10 @@ diff -ruN a/tb/formal/mutants.sby b/tb/formal/mutants.sby
 -first_front_loose: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv first_flag_rule.sv first_check_head.sv
 +first_front: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv first_flag_rule.sv first_check_head.sv first_end_window.sv first_end_head.sv
 +first_front_loose: read_slang --top pic_top clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_counters.sv pic_defect_fifo.sv pic_deframer.sv pic_east_link.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_line_buffer.sv pic_line_writer.sv pic_parser.sv pic_pass_through.sv pic_record_merger.sv pic_reset_pipe.sv pic_rule_checker.sv pic_sram_256x32.sv pic_sram_512x32.sv pic_tile_reader.sv pic_tile_store.sv pic_top.sv pic_window_former.sv top_rules.sv first_flag_rule.sv first_check_head.sv
+ end_queue: read_slang --top pic_deframer clock_gate_model.sv reset_rules.sv deframer_rules.sv pic_clock_gate.sv pic_deframer.sv end_queue_drain.sv end_queue_deframer.sv
+ end_queue_loose: read_slang --top pic_deframer clock_gate_model.sv reset_rules.sv deframer_rules.sv pic_clock_gate.sv pic_deframer.sv end_queue_drain.sv end_queue_deframer.sv
  prep
- setundef -zero -init
- # The rules on the lane's front need no logic behind it, so the top's outputs are
-@@ -193,6 +193,7 @@
+@@ -218,6 +218,7 @@
  ../../rtl/pic_deframer.sv
  ../../rtl/pic_east_link.sv
  ../../rtl/pic_encoder.sv
