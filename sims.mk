@@ -78,8 +78,8 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 # tasks that hold the same checks to looser inputs must end in FAIL. The open tasks, the halves on the top of the
 # split proofs of the line-mark and first-beat mutants, were still undecided after 45 minutes each (run R13); they are
 # run apart and must end in PASS too. So must mark_window, the deframer-alone half of the line-mark rule after a
-# further split at the window outputs, although its rule is false (mark-window-trace below) and it stays listed as a
-# miss until a weaker rule replaces it. PROOF_SOURCES names the tree whose tb/formal and RTL are read, the ECO's patched
+# further split at the window outputs, whose rule now allows an end next to any line that is not a line mark, as the
+# stricter rule of run R13 is false (mark-window-trace below). PROOF_SOURCES names the tree whose tb/formal and RTL are read, the ECO's patched
 # copy for eco-mutant-proofs.
 PROOF_SOURCES ?= .
 PROOFS ?= build/proofs
@@ -108,19 +108,23 @@ $(foreach task,$(PROOF_FAILS),$(eval $(call mutant_proof,$(task),FAIL)))
 mutant-proofs: $(foreach task,$(PROOF_TASKS) $(PROOF_FAILS),mutant-proof-$(task)) mark-window-trace
 mutant-proofs-open: $(foreach task,$(PROOF_OPEN),mutant-proof-$(task))
 
-# The line-mark rule on the window outputs, which mark_window asserts, is false: a fixed input sequence breaks it on a
-# deframer alone in cycle 2,585, so the simulation must end in that assertion.
-MARK_WINDOW_TRACE := mark_window_trace.sv clock_gate_model.sv window_front.sv mark_end_window.sv mark_window_deframer.sv \
+# The stricter line-mark rule on the window outputs, which allowed an end next to a checked beat 0 only on the
+# centre-start line, is false: a fixed input sequence breaks it on a deframer alone in cycle 2,585. That simulation
+# must end in the rule's assertion, and the same sequence must pass the rule as mark_window now asserts it.
+MARK_WINDOW_TRACE := mark_window_trace.sv clock_gate_model.sv window_front.sv mark_end_window.sv \
 	../../rtl/pic_clock_gate.sv ../../rtl/pic_deframer.sv
+mark_window_sim = cd $(PROOF_SOURCES)/tb/formal && taskset -c $(CPUS) yosys -q -l $(CURDIR)/$(PROOFS)/$(1).log \
+	-p "read_slang --top mark_window_trace $(MARK_WINDOW_TRACE) $(2); prep; async2sync; chformal -lower; \
+	setundef -zero -init; sim -clock clk -n 2700 -assert" > /dev/null 2>&1
 
 .PHONY: mark-window-trace
 mark-window-trace:
 	@mkdir -p $(PROOFS)
-	@cd $(PROOF_SOURCES)/tb/formal && taskset -c $(CPUS) yosys -q -l $(CURDIR)/$(PROOFS)/mark_window_trace.log \
-		-p "read_slang --top mark_window_trace $(MARK_WINDOW_TRACE); prep; async2sync; chformal -lower; \
-		setundef -zero -init; sim -clock clk -n 2700 -assert" > /dev/null 2>&1; \
-	if grep -q "mark_end_window.sv.* failed" $(CURDIR)/$(PROOFS)/mark_window_trace.log; then \
-		echo "mark_window_trace: FAIL"; else echo "mark_window_trace: no failure"; exit 1; fi
+	@if ! ($(call mark_window_sim,mark_window_strict,mark_window_strict.sv)) && \
+		grep -q "mark_end_window.sv.* failed" $(CURDIR)/$(PROOFS)/mark_window_strict.log; then \
+		echo "mark_window_strict: FAIL"; else echo "mark_window_strict: no failure"; exit 1; fi
+	@if $(call mark_window_sim,mark_window_trace,mark_window_deframer.sv); then echo "mark_window_trace: PASS"; \
+	else echo "mark_window_trace: FAIL"; exit 1; fi
 
 .PHONY: eco-mutant-proofs
 eco-mutant-proofs: eco-src

@@ -205,7 +205,7 @@ diff -ruN a/tb/formal/mutants.sby b/tb/formal/mutants.sby
  end_queue: read_slang --top pic_deframer clock_gate_model.sv reset_rules.sv deframer_rules.sv pic_clock_gate.sv pic_deframer.sv end_queue_drain.sv end_queue_deframer.sv
  end_queue_loose: read_slang --top pic_deframer clock_gate_model.sv reset_rules.sv deframer_rules.sv pic_clock_gate.sv pic_deframer.sv end_queue_drain.sv end_queue_deframer.sv
  prep
-@@ -218,6 +218,7 @@
+@@ -219,6 +219,7 @@
  ../../rtl/pic_deframer.sv
  ../../rtl/pic_east_link.sv
  ../../rtl/pic_encoder.sv

@@ -23,6 +23,7 @@ module front_match (
   input logic        copy_close_before,
   input logic        copy_line_check,
   input logic        copy_line_centre,
+  input logic [15:0] copy_line_count,
   input logic [2:0]  valid,
   input logic [2:0]  ends,
   input logic [2:0]  first,
@@ -66,6 +67,7 @@ module front_match (
     assert (copy_close_before == window_end_after);
     assert (copy_line_check == line_check);
     assert (!copy_line_centre || line_count == 16'd0);
+    assert (copy_line_count == line_count);
   end
 
 endmodule
@@ -81,7 +83,7 @@ bind pic_top front_match mark_match (
   .copy_close_pending(mark_window.front.close_pending), .copy_start_pending(mark_window.front.start_pending),
   .copy_end_delayed(mark_window.front.end_delayed), .copy_end_two(mark_window.front.end_two),
   .copy_close_before(mark_window.front.close_before), .copy_line_check(mark_window.front.line_check),
-  .copy_line_centre(mark_window.front.line_centre),
+  .copy_line_centre(mark_window.front.line_centre), .copy_line_count(mark_window.front.line_count),
   .valid({head[1].line_buffer.win_valid, head[1].line_buffer.valid3, head[1].line_buffer.valid2}),
   .ends({head[1].line_buffer.win_end, head[1].line_buffer.end3, head[1].line_buffer.end2}),
   .first({head[1].line_buffer.win_first, head[1].line_buffer.first3, head[1].line_buffer.first2}),

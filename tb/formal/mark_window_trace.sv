@@ -1,5 +1,5 @@
-// Fixed input sequence that breaks the line-mark rule on the window outputs of
-// a deframer alone. A long stripe is restarted while its line 4 is cut, and 511
+// Fixed input sequence that breaks the stricter line-mark rule on the window
+// outputs of a deframer alone, on a line that is not a line mark. A long stripe is restarted while its line 4 is cut, and 511
 // short stripes follow during its flush. The next stripe cuts its line 0 and
 // has four whole lines, the last of which starts as that flush ends, so its
 // centre start is seen by the lane. The stripe's own flush then sends line 5,

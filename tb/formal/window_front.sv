@@ -1,7 +1,7 @@
 // The path from a deframer's window outputs to the lane's window former, for the
 // rules on the window outputs: the three stages of the line buffer, the lane's
-// input stage one reset edge later, and the former's beat sequencing. The
-// outputs are those of the former's slot of the next cycle.
+// input stage one reset edge later, and the former's beat sequencing and line
+// count. The outputs are those of the former's slot of the next cycle.
 module window_front (
   input  logic       clk,
   input  logic       rst_n,
@@ -17,6 +17,7 @@ module window_front (
   output logic       slot_end,
   output logic       slot_end_after,
   output logic       line_centre_start,
+  output logic       line_mark,
   output logic       line_end_two
 );
 
@@ -71,6 +72,7 @@ module window_front (
   logic       close_before = 1'b0;
   logic       line_check = 1'b0;
   logic       line_centre = 1'b0;
+  logic [15:0] line_count = 16'd0;
   logic       step;
 
   assign step = beat_valid & ~beat_first & line_open;
@@ -83,6 +85,7 @@ module window_front (
       start_pending <= 1'b0;
       end_delayed <= 1'b0;
       end_two <= 1'b0;
+      line_count <= 16'd0;
     end else begin
       close_pending <= step & (beat_count == 9'd510);
       end_delayed <= end_marker;
@@ -91,6 +94,7 @@ module window_front (
         line_open <= 1'b1;
         beat_count <= 9'd0;
         start_pending <= start_pending | beat_centre;
+        line_count <= beat_centre ? 16'd0 : line_count + 16'd1;
       end else if (step) begin
         line_open <= beat_count != 9'd510;
         beat_count <= beat_count + 9'd1;
@@ -111,6 +115,7 @@ module window_front (
   assign slot_first = start_pending;
   assign slot_check = line_check;
   assign line_centre_start = line_centre;
+  assign line_mark = (line_count[8:0] == 9'd0) & (line_count[15:9] != 7'd0);
   assign slot_end = end_delayed;
   assign slot_end_after = close_pending;
   assign line_end_two = end_two & close_before;
