@@ -2,10 +2,8 @@
 // last short stripe. A flush holds the ends that come during it until its own
 // end, so the bound rests on the flush's length and on the lines that a long
 // stripe must open before its end can start the next flush. Quiet counts the
-// cycles since the last registered short end. With ASSUME set, only the bound
-// is assumed, for proofs that cut the counters.
+// cycles since the last registered short end.
 module end_queue_drain #(
-  parameter bit ASSUME = 1'b0,
   parameter int HOLD = 2047,
   parameter int DRAIN = 2049
 ) (
@@ -48,27 +46,22 @@ module end_queue_drain #(
   assign stall = flush_active && !end_due ? held_before + elapsed >= 16'd2048 : held_before >= 16'd2040;
 
   always @* begin
-    if (!ASSUME) begin
-      if (stripe_open) assert (since + 16'd1 >= opened);
-      if (stripe_open && ends_before != 12'd0) assert (held_before + opened <= 16'(HOLD + 2));
-      if (stripe_open && line_full && ends_before != 12'd0) assert (held_before + 16'd4 <= 16'(HOLD + 2));
-      assert (held_before <= 16'(HOLD + 2));
-      if (end_due && flush_active) assert (elapsed == 16'd0);
-      if (!flush_active && !end_due) assert (ends_after == 12'd0);
-      if (flush_active && !end_due && ends_after != 12'd0) assert (held_after + since + 16'd1 <= elapsed);
-      if (end_due && ends_after != 12'd0) assert (held_after + since <= 16'd2047);
-      if (flush_active && !end_due) assert (held_before + elapsed <= 16'(HOLD));
-      if (end_due) assert (held_before + 16'd2047 <= 16'(HOLD));
-      if (ends_before != 12'd0) assert (held_before + since + {15'd0, stall} <= 16'(DRAIN));
-    end
+    if (stripe_open) assert (since + 16'd1 >= opened);
+    if (stripe_open && ends_before != 12'd0) assert (held_before + opened <= 16'(HOLD + 2));
+    if (stripe_open && line_full && ends_before != 12'd0) assert (held_before + 16'd4 <= 16'(HOLD + 2));
+    assert (held_before <= 16'(HOLD + 2));
+    if (end_due && flush_active) assert (elapsed == 16'd0);
+    if (!flush_active && !end_due) assert (ends_after == 12'd0);
+    if (flush_active && !end_due && ends_after != 12'd0) assert (held_after + since + 16'd1 <= elapsed);
+    if (end_due && ends_after != 12'd0) assert (held_after + since <= 16'd2047);
+    if (flush_active && !end_due) assert (held_before + elapsed <= 16'(HOLD));
+    if (end_due) assert (held_before + 16'd2047 <= 16'(HOLD));
+    if (ends_before != 12'd0) assert (held_before + since + {15'd0, stall} <= 16'(DRAIN));
   end
 
   // Drain bound
   always @* begin
-    if (release_end) begin
-      if (ASSUME) assume (since <= 16'(DRAIN));
-      else assert (since <= 16'(DRAIN));
-    end
+    if (release_end) assert (since <= 16'(DRAIN));
   end
 
 endmodule
