@@ -79,8 +79,8 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 # split proofs of the line-mark and first-beat mutants, were still undecided after 45 minutes each (run R13); they are
 # run apart and must end in PASS too. So must mark_window, the deframer-alone half of the line-mark rule after a
 # further split at the window outputs, whose rule now allows an end next to any line that is not a line mark, as the
-# stricter rule of run R13 is false (mark-window-trace below). PROOF_SOURCES names the tree whose tb/formal and RTL are read, the ECO's patched
-# copy for eco-mutant-proofs.
+# stricter rule of run R13 is false (mark-window-trace below). PROOF_SOURCES names the tree whose tb/formal and RTL
+# are read, the ECO's patched copy for eco-mutant-proofs.
 PROOF_SOURCES ?= .
 PROOFS ?= build/proofs
 PROOF_TASKS := settings_load end_delay window_inside take_lost end_after mark_encoder first_encoder \
