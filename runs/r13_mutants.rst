@@ -165,6 +165,50 @@ open, so both mutants stay open. ``first_window`` closes only with PDR after
 signal correspondence and without PDR's anytime schedule; the proof file
 says how that is set.
 
+Top 8: the window rule was false
+--------------------------------
+
+A last attempt on ``mark_window`` found its rule false. That rule allowed a
+stripe end next to a checked beat 0 only on the lane's centre-start line. On
+a deframer alone, a long stripe restarted with its line 4 cut, 511 short
+stripes during its flush, and a next stripe with a cut line 0 and four whole
+lines make the last queued end come with beat 511 of line 4, whose centre
+start is seen because the line starts as the flush ends. The stripe's own
+flush then sends line 5, checked, in the next slot. A simulation of the
+proof's own models fails the rule in cycle 2,585 (``make mark-window-trace``,
+part of ``make mutant-proofs``). A sweep of 5,808 variants of the sequence
+broke it only at that gap, and always on the first line after the centre
+start, never on a line mark, so top 8 is not killed. ``mark_front`` as first
+run above rested on the false rule.
+
+The rule now excludes only line marks, lines whose count in the lane since
+the last centre start is a nonzero multiple of 512, which is what the rule at
+the encoder's slot inputs needs. The copy of the lane's front counts lines,
+and ``mark_front`` proves the slot rule under the weaker rule. The
+deframer-alone half, ``mark_window``, stays undecided (38 minutes, PDR at
+frame 62, signal correspondence with PDR at frame 66). ``end_queue`` proves
+one of its steps by k-induction over written invariants: a queued
+short-stripe end leaves within 2,049 cycles of the last registered short
+end, where the sequence above reaches 2,048; the same proof with 2,048
+fails. Where the centre start is hidden the margin is one cycle, so a proof
+of the weaker rule needs invariants exact to the cycle. The compared term of
+top 22 (``first_on_head``) was not attempted again.
+
+=====================  =============================================  =========================
+Task                   Part, engine                                   Result
+=====================  =============================================  =========================
+end_queue              deframer, k-induction (Yices)                  PASS, 1 s
+end_queue_loose        flush timer free, BMC                          FAIL, 2 s (step 16)
+mark-window-trace      deframer, fixed sequence, simulation           old rule fails in cycle
+                                                                      2,585, new rule passes
+mark_front             top, lane 1, PDR, line-mark rule               PASS, 38 s
+mark_front_loose       no window rule, PDR                            FAIL, 116 s (step 1,311)
+mark_window_loose      suppression, flush column and line count       FAIL, 6 s (step 49)
+                       free, BMC
+mark_window            deframer, PDR, and scorr with PDR,             undecided after 38 min
+                       line-mark rule
+=====================  =============================================  =========================
+
 Faults found
 ------------
 
@@ -208,8 +252,10 @@ top 93      ``collide`` held at 0 in ``~collide`` of           ``test=framing``:
             ``hold_load``, head 3's even-line writer           lines before a flush
 lane 30     merge term of ``end_compared`` inverted on the     proof ``end_after``         9288999
             path after a closing beat 511
-top 8       ``~take_mark`` held at 0 in ``blocked`` (lane 1)   every link proved but       3d055f2
-                                                               ``mark_window``: open
+top 8       ``~take_mark`` held at 0 in ``blocked`` (lane 1)   every link proved but       a23bc2b
+                                                               ``mark_window``, whose
+                                                               first rule was false:
+                                                               open
 top 22      ``flag_first`` held at 0 (lane 0)                  checked term proved,        3d055f2
                                                                compared term undecided:
                                                                open
@@ -220,17 +266,24 @@ top 99                                                         ``end_delay``,
                                                                present RTL and the ECO
 ==========  =================================================  ==========================  ========
 
-``make mutant-proofs`` on the merged sources (commit 18c31b8, 10 cores)
-took 258 s and gave PASS for settings_load, end_delay, window_inside,
-take_lost, end_after, mark_encoder, first_encoder, mark_front, first_window
-and first_front, and FAIL, as it must, for end_delay_short,
+``make mutant-proofs`` on the merged sources (commit af25e81, 10 cores) took
+288 s and gave PASS for settings_load, end_delay, window_inside, take_lost,
+end_after, mark_encoder, first_encoder, mark_front, first_window,
+first_front and end_queue, and FAIL, as it must, for end_delay_short,
 window_inside_alone, take_mark_alone, end_after_alone, mark_alone,
 first_alone, mark_head_loose, first_head_loose, mark_window_loose,
-mark_front_loose, first_window_loose and first_front_loose. ``make
-eco-mutant-proofs`` gave the same statuses on the ECO's patched copy, whose
-proof file also reads the isolated-pixel checker (294 s). The undecided
-tasks are run apart by ``make mutant-proofs-open`` (mark_head,
-first_on_head, first_check_head, mark_window).
+mark_front_loose, first_window_loose, first_front_loose and end_queue_loose;
+the fixed sequence failed the old window rule and passed the new one. On
+commit 18c31b8, before the last split, ``make eco-mutant-proofs`` gave the
+same statuses on the ECO's patched copy, whose proof file also reads the
+isolated-pixel checker (294 s), and it gave them again after the last split
+(175 s). The undecided tasks are run apart by ``make mutant-proofs-open``
+(mark_head, first_on_head, first_check_head, mark_window).
+
+CI (``.ci/run``) on a clean clone of commit 18c31b8 with an empty home
+folder ended with status 0 after 2,409 s, pinned by ``make ci`` to 4 cores
+while proofs ran on others. The later commits change proof files, the ECO's
+patch of the proof file and documents only.
 
 Sign-off with the new tests
 ---------------------------
