@@ -97,6 +97,7 @@ included, against its RTL.
 | `make flat-timing` | flat timing across both levels with each lane copy's parasitics, the lane's port budgets and the coupling between the levels |
 | `make scan-shift reset-x` | scan shift through every chain; four-state and random-start reset simulation |
 | `make eco-lane eco-top eco-sims` | the ECO on the frozen lane, the top with it, and scan shift and reset on the ECO netlist |
+| `make mutant-proofs eco-mutant-proofs` | proofs that the surviving mutants which no test reaches change no output, and their looser forms that must fail, on the RTL and on the ECO's copy; `make mutant-proofs-open` runs the undecided ones |
 | `make views` | hand-off views in `build/views/` and, after the ECO, `build/views/eco/`: GDS, LEF, Liberty, netlist, SPEF, SDC, flat timing |
 | `make signoff` | every level rebuilt to GDS, the ECO included, the sign-off command on each configuration, and the project's own checks |
 
