@@ -283,7 +283,8 @@ isolated-pixel checker (294 s), and it gave them again after the last split
 CI (``.ci/run``) on a clean clone of commit 18c31b8 with an empty home
 folder ended with status 0 after 2,409 s, pinned by ``make ci`` to 4 cores
 while proofs ran on others. The later commits change proof files, the ECO's
-patch of the proof file and documents only.
+patch of the proof file and documents only. On commit 5a62f86, after the
+last split, it ended with status 0 again after 2,379 s.
 
 Sign-off with the new tests
 ---------------------------
