@@ -256,3 +256,4 @@ clean: clean-lane clean-top
 include ci.mk
 include sims.mk
 include eco.mk
+include fix.mk
