@@ -58,7 +58,9 @@
       "+test=tile",
       "+test=framing",
       "+test=reset",
-      "+test=releases"
+      "+test=releases",
+      "+test=hidden_start",
+      "+test=suppression_end"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,7 +59,9 @@
       "+test=framing",
       "+test=reset",
       "+test=releases",
-      "+test=isolated"
+      "+test=isolated",
+      "+test=hidden_start",
+      "+test=suppression_end"
     ],
     "timescale": "1ns/1ps"
   },
