@@ -77,7 +77,12 @@ The centre line of the check window lags the live line by 4 lines. When the
 end marker arrives, the block runs the stripe's last four centre lines by
 itself (the flush), at one beat per cycle, over the next 2,048 cycles. Lines
 that arrive in that time are stored but start no check of their own, because
-their first centre line comes only at their stripe's fifth line.
+their first centre line comes only at their stripe's fifth line. Only when
+some of the next stripe's first four lines are cut short can its fifth line
+start during the flush. The flush then stops in that cycle: the centre line
+of the flush line in progress is dropped from that beat on, no later flush
+line is run, and the flushed stripe's stripe-end record has both flags clear.
+The new stripe's centre lines are checked and numbered as usual.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -103,10 +108,25 @@ while a stripe is open, so it adds two, and three when the stripe that it ends
 has fewer than 4 lines.
 
 *Suppression.* A line of the wrong length leaves stale pixels in the line
-buffer. The centre lines that are processed while that line or any of the
-next 8 live (or flush) lines is the live line are not checked: they give no
-defect record, and the stripe-end record has the checked flag clear. Pixel
-beats outside an open stripe are ignored and are not counted.
+buffer. A centre line is not checked when it is processed while that line,
+or any of the next 8 lines of the same stripe, is the live line, where the
+stripe's flush lines count as its lines after its last. An unchecked centre
+line gives no defect record, and its stripe-end record has the checked flag
+clear. Lines of another stripe are not counted, so a flush line and a live
+line that start in the same cycle each count only for their own stripe, and
+a stripe is checked from its first centre line whatever the stripe before
+ended with. A line of the wrong length that ends while a flush runs also
+suppresses every flush line that starts in that cycle or later, because the
+lines after it are stored ahead of the flush's reads. Pixel beats outside an
+open stripe are ignored and are not counted.
+
+For example, take a 6-line stripe whose lines 3 and 4 are cut after one beat
+and whose line 5 is whole, followed at once by another stripe. Line 5 and the
+four flush lines are among the 8 lines after line 4, so none of the stripe's
+centre lines 1 to 5 is checked and the stripe gives no defect record (centre
+line 0, processed while line 4 was live, is not checked either). Its
+stripe-end record has the checked flag clear. The next stripe's centre lines
+are all checked.
 
 Pass-through
 ------------
@@ -287,7 +307,10 @@ Kind   Record         Fields
 3      counter        [23:20] counter index; [15:0] counter value
 =====  =============  ==========================================================
 
-Unlisted bits are 0. A stripe of fewer than 4 lines has both flags clear.
+Unlisted bits are 0. Both flags are clear for a stripe of fewer than 4
+lines, for a stripe of 4 lines whose end comes while the flush of the stripe
+before still runs (it gets no flush), and for a stripe whose flush is stopped
+by the next stripe's first centre line.
 The stripe number counts the head's stripe ends from 0
 after reset, modulo 65,536, short stripes included.
 
@@ -383,7 +406,8 @@ Timing of a window beat
 For the comparator rule above, a *window beat* is either a live pixel beat,
 at the edge where it is sampled, or a flush beat. Flush beat ``c`` of flush
 line ``j`` (1 to 4) of a stripe whose end marker is sampled at edge ``e`` is
-taken to arrive at edge ``e + 512*(j-1) + c + 1``. The window beat of live
+taken to arrive at edge ``e + 512*(j-1) + c + 1``, unless the flush has been
+stopped by then. The window beat of live
 line ``l``, beat ``c``, checks centre line ``l-4``, beat ``c``; flush line
 ``j`` checks centre line ``L-4+j``, where ``L`` is the last line.
 
@@ -414,7 +438,7 @@ Port                  Dir   Width  Meaning
 ``win_check``         in    1      the centre line of this beat is checked
 ``win_centre_start``  in    1      the centre line of this beat is the stripe's first line
 ``win_end``           in    1      pulse: make the stripe-end record after all earlier beats
-``win_end_short``     in    1      with ``win_end``: the stripe had fewer than 4 lines
+``win_end_short``     in    1      with ``win_end``: the stripe-end record has both flags clear
 ``ref_valid``         in    1      the comparator is on for the window beat 3 cycles earlier
 ``ref_inner``         in    8      inner tile bits for that beat's 8 centre pixels
 ``ref_outer``         in    8      outer tile bits for that beat's 8 centre pixels
@@ -444,9 +468,12 @@ window beat that came before the pulse or with it, including the closing
 centre beat 511, and comes before those of any later window beat. A beat 0
 (``win_first``) that comes with the pulse is the exception: it starts a line
 of the next stripe, so its records follow the stripe-end record. The top
-raises ``win_end`` in the cycle after the stripe's last flush beat. The end
-of a short stripe that waited behind a flush can come in a later cycle, with
-any window beat.
+raises ``win_end`` in the cycle after the stripe's last flush beat. When the
+next stripe's first centre line stops the flush, the top raises ``win_end``
+and ``win_end_short`` with that line's beat 0 (``win_first`` and
+``win_centre_start`` set), and the lane drops the partial flush line at that
+beat. The end of a short stripe that waited behind a flush can come in a
+later cycle, with any window beat.
 
 The lane may send a record in any cycle in which it holds a credit. It has 8
 credits after reset, spends one for each record sent, and gets one back for

@@ -69,32 +69,68 @@ checked by the flush: at the end marker the deframer starts a timer that
 replays 4 lines of 512 beats at one beat a cycle, reading the line buffer with
 the live row outside. A stripe that follows at once is only written to the
 line buffer meanwhile. Its own first centre line comes with its fifth live
-line, at least 2,049 cycles after the end marker, so the flush has always
-finished by then.
+line, at least 2,049 cycles after the end marker, so the flush has finished
+by then whenever the new stripe's first four lines are whole.
 
-That holds only while the following stripe's first four lines are whole.
-If they are cut short (each a framing error), its fifth line can start while
-the flush still runs. Its window beats are then dropped, and with them the
-centre start that the lane numbers its centre lines from, so the lane goes on
-counting from the earlier stripe and the records that follow the suppression
-carry a centre line one too high. This is a known fault, open, shown by the
-testbench run ``hidden_start``.
+If some of them are cut short (each a framing error), the fifth line can
+start while the flush still runs. That line then takes the window at once and
+the flush stops: the flush line in progress is dropped like any cut line, the
+flush lines after it are never sent, and the flushed stripe's end goes to the
+lane in the same cycle as the new line's beat 0, marked short, so that its
+stripe-end record has both flags clear. This costs the rest of the flush
+line in progress, which could still have been checked, and the flush lines
+after it, which are suppressed anyway: a cut line lets the new stripe's later
+lines overwrite line-buffer slots ahead of the flush's reads. The stripe-end
+record says that the stripe was not checked to its end. The new stripe keeps
+its centre start, so its records carry their own centre lines and its
+settings become active at the right line.
 
-The suppression after a line of the wrong length counts line starts, and a
-flush line and a live line that start in the same cycle count as two. When
-the short line is one of a stripe's last lines and the next stripe follows at
-once, the flush lines start together with the next stripe's lines, and the
-count runs out one line early. For example, with lines 3 and 4 cut after one
-beat and line 5 whole, the flush's last line, which centres line 5, is the
-eighth line after line 4 and is still checked. Its window holds lines 3 and 4,
-whose beats after the cut are stale in the line buffer, so it can report
-defects that the stripe does not have. This is a known fault, open, shown by
-the testbench run ``suppression_end``.
+For example, let stripe A of 6 lines end with its marker at cycle ``m``, and
+let stripe B follow at once with lines 0 to 3 cut to one beat each and whole
+lines from line 4 on. The deframer then sees, cycle by cycle:
+
+=========  ======================  ==================================================
+Cycle      Input                   Window beat sent to the lane
+=========  ======================  ==================================================
+``m``      A line 5, beat 511      A centre line 1, beat 511; the flush starts
+``m+1``    B line 0, beat 0        flush line 1 (A centre line 2), beat 0
+``m+2``    B line 1, beat 0 (cut)  flush line 1, beat 1, checked; the rest of the
+                                   flush is now suppressed
+``m+3``    B line 2, beat 0 (cut)  flush line 1, beat 2
+``m+4``    B line 3, beat 0 (cut)  flush line 1, beat 3
+``m+5``    B line 4, beat 0 (cut)  B centre line 0, beat 0, with the centre start,
+                                   not checked; A's end, short, in the same cycle
+``m+6``    B line 4, beat 1        B centre line 0, beat 1
+=========  ======================  ==================================================
+
+The lane drops the partial flush line at B's beat 0, makes A's stripe-end
+record (both flags clear) ahead of B's first centre beat, and numbers B's
+centre lines from line 4 on. B's lines 4 to 11 are suppressed by the cut of
+line 3, and its records start with centre line 8 at line 12.
+
+The suppression after a line of the wrong length counts the lines of that
+line's own stripe: its next 8 live lines, and after its end marker its flush
+lines, which follow on from the live lines. A stripe start clears the live
+count, since no window of a stripe holds a line of the stripe before, and
+the flush takes the count over at the end marker. Live lines of the next
+stripe that start during a flush count only against that stripe. A line
+error while a flush runs (the next stripe's) also suppresses every flush line
+that starts with it or after it, because the lines after the error are
+written ahead of the flush's reads. So when a flush line and a live line
+start in the same cycle, each is counted by its own stripe. For example, with
+lines 3 and 4 of a 6-line stripe cut after one beat and line 5 whole, lines 5
+to 12 of that stripe are suppressed: line 5 live and the four flush lines,
+which centre lines 2 to 5, so the stripe gives no defect record, and its
+stripe-end record has the checked flag clear. A stripe that follows it at
+once is checked from its own first centre line.
 
 A stripe of fewer than 4 lines is a framing error. The flush would need its
 centre start after the next stripe's start, when its settings have been
 replaced, so it runs no flush and is not checked. It still gets its stripe-end
-record, with both flags clear.
+record, with both flags clear. A stripe of 4 lines whose end comes while the
+flush of the stripe before still runs (possible only with cut lines) cannot
+start a flush of its own either, and ends the same way, but without a framing
+error of its own.
 
 Settings
 ~~~~~~~~
@@ -625,3 +661,66 @@ figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
 the frozen lane's placed cells without fill, decap and tap cells (16,775),
 which are the ECO layout's placed cells less those added and plus those
 removed. Fill cells are taken out and put back, and are not counted.
+
+Deframer fix (ECO)
+------------------
+
+Release 1.1 of the top had two faults in its deframer, both where lines cut
+short meet a flush. The window beats of a stripe's first centre line that
+started during the flush of the stripe before were dropped with its centre
+start, so the lane numbered that stripe's centre lines on from the earlier
+stripe and kept the earlier stripe's settings. And the suppression counted
+flush lines and the next stripe's lines together, two in a cycle when they
+started together, so a flush line could be checked with stale beats in its
+window. The testbench runs ``hidden_start`` and ``suppression_end`` show them.
+Both are fixed as a functional ECO of the top, on its released database. The
+lane and its layout are not touched.
+
+Function
+~~~~~~~~
+
+What the fixed deframer does is described above, under Stripes and the flush,
+and what is seen at the ports in the interface. Nothing changes at the pins,
+in the port budgets or in the lane's ports. Records differ from release 1.1
+only after framing errors: a stripe whose first centre line starts inside a
+flush is numbered and set up correctly, a flush that such a line stops gives
+a stripe-end record with both flags clear, flush lines are suppressed by the
+lines of their own stripe, and a bad line among a stripe's last lines no
+longer suppresses the first centre lines of the next stripe.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change is confined to the deframer. The live suppression count now
+counts only live line starts and is cleared at a stripe start. A second
+4-bit count serves the flush: it takes over the live count at the end marker
+(or at a restart), counts flush line starts, and is set again by any live
+line error. A live line with a line index of 4 or more that starts while the
+flush runs stops the timer, takes the window beat of its cycle, and sends the
+flushed stripe's end pulse in that cycle, marked short. The queue of waiting
+short-stripe ends treats that pulse as it treats the flush's own end. Both
+deframers of a head change, since the copy in channel S drives the odd-line
+SRAM's reads from the same flush state.
+
+Layout ECO
+~~~~~~~~~~
+
+The ECO starts from the routed top as signed off with the isolated-pixel
+lane. It follows the lane's ECO: the fixed RTL is synthesized as a whole, the
+fan-in cones of the registers that are new or whose input changed are copied
+into the database, dead gates are swept, the new cells are placed in free
+space beside their logic with every old cell locked, and the changed nets are
+routed incrementally, repaired with new or resized cells only, and filled.
+SRAMs, lanes, pins, the power grid and the clock trunk do not move.
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+The ECO must change fewer than 3% of the top's placed cells, the bound that
+the requirements set for the lane's ECO. The count is taken as for the lane:
+cells added, removed, resized and moved against the released routed top, over
+the released top's placed cells without fill, decap and tap cells. The bound
+is set here, before the layout ECO is run. The change is a few dozen gates of
+control logic in each of the eight deframers, and every flop whose input it
+touches is a control or window-stage register of the deframer, so nothing
+calls for a wider bound.
