@@ -28,6 +28,7 @@ R11    59c732e  lane ECO   sign-off (PASS)    +0.048     0       +0.043      0  
 R12    6754986  pic_lane   release (PASS)     +0.051     0       +0.042      0         0    238,654
 R12    6754986  pic_top    release (PASS)     +0.310     0       +0.157      0         0    5,580,995
 R12    6754986  lane ECO   release (PASS)     +0.048     0       +0.043      0         0    238,654
+R14    174a74a  4 configs  sign-off (OPEN)    +0.051     0       +0.042      0         0    238,654
 R12    8443a98  top ECO    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
 R13    4d35710  pic_lane   sign-off (PASS)    +0.051     0       +0.042      0         0    238,654
 R13    4d35710  pic_top    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
@@ -47,6 +48,9 @@ run from a clean checkout; the top with the ECO lane failed only its record
 there and passed in a run of its own on the same build. R13 ran ``make
 signoff`` again from a clean checkout of commit 1caa0b7 (the same figures),
 then the sign-off with the new tests of commit 4d35710 on that build, whose
-layouts were not rebuilt because their inputs had not changed.
+layouts were not rebuilt because their inputs had not changed. R14 ran the
+four configurations of release 1.1 with the released deframer's two failing
+runs in their bench lists, on the release's layouts; its row gives the lane's
+figures (the top's were +0.310 ns and +0.157 ns, as in R08).
 
 Each run has a record of its own in this folder, titled by its run number.
