@@ -61,7 +61,19 @@
        if (centres) open_window_line(state, state.live, state.line_number - 4);
        data_beat(state, pixels, 0);
      endfunction
-@@ -495,10 +504,13 @@
+@@ -469,6 +478,11 @@
+           if (state.line_number >= 4)
+             foreach (state.last_line[i]) state.last_line[i].optional = 1;
+         end
++        if (end_marker) begin
++          state.counter[2]++;
++          mark_bad_line(state);
++          end_stripe(state, edge_number);
++        end
+         return;
+       end
+       state.live.rows[state.line_number % ROWS][8*c +: 8] = pixels;
+@@ -495,10 +509,13 @@
                             state.beat_count, 1);
      endfunction
  
@@ -76,7 +88,7 @@
        state.marked_edge = edge_number;
      endfunction
  
-@@ -512,43 +524,71 @@
+@@ -512,43 +529,75 @@
        return b.stripe && state.beat_count != BEATS - 1 ? 2 : 0;
      endfunction
  
@@ -107,10 +119,14 @@
 +    // stripe before runs stops that flush: the flush line in progress is cut,
 +    // no further flush line is processed, and the flushed stripe's end record
 +    // goes out with both flags clear, ahead of any end that waited for it.
++    // The cut line gives the records of its centre beats up to the one before
++    // its last beat, exactly; only its line mark is left open.
 +    function void stop_flush(head_state state);
 +      stripe_state s = state.flushing;
-+      if (s.beats_done > 0 && s.beats_done < BEATS)
-+        finish_centre_line(state, s, s.window_centre, s.lines - 1, s.status, s.beats_done, 1);
++      if (s.beats_done > 0 && s.beats_done < BEATS) begin
++        bit mark = s.window_centre > 0 && s.window_centre % MARK_LINES == 0;
++        finish_centre_line(state, s, s.window_centre, s.lines - 1, s.status, s.beats_done - 1, mark);
++      end
 +      s.checked = 0;
 +      begin
 +        expected_record r = end_record(state, s.end_number, 0, 0);
@@ -124,15 +140,15 @@
 +      state.flushing = null;
 +      state.flush_end_edge = edge_number;
 +      while (state.waiting_ends.size() > 0) emit_end(state, state.waiting_ends.pop_front());
-+    endfunction
-+
+     endfunction
+ 
 +    // Whether the pixel beat of this edge starts a centre line of the open
 +    // stripe
 +    function bit centre_start_now(head_state state);
 +      beat_t b = state.beat_now;
 +      return b.valid && !b.packet && b.line && !b.stripe && state.open && state.line_number + 1 >= 4;
-     endfunction
- 
++    endfunction
++
 +    // A stripe of 4 lines or more whose end comes while the flush of the
 +    // stripe before still runs gets no flush and ends as a short one, without
 +    // a framing error. A restart counts the flush's last beat as running.
@@ -166,7 +182,7 @@
      endfunction
  
      function int flush_centre(head_state state);
-@@ -565,21 +605,22 @@
+@@ -565,21 +614,22 @@
        if (s == null) return;
        index = edge_number - state.flush_edge - 1;
        if (index < 0) return;
@@ -194,7 +210,7 @@
          open_window_line(state, s, centre);
        end
        window_beat(state, s, centre, c);
-@@ -594,6 +635,7 @@
+@@ -594,6 +644,7 @@
          state.last_end_edge = edge_number;
        end
        state.flushing = null;
