@@ -220,3 +220,17 @@
        write_valid <= in_line | live_start;
        stripe_start <= opening;
        line_event <= live_start;
+--- a/rtl/pic_tile_reader.sv
++++ b/rtl/pic_tile_reader.sv
+@@ -133,7 +133,10 @@
+   assign new_address = {tile_row, tile_beat[3:1]};
+   assign new_due = now + 3'd5;
+   assign head_slack = queue_due[0] - now;
+-  assign head_late = (head_slack < 3'd2) | (head_slack > 3'd4);
++  // An entry that has a slack of 2 outside this head's slot is dropped at
++  // once. It would be late at the next slot, and waiting for it there would
++  // make the entry behind it late too, and so on for the rest of the stripe.
++  assign head_late = (head_slack < 3'd2) | (head_slack > 3'd4) | ((head_slack == 3'd2) & ~grant);
+   assign request_valid = queue_valid[0] & ~head_late;
+   assign request_address = queue_address[0];
+   assign queue_pop = queue_valid[0] & (head_late | grant);
