@@ -79,9 +79,9 @@ itself (the flush), at one beat per cycle, over the next 2,048 cycles. Lines
 that arrive in that time are stored but start no check of their own, because
 their first centre line comes only at their stripe's fifth line. Only when
 some of the next stripe's first four lines are cut short can its fifth line
-start during the flush. The flush then stops in that cycle: the centre line
-of the flush line in progress is dropped from that beat on, no later flush
-line is run, and the flushed stripe's stripe-end record has both flags clear.
+start during the flush. The flush then stops in that cycle: the flush line
+in progress ends like a cut line (below), no later flush line is run, and the
+flushed stripe's stripe-end record has both flags clear.
 The new stripe's centre lines are checked and numbered as usual.
 
 Framing errors
@@ -115,10 +115,18 @@ line gives no defect record, and its stripe-end record has the checked flag
 clear. Lines of another stripe are not counted, so a flush line and a live
 line that start in the same cycle each count only for their own stripe, and
 a stripe is checked from its first centre line whatever the stripe before
-ended with. A line of the wrong length that ends while a flush runs also
+ended with. A line error while a flush runs (a cut, a 513th beat or an end
+marker on a beat other than 511, in the cycle of the beat that makes it) also
 suppresses every flush line that starts in that cycle or later, because the
 lines after it are stored ahead of the flush's reads. Pixel beats outside an
 open stripe are ignored and are not counted.
+
+One centre line is an exception: the one processed while the bad line itself
+is live. The error is known only at the beat that makes it, so that centre
+line is checked (or not) as its line start decided, for the centre beats made
+before the error. For a 513th beat that is the whole centre line. A cut line,
+and a line that an early end marker ends, give the centre beats up to the one
+before their last beat, as below.
 
 For example, take a 6-line stripe whose lines 3 and 4 are cut after one beat
 and whose line 5 is whole, followed at once by another stripe. Line 5 and the
@@ -456,8 +464,9 @@ With live line count parity ``p``, row ``2k+1`` is ``win_south`` byte ``k``
 and row ``2k+2`` is ``win_north`` byte ``k`` when ``p`` is 0, and the other
 way round when ``p`` is 1. ``win_inside``, ``win_check``, ``win_parity`` and
 ``win_centre_start`` are constant over the beats of one line. A line whose
-``win_first`` beat comes before its beat 511 was cut short; the lane drops
-its partial centre line, whose checks are suppressed anyway. The lane makes
+``win_first`` beat comes before its beat 511 was cut short: the lane makes the
+centre beats of that line up to the one before its last beat received, and
+drops that last one. The lane makes
 the centre record of beat 511 by itself, in the cycle after beat 511, with
 the pixels right of the line read as outside.
 

@@ -74,7 +74,8 @@ by then whenever the new stripe's first four lines are whole.
 
 If some of them are cut short (each a framing error), the fifth line can
 start while the flush still runs. That line then takes the window at once and
-the flush stops: the flush line in progress is dropped like any cut line, the
+the flush stops: the flush line in progress ends like any cut line, whose
+centre beats the lane makes up to the one before its last beat sent, the
 flush lines after it are never sent, and the flushed stripe's end goes to the
 lane in the same cycle as the new line's beat 0, marked short, so that its
 stripe-end record has both flags clear. This costs the rest of the flush
@@ -103,8 +104,9 @@ Cycle      Input                   Window beat sent to the lane
 ``m+6``    B line 4, beat 1        B centre line 0, beat 1
 =========  ======================  ==================================================
 
-The lane drops the partial flush line at B's beat 0, makes A's stripe-end
-record (both flags clear) ahead of B's first centre beat, and numbers B's
+The lane makes centre beats 0 to 2 of the partial flush line and drops beat
+3 at B's beat 0, makes A's stripe-end record (both flags clear) ahead of B's
+first centre beat, and numbers B's
 centre lines from line 4 on. B's lines 4 to 11 are suppressed by the cut of
 line 3, and its records start with centre line 8 at line 12.
 
@@ -221,9 +223,19 @@ takes exactly 256 reads, which the alternate-cycle share supplies. Uploads use
 port 0 only.
 
 The lane takes its 16 reference bits 3 cycles after the window beat. That
-leaves room for the worst case of the request queue (two requests in
-consecutive cycles at a line start, each waiting for the head's slot) and is
-absorbed by a 4-entry queue in the lane, since the comparator works at L4.
+leaves room for two requests in consecutive cycles at a line start, each
+waiting for the head's slot, and is absorbed by a 4-entry queue in the lane,
+since the comparator works at L4. Whole lines never ask for more: beat 511
+makes no request, so the requests around a line start come at beats 510, 0
+and 1. A cut line or a stopped flush can bring three requests in three
+consecutive cycles (its last beat, then beats 0 and 1 of the next line). The
+third cannot then be met, and the reader drops it as soon as that is certain,
+that is at a slack of 2 cycles outside its head's slot, rather than at the
+slot, so that the entry behind it is not held up in turn. Only that word is
+lost, and it serves beats of a line that the cut suppresses. In release 1.1
+the reader kept such an entry to its slot, and each later entry then met its
+slot one cycle late, so the head got no tile word for the rest of the stripe
+(design review F1).
 
 Records
 ~~~~~~~
@@ -673,8 +685,11 @@ stripe and kept the earlier stripe's settings. And the suppression counted
 flush lines and the next stripe's lines together, two in a cycle when they
 started together, so a flush line could be checked with stale beats in its
 window. The testbench runs ``hidden_start`` and ``suppression_end`` show them.
-Both are fixed as a functional ECO of the top, on its released database. The
-lane and its layout are not touched.
+The review of the fix found a third fault, in the tile reader: a burst of
+three tile requests after a cut line or a stopped flush left a head without
+tile words for the rest of its stripe (design review F1). All three are fixed
+as a functional ECO of the top, on its released database. The lane and its
+layout are not touched.
 
 Function
 ~~~~~~~~
@@ -700,7 +715,9 @@ flush runs stops the timer, takes the window beat of its cycle, and sends the
 flushed stripe's end pulse in that cycle, marked short. The queue of waiting
 short-stripe ends treats that pulse as it treats the flush's own end. Both
 deframers of a head change, since the copy in channel S drives the odd-line
-SRAM's reads from the same flush state.
+SRAM's reads from the same flush state. In each tile reader one term is added
+to the late test of the request queue's head, as described under Reference
+tile.
 
 Layout ECO
 ~~~~~~~~~~
@@ -721,6 +738,6 @@ the requirements set for the lane's ECO. The count is taken as for the lane:
 cells added, removed, resized and moved against the released routed top, over
 the released top's placed cells without fill, decap and tap cells. The bound
 is set here, before the layout ECO is run. The change is a few dozen gates of
-control logic in each of the eight deframers, and every flop whose input it
-touches is a control or window-stage register of the deframer, so nothing
-calls for a wider bound.
+control logic in each of the eight deframers and a gate or two in each of the
+four tile readers, and every flop whose input it touches is a control or
+window-stage register of those units, so nothing calls for a wider bound.
