@@ -1,4 +1,4 @@
-# Netlist of a layout for the equivalence check, without scan outputs or cells that have no logic
+# Netlist of a layout, or of synthesis, for the equivalence check, without scan outputs or cells that have no logic
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -6,7 +6,12 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_def $::env(LAYOUT_DEF)
+if {[info exists ::env(LAYOUT_DEF)]} {
+    read_def $::env(LAYOUT_DEF)
+} else {
+    read_verilog $::env(SOURCE_NETLIST)
+    link_design $design
+}
 
 # The scan outputs are wired only in the layout, so the RTL can't be compared on them
 set block [ord::get_db_block]
