@@ -22,6 +22,10 @@ timing_reports = $$(stage=$$(basename $(1) .def); folder=$$(dirname $(1))/report
 	if [ $$stage = final ]; then echo "$$folder/final_*_setup.txt $$folder/final_*_hold.txt"; \
 	else echo "$$folder/$${stage}_setup.txt $$folder/$${stage}_hold.txt"; fi)
 
+# The deframer fix's layout stays out of CI, which proves the fix's synthesized netlist against its RTL; make signoff
+# builds the layout and proves the routed netlist. With CI_FIX_PROOF=layout CI builds and proves the layout too.
+CI_FIX_PROOF ?= synthesis
+
 .PHONY: ci ci-function ci-early ci-floorplan ci-layout ci-layout-eco signoff
 
 include tools/equivalence/rules.mk
@@ -33,7 +37,8 @@ ci:
 	mkdir -p $(CI_DIR)
 	$(MAKE) -k ci-function eco-function; function=$$?; \
 	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing; \
-	$(MAKE) -k ci-early ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks flat-timing || exit 1; \
+	$(MAKE) -k ci-early ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks flat-timing \
+		fix-equivalence FIX_PROOF=$(CI_FIX_PROOF) || exit 1; \
 	exit $$function
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
@@ -72,16 +77,17 @@ ci-layout-eco:
 		$(PINNED) $(OPENROAD) scripts/check_layout.tcl > $(CI_DIR)/layout_pic_lane_eco.log 2>&1; status=$$?; \
 	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CI_DIR)/layout_pic_lane_eco.log; exit $$status
 
-# Whole sign-off: every level rebuilt to GDS, the ECO of the lane and the top with it included, the command on each
-# configuration, lane first, then the project's own checks. Every step runs, and the target fails if any did.
-SIGNOFF_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco
+# Whole sign-off: every level rebuilt to GDS, the ECO of the lane, the top with it and the top's deframer fix included,
+# the command on each configuration, lane first, then the project's own checks. Every step runs, and the target fails
+# if any did.
+SIGNOFF_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco pic_top_fix
 
 signoff:
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing eco-top-gds; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing eco-top-gds fix-top; \
 	status=$$?; \
 	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
 		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	$(MAKE) -k ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks eco-clocks flat-timing \
-		eco-top scan-shift reset-x eco-sims || status=1; \
+		eco-top scan-shift reset-x eco-sims fix-checks fix-equivalence fix-sims || status=1; \
 	exit $$status
