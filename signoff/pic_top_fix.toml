@@ -1,0 +1,91 @@
+# Top level after the deframer fix, a functional ECO on the signed-off top with the isolated-pixel lane
+include = "signoff/pic_top.limits.toml"
+design = "designs/pic_top_fix.json"
+
+[files]
+synth = "build/fix/pic_top/synth.v"
+def = "build/fix/pic_top/final.def"
+gds = "build/fix/pic_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pic_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pic_top.shift.sdc"]
+
+# SRAMs
+# The LEF is the flow's run-time copy, which gives every input pin a gate area so that antenna repair sees the nets
+# into the macro. Timing takes the kit's typical Liberty as shipped, slew limit included.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pic_top/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pic_top/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# Lane partition, read through the views of its ECO layout
+[[macro]]
+name = "pic_lane"
+lef = "build/eco/pic_lane/views/pic_lane.lef"
+gds = "build/eco/pic_lane/final.gds"
+lib = { ss_100C_1v60 = "build/eco/pic_lane/views/pic_lane_ss_100C_1v60.lib", tt_025C_1v80 = "build/eco/pic_lane/views/pic_lane_tt_025C_1v80.lib", ff_n40C_1v95 = "build/eco/pic_lane/views/pic_lane_ff_n40C_1v95.lib" }
+
+# Scan flops and chains are put in by the layout, at the top and in each lane
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# The SRAM Liberty limits address and mask pins to a 0.04 ns slew, which no kit cell meets at ss even from a large
+# inverter right at the pin. The SDC's max transition holds these pins instead.
+[[timing.macro_pin]]
+name = ["*.memory/addr0", "*.memory/addr1", "*.memory/wmask0"]
+reason = "the 0.04 ns limit of the SRAM address and mask pins lies below what any sky130hd driver gives at ss; each pin has its own inv_8 placed beside it (0.31 ns worst at ss), and the SDC's 1.5 ns transition limit holds them"
+
+# Supply feeds
+# The block is fed at its core ring, met5 on the north and south sides and met4 on the east and west sides. The
+# points lie 400 um apart along the long sides and at thirds of the short ones.
+[power.sources]
+VPWR = [
+    ["met5", 200.0, 1236.66], ["met5", 600.0, 1236.66], ["met5", 1000.0, 1236.66], ["met5", 1400.0, 1236.66],
+    ["met5", 1800.0, 1236.66], ["met5", 2200.0, 1236.66], ["met5", 2600.0, 1236.66], ["met5", 3000.0, 1236.66],
+    ["met5", 3400.0, 1236.66], ["met5", 3800.0, 1236.66], ["met5", 4200.0, 1236.66],
+    ["met5", 200.0, 28.14], ["met5", 600.0, 28.14], ["met5", 1000.0, 28.14], ["met5", 1400.0, 28.14],
+    ["met5", 1800.0, 28.14], ["met5", 2200.0, 28.14], ["met5", 2600.0, 28.14], ["met5", 3000.0, 28.14],
+    ["met5", 3400.0, 28.14], ["met5", 3800.0, 28.14], ["met5", 4200.0, 28.14],
+    ["met4", 4403.94, 314.0], ["met4", 4403.94, 628.0], ["met4", 4403.94, 942.0],
+    ["met4", 15.74, 314.0], ["met4", 15.74, 628.0], ["met4", 15.74, 942.0],
+]
+VGND = [
+    ["met5", 200.0, 1243.36], ["met5", 600.0, 1243.36], ["met5", 1000.0, 1243.36], ["met5", 1400.0, 1243.36],
+    ["met5", 1800.0, 1243.36], ["met5", 2200.0, 1243.36], ["met5", 2600.0, 1243.36], ["met5", 3000.0, 1243.36],
+    ["met5", 3400.0, 1243.36], ["met5", 3800.0, 1243.36], ["met5", 4200.0, 1243.36],
+    ["met5", 200.0, 21.44], ["met5", 600.0, 21.44], ["met5", 1000.0, 21.44], ["met5", 1400.0, 21.44],
+    ["met5", 1800.0, 21.44], ["met5", 2200.0, 21.44], ["met5", 2600.0, 21.44], ["met5", 3000.0, 21.44],
+    ["met5", 3400.0, 21.44], ["met5", 3800.0, 21.44], ["met5", 4200.0, 21.44],
+    ["met4", 4410.64, 314.0], ["met4", 4410.64, 628.0], ["met4", 4410.64, 942.0],
+    ["met4", 9.04, 314.0], ["met4", 9.04, 628.0], ["met4", 9.04, 942.0],
+]
+
+# The fix starts from the top as signed off with the isolated-pixel lane, and its outline, pins and their order stay
+# as they were frozen
+[frozen]
+start = "build/pic_top/final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Changed instances: added, removed, resized and moved cells against the frozen top, as a share of the frozen top's
+# placed cells (fill, decap and tap cells aside), which are the fix's less what it added and plus what it removed
+[[goal]]
+figure = "eco_changed_instances"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3.0
