@@ -11,10 +11,11 @@ LAYOUT = laypnr
 PICTURE = openroad
 LAYOUT_HOOK = tools/layout_hook.tcl
 
-# $(1) level, $(2) netlist; MACRO_LIBS, MACRO_LEFS, BLACKBOXES and RTL come from the caller
+# $(1) level, $(2) netlist, $(3) script if not tools/synth.tcl; MACRO_LIBS, MACRO_LEFS, BLACKBOXES and RTL come from the
+# caller
 synthesize = mkdir -p build/$(1)/logs && \
 	{ DESIGN=$(1) NETLIST=$(2) THREADS=$(THREADS) TMPDIR=/tmp $(PINNED) $(SYNTHESIS) \
-	--run-record build/$(1)/logs/synth.json tools/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
+	--run-record build/$(1)/logs/synth.json $(or $(3),tools/synth.tcl) > build/$(1)/logs/synth.log 2>&1 \
 	|| { tail -30 build/$(1)/logs/synth.log; exit 1; }; } && \
 	grep -E 'FLOW-040|^(cells|registers|area|worst slack|total negative slack) ' build/$(1)/logs/synth.log
 
