@@ -46,20 +46,24 @@ $(FIX_TOP)/synth.v: $(FIX_SRC)/patched tools/synth.tcl flow/settings.tcl constra
 		MACRO_LEFS="$(LANE)/views/pic_lane.lef $(SRAM_LEFS)" BLACKBOXES=pic_lane && \
 		$(call synthesize,pic_top,$(TOP)/synth.v))
 
-# The fix in the form that guides the patch, patched in a copy of its own and synthesized the same way in
-# build/fix/layout
+# The fix in the form that guides the patch, patched in a copy of its own and synthesized in build/fix/layout for a
+# period of 6.0 ns rather than the top's 9.09, so that the patch's new logic comes as fast adders and short trees. At
+# the top's period the stopped flush's sums were ripple adders that missed by 2.2 ns at global route, and the layout
+# closed by 0.015 ns with 716 instances changed, against 0.171 ns and 596 at 6.0 ns.
+FIX_GUIDE_PERIOD := 6.0
 $(FIX_FORM)/src/patched: $(FIX_SRC)/patched eco/fix/layout.patch FORCE
 	$(call hashed,fix/layout,src,rm -rf $(FIX_FORM)/src && mkdir -p $(FIX_FORM)/src && \
 		cp -r $(FIX_SRC)/rtl $(FIX_FORM)/src/ && patch -s -p1 -d $(FIX_FORM)/src < eco/fix/layout.patch && \
 		sha256sum $(filter-out FORCE,$^) > $@)
 
-$(FIX_FORM)/pic_top/synth.v: $(FIX_FORM)/src/patched tools/synth.tcl flow/settings.tcl constraints/pic_top.func.sdc \
-		constraints/pic_clock.sdc $(ECO_LANE_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS) FORCE | fix-links
+$(FIX_FORM)/pic_top/synth.v: $(FIX_FORM)/src/patched tools/synth.tcl tools/synth_guide.tcl fix.mk flow/settings.tcl \
+		constraints/pic_top.func.sdc constraints/pic_clock.sdc $(ECO_LANE_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS) FORCE \
+		| fix-links
 	$(call hashed,fix/layout/pic_top,synth,cd $(FIX_FORM) && \
 		export RTL="$$(ls $(CURDIR)/$(FIX_FORM)/src/rtl/*.sv)" \
 		MACRO_LIBS="$(LANE)/views/pic_lane_ss_100C_1v60.lib $(SRAM_LIBS)" \
-		MACRO_LEFS="$(LANE)/views/pic_lane.lef $(SRAM_LEFS)" BLACKBOXES=pic_lane && \
-		$(call synthesize,pic_top,$(TOP)/synth.v))
+		MACRO_LEFS="$(LANE)/views/pic_lane.lef $(SRAM_LEFS)" BLACKBOXES=pic_lane GUIDE_PERIOD=$(FIX_GUIDE_PERIOD) && \
+		$(call synthesize,pic_top,$(TOP)/synth.v,tools/synth_guide.tcl))
 
 # Functional patch: the update of a copy of the frozen database to the netlist of the guiding form, cut down to what
 # the function needs, and checked by simulation against the fixed RTL's netlist

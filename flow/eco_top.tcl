@@ -79,6 +79,20 @@ global_route -start_incremental
 
 # Functional patch. The names are the database's, with their escapes, so each line is split at spaces. New flops come
 # as their scan twins, as every flop of the top.
+# Old cells that the patch leaves without a function are freed: disconnected, but kept where they stand until the new
+# cells are placed, since a new cell of the same master may take one over
+proc free_cell {inst} {
+    global freed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $iterm disconnect
+        }
+    }
+    lappend freed $inst
+}
+
+set freed {}
 set added {}
 set removed 0
 set clocked {}
@@ -122,7 +136,7 @@ while {[gets $patch line] >= 0} {
                     lappend loosened [[$iterm getNet] getName]
                 }
             }
-            odb::dbInst_destroy $inst
+            free_cell $inst
             incr removed
         }
         default {
@@ -133,8 +147,8 @@ while {[gets $patch line] >= 0} {
 close $patch
 global_connect
 
-# Combinational cells that the patch left without loads go, with the cells that served only them. An antenna diode
-# is no load, and goes with its net.
+# Combinational cells that the patch left without loads are freed, with the cells that served only them. An antenna
+# diode is no load, and goes with its net.
 proc is_diode {iterm} {
     global antenna_diode
     expr {[[[$iterm getInst] getMaster] getName] eq $antenna_diode}
@@ -178,7 +192,7 @@ proc sweep {net} {
             lappend inputs [$iterm getNet]
         }
     }
-    odb::dbInst_destroy $driver
+    free_cell $driver
     incr swept
     foreach input $inputs {
         incr swept [sweep $input]
@@ -193,17 +207,19 @@ foreach name [lsort -unique $loosened] {
         incr swept [sweep $net]
     }
 }
-puts "ECO patch: [llength $added] cells added, $removed removed, $swept more swept"
+puts "ECO patch: [llength $added] cells added, $removed old ones freed, $swept more freed by the sweep"
 
 # New cells start at the mean of the placed cells that they share nets with, which a few rounds spread along chains
-# of new cells; clock, supply and wide nets don't count
-proc neighbour_location {inst} {
+# of new cells. Clock and supply nets don't count, nor nets of over ten pins unless a cell has no other: the select
+# of a stopped flush, which reaches 24 multiplexers, pulled each of them away from its own adder and flop.
+proc neighbour_location {inst {fanout 10}} {
     set sum_x 0
     set sum_y 0
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 40} {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
+                [llength [$net getITerms]] > $fanout} {
             continue
         }
         foreach other [$net getITerms] {
@@ -217,7 +233,7 @@ proc neighbour_location {inst} {
         }
     }
     if {$count == 0} {
-        return {}
+        return [expr {$fanout < 40 ? [neighbour_location $inst 40] : {}}]
     }
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
@@ -239,6 +255,102 @@ foreach inst $added {
         error "[$inst getName] has no placed neighbour"
     }
 }
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $added {
+        $inst setLocation {*}[neighbour_location $inst]
+    }
+}
+
+# New tie cells of one kind within reach of each other share one
+set tie_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set ties {}
+set shared {}
+foreach inst $added {
+    if {[[$inst getMaster] getName] ne $tie_cell} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    set pin [[$output getMTerm] getName]
+    lassign [$inst getLocation] x y
+    set host ""
+    foreach tie $ties {
+        lassign [$tie getLocation] tx ty
+        if {[[$tie findITerm $pin] getNet] ne "NULL" && abs($x - $tx) + abs($y - $ty) <= $tie_reach} {
+            set host $tie
+            break
+        }
+    }
+    if {$host eq ""} {
+        lappend ties $inst
+        continue
+    }
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect [[$host findITerm $pin] getNet]
+        }
+    }
+    dict set shared $inst 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+set added [lmap inst $added {expr {[dict exists $shared $inst] ? [continue] : $inst}}]
+puts "ECO ties: [dict size $shared] new tie cells share another's"
+
+# A freed old cell takes over the connections of the nearest new cell of its master, within reach of where that one
+# would stand, and the new cell goes. The old cell keeps its place and size, so it counts as no change; the freed
+# cells that find no new one are removed.
+set recycle_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set pairs {}
+foreach old $freed {
+    set master [$old getMaster]
+    lassign [$old getLocation] ox oy
+    foreach inst $added {
+        if {[$inst getMaster] ne $master} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance <= $recycle_reach} {
+            lappend pairs [list $distance $old $inst]
+        }
+    }
+}
+set taken {}
+set recycled 0
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance old inst
+    if {[dict exists $taken $old] || [dict exists $taken $inst]} {
+        continue
+    }
+    dict set taken $old 1
+    dict set taken $inst 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            set pin [[$iterm getMTerm] getName]
+            $iterm disconnect
+            [$old findITerm $pin] connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr recycled
+}
+set added [lmap inst $added {expr {[dict exists $taken $inst] ? [continue] : $inst}}]
+set gone 0
+foreach old $freed {
+    if {![dict exists $taken $old]} {
+        odb::dbInst_destroy $old
+        incr gone
+    }
+}
+puts "ECO recycling: $recycled freed cells take new ones over, $gone removed"
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $added {
         $inst setLocation {*}[neighbour_location $inst]
@@ -392,10 +504,11 @@ if {[dict size $held]} {
     set_false_path -to [dict values $held]
 }
 
-# New cells are sized before any buffer goes in, which halved the buffers. The margins are the ECO's own: 0.05 ns of
-# setup closed its paths in the extraction after routing, where 0.10 ns took 20 more cells, and 0.10 ns of hold is
-# enough for the deframers' internal paths (the top's 0.20 ns is for the rasterizer inputs, which the ECO leaves).
-set eco_setup_margin 0.05
+# New cells are sized before any buffer goes in, which halved the buffers. The margins are the ECO's own. Setup aims at
+# no margin here, because sizing on the extraction after routing takes up what the estimates miss, for no cells; a
+# margin of 0.05 ns here took 90 more. Hold keeps 0.10 ns, enough for the deframers' internal paths (the top's 0.20 ns
+# is for the rasterizer inputs, which the ECO leaves).
+set eco_setup_margin 0.0
 set eco_hold_margin 0.10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_gate_cloning
@@ -431,6 +544,25 @@ foreach net [$block getNets] {
 puts "ECO wires cleared: $cleared"
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
     -verbose 1
+
+# Sizing of new cells on the slow corner's extraction, where the paths that the ECO reaches miss 0.05 ns, and their
+# nets routed again
+set routed_margin 0.05
+extract_parasitics -ext_model_file [dict get $extraction_rules $slow_corner]
+write_spef $build/8_droute_$slow_corner.spef
+read_spef $build/8_droute_$slow_corner.spef
+puts "ECO routed timing: setup WNS [format %.3f [worst_slack -max -scene $slow_corner]] ns at $slow_corner"
+if {[worst_slack -max -scene $slow_corner] < $routed_margin} {
+    global_route -start_incremental
+    lock_frozen
+    repair_timing -setup -setup_margin $routed_margin -sequence size
+    detailed_placement
+    unlock_frozen
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
+        -verbose 1
+}
+
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
