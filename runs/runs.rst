@@ -33,6 +33,7 @@ R13    4d35710  pic_lane   sign-off (PASS)    +0.051     0       +0.042      0  
 R13    4d35710  pic_top    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
 R13    4d35710  lane ECO   sign-off (PASS)    +0.048     0       +0.043      0         0    238,654
 R13    4d35710  top ECO    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
+R16    8ada679  top fix    sign-off (PASS)    +0.274     0       +0.151      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -47,6 +48,8 @@ run from a clean checkout; the top with the ECO lane failed only its record
 there and passed in a run of its own on the same build. R13 ran ``make
 signoff`` again from a clean checkout of commit 1caa0b7 (the same figures),
 then the sign-off with the new tests of commit 4d35710 on that build, whose
-layouts were not rebuilt because their inputs had not changed.
+layouts were not rebuilt because their inputs had not changed. R16 is the
+deframer fix, a functional ECO of the top with the isolated-pixel lane; its
+routing is incremental, so it has no overflow figure of its own.
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -54,6 +54,7 @@ freeze). Release 1.0 is recorded in run R12.
 | Coverage | 90% lines and branches | 100% / 100% at both levels | R12 | 100% / 100% (lane) | R12 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 28 and 19; every survivor proved equivalent but top 8 and 22 | R13 | lane 28 and 19, top 28 and 19 | R13 |
 | ECO changed instances | under 3% of the lane's | | | 255 of 16,775 (1.52%) | R11 |
+| Deframer fix changed instances | under 3% of the top's | | | 594 of 22,263 (2.67%) | R16 |
 | ECO abstract | outline, pins and abstract kept | | | size, pins and obstructions kept; antenna areas differ on 5 pins; arcs move by up to +0.332 ns at ss | R11 |
 
 Open:
@@ -62,14 +63,15 @@ Open:
 * A stripe whose first four lines are cut short can start its centre lines
   while the earlier stripe's flush runs; its later records then carry a
   centre line one too high. The testbench run `hidden_start` shows it (41
-  failures) and is kept out of the sign-off's runs; the deframer is not
-  fixed (listed in `signoff/pending`; specification, Stripes and the flush).
+  failures) and is kept out of the released top's sign-off runs (listed in
+  `signoff/pending`; specification, Stripes and the flush). The deframer fix,
+  an ECO of the top (`pic_top_fix`, run R16), passes it.
 * When a stripe's last lines are cut and the next stripe follows at once,
   the suppression after the cut runs out one line early, and the flush's
   last centre line is checked with stale beats in its window. The testbench
   run `suppression_end` shows it (8 failures) and is kept out of the
-  sign-off's runs; the deframer is not fixed (listed in `signoff/pending`;
-  specification, Stripes and the flush).
+  released top's sign-off runs (listed in `signoff/pending`; specification,
+  Stripes and the flush). The deframer fix passes it too (run R16).
 * Two of the top's surviving mutants (top 8 and 22, in the lanes'
   line-mark and first-beat logic) have neither a test nor a whole proof.
   Their proofs are split into links: for top 8 every link passes but the
@@ -97,9 +99,10 @@ included, against its RTL.
 | `make flat-timing` | flat timing across both levels with each lane copy's parasitics, the lane's port budgets and the coupling between the levels |
 | `make scan-shift reset-x` | scan shift through every chain; four-state and random-start reset simulation |
 | `make eco-lane eco-top eco-sims` | the ECO on the frozen lane, the top with it, and scan shift and reset on the ECO netlist |
+| `make fix-top fix-checks fix-equivalence fix-sims` | the deframer fix as an ECO of the top with the ECO lane, its timing, clock, floorplan, layout and flat timing checks, its proof against the fixed RTL, and scan shift and reset on its netlist |
 | `make mutant-proofs eco-mutant-proofs` | proofs that the surviving mutants which no test reaches change no output, and their looser forms that must fail, on the RTL and on the ECO's copy; `make mutant-proofs-open` runs the undecided ones |
-| `make views` | hand-off views in `build/views/` and, after the ECO, `build/views/eco/`: GDS, LEF, Liberty, netlist, SPEF, SDC, flat timing |
-| `make signoff` | every level rebuilt to GDS, the ECO included, the sign-off command on each configuration, and the project's own checks |
+| `make views` | hand-off views in `build/views/`, after the ECO in `build/views/eco/` and after the deframer fix in `build/views/fix/`: GDS, LEF, Liberty, netlist, SPEF, SDC, flat timing |
+| `make signoff` | every level rebuilt to GDS, the ECO and the deframer fix included, the sign-off command on each configuration, and the project's own checks |
 
 `build/` is a working folder and is never committed. Runs are pinned to four
 threads (`CPUS=0-3` by default).
