@@ -35,15 +35,17 @@ nets have a twin in the frozen top. That alone is 7.7% of the top's 22,263
 placed cells, against the specification's 3%.
 
 The update of a copy of the frozen database keeps every cell whose net still
-serves and mends the rest at the points where the function changed::
-
-   [INFO ECO-0020] Of 13531 inputs of registers, blocks and output ports 62 get another signal.
-     190 gates of the new netlist come, 2 signals are mended by a few gates, 377 inputs of gates move.
-
+serves and mends the rest at the points where the function changed: 62
+register inputs get another signal, 190 gates come and 377 gate inputs move.
 It also takes every scan flop back to a plain flop and drops the scan
 enable's tree and the scan-out buffers, so ``flow/eco_connections.py`` keeps
 only new cells, moved pins and the removal of cells whose nets new cells
-drive. That patch (285 cells) missed setup by 3.9 ns after routing::
+drive::
+
+   cells added: 285 (16 registers)
+   inputs compared with the new netlist: 13225, different: 0
+
+That patch missed setup by 3.9 ns after routing::
 
    -3.924 head[1].deframer.ends_before[11]/D from head[1].deframer.line_index[1]/Q
    -3.595 head[1].deframer.ends_before[8]/D  from head[1].deframer.line_index[1]/Q
@@ -84,7 +86,7 @@ Layout ECO                                                   Setup WNS   Changed
 cone copy of the fixed RTL's netlist (not laid out)          n/a         over 1,705  over 7.7%
 update to the fixed RTL's netlist, repair at global route    -3.924 ns   n/a         n/a
 guiding form at 9.09 ns, repair on every endpoint            -0.379 ns   970         4.36%
-the same, repair held to the reached endpoints               +0.043 ns   843         3.79%
+the same, repair held to reached endpoints, sizing first     +0.043 ns   843         3.79%
 guiding form at 9.09 ns with the final script                +0.015 ns   716         3.22%
 guiding form at 6.0 ns with the final script                 +0.170 ns   596         2.68%
 ===========================================================  ==========  ==========  ============
@@ -94,8 +96,8 @@ and margins moved the count by up to 90 cells either way from one try to the
 next with the same patch, so each was kept only where its cause was seen in
 the paths. A clock stage a balance step later for the 16 new flops gave
 their paths 0.31 ns more, yet left misses of up to 0.22 ns on them and their
-neighbours, and was dropped. A repair on extracted wires after routing added 430 cells and did
-not close, and was dropped too.
+neighbours, and was dropped. A repair on extracted wires after routing, with
+buffers, added 430 cells and did not close, and was dropped too.
 
 Results
 -------
@@ -110,7 +112,6 @@ command::
    ECO routed timing: setup WNS 0.171 ns at ss_100C_1v60
    Final timing func ss_100C_1v60: setup WNS 0.170 ns TNS 0.000 ns, hold WNS 0.591 ns TNS 0.000 ns
    Final timing func ff_n40C_1v95: setup WNS 3.037 ns TNS 0.000 ns, hold WNS 0.130 ns TNS 0.000 ns
-   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 15
 
 =====================================  ==================  ==================
 Figure                                 Top with ECO lane   Fixed top
@@ -155,12 +156,12 @@ byte as on six.
 Our own checks of the fixed top all passed: timing by mode at ss and ff, the
 clock check at every corner, the SRAM pin slews, flat timing with the ECO
 lane in all four placements (four sessions), the floorplan check (the top's
-utilization open, as listed) and the layout check, eqcheck of the routed and
-of the synthesized netlist against the fixed RTL (a proof of the frozen top's
-netlist against the fixed RTL ends NOT-EQUIVALENT), scan shift through all 24
-chains, and the reset simulation (12 runs, one signature). The patch check
-fails on a patch that leaves two drivers on a net or a port without its
-driver, and on the frozen RTL's netlist as the reference.
+utilization open, as listed) and the layout check, the equivalence proof of
+the routed and of the synthesized netlist against the fixed RTL (the same
+proof of the frozen top's netlist fails), scan shift through all 24 chains,
+and the reset simulation (12 runs, one signature). The patch check fails
+on a patch that leaves two drivers on a net or a port without its driver,
+and on the frozen RTL's netlist as the reference.
 
 Not run or open
 ---------------
