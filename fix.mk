@@ -51,6 +51,7 @@ $(FIX_TOP)/synth.v: $(FIX_SRC)/patched tools/synth.tcl flow/settings.tcl constra
 # the top's period the stopped flush's sums were ripple adders that missed by 2.2 ns at global route, and the layout
 # closed by 0.015 ns with 716 instances changed, against 0.171 ns and 596 at 6.0 ns.
 FIX_GUIDE_PERIOD := 6.0
+
 $(FIX_FORM)/src/patched: $(FIX_SRC)/patched eco/fix/layout.patch FORCE
 	$(call hashed,fix/layout,src,rm -rf $(FIX_FORM)/src && mkdir -p $(FIX_FORM)/src && \
 		cp -r $(FIX_SRC)/rtl $(FIX_FORM)/src/ && patch -s -p1 -d $(FIX_FORM)/src < eco/fix/layout.patch && \
@@ -97,11 +98,9 @@ $(FIX_TOP)/final.gds: $(FIX_TOP)/final.def flow/gds.py $(ECO_LANE)/final.gds $(F
 		"$(CELL_LEFS) $(ECO_LANE)/views/pic_lane.lef $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS) $(ECO_LANE)/final.gds" 1 \
 		> $(FIX_TOP)/logs/gds.log)
 
-.PHONY: fix-top fix-top-gds fix-timing fix-clocks fix-sram-pins fix-flat-timing fix-floorplan fix-layout fix-sims \
-	fix-checks
+.PHONY: fix-top fix-timing fix-clocks fix-sram-pins fix-flat-timing fix-floorplan fix-layout fix-sims fix-checks
 
 fix-top: $(FIX_TOP)/final.gds
-fix-top-gds: $(FIX_TOP)/final.gds
 
 # Timing and clock checks of the fixed top by mode and corner, with the ECO lane's views, as for the frozen top
 define fix_checks
