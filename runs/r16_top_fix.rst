@@ -31,7 +31,7 @@ Patch size and its cause
 The lane's patch script (``flow/eco_patch.py``) serves the top poorly. It
 found 411 register inputs changed and copied 1,705 cells, because synthesis
 rebuilds the deframers' logic around the changed signals and few of the new
-nets have a twin in the frozen top. That alone is 7.7% of the top's 22,263
+nets have a twin in the frozen top. That alone is 7.7% of the top's 22,250
 placed cells, against the specification's 3%.
 
 The update of a copy of the frozen database keeps every cell whose net still
@@ -130,7 +130,8 @@ The worst setup path of the fixed top is a new one, into a flush suppression
 count (``head[2].deframer.flush_suppress[2]``, +0.17 ns). The whole sign-off,
 ``signoff run signoff/pic_top_fix.toml -j 6 --out build/so_fix --record``,
 passes and wrote the configuration's rows of ``runs/signoff.csv``; its frozen
-check gives the count against the frozen top's 22,263 placed cells::
+check gives the count (559 cells added, 35 removed, none resized or moved)
+against the frozen top's 22,250 placed cells::
 
    PASS  frozen       3 of 3 items passed, 136 s
    PASS  lvs          12 of 12 items passed, 491 s

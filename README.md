@@ -54,7 +54,7 @@ freeze). Release 1.0 is recorded in run R12.
 | Coverage | 90% lines and branches | 100% / 100% at both levels | R12 | 100% / 100% (lane) | R12 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 28 and 19; every survivor proved equivalent but top 8 and 22 | R13 | lane 28 and 19, top 28 and 19 | R13 |
 | ECO changed instances | under 3% of the lane's | | | 255 of 16,775 (1.52%) | R11 |
-| Deframer fix changed instances | under 3% of the top's | | | 594 of 22,263 (2.67%) | R16 |
+| Deframer fix changed instances | under 3% of the top's | | | 594 of 22,250 (2.67%) | R16 |
 | ECO abstract | outline, pins and abstract kept | | | size, pins and obstructions kept; antenna areas differ on 5 pins; arcs move by up to +0.332 ns at ss | R11 |
 
 Open:
