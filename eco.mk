@@ -2,15 +2,13 @@
 #
 # The frozen sources and scripts stay as they are, so that the rules above still rebuild the frozen layouts. The
 # ECO's changes to the RTL, the model and the testbench are patches in eco/, applied to a copy in build/eco/src,
-# which the ECO's sign-off configurations name.
+# which the top with the ECO lane names. The deframer fix's copy builds on it (fix.mk).
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_CHECKS ?= lock,design,bench,coverage,mutants
-ECO_LEVELS := pic_lane pic_top
 
-.PHONY: eco-src eco-function $(foreach level,$(ECO_LEVELS),eco-function-$(level))
+.PHONY: eco-src eco-function eco-function-pic_top
 
 # Patched copy of the sources
 eco-src: $(ECO_SRC)/patched
@@ -20,11 +18,14 @@ $(ECO_SRC)/patched: $(RTL) $(wildcard model/*.sv tb/*.sv tb/*/*.sv tb/*/*.v) $(E
 		for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done && \
 		sha256sum $(filter-out FORCE,$^) > $@)
 
-# Sign-off command on the patched sources
-eco-function: $(foreach level,$(ECO_LEVELS),eco-function-$(level))
+# Sign-off command on the patched sources. The top with the ECO lane keeps the released top, whose two failing runs
+# leave coverage and mutants unmeasured, so it runs the source checks alone. The lane's configuration reads the
+# deframer fix's copy, since the lane now ships in the fixed top, and runs with the fix's (fix.mk).
+eco-function: eco-function-pic_top
 
-$(foreach level,$(ECO_LEVELS),eco-function-$(level)): eco-function-%: $(ECO_SRC)/patched
-	$(PINNED) $(SIGNOFF) run signoff/$*_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out $(ECO)/signoff_function/$*
+eco-function-pic_top: $(ECO_SRC)/patched
+	$(PINNED) $(SIGNOFF) run signoff/pic_top_eco.toml -j $(SIGNOFF_CORES) --only $(RELEASED_CHECKS) \
+		--out $(ECO)/signoff_function/pic_top
 
 # Layout of the ECO. The frozen stage scripts run unchanged in build/eco, which links the project's scripts and
 # constraints and calls itself build, so that their build/pic_lane is the ECO's own. ECO_FROZEN names the frozen

@@ -8,7 +8,7 @@ FIX := build/fix
 FIX_SRC := $(FIX)/src
 FIX_PATCHES := $(wildcard eco/fix/model.patch eco/fix/rtl.patch eco/fix/tb.patch)
 
-.PHONY: fix-src
+.PHONY: fix-src fix-function fix-function-pic_lane_eco fix-function-pic_top_fix
 fix-src: $(FIX_SRC)/patched
 
 $(FIX_SRC)/patched: $(ECO_SRC)/patched $(FIX_PATCHES) FORCE
@@ -16,6 +16,13 @@ $(FIX_SRC)/patched: $(ECO_SRC)/patched $(FIX_PATCHES) FORCE
 		cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(FIX_SRC)/ && \
 		for patch in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_SRC) < $$patch || exit 1; done && \
 		sha256sum $(filter-out FORCE,$^) > $@)
+
+# Sign-off command on the fixed sources: the top after the fix, and the ECO lane, which is tested in place by the
+# same testbench
+fix-function: fix-function-pic_lane_eco fix-function-pic_top_fix
+
+fix-function-pic_lane_eco fix-function-pic_top_fix: fix-function-%: $(FIX_SRC)/patched
+	$(PINNED) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(FIX)/signoff_function/$*
 
 # Layout of the fix, on the top as signed off with the isolated-pixel lane. The frozen stage scripts run in
 # build/fix, which links the project's scripts and constraints and calls itself build, as build/eco does: there

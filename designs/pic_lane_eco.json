@@ -1,14 +1,14 @@
 {
   "top": "pic_lane",
   "files": [
-    "build/eco/src/rtl/pic_clock_gate.sv",
-    "build/eco/src/rtl/pic_comparator.sv",
-    "build/eco/src/rtl/pic_encoder.sv",
-    "build/eco/src/rtl/pic_isolation_checker.sv",
-    "build/eco/src/rtl/pic_lane.sv",
-    "build/eco/src/rtl/pic_lane_settings.sv",
-    "build/eco/src/rtl/pic_rule_checker.sv",
-    "build/eco/src/rtl/pic_window_former.sv"
+    "build/fix/src/rtl/pic_clock_gate.sv",
+    "build/fix/src/rtl/pic_comparator.sv",
+    "build/fix/src/rtl/pic_encoder.sv",
+    "build/fix/src/rtl/pic_isolation_checker.sv",
+    "build/fix/src/rtl/pic_lane.sv",
+    "build/fix/src/rtl/pic_lane_settings.sv",
+    "build/fix/src/rtl/pic_rule_checker.sv",
+    "build/fix/src/rtl/pic_window_former.sv"
   ],
   "inc": [],
   "clocks": [
@@ -26,25 +26,25 @@
   "bench": {
     "top": "pic_tb",
     "files": [
-      "build/eco/src/rtl/pic_counters.sv",
-      "build/eco/src/rtl/pic_defect_fifo.sv",
-      "build/eco/src/rtl/pic_deframer.sv",
-      "build/eco/src/rtl/pic_east_link.sv",
-      "build/eco/src/rtl/pic_line_buffer.sv",
-      "build/eco/src/rtl/pic_line_writer.sv",
-      "build/eco/src/rtl/pic_parser.sv",
-      "build/eco/src/rtl/pic_pass_through.sv",
-      "build/eco/src/rtl/pic_record_merger.sv",
-      "build/eco/src/rtl/pic_reset_pipe.sv",
-      "build/eco/src/rtl/pic_sram_256x32.sv",
-      "build/eco/src/rtl/pic_sram_512x32.sv",
-      "build/eco/src/rtl/pic_tile_reader.sv",
-      "build/eco/src/rtl/pic_tile_store.sv",
-      "build/eco/src/rtl/pic_top.sv",
-      "build/eco/src/model/pic_model_pkg.sv",
-      "build/eco/src/tb/pic_check_pkg.sv",
-      "build/eco/src/tb/pic_stim_pkg.sv",
-      "build/eco/src/tb/pic_tb.sv"
+      "build/fix/src/rtl/pic_counters.sv",
+      "build/fix/src/rtl/pic_defect_fifo.sv",
+      "build/fix/src/rtl/pic_deframer.sv",
+      "build/fix/src/rtl/pic_east_link.sv",
+      "build/fix/src/rtl/pic_line_buffer.sv",
+      "build/fix/src/rtl/pic_line_writer.sv",
+      "build/fix/src/rtl/pic_parser.sv",
+      "build/fix/src/rtl/pic_pass_through.sv",
+      "build/fix/src/rtl/pic_record_merger.sv",
+      "build/fix/src/rtl/pic_reset_pipe.sv",
+      "build/fix/src/rtl/pic_sram_256x32.sv",
+      "build/fix/src/rtl/pic_sram_512x32.sv",
+      "build/fix/src/rtl/pic_tile_reader.sv",
+      "build/fix/src/rtl/pic_tile_store.sv",
+      "build/fix/src/rtl/pic_top.sv",
+      "build/fix/src/model/pic_model_pkg.sv",
+      "build/fix/src/tb/pic_check_pkg.sv",
+      "build/fix/src/tb/pic_stim_pkg.sv",
+      "build/fix/src/tb/pic_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/pic_model_pkg.sv",
+  "model": "build/fix/src/model/pic_model_pkg.sv",
   "macros": [],
   "platform": "sky130hd",
   "flow": {
