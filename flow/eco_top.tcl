@@ -1,6 +1,7 @@
 # Functional ECO of the top on its signed-off routed database: the patch, its cells in the free space, incremental
-# routing and repair with new cells only. Old cells keep their places and sizes, and SRAMs, lanes, pins, the grid and
-# the clock trunk stay as they are. The stage ends where detailed routing ends; the final stage fills.
+# routing and repair with new cells, and after routing the old gates of paths that still miss. Old cells keep their
+# places, and SRAMs, lanes, pins, the grid and the clock trunk stay as they are. The stage ends where detailed routing
+# ends; the final stage fills.
 
 source flow/settings.tcl
 source flow/read_views.tcl
@@ -545,8 +546,8 @@ puts "ECO wires cleared: $cleared"
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
     -verbose 1
 
-# Sizing of new cells on the slow corner's extraction, where the paths that the ECO reaches miss 0.05 ns, and their
-# nets routed again
+# Sizing on the slow corner's extraction, where the paths that the ECO reaches miss 0.05 ns, and their nets routed
+# again
 set routed_margin 0.05
 extract_parasitics -ext_model_file [dict get $extraction_rules $slow_corner]
 write_spef $build/8_droute_$slow_corner.spef
@@ -555,6 +556,21 @@ puts "ECO routed timing: setup WNS [format %.3f [worst_slack -max -scene $slow_c
 if {[worst_slack -max -scene $slow_corner] < $routed_margin} {
     global_route -start_incremental
     lock_frozen
+    # Old gates on the paths that still miss may be resized too, as in the lane's ECO: the new cells there are the
+    # loads of old decode gates sized for the frozen nets
+    set opened {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+            if {$inst eq "NULL" || [$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isSequential] ||
+                    [dict exists $locked_before [$inst getName]]} {
+                continue
+            }
+            $inst setPlacementStatus PLACED
+            dict set opened [$inst getName] 1
+        }
+    }
+    puts "ECO routed repair: [dict size $opened] old gates open to sizing"
     repair_timing -setup -setup_margin $routed_margin -sequence size
     detailed_placement
     unlock_frozen
