@@ -42,7 +42,8 @@ ci:
 	$(MAKE) -k ci-function eco-function fix-function; function=$$?; \
 	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing $(if $(filter layout,$(CI_FIX_PROOF)),fix-top); \
 	$(MAKE) -k ci-early ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks flat-timing \
-		fix-equivalence FIX_PROOF=$(CI_FIX_PROOF) $(if $(filter layout,$(CI_FIX_PROOF)),fix-checks) || exit 1; \
+		fix-equivalence FIX_PROOF=$(CI_FIX_PROOF) $(if $(filter layout,$(CI_FIX_PROOF)),fix-checks) fix-bench \
+		|| exit 1; \
 	exit $$function
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
@@ -93,5 +94,5 @@ signoff:
 		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	$(MAKE) -k ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks eco-clocks flat-timing \
-		eco-top scan-shift reset-x eco-sims fix-checks fix-equivalence fix-sims || status=1; \
+		eco-top scan-shift reset-x eco-sims fix-checks fix-equivalence fix-sims fix-bench || status=1; \
 	exit $$status
