@@ -186,3 +186,100 @@ the testbench run (``+test=NAME``) or flow run that covers it.
      - medium
      - A diode beside each lane input pin at the top.
      - run R08: the antenna check passes at both levels
+
+Review of the deframer fix
+--------------------------
+
+The deframer fix (specification, Deframer fix (ECO)) changes the flush,
+which the plan designed, so it was reviewed in the same way: a reviewer with
+no part in the fix was given the requirements, the specification and the
+fix, and worked concrete cases through it cycle by cycle, by hand and in
+simulation. The cases were cut lines on every head; the next stripe's fifth
+line starting in the same cycle as a flush line and one cycle either side of
+it, at the flush's first and last beat and one cycle after its end; the
+shortest legal stripe after cut lines; a reset during a flush and around its
+stop; a settings upload between two stripes; short stripes waiting behind a
+stopped flush; a restart during a flush; a line error in the cycle a flush
+line starts; and 60 random stimuli. The fixed deframer did what the documents
+say in every case. F1 is a fault of the tile reader that the fix did not
+change, which a stopped flush can now set off as a cut line already could;
+F2 to F6 are faults of the documents and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A tile committed, x offset 3, comparator on. A stripe of 6 whole
+       lines, the next following at once with lines 0 to 3 of one beat, so
+       that line 4 stops the flush after flush beat 3. Flush beat 3 and beats
+       0 and 1 of line 4 request tile words in three consecutive cycles; the
+       third reaches the head of the queue at a slack of 2 outside its slot
+       and is dropped late at the slot, and every later entry then meets its
+       slot one cycle late. No word arrives for about 8,200 cycles: 107
+       false extra records and 2,469 lost. Release 1.1 does the same after a
+       live line cut to 4 beats.
+     - high
+     - An entry that has a slack of 2 outside its head's slot is dropped at
+       once, so the burst costs one word of a suppressed line
+       (specification, Reference tile).
+     - ``flush_cases`` with the comparator on (4,627 failures with the
+       reader of release 1.1)
+   * - F2
+     - The specification's example with an isolated pixel in beat 3 of
+       flush line 1: the documents dropped the partial line "from that
+       beat on", so a record of centre beat 3 was due, but the lane makes a
+       cut line's centre beats only up to the one before its last beat. The
+       model took every record of the partial line as optional.
+     - low
+     - The documents give the centre beats that a cut line makes, and the
+       model expects exactly those of a stopped flush line.
+     - ``hidden_start``, ``flush_cases``
+   * - F3
+     - Stripe B opens during A's flush with a line of 1,000 beats, whose
+       513th beat comes before flush line 3 starts and whose end after it.
+       The interface tied the flush's suppression to the end of the bad
+       line, so flush line 3 would be checked; the deframer suppresses it
+       from the 513th beat on, as the specification says.
+     - low
+     - The interface counts from the beat that makes the error.
+     - ``flush_random`` (long lines of the next stripe during a flush)
+   * - F4
+     - A 12-line stripe with line 6 of 600 beats and an isolated pixel at
+       (803, 2): the centre line processed while the bad line is live is
+       checked, since the error is known only at its 513th beat, but the
+       documents said it was not.
+     - low
+     - The interface states that exception. The model still takes those
+       records as optional, so a design that dropped them would pass.
+     - ``framing``, ``flush_random``; the records stay optional in the
+       model (a listed weakness)
+   * - F5
+     - A 7-line stripe whose last line has 520 beats with ``stripe`` on beat
+       519, then a counter dump: the model ignored an end marker that came
+       after beat 511 and kept the stripe open, where the deframer ends it
+       and counts the marker as a framing error too (stripes-ended counter
+       2, framing errors 3).
+     - medium
+     - The model handles the marker on a beat past 511.
+     - ``flush_random`` (early and overlong last lines)
+   * - F6
+     - The README and the integration notes still listed both deframer
+       faults as open and cited the old text of Stripes and the flush.
+     - low
+     - Both describe the fixed top and its open items.
+     - release 1.2 documents
+
+Two further cases could not be shown at the ports. A stopped flush's end
+pulse can leave ahead of short-stripe ends that an earlier flush's end
+released and that are still going out one a cycle, so the lane numbers those
+stripes out of order; every stripe involved has both flags clear, and the
+lane gives numbers in pulse order, so no record shows it. A write held in the
+line buffer's write buffer that meets a read of its own column drops the
+write queued behind it; that reaches only cut lines, whose windows are all
+suppressed.

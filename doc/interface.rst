@@ -318,7 +318,10 @@ Kind   Record         Fields
 Unlisted bits are 0. Both flags are clear for a stripe of fewer than 4
 lines, for a stripe of 4 lines whose end comes while the flush of the stripe
 before still runs (it gets no flush), and for a stripe whose flush is stopped
-by the next stripe's first centre line.
+by the next stripe's first centre line. An end marker in the cycle of the
+flush's last beat comes after that flush and starts one of its own; a stripe
+start in that cycle, which would need its flush's beat 0 in the same cycle,
+finds the flush still running.
 The stripe number counts the head's stripe ends from 0
 after reset, modulo 65,536, short stripes included.
 
