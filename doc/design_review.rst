@@ -274,12 +274,32 @@ F2 to F6 are faults of the documents and the reference model.
      - low
      - Both describe the fixed top and its open items.
      - release 1.2 documents
+   * - F7
+     - A stripe of 11 lines, then the next stripe 512 cycles after its end
+       marker with line 0 cut to 511 beats. While the flush reads, the
+       writes of one line meet the read of their column, one after another,
+       and wait in the write buffer. Line 0's missing beat puts the next
+       line's writes one column ahead of the flush's reads, so each held
+       write meets the read of its column again and the write queued behind
+       it is lost. Every second column of that line keeps the pixels of the
+       line eight before it, and the centre lines whose windows hold it
+       report false defects (head 2: wrong classes in records of lines 5 and
+       6). Releases 1.0 and 1.1 do the same.
+     - high
+     - A held write that meets a read of its column again gives way to the
+       write behind it, which is of another column. Only when both meet the
+       read, which needs a line of one beat, is the held write lost, and that
+       line is suppressed (specification, Line buffer).
+     - ``write_buffer`` (7 failures with the line writer of release 1.1,
+       175 with the whole top of release 1.1)
 
-Two further cases could not be shown at the ports. A stopped flush's end
-pulse can leave ahead of short-stripe ends that an earlier flush's end
-released and that are still going out one a cycle, so the lane numbers those
-stripes out of order; every stripe involved has both flags clear, and the
-lane gives numbers in pulse order, so no record shows it. A write held in the
-line buffer's write buffer that meets a read of its own column drops the
-write queued behind it; that reaches only cut lines, whose windows are all
-suppressed.
+F7 was found after the review, by a test written against a surviving
+mutant of the write buffer's hold condition. The review had worked this case
+only as far as a held write losing the write behind it on a cut line, and
+judged it harmless because a cut line's windows are suppressed; the loss
+reaches the whole lines that follow. One further case could not be shown at
+the ports. A stopped flush's end pulse can leave ahead of short-stripe ends
+that an earlier flush's end released and that are still going out one a
+cycle, so the lane numbers those stripes out of order; every stripe involved
+has both flags clear, and the lane gives numbers in pulse order, so no record
+shows it.

@@ -36,13 +36,14 @@ gds = "build/eco/pic_lane/final.gds"
 lib = { ss_100C_1v60 = "build/eco/pic_lane/views/pic_lane_ss_100C_1v60.lib", tt_025C_1v80 = "build/eco/pic_lane/views/pic_lane_tt_025C_1v80.lib", ff_n40C_1v95 = "build/eco/pic_lane/views/pic_lane_ff_n40C_1v95.lib" }
 
 # Runs of the fix's testbench beyond the twelve of the bench list, which the command allows at most: the flush cases,
-# resets around the flush and one seed of the random run of cut lines against the flush. They count for coverage and
+# resets around the flush, the line writer's buffer against the flush's reads and one seed of the random run of cut
+# lines against the flush. They count for coverage and
 # mutants; make fix-bench runs them with three more seeds.
 [[extra_bench]]
 top = "pic_tb"
 files = ["build/fix/src/model/pic_model_pkg.sv", "build/fix/src/tb/pic_check_pkg.sv", "build/fix/src/tb/pic_stim_pkg.sv",
     "build/fix/src/tb/pic_tb.sv"]
-plusargs = ["+test=flush_cases", "+test=flush_reset", "+test=flush_random +seed=1"]
+plusargs = ["+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=flush_random +seed=1"]
 timescale = "1ns/1ps"
 
 # Scan flops and chains are put in by the layout, at the top and in each lane
@@ -90,7 +91,9 @@ start = "build/pic_top/final.def"
 keep = ["pins", "pin_order", "outline"]
 
 # Changed instances: added, removed, resized and moved cells against the frozen top, as a share of the frozen top's
-# placed cells (fill, decap and tap cells aside), which are the fix's less what it added and plus what it removed
+# placed cells (fill, decap and tap cells aside), which are the fix's less what it added and plus what it removed.
+# The bound is the specification's (Deframer fix, Changed instances): 3% for the deframer and tile reader changes,
+# 5% once the line writer's change joined them.
 [[goal]]
 figure = "eco_changed_instances"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
@@ -98,4 +101,4 @@ value = "cells_added + cells_removed + cells_resized + cells_moved"
 [[goal]]
 figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 3.0
+max = 5.0

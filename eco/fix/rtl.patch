@@ -220,6 +220,64 @@
        write_valid <= in_line | live_start;
        stripe_start <= opening;
        line_event <= live_start;
+--- a/rtl/pic_line_writer.sv
++++ b/rtl/pic_line_writer.sv
+@@ -2,9 +2,12 @@
+ //
+ // A live beat is registered here and written to its SRAM one cycle later, in
+ // the byte slot of its line. A write that meets the read of its own column in
+-// the same cycle waits a cycle in a one-beat buffer, and later writes queue
+-// behind it. Each SRAM has its own copy of this logic, fed from its own
+-// deframer copy, so that its ports are driven from the channel beside it.
++// the same cycle waits in a one-beat buffer, and later writes queue behind it.
++// A held write that meets a read of its column again gives way to the write
++// behind it, which is then of another column; when both meet the read, which
++// happens only behind a line of one beat, the held write is dropped. Each SRAM
++// has its own copy of this logic, fed from its own deframer copy, so that its
++// ports are driven from the channel beside it.
+ 
+ module pic_line_writer #(
+   parameter logic PARITY = 1'b0
+@@ -58,18 +61,22 @@
+   logic [8:0] pending_column;
+   logic [2:0] pending_count;
+   logic [7:0] pending_pixels;
+-  logic       collide;
++  logic       held_hit;
++  logic       store_hit;
++  logic       use_store;
+   logic       write_now;
+   logic       hold_load;
+   logic       held_clk;
+ 
+-  assign pending_valid = held_valid | store_valid;
+-  assign pending_column = held_valid ? held_column : store_column;
+-  assign pending_count = held_valid ? held_count : store_count;
+-  assign pending_pixels = held_valid ? held_pixels : store_pixels;
+-  assign collide = pending_valid & read_valid & (pending_column == read_column);
+-  assign write_now = pending_valid & ~collide;
+-  assign hold_load = store_valid & (held_valid ? ~collide : collide);
++  assign held_hit = held_valid & read_valid & (held_column == read_column);
++  assign store_hit = read_valid & (store_column == read_column);
++  assign use_store = ~held_valid | held_hit;
++  assign pending_valid = use_store ? store_valid : 1'b1;
++  assign pending_column = use_store ? store_column : held_column;
++  assign pending_count = use_store ? store_count : held_count;
++  assign pending_pixels = use_store ? store_pixels : held_pixels;
++  assign write_now = pending_valid & ~(use_store & store_hit);
++  assign hold_load = store_valid & (held_valid ? (~held_hit | store_hit) : store_hit);
+ 
+   pic_clock_gate held_gate (
+     .clk         (clk),
+@@ -90,7 +97,7 @@
+       held_valid <= 1'b0;
+     end else begin
+       store_valid <= write_valid;
+-      held_valid <= held_valid ? (collide | store_valid) : (store_valid & collide);
++      held_valid <= held_valid ? (held_hit | store_valid) : (store_valid & store_hit);
+     end
+   end
+ 
 --- a/rtl/pic_tile_reader.sv
 +++ b/rtl/pic_tile_reader.sv
 @@ -133,7 +133,10 @@

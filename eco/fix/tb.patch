@@ -144,7 +144,7 @@
      if (model.epoch_closed) board.close_epoch(edge_number);
      board.set_dump_bounds();
      board.step(edge_number);
-@@ -1470,6 +1473,723 @@
+@@ -1470,6 +1473,745 @@
      wait_idle();
    endtask
  
@@ -314,6 +314,28 @@
 +  // or just after a flush, and short stripes whose ends wait behind a flush
 +  // that is stopped. Every line holds a lone pixel, so a checked centre line
 +  // gives records with its number and a suppressed one gives none.
++
++  // A stripe that starts soon after the end marker of the one before, while
++  // that stripe's flush reads the line buffer, with its line 0 cut a beat or
++  // two short, so that its later lines' writes meet the flush's reads at
++  // shifting columns. The line writer's buffer must keep every write.
++  task automatic test_write_buffer();
++    for (int h = 0; h < HEADS; h++) send_preset(h, PLAN);
++    wait_idle();
++    for (int h = 0; h < HEADS; h++) begin
++      head_driver d = driver[h];
++      for (int k = 0; k < 4; k++) begin
++        stripe_pattern earlier = scatter_pattern(11, 10);
++        stripe_pattern later = scatter_pattern(9, 8);
++        d.stripe(earlier, 11);
++        d.after_end(510 + h + k);
++        d.line(later, 0, 1, 0, 0, 3, BEATS - 1 - (k % 2));
++        for (int y = 1; y < 9; y++) d.line(later, y, 0, y == 8);
++      end
++    end
++    wait_idle();
++  endtask
++
 +  task automatic test_flush_cases();
 +    int cut_line[HEADS] = '{7, 4, 3, 1};
 +    int fifth[HEADS][3] = '{'{5, 513, 1538}, '{512, 1025, 2048}, '{514, 1536, 2047}, '{1026, 4, 2047}};
@@ -868,7 +890,7 @@
    // Summary
  
    task automatic report();
-@@ -1504,6 +2224,7 @@
+@@ -1504,6 +2246,7 @@
        $display("FIGURE pixels_per_cycle %0.2f", model.pixels_per_cycle());
        $display("FIGURE passthrough_cycles %0d", max_latency);
      end
@@ -876,7 +898,7 @@
      $display("FIGURE cycles %0d", edge_number);
      if (failures == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
-@@ -1512,6 +2233,7 @@
+@@ -1512,6 +2255,7 @@
  
    task automatic run_test();
      max_edges = test_name == "long" ? 830000 : 160000;
@@ -884,13 +906,14 @@
      wait_until_edge(16);
      case (test_name)
        "workload": test_workload();
-@@ -1527,6 +2249,9 @@
+@@ -1527,6 +2271,10 @@
        "reset": test_reset();
        "random": test_random();
        "isolated": test_isolated();
 +      "flush_cases": test_flush_cases();
 +      "flush_reset": test_flush_reset();
 +      "flush_random": test_flush_random();
++      "write_buffer": test_write_buffer();
        default: note_failure({"unknown test ", test_name});
      endcase
      drain();
