@@ -208,6 +208,18 @@ fix-sims: $(FIX_TOP)/final.odb $(ECO_LANE)/final.odb $(FIX_SRC)/patched
 
 fix-checks: fix-timing fix-clocks fix-sram-pins fix-flat-timing fix-floorplan fix-layout
 
+# Pictures of the shipping layouts: the fixed top and the ECO lane
+.PHONY: fix-pictures
+fix-pictures: $(FIX_TOP)/final.png $(ECO_LANE)/final.png
+pictures: fix-pictures
+
+$(FIX_TOP)/final.png: $(FIX_TOP)/final.def flow/picture.tcl FORCE | fix-links
+	$(call hashed,fix/pic_top,final_picture,cd $(FIX) && $(call picture,pic_top,$(TOP)/final.def,$(TOP)/final.png))
+
+$(ECO_LANE)/final.png: $(ECO_LANE)/final.def flow/picture.tcl FORCE | eco-links
+	$(call hashed,eco/pic_lane,final_picture,cd $(ECO) && \
+		$(call picture,pic_lane,$(LANE)/final.def,$(LANE)/final.png))
+
 include tools/equivalence/fix.mk
 
 # Hand-off views after the fix, in build/views/fix: the fixed top's own, each Liberty file from a session of its own
