@@ -177,3 +177,19 @@ Not run or open
 * The isolated-pixel lane's sign-off was run again here only because the
   top's levels check needs a run of the lane's own on its GDS; its layout did
   not change.
+
+Afterwards
+----------
+
+The figures above are of commit 8ada679. The tile reader's change of design
+review F1 (commit 897187d) came later and put the ECO's routed setup at
+-0.131 ns on the end counters; commit a703b1e then lets the stage resize old
+gates on the paths that still miss after routing (18 gates). A layout of
+commit 59cf1d2, rebuilt from a clean clone with an empty build folder, gave
+by the sign-off command's frozen and slack checks::
+
+   cells_added 620, cells_removed 32, cells_resized 3, cells_moved 2
+   figures: period_ns=9.0909 setup_slack_ns=0.17982 hold_slack_ns=0.14992
+
+657 changed instances, 2.95% of 22,250. The line writer's fix of run R17
+replaced this layout.
