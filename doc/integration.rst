@@ -12,8 +12,10 @@ chip wiring may cross it.
 
 What is seen at the ports (the beats, packets, records and the reset) is
 given in the interface document (Bowenite-PIC interface). These notes give
-what the chip needs around the block. They describe the layouts of run R08, and after
-the ECO those of run R11, which keep the same pins, outline and abstract.
+what the chip needs around the block. They describe the layouts of run R08,
+after the lane's ECO those of run R11, and after the top's deframer fix those
+of run R17, which all keep the same pins, outline and abstract. The views to
+take are those after the deframer fix (see After the deframer fix).
 
 Pins
 ----
@@ -267,6 +269,54 @@ ss is +0.214 ns and flat timing gives +0.117 ns of setup at ss and
 figures). The views after the ECO are in ``build/views/eco`` under the same
 names.
 
+After the deframer fix
+----------------------
+
+Release 1.2 ships the isolated-pixel lane in a top whose deframer, tile
+reader and line writer were fixed by a functional ECO on the routed top
+(specification, Deframer fix (ECO); runs R15 to R17). Nothing changes at the
+pins, in the outline, in the port budgets or in the lane: pins, pin order and
+outline are held by the sign-off's frozen check, and the lane's layout and
+views are those of run R11. The fix changed 951 of the top's 22,250 placed
+cells (4.27%).
+
+Records differ from release 1.1 only after framing errors on the
+rasterizer ports:
+
+* A stripe whose first lines are cut short, so that its first centre line
+  starts while the flush of the stripe before still runs, is numbered and
+  set up correctly. The flush stops, and the earlier stripe's stripe-end
+  record comes with both flags clear.
+* A flush line is suppressed only by errors of its own stripe or by a line
+  error of the next stripe during the flush. A cut among a stripe's last
+  lines no longer suppresses the next stripe's first centre lines, and no
+  flush line is checked with stale beats.
+* A burst of tile requests after a cut line no longer leaves a head without
+  reference words for the rest of its stripe.
+* A stripe that starts during a flush with a line one beat short keeps
+  every write of its later lines, where release 1.1 could report false
+  defects on them.
+
+The changes act only after framing errors, and the testbench's runs without
+them pass on both releases.
+
+===========================================  =====================  =====================
+Timing of the fixed top (run R17)            Release 1.1 top        Fixed top
+===========================================  =====================  =====================
+setup slack, worst mode at ss                +0.310 ns              +0.095 ns
+hold slack, worst mode and corner            +0.157 ns              +0.133 ns
+flat timing, setup slack at ss               +0.117 ns              +0.067 ns
+flat timing, hold slack at ff                +0.113 ns              +0.113 ns
+===========================================  =====================  =====================
+
+The release 1.1 column is the top with the isolated-pixel lane. Flat timing
+is the flow's own extraction; the other figures are the sign-off's. The
+fixed top's registers have a mean clock arrival of 5.37 ns at ss with a
+spread of 0.53 ns, against 5.35 and 0.52 ns before. The views after the fix
+are in ``build/views/fix``, under the names below, and they are the ones to
+take: the top's GDS, abstract, Liberty, netlist, parasitics and constraints
+with the fixed top, and the lane's views after its ECO.
+
 Views
 -----
 
@@ -334,28 +384,25 @@ Open items
    * - Item
      - Figure
      - Run
-   * - A stripe whose first four lines are cut can start its centre lines
-       during the earlier stripe's flush; its records then carry a centre
-       line one too high
-     - testbench run ``hidden_start``: 41 failures, not in the sign-off's
-       runs
-     - R09
    * - Top utilization, against 54% at RTL freeze
      - 20.5% of the core beside the macros in the final layout (17.8% after
-       placement, 16.5% at the floorplan). The SRAM rows set the outline,
-       which the top's cells cannot fill, and three arrangements were tried.
-     - R05, R08
-   * - When a stripe's last lines are cut and the next stripe follows at
-       once, the flush's last centre line is checked one line too early,
-       with stale beats of the cut lines in its window
-     - testbench run ``suppression_end``: 8 failures, not in the sign-off's
-       runs
-     - R13
+       placement, 16.5% at the floorplan); 21.4% after the deframer fix. The
+       SRAM rows set the outline, which the top's cells cannot fill, and
+       three arrangements were tried.
+     - R05, R08, R17
    * - Surviving mutants at the top that no test kills and no whole proof
        covers
-     - 2 of the draw (top 8 and 22); every link of their split proofs
-       passes but one each, which is undecided
-     - R13
+     - 3 of the fixed top's draw: the lane's line-mark and first-beat terms
+       (every link of their split proofs passes but one each, which is
+       undecided) and a term of the line writer's hold condition, whose
+       only effect falls on lines that a cut suppresses
+     - R13, R17
+   * - Releases 1.0 and 1.1 (``pic_top``, ``pic_top_eco``) keep the
+       deframer, tile reader and line writer faults
+     - ``hidden_start`` and ``suppression_end`` fail in their sign-off
+       (SIGNOFF OPEN); ``flush_cases``, ``flush_reset``, ``flush_random``
+       and ``write_buffer`` fail on them too
+     - R14, R15
    * - SRAM timing and power
      - estimates from the typical model and 8 mW a macro, as above
      -

@@ -34,7 +34,10 @@ R13    4d35710  pic_top    sign-off (PASS)    +0.310     0       +0.157      0  
 R13    4d35710  lane ECO   sign-off (PASS)    +0.048     0       +0.043      0         0    238,654
 R13    4d35710  top ECO    sign-off (PASS)    +0.310     0       +0.157      0         0    5,580,995
 R14    174a74a  4 configs  sign-off (OPEN)    +0.051     0       +0.042      0         0    238,654
+R15    65a7ab1  top fix    RTL, 20 runs       n/a        n/a     n/a         n/a       n/a  n/a
 R16    8ada679  top fix    sign-off (PASS)    +0.274     0       +0.151      n/a       0    5,580,995
+R16    59cf1d2  top fix    GDS, rebuilt       +0.180     0       +0.150      n/a       0    5,580,995
+R17    65a7ab1  top fix    sign-off (PASS)    +0.095     0       +0.133      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -54,6 +57,11 @@ four configurations of release 1.1 with the released deframer's two failing
 runs in their bench lists, on the release's layouts; its row gives the lane's
 figures (the top's were +0.310 ns and +0.157 ns, as in R08). R16 is the
 deframer fix, a functional ECO of the top with the isolated-pixel lane; its
-routing is incremental, so it has no overflow figure of its own.
+routing is incremental, so it has no overflow figure of its own; its second
+row is the layout of commit 59cf1d2, rebuilt from a clean clone and judged by
+the sign-off command's frozen and slack checks alone. R15 is the fix's
+sources in simulation, on the top of release 1.1 and on the fixed top. R17
+adds the line writer's fix to the deframer fix and lays the whole fix out
+again.
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -66,18 +66,18 @@ pic_top_eco,wire_length_um,1.69471e+06
 pic_top_fix,bench_cycles,21324
 pic_top_fix,bench_passthrough_cycles,3
 pic_top_fix,bench_pixels_per_cycle,32
-pic_top_fix,cell_area_um2,269239
+pic_top_fix,cell_area_um2,270626
 pic_top_fix,core_area_um2,5.25294e+06
 pic_top_fix,die_area_um2,5.581e+06
 pic_top_fix,die_aspect,3.50002
-pic_top_fix,eco_changed_instances,594
-pic_top_fix,eco_changed_pct,2.66966
+pic_top_fix,eco_changed_instances,951
+pic_top_fix,eco_changed_pct,4.27377
 pic_top_fix,excepted_endpoints,0
 pic_top_fix,exceptions,2
-pic_top_fix,hold_slack_ns,0.150565
+pic_top_fix,hold_slack_ns,0.133412
 pic_top_fix,period_ns,9.0909
-pic_top_fix,power_mw,318.949
-pic_top_fix,setup_slack_ns,0.27407
-pic_top_fix,synth_cells,14946
+pic_top_fix,power_mw,319.199
+pic_top_fix,setup_slack_ns,0.094555
+pic_top_fix,synth_cells,15059
 pic_top_fix,timed_endpoints,25866
-pic_top_fix,wire_length_um,1.72929e+06
+pic_top_fix,wire_length_um,1.74603e+06
