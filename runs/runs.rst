@@ -38,6 +38,7 @@ R15    65a7ab1  top fix    RTL, 20 runs       n/a        n/a     n/a         n/a
 R16    8ada679  top fix    sign-off (PASS)    +0.274     0       +0.151      n/a       0    5,580,995
 R16    59cf1d2  top fix    GDS, rebuilt       +0.180     0       +0.150      n/a       0    5,580,995
 R17    65a7ab1  top fix    sign-off (PASS)    +0.095     0       +0.133      n/a       0    5,580,995
+R18    de00689  5 configs  release (2 PASS)   +0.095     0       +0.133      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -62,6 +63,8 @@ row is the layout of commit 59cf1d2, rebuilt from a clean clone and judged by
 the sign-off command's frozen and slack checks alone. R15 is the fix's
 sources in simulation, on the top of release 1.1 and on the fixed top. R17
 adds the line writer's fix to the deframer fix and lays the whole fix out
-again.
+again. R18 is release 1.2 from a clean checkout: the shipping configurations
+pass, with ``--release`` too, and the three on the released top are open as
+listed; its row gives the fixed top's figures.
 
 Each run has a record of its own in this folder, titled by its run number.

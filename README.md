@@ -25,13 +25,16 @@ line, and a line writer that could lose writes while a flush reads
 (specification, Deframer fix (ECO); runs R15 to R17). The lane and its
 layout are those of release 1.1.
 
-On the fix's commit 65a7ab1 (run R17), `pic_lane_eco` and `pic_top_fix`
-give SIGNOFF PASS in whole runs, and the project's own checks of the fixed
-top pass: flat timing with the ECO lane in all four placements, the clock
-check, scan shift through all 24 chains, the reset simulation, the
-floorplan and layout checks (the top's utilization open, as listed), the
-equivalence proof of the routed netlist against the fixed RTL, and the fix's
-seven testbench runs beyond the sign-off's.
+From a clean checkout of commit de00689 with an empty build folder, `make
+signoff` rebuilt every level, the lane ECO and the fix, and gave SIGNOFF PASS
+for `pic_lane_eco` and `pic_top_fix`; `signoff run --release` then gave
+SIGNOFF PASS for both (run R18). The project's own checks passed: flat
+timing with the ECO lane and the fixed top in all four placements, the clock
+check, scan shift through all 24 chains, the reset simulation, the floorplan
+and layout checks (the top's utilization open, as listed), the equivalence
+proof of every final netlist against its RTL, and the fix's seven testbench
+runs beyond the sign-off's. The fixed top's figures are those of run R17,
+which the release run rebuilt unchanged.
 
 | Target | Limit | Release 1.0 | Run | Lane ECO | Run | Deframer fix (shipping) | Run |
 |---|---|---|---|---|---|---|---|
@@ -58,7 +61,7 @@ seven testbench runs beyond the sign-off's.
 
 Runs and the commits that they ran on: R05 9631480, R06 62d49c3, R08
 8934085 (lane) and 148cdc1 (top), R11 59c732e, R12 6754986, R13 4d35710,
-R17 65a7ab1 (`runs/runs.rst` lists every run).
+R17 65a7ab1, R18 de00689 (`runs/runs.rst` lists every run).
 
 The configurations `pic_lane` and `pic_top` (release 1.0) and `pic_top_eco`
 (release 1.1, the top with the ECO lane) are kept as history, with the
