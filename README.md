@@ -23,7 +23,9 @@ of the routed top of release 1.1: it mends two faults of the deframer where
 cut lines meet a stripe's flush, a tile reader that could starve after a cut
 line, and a line writer that could lose writes while a flush reads
 (specification, Deframer fix (ECO); runs R15 to R17). The lane and its
-layout are those of release 1.1.
+layout are those of release 1.1. `pic_lane_eco` now reads the fixed sources,
+because the lane's testbench runs it in place in the top that it ships in,
+and its bench list holds `hidden_start` and `suppression_end` like the top's.
 
 From a clean checkout of commit de00689 with an empty build folder, `make
 signoff` rebuilt every level, the lane ECO and the fix, and gave SIGNOFF PASS
