@@ -148,7 +148,7 @@ side; the tasks that had not ended after about 40 minutes were stopped::
    first_head_loose: FAIL   mark_front_loose: FAIL
 
 ==================  ==========================================  ==============================
-Task                Release 1.1 deframer (run R13)              Fixed deframer
+Task                Release 1.1 deframer (run R13)              Fixed deframer, same script
 ==================  ==========================================  ==============================
 end_queue           PASS, 1 s                                   no answer after 40 min
                                                                 (k-induction, step 77)
@@ -164,14 +164,29 @@ first_check_head    undecided after 45 min                      undecided after 
 mark_window         undecided after 38 min                      undecided after 42 min
 ==================  ==========================================  ==============================
 
-``first_front_loose``, ``end_queue_loose`` and ``mark-window-trace`` were
-not run. Every task that answers top 8 (``take_mark``) and top 22
-(``flag_first``) on the lane, the encoder or the front passes on the fixed
-deframer as before, and the halves that stayed undecided stay so. The
-deframer-level tasks were written for the released deframer. The loose forms
-free its ``suppress`` count and the flush column, and in the fixed deframer
-the flush lines are held by a count of their own (``flush_suppress``), which
-they leave in place, so they no longer show that the rule needs those
-signals. ``end_queue``'s invariants describe the released end queue, to
-which the fix adds the stopped flush's end. Neither was rewritten, so top 8
-and top 22 stay open with their state, as does the writer's survivor above.
+Every task that answers top 8 (``take_mark``) and top 22 (``flag_first``)
+on the lane, the encoder or the front passes on the fixed deframer as
+before, and the halves that stayed undecided stay so. The deframer-level
+tasks were written for the released deframer. Their loose forms free the
+``suppress`` count and the flush column, and in the fixed deframer the flush
+lines are held by a count of their own (``flush_suppress``), which they left
+in place, so they no longer failed. The fix's copy of the proof script now
+frees that count too (``eco/fix/tb.patch``), and then each fails as it
+must, on the fixed sources with sby's own time limit::
+
+   first_window_loose: FAIL 2 1
+   mark_window_loose: FAIL 2 33
+   mark_head_loose: FAIL 2 82
+   end_queue_loose: FAIL 2 0
+   first_front_loose: FAIL 2 29
+
+``mark-window-trace`` fails on the fixed sources: the fixed input sequence
+that broke the stricter line-mark rule on the released deframer in cycle
+2,585 runs 2,700 cycles on the fixed deframer without breaking it, while the
+rule that ``mark_window`` asserts still passes on it. So the evidence that the
+stricter rule is false holds for the released deframer only; no sequence was
+searched for on the fixed one. ``end_queue``'s invariants describe the
+released end queue, to which the fix adds the stopped flush's end, and were
+not rewritten. ``make mutant-proofs`` therefore does not pass on the fixed
+sources (``end_queue`` and ``mark-window-trace``), and top 8 and top 22 stay
+open with their state, as does the writer's survivor above.

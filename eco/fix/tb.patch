@@ -1,3 +1,27 @@
+--- a/tb/formal/mutants.sby
++++ b/tb/formal/mutants.sby
+@@ -124,10 +124,10 @@
+ mark_head_loose: setattr -mod -unset keep
+ mark_head_loose: delete -output pic_top/o:*
+ mark_head_loose: opt_clean
+-mark_head_loose: cutpoint w:head?1?.deframer.suppress w:head?1?.deframer.flush_column w:u_lane1.former.line_count
++mark_head_loose: cutpoint w:head?1?.deframer.suppress w:head?1?.deframer.flush_suppress w:head?1?.deframer.flush_column w:u_lane1.former.line_count
+ 
+ # A line mark needs 512 lines since a centre start, so the loose task also frees the rule's copy of the line count
+-mark_window_loose: cutpoint w:suppress w:flush_column w:mark_window.front.line_count
++mark_window_loose: cutpoint w:suppress w:flush_suppress w:flush_column w:mark_window.front.line_count
+ mark_front: flatten
+ mark_front: setattr -unset keep
+ mark_front: setattr -mod -unset keep
+@@ -144,7 +144,7 @@
+ mark_front_loose: setundef -undriven -anyseq
+ 
+ 
+-first_window_loose: cutpoint w:suppress w:flush_column
++first_window_loose: cutpoint w:suppress w:flush_suppress w:flush_column
+ first_front: flatten
+ first_front: setattr -unset keep
+ first_front: setattr -mod -unset keep
 --- a/tb/pic_stim_pkg.sv
 +++ b/tb/pic_stim_pkg.sv
 @@ -268,13 +268,15 @@
