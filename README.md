@@ -87,7 +87,9 @@ Open:
   earlier draws, 9 and 23 now), whose split proofs pass in every link but
   one, which is undecided (runs R13, R17), and a term of the line writer's
   hold condition (17), whose only effect falls on a line that a cut
-  suppresses (run R17).
+  suppresses (run R17). On the fixed deframer, `end_queue`, a step towards
+  the undecided link of top 8, no longer closes, and the sequence that showed
+  the stricter line-mark rule false no longer breaks it (run R17).
 * The model counts one packet error where the RTL counts two when a reset
   cuts a parser packet and a stripe start comes before its payload is
   complete; the interface supports the RTL, and no run covers the case
