@@ -71,8 +71,9 @@ CI
 
 ``.ci/run`` on a fresh clone of commit cf5bd8e, with an empty home folder
 and nothing but ``PATH`` in its environment, ended with status 0 after
-1,692 s, the deframer fix's layout stage and its proof included. The
-commits after it change documents and records only.
+1,692 s, the deframer fix's layout stage and its proof included. On commit
+507656d, whose changes since are documents, records and the fix's copy of
+the mutant-proof script, it ended with status 0 after 1,857 s.
 
 Not run
 -------
