@@ -46,9 +46,9 @@ changes:
   across, their nets detoured round the lanes and reached 0.51 ns of slew at
   ss against the 0.30 ns limit.
 
-The testbench passes unchanged (21,324 cycles before and after), eqcheck
-proves both final netlists equal to the RTL, and the reset simulation gives
-the same signature from every start.
+The testbench passes unchanged (21,324 cycles before and after), the
+equivalence proof shows both final netlists equal to the RTL, and the reset
+simulation gives the same signature from every start.
 
 Sign-off
 --------
@@ -63,7 +63,7 @@ Register skew at ss, by the sign-off's port-skew check, is 0.206 ns at the top
 (0.319 ns at R07) and 0.072 ns in the lane; static IR drop 1.69% of VPWR at
 the top and 0.05% in the lane; power on the workload 316.4 mW at the top with
 its macros and 28.2 mW in a lane. Flat timing, scan shift through all 24
-chains, the reset simulation and eqcheck of both final netlists pass on the
+chains, the reset simulation and the equivalence proof of both final netlists pass on the
 same layouts.
 
 The first whole top runs after the change failed on these items, each

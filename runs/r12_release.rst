@@ -31,7 +31,7 @@ Failures and what followed
   0 timing reports of the layout``: ``make signoff`` built the ECO lane but
   not its timing reports, which CI builds. It now builds them. Every other
   own check passed: the floorplan and layout checks of both levels (the top's
-  utilization open, as listed), eqcheck of the three final netlists, the
+  utilization open, as listed), the equivalence proof of the three final netlists, the
   clock check, flat timing with the frozen lane and with the ECO lane in all
   four modes and corners, scan shift through 24 chains with either lane, and
   the reset simulation with either lane (12 runs, one signature each).

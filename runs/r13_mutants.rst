@@ -22,7 +22,7 @@ took 3,753 s and ended with status 0::
    SIGNOFF PASS pic_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
 
 The project's own checks passed in the same run (floorplan and layout checks
-of both levels and of the ECO lane, eqcheck of the three final netlists, the
+of both levels and of the ECO lane, the equivalence proof of the three final netlists, the
 clock checks, flat timing with either lane, scan shift and the reset
 simulation with either lane), except the top's utilization, which stays
 listed. The slacks and figures are those of R12.

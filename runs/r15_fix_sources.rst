@@ -34,8 +34,9 @@ What changed
 Results
 -------
 
-Each run in Poppy, with the fixed testbench and model, on the top of release
-1.1 with the isolated-pixel lane and on the fixed top (commit of run R17)::
+Each run in the simulator of ``make fix-bench``, with the fixed testbench and
+model, on the top of release 1.1 with the isolated-pixel lane and on the
+fixed top (commit of run R17)::
 
    flush_cases 1 rc=0 BENCH FAIL: 2714 failures in test flush_cases
    flush_reset 1 rc=0 BENCH FAIL: 183 failures in test flush_reset

@@ -42,8 +42,8 @@ another column, and goes a cycle later; only when both meet the read is the
 held write dropped, which needs a line of one beat, whose windows a cut
 suppresses (specification, Line buffer). ``write_buffer`` then passes, and so
 do the twelve runs of the bench list, ``isolated``, ``flush_cases``,
-``flush_reset`` and ``flush_random`` on seeds 1, 3, 5 and 6 (Poppy, and the
-sign-off command's runs in Verilator).
+``flush_reset`` and ``flush_random`` on seeds 1, 3, 5 and 6 (in the
+simulator of ``make fix-bench``, and in the sign-off command's runs).
 
 Layout
 ------

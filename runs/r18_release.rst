@@ -38,7 +38,7 @@ run R14 (``hidden_start``: a record of centre line 10 where 9 is expected;
 lines are all suppressed).
 
 Own checks: the floorplan and layout checks of both levels, the ECO lane
-and the fixed top (the top's utilization open, as listed); eqcheck of the
+and the fixed top (the top's utilization open, as listed); the equivalence proof of the
 four final netlists (EQUIVALENT); the clock check; flat timing with the
 frozen lane, with the ECO lane and with the fixed top, in both modes at ss
 and ff (PASS in all twelve sessions); scan shift through 24 chains with
