@@ -127,28 +127,57 @@ $(FIX_TOP)/final.gds: $(FIX_TOP)/final.def flow/gds.py $(ECO_LANE)/final.gds $(F
 
 fix-top: $(FIX_TOP)/final.gds
 
-# Timing and clock checks of the fixed top by mode and corner, with the ECO lane's views, as for the frozen top
+# Timing and clock checks of the fixed top by mode and corner, with the ECO lane's views, as for the frozen top. From
+# release 1.3 the shipping top's checks, views and flat timing take the SRAM corner factors; its layout stages above
+# keep the constraints that it was laid out with.
+SRAM_CORNERS := SRAM_CORNER_FACTORS=1
+SRAM_CORNER_SDC := constraints/pic_sram_corners.sdc
+
 define fix_checks
 $(FIX_TOP)/reports/clock_$(1)_$(2).txt: $(FIX_TOP)/final.odb $(FIX_TOP)/final_$(2).spef flow/clock_check.tcl \
-		flow/clock_tree.tcl constraints/pic_top.$(1).sdc $(FLOW_COMMON) $(FIX_VIEWS) FORCE | fix-links
+		flow/clock_tree.tcl constraints/pic_top.$(1).sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) $(FIX_VIEWS) FORCE \
+		| fix-links
 	$$(call hashed,fix/pic_top,clock_$(1)_$(2),cd $(FIX) && \
-		$$(call check,pic_top,flow/clock_check.tcl,clock_$(1)_$(2),MODE=$(1) CORNER=$(2)))
+		$$(call check,pic_top,flow/clock_check.tcl,clock_$(1)_$(2),$(SRAM_CORNERS) MODE=$(1) CORNER=$(2)))
 
 $(FIX_TOP)/reports/timing_$(1)_$(2).txt: $(FIX_TOP)/final.odb $(FIX_TOP)/final_$(2).spef flow/timing.tcl \
-		constraints/pic_top.$(1).sdc $(FLOW_COMMON) $(FIX_VIEWS) FORCE | fix-links
+		constraints/pic_top.$(1).sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) $(FIX_VIEWS) FORCE | fix-links
 	$$(call hashed,fix/pic_top,timing_$(1)_$(2),cd $(FIX) && \
-		$$(call check,pic_top,flow/timing.tcl,timing_$(1)_$(2),MODE=$(1) CORNER=$(2)))
+		$$(call check,pic_top,flow/timing.tcl,timing_$(1)_$(2),$(SRAM_CORNERS) MODE=$(1) CORNER=$(2)))
+
+$(FIX_TOP)/reports/sram_margins_$(1)_$(2).txt: $(FIX_TOP)/final.odb $(FIX_TOP)/final_$(2).spef \
+		flow/sram_margins.tcl constraints/pic_top.$(1).sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) $(FIX_VIEWS) FORCE \
+		| fix-links
+	$$(call hashed,fix/pic_top,sram_margins_$(1)_$(2),cd $(FIX) && \
+		$$(call check,pic_top,flow/sram_margins.tcl,sram_margins_$(1)_$(2),$(SRAM_CORNERS) MODE=$(1) CORNER=$(2)))
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call fix_checks,$(mode),$(corner)))))
 
 fix-clocks: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FIX_TOP)/reports/clock_$(mode)_$(corner).txt))
 fix-timing: $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FIX_TOP)/reports/timing_$(mode)_$(corner).txt))
 
+# SRAM margins by macro and pin group, setup at ss and hold at ff, and the corner factors against the cell library.
+.PHONY: fix-sram-margins sram-factors
+# Function mode only, as shift mode deselects every SRAM. Setup at tt gives the longest clock to read data that the
+# layout captures at the typical corner, against which the macro's simulation model is read.
+fix-sram-margins: sram-factors $(foreach corner,$(FLAT_CORNERS),$(FIX_TOP)/reports/sram_margins_func_$(corner).txt) \
+	$(FIX_TOP)/reports/sram_margins_func_tt_025C_1v80_setup.txt
+
+$(FIX_TOP)/reports/sram_margins_func_tt_025C_1v80_setup.txt: $(FIX_TOP)/final.odb $(FIX_TOP)/final_tt_025C_1v80.spef \
+		flow/sram_margins.tcl constraints/pic_top.func.sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) $(FIX_VIEWS) FORCE \
+		| fix-links
+	$(call hashed,fix/pic_top,sram_margins_func_tt_setup,cd $(FIX) && \
+		$(call check,pic_top,flow/sram_margins.tcl,sram_margins_func_tt_setup,$(SRAM_CORNERS) CHECK=setup MODE=func \
+		CORNER=tt_025C_1v80))
+
+sram-factors:
+	python3 scripts/sram_factors.py --sdc $(SRAM_CORNER_SDC)
+
 # Slew at the SRAMs' address and mask pins at the slow corner
 FIX_SRAM_PINS := $(FIX_TOP)/reports/sram_pins_ss_100C_1v60.txt
 $(FIX_SRAM_PINS): $(FIX_TOP)/final.odb $(FIX_TOP)/final_ss_100C_1v60.spef flow/sram_pins.tcl flow/sram_drivers.tcl \
-		constraints/pic_top.func.sdc $(FLOW_COMMON) $(FIX_VIEWS) FORCE | fix-links
-	$(call hashed,fix/pic_top,sram_pins,cd $(FIX) && $(call check,pic_top,flow/sram_pins.tcl,sram_pins))
+		constraints/pic_top.func.sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) $(FIX_VIEWS) FORCE | fix-links
+	$(call hashed,fix/pic_top,sram_pins,cd $(FIX) && $(call check,pic_top,flow/sram_pins.tcl,sram_pins,$(SRAM_CORNERS)))
 
 fix-sram-pins: $(FIX_SRAM_PINS)
 
@@ -175,10 +204,10 @@ $(FIX)/flat/extracted_%.spef: $(FIX)/flat/extracted.def flow/flat_extraction.tcl
 define fix_flat
 $(FIX)/flat/$(1)_$(2)/status.txt: $(FIX_TOP)/final.v $(FIX_TOP)/final_$(2).spef $(ECO_LANE)/final.v \
 		$(ECO_LANE)/final_$(2).spef flow/flat_timing.tcl flow/settings.tcl constraints/pic_top.$(1).sdc \
-		constraints/pic_lane.$(1).sdc constraints/pic_clock.sdc $(SRAM_LIBS) $(FIX_FLAT_WIRING) \
+		constraints/pic_lane.$(1).sdc constraints/pic_clock.sdc $(SRAM_CORNER_SDC) $(SRAM_LIBS) $(FIX_FLAT_WIRING) \
 		$(FIX)/flat/extracted_$(2).spef scripts/checks.tcl signoff/pending FORCE | fix-links
 	$$(call hashed,fix/flat,timing_$(1)_$(2),cd $(FIX) && \
-		$$(call check,flat,flow/flat_timing.tcl,$(1)_$(2),MODE=$(1) CORNER=$(2)))
+		$$(call check,flat,flow/flat_timing.tcl,$(1)_$(2),$(SRAM_CORNERS) MODE=$(1) CORNER=$(2)))
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call fix_flat,$(mode),$(corner)))))
 
@@ -206,7 +235,7 @@ fix-sims: $(FIX_TOP)/final.odb $(ECO_LANE)/final.odb $(FIX_SRC)/patched
 	$(MAKE) scan-shift reset-x LANE_DATABASE=$(ECO_LANE)/final.odb TOP_DATABASE=$(FIX_TOP)/final.odb \
 		SIMS=$(FIX)/sims RESET_RTL="$$(echo $(FIX_SRC)/rtl/*.sv)"
 
-fix-checks: fix-timing fix-clocks fix-sram-pins fix-flat-timing fix-floorplan fix-layout
+fix-checks: fix-timing fix-clocks fix-sram-pins fix-sram-margins fix-flat-timing fix-floorplan fix-layout
 
 # Pictures of the shipping layouts: the fixed top and the ECO lane
 .PHONY: fix-pictures
@@ -241,14 +270,15 @@ $(FIX_TOP)/views/pic_top.lef: $(FIX_TOP)/final.odb flow/views.tcl $(FLOW_COMMON)
 		$(call layout,pic_top,flow/views.tcl,views_abstract,VIEW=abstract))
 
 $(foreach corner,$(CORNERS),$(FIX_TOP)/views/pic_top_$(corner).lib): $(FIX_TOP)/views/pic_top_%.lib: \
-		$(FIX_TOP)/final.odb $(FIX_TOP)/final_%.spef flow/views.tcl constraints/pic_top.func.sdc $(FLOW_COMMON) \
-		$(FIX_VIEWS) FORCE | fix-links
-	$(call hashed,fix/pic_top,views_$*,cd $(FIX) && $(call layout,pic_top,flow/views.tcl,views_$*,VIEW=$*))
+		$(FIX_TOP)/final.odb $(FIX_TOP)/final_%.spef flow/views.tcl constraints/pic_top.func.sdc $(SRAM_CORNER_SDC) \
+		$(FLOW_COMMON) $(FIX_VIEWS) FORCE | fix-links
+	$(call hashed,fix/pic_top,views_$*,cd $(FIX) && \
+		$(call layout,pic_top,flow/views.tcl,views_$*,$(SRAM_CORNERS) VIEW=$*))
 
 $(foreach mode,$(MODES),$(FIX_TOP)/views/pic_top.$(mode).sdc): $(FIX_TOP)/views/pic_top.%.sdc: $(FIX_TOP)/final.odb \
-		$(FIX_TOP)/final_ss_100C_1v60.spef constraints/pic_top.%.sdc flow/sdc.tcl $(FLOW_COMMON) $(FIX_VIEWS) FORCE \
-		| fix-links
-	$(call hashed,fix/pic_top,sdc_$*,cd $(FIX) && $(call layout,pic_top,flow/sdc.tcl,sdc_$*,MODE=$*))
+		$(FIX_TOP)/final_ss_100C_1v60.spef constraints/pic_top.%.sdc $(SRAM_CORNER_SDC) flow/sdc.tcl $(FLOW_COMMON) \
+		$(FIX_VIEWS) FORCE | fix-links
+	$(call hashed,fix/pic_top,sdc_$*,cd $(FIX) && $(call layout,pic_top,flow/sdc.tcl,sdc_$*,$(SRAM_CORNERS) MODE=$*))
 
 $(HANDOFF_FIX)/pic_lane.gds: $(ECO_LANE)/final.gds
 $(HANDOFF_FIX)/pic_lane.v: $(ECO_LANE)/final.v

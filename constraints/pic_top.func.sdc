@@ -7,6 +7,11 @@ source constraints/pic_clock.sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram*]
 
+# From release 1.3 the shipping top scales them by corner instead (specification, SRAM timing at ss and ff)
+if {[info exists ::env(SRAM_CORNER_FACTORS)]} {
+    source constraints/pic_sram_corners.sdc
+}
+
 # Function mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
 

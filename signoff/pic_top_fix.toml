@@ -7,13 +7,16 @@ synth = "build/fix/pic_top/synth.v"
 def = "build/fix/pic_top/final.def"
 gds = "build/fix/pic_top/final.gds"
 
+# From release 1.3 the SRAMs' delays and checks take the corner factors of the specification (SRAM timing at ss and ff)
 [[mode]]
 name = "func"
 sdc = ["constraints/pic_top.func.sdc"]
+vars = { SRAM_CORNER_FACTORS = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pic_top.shift.sdc"]
+vars = { SRAM_CORNER_FACTORS = "1" }
 
 # SRAMs
 # The LEF is the flow's run-time copy, which gives every input pin a gate area so that antenna repair sees the nets
