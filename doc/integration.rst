@@ -317,6 +317,130 @@ are in ``build/views/fix``, under the names below, and they are the ones to
 take: the top's GDS, abstract, Liberty, netlist, parasitics and constraints
 with the fixed top, and the lane's views after its ECO.
 
+SRAM margins
+------------
+
+The SRAMs have a Liberty view at tt only. From release 1.3 the top is signed
+off with the corner factors of the specification (SRAMs at the slow and fast
+corners): the macros' delays times 2.05 and their setup time times 2.72 at
+ss, their delays times 0.61 and a hold time of -0.016 ns (from -0.056) at ff.
+The table gives the worst slack of each macro and pin group with those
+factors, on the fixed top's layout with the flow's extraction (``make
+fix-sram-margins``, run R19). A slack is the delay that the macro's clock to
+read data (read data) or its setup or hold time (inputs) may gain beyond the
+factored view before a path reaches zero. The figure in parentheses is the
+longest clock to read data, from the falling edge at the macro's clock pin,
+that every path from the macro still captures at ss. Shift mode deselects
+every SRAM and is not listed.
+
+.. list-table:: SRAM margins in function mode (ns), setup at ss and hold at ff, run R19
+   :header-rows: 1
+   :widths: 22 16 12 12 12 12 12
+
+   * - Macro
+     - Read data, setup
+     - Address and enables, setup
+     - Write data and mask, setup
+     - Read data, hold
+     - Address and enables, hold
+     - Write data and mask, hold
+   * - head 0, even lines
+     - 2.240 (3.085)
+     - 0.062
+     - 0.090
+     - 4.788
+     - 0.318
+     - 0.367
+   * - head 0, odd lines
+     - 2.436 (3.304)
+     - 1.590
+     - 2.397
+     - 4.772
+     - 0.249
+     - 0.237
+   * - head 1, even lines
+     - 2.348 (3.181)
+     - 0.693
+     - 0.764
+     - 4.801
+     - 0.361
+     - 0.563
+   * - head 1, odd lines
+     - 2.034 (3.019)
+     - 0.641
+     - 1.660
+     - 4.830
+     - 0.340
+     - 0.443
+   * - head 2, even lines
+     - 2.183 (2.992)
+     - 0.444
+     - 0.740
+     - 4.842
+     - 0.341
+     - 0.457
+   * - head 2, odd lines
+     - 1.835 (2.718)
+     - 0.449
+     - 0.608
+     - 4.908
+     - 0.194
+     - 0.276
+   * - head 3, even lines
+     - 2.012 (2.914)
+     - 0.419
+     - 0.395
+     - 4.857
+     - 0.313
+     - 0.627
+   * - head 3, odd lines
+     - 1.542 (2.355)
+     - 0.616
+     - 0.212
+     - 4.840
+     - 0.211
+     - 0.240
+   * - tile store, heads 0 and 1
+     - 1.701 (2.518)
+     - 2.987
+     - 5.382
+     - 4.787
+     - 0.215
+     - 0.399
+   * - tile store, heads 2 and 3
+     - 1.999 (2.864)
+     - 2.699
+     - 5.759
+     - 4.800
+     - 0.324
+     - 0.403
+   * - defect FIFO
+     - 1.434 (2.167)
+     - 3.587
+     - 4.169
+     - 4.858
+     - 0.247
+     - 0.305
+
+The least margin is 0.062 ns at ss, on the address and enables of head 0's
+even-line buffer; with the view's 10% it was 0.240 ns (run R19, same
+layout). Sign-off's own extraction, which also removes the clock's
+reconvergence pessimism, puts the worst SRAM path at +0.201 ns (head 3's
+odd-line buffer). At ff the least margin is 0.194 ns, on the address and
+enables of head 2's odd-line buffer. Read data may leave the macro as early
+as it likes: their hold slack exceeds the whole clock to read data.
+
+The macro's simulation model gives read data 3 ns after the falling edge at
+tt. Scaled by 2.05 that is 6.15 ns at ss, which no macro meets here: the
+layout captures read data at ss only up to 2.17 ns (defect FIFO) to 3.30 ns
+(head 0, odd lines) after the falling edge. At tt the layout captures up to
+3.17 ns, so the model's 3 ns itself is captured there, with 0.17 ns to spare
+(run R19). A macro as slow as the model at ss would need its read data
+captured a cycle later. Every line-buffer and tile SRAM is read every cycle,
+so that would take a second set of macros read on alternate cycles, which the
+frozen outline cannot hold, or views characterised at ss that show the macro
+within 2.17 ns. This is an open item.
+
 Views
 -----
 
@@ -368,11 +492,13 @@ The top's parasitics cover its own nets. The lanes' come from
 ``pic_lane_CORNER.spef``, read once for each instance (``u_lane0`` to
 ``u_lane3``), as flat timing reads them.
 
-The SRAMs have a typical model only (1.8 V, 25 C), which every corner uses
-with a derate of 10% on their delays. Every figure that rests on it is an
-estimate: the top's timing on paths to and from the SRAMs at ss and ff, in
-its sign-off and in flat timing alike. The SRAMs' power is not computed but
-taken as 8 mW each, so the top's power and IR drop are estimates too.
+The SRAMs have a typical model only (1.8 V, 25 C). Up to release 1.2 every
+corner used it with a derate of 10% on their delays; from release 1.3 the
+shipping top's views and constraints take the corner factors above. Every
+figure that rests on the model is an estimate: the top's timing on paths to
+and from the SRAMs at ss and ff, in its sign-off and in flat timing alike.
+The SRAMs' power is not computed but taken as 8 mW each, so the top's power
+and IR drop are estimates too.
 
 Open items
 ----------
@@ -404,5 +530,10 @@ Open items
        and ``write_buffer`` fail on them too
      - R14, R15
    * - SRAM timing and power
-     - estimates from the typical model and 8 mW a macro, as above
-     -
+     - estimates from the typical model, scaled by the corner factors from
+       release 1.3, and 8 mW a macro, as above
+     - R19
+   * - SRAM read data as slow as the macro's simulation model
+     - 3 ns after the falling edge at tt, 6.15 ns scaled to ss, against 2.17
+       ns that the layout captures at ss: not met, see SRAM margins
+     - R19

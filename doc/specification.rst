@@ -437,7 +437,9 @@ each way and is registered at its pins.
 
 SRAM read data appears about 0.4 to 0.6 ns after the falling edge (a typical
 view only, derated 10%), so a capture flop has about 9.09 / 2 - 0.6 - 0.27 =
-3.7 ns for the wire from the macro pin. The SRAMs' address and mask pins carry
+3.7 ns for the wire from the macro pin. From release 1.3 the shipping top
+times the macros with the corner factors below, which put read data 0.8 to
+1.1 ns after the falling edge at ss and leave the capture flop about 3.2 ns. The SRAMs' address and mask pins carry
 a 0.04 ns slew limit in their Liberty view that no cell meets. A strong
 inverter sits against each such pin in the wrapper, and the pins are held to
 the SDC's transition limit instead.
@@ -447,6 +449,81 @@ register. The lane registers every input before any logic and drives every
 output from a register, so its port budgets are wire delays, which are the
 same in all four placements except for the record link, whose relays are
 placed beside each lane.
+
+SRAMs at the slow and fast corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM macros come with one Liberty view, at tt, 1.80 V, 25 C. Up to
+release 1.2 every corner used it with the 10% derate that sign-off asks of a
+typical-only view, so at ss the macros were timed about as fast as at tt
+while the cells around them run twice as slow. From release 1.3 the shipping
+top scales the macros' delays and checks by how far the cell library's own
+cells move from tt to ss and to ff.
+
+The stand-ins are cells that do at their pins what the macro does at its
+own. A flop's clock to Q stands for the clock to read data, and its setup and
+hold for the macro's input registers (``dfxtp_1``, ``dfxtp_2``,
+``dfxtp_4``). Buffers stand for the read data drivers (``buf_2``, ``buf_4``,
+``buf_8``, ``clkbuf_4``). Each is read at the slews and loads found at the
+macros in the fixed top at tt:
+
+* delays at input or clock edges of 0.05, 0.10 and 0.15 ns, into 1.7, 6.9
+  and 27.6 fF (the macro's own load index; read data nets carry up to 21 fF);
+* setup and hold at clock edges of 0.05 to 0.15 ns against data edges of
+  0.05, 0.20, 0.40 and 0.70 ns (input edges at the macros reach 0.68 ns).
+
+A check that lies within 0.05 ns of zero at tt, or changes sign, gives no
+useful ratio and is skipped. Lone inverters are left out of the set. At
+these loads they switch in 3 to 60 ps at tt, and with the same input edge
+at ff their delay falls almost to nothing (``inv_4`` to 0.09 of tt), which
+tells of the fixed input edge rather than of a path of 0.4 ns.
+
+The largest ratio at ss and the least at ff over all arcs and points of each
+cell are (``make sram-factors``, run R19):
+
+============  ============  ============  ============  ============
+Cell          Delay, ss/tt  Delay, ff/tt  Setup, ss/tt  Hold, ff/tt
+============  ============  ============  ============  ============
+dfxtp_1       2.049         0.628         2.712         0.288
+dfxtp_2       2.050         0.629         2.700         0.289
+dfxtp_4       2.037         0.632         2.696         0.289
+buf_2         1.856         0.652
+buf_4         1.757         0.642
+buf_8         1.688         0.610
+clkbuf_4      1.748         0.684
+============  ============  ============  ============  ============
+
+The worst of the set, rounded outwards to two places, gives the factors:
+
+===========  =================================  ======
+Corner       Applies to                         Factor
+===========  =================================  ======
+ss           late delays (clock to read data)   2.05
+ss           setup checks                       2.72
+ff           early delays (clock to read data)  0.61
+ff           hold checks                        0.28
+===========  =================================  ======
+
+The other side of each corner keeps the typical view's 10% (early delays 0.90
+at ss, late delays 1.10 at ff, checks as in the view), which is pessimistic
+there. At ss read data then leave the macro 0.79 to 1.08 ns after the falling
+edge and a setup check takes 0.28 ns. The macros' hold time is negative
+(-0.056 ns in both views), so the ff factor raises it to -0.016 ns. The
+constraints add that 0.040 ns as hold uncertainty on the macros' clock pins
+(0.090 ns there against the clock's 0.05 ns) rather than as a check derate,
+because sign-off reads an early check derate below 1 as relief, which it
+would be for a positive hold time.
+
+The factors apply in both modes to ``pic_top_fix``, the shipping top, and to
+its own timing, clock, SRAM margin and flat timing checks and its hand-off
+views. They are loaded only when ``SRAM_CORNER_FACTORS`` is set. The lane has
+no macro, so ``pic_lane_eco`` keeps its constraints. ``pic_top`` and
+``pic_top_eco``, kept as history, keep the constraints of release 1.2, so that
+their runs reproduce what was released, and so do the layout stages of the
+fix, whose database release 1.3 ships unchanged: on that layout the factors
+take the worst SRAM setup slack at ss from 0.240 to 0.062 ns (the flow's
+extraction) and no path fails (run R19). The integration notes give the
+margin of every macro.
 
 Coupling between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,6 +39,7 @@ R16    8ada679  top fix    sign-off (PASS)    +0.274     0       +0.151      n/a
 R16    59cf1d2  top fix    GDS, rebuilt       +0.180     0       +0.150      n/a       0    5,580,995
 R17    65a7ab1  top fix    sign-off (PASS)    +0.095     0       +0.133      n/a       0    5,580,995
 R18    de00689  5 configs  release (2 PASS)   +0.095     0       +0.133      n/a       0    5,580,995
+R19    c6ac8d2  top fix    SRAM factors       +0.095     0       +0.133      n/a       n/a  5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -65,6 +66,8 @@ sources in simulation, on the top of release 1.1 and on the fixed top. R17
 adds the line writer's fix to the deframer fix and lays the whole fix out
 again. R18 is release 1.2 from a clean checkout: the shipping configurations
 pass, with ``--release`` too, and the three on the released top are open as
-listed; its row gives the fixed top's figures.
+listed; its row gives the fixed top's figures. R19 times the fixed top with the SRAM
+corner factors (sign-off's timing checks alone); the flow's own extraction
+puts its worst path at +0.062 ns, on an SRAM address.
 
 Each run has a record of its own in this folder, titled by its run number.
