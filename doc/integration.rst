@@ -488,6 +488,12 @@ insertion delay.
        paths
      - function and shift, ss and ff
 
+The constraints are written as they read at ss, so from release 1.3 the
+top's carry the SRAMs' ss factors. Timing at ff takes the ff factors
+instead: early delays times 0.61 on the macros and 0.090 ns of hold
+uncertainty on their clock pins (SRAM margins, above). The top's Liberty
+views were each written with their own corner's factors.
+
 The top's parasitics cover its own nets. The lanes' come from
 ``pic_lane_CORNER.spef``, read once for each instance (``u_lane0`` to
 ``u_lane3``), as flat timing reads them.
