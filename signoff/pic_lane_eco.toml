@@ -64,7 +64,7 @@ load_ff = 20
 # Runs of the fix's testbench beyond the twelve of the bench list, which the command allows at most: the flush cases,
 # resets around the flush, the line writer's buffer against the flush's reads and one seed of the random run of cut
 # lines against the flush. They count for coverage and
-# mutants; make fix-bench runs them with three more seeds. The lane is tested in place, so the top's RTL comes first.
+# mutants; make fix-bench runs them with seven more seeds. The lane is tested in place, so the top's RTL comes first.
 [[extra_bench]]
 top = "pic_tb"
 files = ["build/fix/src/rtl/pic_counters.sv", "build/fix/src/rtl/pic_defect_fifo.sv",

@@ -38,7 +38,7 @@ lib = { ss_100C_1v60 = "build/eco/pic_lane/views/pic_lane_ss_100C_1v60.lib", tt_
 # Runs of the fix's testbench beyond the twelve of the bench list, which the command allows at most: the flush cases,
 # resets around the flush, the line writer's buffer against the flush's reads and one seed of the random run of cut
 # lines against the flush. They count for coverage and
-# mutants; make fix-bench runs them with three more seeds.
+# mutants; make fix-bench runs them with seven more seeds.
 [[extra_bench]]
 top = "pic_tb"
 files = ["build/fix/src/model/pic_model_pkg.sv", "build/fix/src/tb/pic_check_pkg.sv", "build/fix/src/tb/pic_stim_pkg.sv",

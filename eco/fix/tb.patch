@@ -24,11 +24,13 @@
  first_front: setattr -mod -unset keep
 --- a/tb/pic_stim_pkg.sv
 +++ b/tb/pic_stim_pkg.sv
-@@ -268,13 +268,15 @@
+@@ -268,13 +268,17 @@
  
    // Rasterizer bus of one head
  
 -  typedef enum int {ITEM_IDLE, ITEM_LINE, ITEM_BYTES, ITEM_BEAT, ITEM_UNTIL, ITEM_SIGNAL} item_kind_e;
++  localparam int NO_LINE = 32'h7fffffff;
++
 +  typedef enum int {ITEM_IDLE, ITEM_LINE, ITEM_BYTES, ITEM_BEAT, ITEM_UNTIL, ITEM_SIGNAL, ITEM_SAVE} item_kind_e;
  
    class stim_item;
@@ -41,7 +43,7 @@
      stripe_pattern pattern;
      int y;
      bit line_flag;
-@@ -291,6 +293,8 @@
+@@ -291,6 +295,8 @@
        count = 0;
        until_edge = 0;
        after_end = 0;
@@ -50,7 +52,7 @@
        pattern = null;
        y = 0;
        line_flag = 1;
-@@ -317,6 +321,8 @@
+@@ -317,6 +323,8 @@
      bit junk_idle;
      int late_untils;
      int last_end_edge;
@@ -59,7 +61,7 @@
  
      function new(int head_in, longint unsigned seed);
        head = head_in;
-@@ -331,6 +337,8 @@
+@@ -331,6 +339,8 @@
        junk_idle = 1;
        late_untils = 0;
        last_end_edge = 0;
@@ -68,7 +70,7 @@
      endfunction
  
      function bit idle();
-@@ -342,6 +350,11 @@
+@@ -342,6 +352,11 @@
        current = null;
      endfunction
  
@@ -80,7 +82,7 @@
      function beat_t idle_beat();
        beat_t b = '0;
        if (junk_idle) begin
-@@ -373,7 +386,7 @@
+@@ -373,7 +388,7 @@
              current = null;
            end
            ITEM_UNTIL: begin
@@ -89,7 +91,7 @@
              if (edge_in < target) begin
                position++;
                return idle_beat();
-@@ -385,6 +398,10 @@
+@@ -385,6 +400,10 @@
              signal = current.signal_value;
              current = null;
            end
@@ -100,7 +102,7 @@
            ITEM_BEAT: begin
              b = current.raw;
              current = null;
-@@ -402,6 +419,7 @@
+@@ -402,6 +421,7 @@
              b.line = position == 0 && current.line_flag;
              b.stripe = (position == 0 && current.stripe_start) || position == current.end_beat;
              if (b.stripe && !b.line) last_end_edge = edge_in;
@@ -108,7 +110,7 @@
              position++;
              beat_position = position;
              if (position >= current.count) begin
-@@ -454,6 +472,39 @@
+@@ -454,6 +474,62 @@
        items.push_back(item);
      endfunction
  
@@ -138,11 +140,34 @@
 +      return item.until_edge;
 +    endfunction
 +
-+    // The edge at which line y will start, when the bus is held for it now
-+    function int held_line_edge(int y);
-+      if (current == null || current.kind != ITEM_UNTIL || items.size() == 0) return -1;
-+      if (items[0].kind != ITEM_LINE || items[0].y != y || items[0].stripe_start) return -1;
-+      return hold_target(current);
++    // The edge at which the next line y of an open stripe will start, read
++    // from the queue with edge_in as the next edge driven. NO_LINE when the
++    // queue reaches a saved edge or its end first, -1 when a gap makes it
++    // unknown.
++    function int planned_line_edge(int y, int edge_in);
++      int at = edge_in;
++      for (int i = -1; i < items.size(); i++) begin
++        stim_item item = i < 0 ? current : items[i];
++        int done = i < 0 ? position : 0;
++        if (item == null) continue;
++        case (item.kind)
++          ITEM_SAVE: return NO_LINE;
++          ITEM_UNTIL: if (hold_target(item) > at) at = hold_target(item);
++          ITEM_IDLE: at += item.count - done;
++          ITEM_BEAT: at++;
++          ITEM_BYTES: begin
++            if (item.gap_percent > 0) return -1;
++            at += item.bytes.size() - done;
++          end
++          ITEM_LINE: begin
++            if (i >= 0 && item.y == y && !item.stripe_start) return at;
++            if (item.gap_percent > 0) return -1;
++            at += item.count - done;
++          end
++          default: ;
++        endcase
++      end
++      return NO_LINE;
 +    endfunction
 +
      function void signal_at(int value);
@@ -168,7 +193,7 @@
      if (model.epoch_closed) board.close_epoch(edge_number);
      board.set_dump_bounds();
      board.step(edge_number);
-@@ -1470,6 +1473,745 @@
+@@ -1470,6 +1473,756 @@
      wait_idle();
    endtask
  
@@ -680,7 +705,7 @@
 +
 +  // Random stripes against the flush
 +
-+  int random_edges = 180000;
++  int random_edges = 270000;
 +  bit resets_running = 0;
 +
 +  // Edge of the fifth line after the flush base, an end marker or a start
@@ -691,19 +716,25 @@
 +    int roll = rng.below(100);
 +    int shift = restart ? 0 : 1;
 +    if (roll < 10) return line_zero + 4 + rng.range(0, 8);
-+    if (roll < 25) return 4 * BEATS - 1 + shift;
-+    if (roll < 38) return 4 * BEATS + shift;
-+    if (roll < 92) return BEATS * rng.range(1, 3) + shift + rng.range(-1, 1);
++    if (roll < 28) return 4 * BEATS - 1 + shift;
++    if (roll < 48) return 4 * BEATS + shift;
++    if (roll < 98) return BEATS * rng.range(1, 3) + shift + rng.range(-1, 1);
 +    return rng.range(4, 4 * BEATS + 8) + shift;
 +  endfunction
 +
 +  function automatic int pick_four_end();
-+    if (rng.below(100) < 20) return rng.range(BEATS + 8, 4 * BEATS - 3);
++    if (rng.below(100) < 10) return rng.range(BEATS + 8, 4 * BEATS - 3);
 +    return 4 * BEATS + rng.range(-1, 3);
 +  endfunction
 +
-+  // Packets between stripes, without idle cycles. Returns their bytes.
-+  function automatic int random_packets(int h);
++  // Packets between stripes, without idle cycles. Returns their bytes. A
++  // dump comes at least DUMP_SPACING planned edges after the head's last one,
++  // because the counters take no dump while the head's last one is still being
++  // sent, which the interface does not state.
++  localparam int DUMP_SPACING = 200;
++  int last_dump[HEADS] = '{-DUMP_SPACING, -DUMP_SPACING, -DUMP_SPACING, -DUMP_SPACING};
++
++  function automatic int random_packets(int h, int position);
 +    int roll = rng.below(100);
 +    int which[6] = '{PLAN, SWAP, WIDTHS, SPACES, MIXED, LEVEL};
 +    if (roll < 30) begin
@@ -719,8 +750,9 @@
 +      return 3;
 +    end
 +    if (roll < 50) return refresh_tile(h);
-+    if (roll < 56) begin
++    if (roll < 56 && position - last_dump[h] >= DUMP_SPACING) begin
 +      driver[h].packet(single_packet(8'h60));
++      last_dump[h] = position;
 +      return 1;
 +    end
 +    return 0;
@@ -766,7 +798,7 @@
 +
 +      // packets and idle cycles, but never after a line that the start will cut
 +      if (!open || open_whole) begin
-+        int bytes = random_packets(h);
++        int bytes = random_packets(h, planned);
 +        planned += bytes;
 +        if (next >= 0) next += bytes;
 +      end
@@ -779,7 +811,7 @@
 +
 +      // the opening, placed against the flush where one can be met
 +      line_zero = restart_base ? 0 : next;
-+      if (lines >= 5 && line_zero >= 0 && rng.below(100) < 85)
++      if (lines >= 5 && line_zero >= 0 && rng.below(100) < 95)
 +        for (int attempt = 0; attempt < 4 && held < 0; attempt++) begin
 +          int form = rng.below(4);
 +          int room;
@@ -835,29 +867,33 @@
 +      open = !marked && !early;
 +      open_whole = length[lines - 1] >= BEATS;
 +    end
++    if (planned - last_dump[h] < DUMP_SPACING) d.idle_for(DUMP_SPACING);
 +    d.packet(single_packet(8'h60));
 +  endfunction
 +
-+  // Resets aimed at a fifth line that will stop a flush, or at a flush's
-+  // last beat, so that the reset takes hold in that cycle or the next. When
-+  // neither comes soon the reset falls wherever the traffic is.
++  // Resets aimed at a fifth line that will stop a flush, or at the last beat
++  // of a flush that no queued line stops, so that the reset takes hold in
++  // that cycle or the next. When neither comes soon the reset falls wherever
++  // the traffic is. A reset also cuts the stripes in flight on every head and
++  // with them the cases planned against their flushes, so resets are spaced
++  // 5,500 to 8,500 edges apart.
 +  task automatic aim_resets();
 +    while (resets_running) begin
 +      bit at_stop;
 +      int deadline;
 +      int first_low;
 +      int target = -1;
-+      wait_edges(rng.range(3500, 5500));
-+      at_stop = rng.below(10) < 5;
++      wait_edges(rng.range(5500, 8500));
++      at_stop = rng.below(100) < 45;
 +      deadline = edge_number + 6000;
 +      while (target < 0 && resets_running && edge_number < deadline) begin
 +        for (int h = 0; h < HEADS && target < 0; h++)
 +          if (model.head[h].flushing != null) begin
 +            int last_beat = model.head[h].flush_edge + 4 * BEATS;
-+            int fifth = driver[h].held_line_edge(4);
++            int fifth = driver[h].planned_line_edge(4, edge_number + 1);
 +            int planned = at_stop ? fifth : last_beat;
 +            bit stops = fifth >= 0 && fifth <= last_beat;
-+            if (planned >= edge_number + 3 && planned <= last_beat && stops == at_stop) target = planned;
++            if (fifth >= 0 && planned >= edge_number + 3 && planned <= last_beat && stops == at_stop) target = planned;
 +          end
 +        if (target < 0) @(posedge clk);
 +      end
@@ -914,7 +950,7 @@
    // Summary
  
    task automatic report();
-@@ -1504,6 +2246,7 @@
+@@ -1504,6 +2257,7 @@
        $display("FIGURE pixels_per_cycle %0.2f", model.pixels_per_cycle());
        $display("FIGURE passthrough_cycles %0d", max_latency);
      end
@@ -922,7 +958,7 @@
      $display("FIGURE cycles %0d", edge_number);
      if (failures == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
-@@ -1512,6 +2255,7 @@
+@@ -1512,6 +2266,7 @@
  
    task automatic run_test();
      max_edges = test_name == "long" ? 830000 : 160000;
@@ -930,7 +966,7 @@
      wait_until_edge(16);
      case (test_name)
        "workload": test_workload();
-@@ -1527,6 +2271,10 @@
+@@ -1527,6 +2282,10 @@
        "reset": test_reset();
        "random": test_random();
        "isolated": test_isolated();
