@@ -25,10 +25,10 @@ fix-function-pic_lane_eco fix-function-pic_top_fix: fix-function-%: $(FIX_SRC)/p
 	$(PINNED) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(FIX)/signoff_function/$*
 
 # Runs of the fix's testbench beyond the sign-off command's twelve: the flush cases, resets around the flush, the line
-# writer's buffer, and the random run of cut lines against the flush on seeds 1 to 8, each of whose case counts must
-# reach its minimum. The sign-off command also runs the first three and seed 1 as extra benches, for coverage and
-# mutants.
-FIX_BENCH_RUNS := flush_cases flush_reset write_buffer $(foreach seed,1 2 3 4 5 6 7 8,flush_random$(seed))
+# writer's buffer, a reset that cuts a packet before a stripe start, and the random run of cut lines against the flush
+# on seeds 1 to 8, each of whose case counts must reach its minimum. The sign-off command also runs the first four and
+# seed 1 as extra benches, for coverage and mutants.
+FIX_BENCH_RUNS := flush_cases flush_reset write_buffer reset_packet $(foreach seed,1 2 3 4 5 6 7 8,flush_random$(seed))
 FIX_BENCH_SOURCES = $(FIX_SRC)/tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	$(FIX_SRC)/tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v $(FIX_SRC)/rtl/*.sv $(FIX_SRC)/model/pic_model_pkg.sv \
 	$(FIX_SRC)/tb/pic_check_pkg.sv $(FIX_SRC)/tb/pic_stim_pkg.sv $(FIX_SRC)/tb/pic_tb.sv

@@ -175,6 +175,15 @@ discarded alone, and the next byte is read as a header. Any other discarded
 packet is discarded with its payload. The index of opcodes other than 0x1 is
 ignored, and so are unused payload bits.
 
+A refused packet is still in progress until its payload is complete, so a
+pixel beat that comes before then adds one more, and the packet counts two
+errors. A reset clears the packet in progress, and the first packet byte
+taken after it is read as a header. For example, a reset cuts a tile write
+after its address, and the rasterizer goes on with the four data bytes. The
+first data byte, 0x45, is read as a tile write header and refused, because
+the reset closed the upload. A stripe start after the other three data bytes
+cuts that packet, and the head's packet-error counter then reads 2.
+
 Lane settings
 ~~~~~~~~~~~~~
 

@@ -43,7 +43,21 @@
        beat_now = '0;
        last_end = null;
        last_end_edge = 0;
-@@ -427,6 +434,7 @@
+@@ -392,10 +399,12 @@
+ 
+     // Deframer
+ 
++    // A pixel beat that cuts a packet is a packet error of its own, also when
++    // the packet was refused at its header and is only being discarded
+     function void pixel_beat(head_state state, beat_t b);
+       if (state.parser_busy) begin
+         state.parser_busy = 0;
+-        if (!state.discarding) state.counter[3]++;
++        state.counter[3]++;
+       end
+       if (b.line && b.stripe) begin
+         stripe_start(state, b.pixels);
+@@ -427,6 +436,7 @@
          end
          end_stripe(state, edge_number - 1);
        end
@@ -51,7 +65,7 @@
        s = new();
        s.rule = state.staged_rule;
        s.x_offset = state.staged_x;
-@@ -452,7 +460,8 @@
+@@ -452,7 +462,8 @@
        state.live.rows[state.line_number % ROWS] = '0;
        if (previous_bad) mark_bad_line(state);
        centres = state.line_number >= 4;
@@ -61,7 +75,7 @@
        if (centres) open_window_line(state, state.live, state.line_number - 4);
        data_beat(state, pixels, 0);
      endfunction
-@@ -469,6 +478,11 @@
+@@ -469,6 +480,11 @@
            if (state.line_number >= 4)
              foreach (state.last_line[i]) state.last_line[i].optional = 1;
          end
@@ -73,7 +87,7 @@
          return;
        end
        state.live.rows[state.line_number % ROWS][8*c +: 8] = pixels;
-@@ -495,10 +509,13 @@
+@@ -495,10 +511,13 @@
                             state.beat_count, 1);
      endfunction
  
@@ -88,7 +102,7 @@
        state.marked_edge = edge_number;
      endfunction
  
-@@ -512,43 +529,75 @@
+@@ -512,43 +531,75 @@
        return b.stripe && state.beat_count != BEATS - 1 ? 2 : 0;
      endfunction
  
@@ -182,7 +196,7 @@
      endfunction
  
      function int flush_centre(head_state state);
-@@ -565,21 +614,22 @@
+@@ -565,21 +616,22 @@
        if (s == null) return;
        index = edge_number - state.flush_edge - 1;
        if (index < 0) return;
@@ -210,7 +224,7 @@
          open_window_line(state, s, centre);
        end
        window_beat(state, s, centre, c);
-@@ -594,6 +644,7 @@
+@@ -594,6 +646,7 @@
          state.last_end_edge = edge_number;
        end
        state.flushing = null;

@@ -193,7 +193,7 @@
      if (model.epoch_closed) board.close_epoch(edge_number);
      board.set_dump_bounds();
      board.step(edge_number);
-@@ -1470,6 +1473,756 @@
+@@ -1470,6 +1473,823 @@
      wait_idle();
    endtask
  
@@ -565,6 +565,73 @@
 +      if (h % 2 == 0) void'(refresh_tile(h));
 +      send_settings(h, h % 2 == 0 ? PLAN : SWAP);
 +    end
++    wait_idle();
++  endtask
++
++  // Packet bytes at planned edges, one a cycle from edge at, or with the
++  // bus held from the edge after the skipped byte to resume
++  function automatic void timed_bytes(int h, byte_queue_t bytes, int at, int skip = -1, int resume = 0);
++    driver[h].hold_until(at);
++    foreach (bytes[i]) begin
++      if (i == skip) driver[h].hold_until(resume);
++      driver[h].raw_beat(make_beat(bytes[i], 0, 0, 1));
++    end
++  endfunction
++
++  // A reset that cuts a packet, and a stripe start after it. The parser then
++  // reads the packet's later bytes, or the packet sent again, as a new
++  // packet, which the reset has left refused: a tile write with the upload
++  // closed on heads 0 and 1, a checker index of 7 on head 2. The stripe start
++  // comes before that packet's payload is complete, which adds a second
++  // packet error. Head 3's stripe start follows the cut packet at once, with
++  // nothing to count. A dump after each head's stripe reads the counters, and
++  // a second stripe with settings sent again shows the checks working.
++  task automatic test_reset_packet();
++    int first_low;
++    int taken;
++    logic [26:0] setting[CHECKERS];
++    byte_queue_t write;
++    byte_queue_t rule;
++    for (int h = 0; h < 2; h++) begin
++      driver[h].packet(single_packet(8'h30));
++      send_preset(h, PLAN);
++    end
++    send_preset(2, SWAP);
++    send_preset(3, PLAN);
++    wait_idle();
++    first_low = edge_number + 40;
++    taken = first_low + RESET_LENGTH + 2;
++
++    // head 0: a tile write whose first data byte reads as a tile write header
++    write = write_packet(37, 32'h5a3c_9645, 7'd0);
++    timed_bytes(0, write, first_low - 1, 3, taken);
++
++    // head 1: the tile write cut after its address, sent again after the reset
++    write = write_packet(300, 32'h0f1e_2d3c, 7'd0);
++    timed_bytes(1, write, first_low - 1);
++    write = write[0:3];
++    timed_bytes(1, write, taken);
++
++    // head 2: a rule packet whose third payload byte reads as checker 7
++    preset(SPACES, setting);
++    setting[1][23:16] = 8'h17;
++    rule = rule_packet(1, setting[1], 5'd0);
++    timed_bytes(2, rule, first_low - 1, 3, taken);
++
++    // head 3: an offset packet cut after its first payload byte
++    rule = offset_packet(3, 11, 6'd0);
++    rule = rule[0:1];
++    timed_bytes(3, rule, first_low);
++    driver[3].hold_until(taken);
++
++    for (int h = 0; h < HEADS; h++) begin
++      driver[h].stripe(scatter_pattern(6, 6), 6);
++      driver[h].packet(single_packet(8'h60));
++      send_preset(h, h == 2 ? SWAP : PLAN);
++      driver[h].stripe(scatter_pattern(6, 6), 6);
++      driver[h].packet(single_packet(8'h60));
++    end
++    reset_at(first_low, RESET_LENGTH);
 +    wait_idle();
 +  endtask
 +
@@ -950,7 +1017,7 @@
    // Summary
  
    task automatic report();
-@@ -1504,6 +2257,7 @@
+@@ -1504,6 +2324,7 @@
        $display("FIGURE pixels_per_cycle %0.2f", model.pixels_per_cycle());
        $display("FIGURE passthrough_cycles %0d", max_latency);
      end
@@ -958,7 +1025,7 @@
      $display("FIGURE cycles %0d", edge_number);
      if (failures == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
-@@ -1512,6 +2266,7 @@
+@@ -1512,6 +2333,7 @@
  
    task automatic run_test();
      max_edges = test_name == "long" ? 830000 : 160000;
@@ -966,7 +1033,7 @@
      wait_until_edge(16);
      case (test_name)
        "workload": test_workload();
-@@ -1527,6 +2282,10 @@
+@@ -1527,6 +2349,11 @@
        "reset": test_reset();
        "random": test_random();
        "isolated": test_isolated();
@@ -974,6 +1041,7 @@
 +      "flush_reset": test_flush_reset();
 +      "flush_random": test_flush_random();
 +      "write_buffer": test_write_buffer();
++      "reset_packet": test_reset_packet();
        default: note_failure({"unknown test ", test_name});
      endcase
      drain();
