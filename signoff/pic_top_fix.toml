@@ -47,6 +47,14 @@ plusargs = ["+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+te
     "+test=reset_packet"]
 timescale = "1ns/1ps"
 
+# A lane that drops the records of the last centre beat that it made of a cut line's own centre line, which the model
+# took as optional before (design review F4). The framing run has lone pixels there. make fix-src rebuilds the fixed
+# copy of the sources from the patched lane.
+[[fault]]
+patch = "tests/faults/cut_centre_dropped.patch"
+build = "make fix-src"
+fails = "bench:run/test=framing"
+
 # Scan flops and chains are put in by the layout, at the top and in each lane
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,7 +16,7 @@
        checked = 1;
        end_number = 0;
        status = LINE_CHECKED;
-@@ -155,9 +157,12 @@
+@@ -155,15 +157,17 @@
      int ends_seen;
      int ends_made;
  
@@ -31,7 +31,13 @@
      beat_t beat_now;
  
      // results
-@@ -198,8 +203,10 @@
+     expected_record records[$];
+     expected_dump dumps[$];
+-    expected_record last_line[$];
+     expected_record last_end;
+     int last_end_edge;
+ 
+@@ -198,8 +202,10 @@
        foreach (counter[i]) counter[i] = 0;
        ends_seen = 0;
        ends_made = 0;
@@ -43,7 +49,7 @@
        beat_now = '0;
        last_end = null;
        last_end_edge = 0;
-@@ -392,10 +399,12 @@
+@@ -392,10 +398,12 @@
  
      // Deframer
  
@@ -57,7 +63,7 @@
        end
        if (b.line && b.stripe) begin
          stripe_start(state, b.pixels);
-@@ -427,6 +436,7 @@
+@@ -427,6 +435,7 @@
          end
          end_stripe(state, edge_number - 1);
        end
@@ -65,7 +71,7 @@
        s = new();
        s.rule = state.staged_rule;
        s.x_offset = state.staged_x;
-@@ -452,7 +462,8 @@
+@@ -452,7 +461,8 @@
        state.live.rows[state.line_number % ROWS] = '0;
        if (previous_bad) mark_bad_line(state);
        centres = state.line_number >= 4;
@@ -75,20 +81,36 @@
        if (centres) open_window_line(state, state.live, state.line_number - 4);
        data_beat(state, pixels, 0);
      endfunction
-@@ -469,6 +480,11 @@
-           if (state.line_number >= 4)
-             foreach (state.last_line[i]) state.last_line[i].optional = 1;
-         end
+@@ -466,8 +476,11 @@
+           state.counter[2]++;
+           mark_bad_line(state);
+           state.live.checked = 0;
+-          if (state.line_number >= 4)
+-            foreach (state.last_line[i]) state.last_line[i].optional = 1;
++        end
 +        if (end_marker) begin
 +          state.counter[2]++;
 +          mark_bad_line(state);
 +          end_stripe(state, edge_number);
-+        end
+         end
          return;
        end
-       state.live.rows[state.line_number % ROWS][8*c +: 8] = pixels;
-@@ -495,10 +511,13 @@
-                            state.beat_count, 1);
+@@ -486,19 +499,24 @@
+       if (end_marker) end_stripe(state, edge_number);
+     endfunction
+ 
+-    // A line of the wrong length: its own centre line is reported or not,
+-    // and the stripe can no longer claim every line checked.
++    // A line cut short by the next line, a stripe start or an early end
++    // marker: its own centre line is checked as its line start decided, up to
++    // the centre beat before the last beat received, and the stripe can no
++    // longer claim every line checked.
+     function void cut_window_line(head_state state);
+       state.live.checked = 0;
+       if (state.line_number >= 4)
+         finish_centre_line(state, state.live, state.line_number - 4, state.line_number, state.live.status,
+-                           state.beat_count, 1);
++                           state.beat_count - 1, 0);
      endfunction
  
 +    // A bad line suppresses the next 8 lines of its stripe, and the rest of a
@@ -102,7 +124,7 @@
        state.marked_edge = edge_number;
      endfunction
  
-@@ -512,43 +531,75 @@
+@@ -512,43 +530,75 @@
        return b.stripe && state.beat_count != BEATS - 1 ? 2 : 0;
      endfunction
  
@@ -140,29 +162,29 @@
 +      if (s.beats_done > 0 && s.beats_done < BEATS) begin
 +        bit mark = s.window_centre > 0 && s.window_centre % MARK_LINES == 0;
 +        finish_centre_line(state, s, s.window_centre, s.lines - 1, s.status, s.beats_done - 1, mark);
-+      end
+       end
+-      if (suppressed == 0) return LINE_CHECKED;
+-      if (suppressed == 3) return LINE_SUPPRESSED;
+-      return LINE_EITHER;
 +      s.checked = 0;
 +      begin
 +        expected_record r = end_record(state, s.end_number, 0, 0);
 +        emit_end(state, r);
 +        state.last_end = r;
 +        state.last_end_edge = edge_number;
-       end
--      if (suppressed == 0) return LINE_CHECKED;
--      if (suppressed == 3) return LINE_SUPPRESSED;
--      return LINE_EITHER;
++      end
 +      state.flushing = null;
 +      state.flush_end_edge = edge_number;
 +      while (state.waiting_ends.size() > 0) emit_end(state, state.waiting_ends.pop_front());
-     endfunction
- 
++    endfunction
++
 +    // Whether the pixel beat of this edge starts a centre line of the open
 +    // stripe
 +    function bit centre_start_now(head_state state);
 +      beat_t b = state.beat_now;
 +      return b.valid && !b.packet && b.line && !b.stripe && state.open && state.line_number + 1 >= 4;
-+    endfunction
-+
+     endfunction
+ 
 +    // A stripe of 4 lines or more whose end comes while the flush of the
 +    // stripe before still runs gets no flush and ends as a short one, without
 +    // a framing error. A restart counts the flush's last beat as running.
@@ -196,7 +218,7 @@
      endfunction
  
      function int flush_centre(head_state state);
-@@ -565,21 +616,22 @@
+@@ -565,21 +615,22 @@
        if (s == null) return;
        index = edge_number - state.flush_edge - 1;
        if (index < 0) return;
@@ -224,11 +246,30 @@
          open_window_line(state, s, centre);
        end
        window_beat(state, s, centre, c);
-@@ -594,6 +646,7 @@
+@@ -594,6 +645,7 @@
          state.last_end_edge = edge_number;
        end
        state.flushing = null;
 +      state.flush_end_edge = edge_number;
        while (state.waiting_ends.size() > 0) emit_end(state, state.waiting_ends.pop_front());
+     endfunction
+ 
+@@ -726,8 +778,8 @@
+       int made = 0;
+       int per_beat[BEATS];
+       int window_sum = 0;
+-      state.last_line.delete();
+-      if (centre > 0 && centre % MARK_LINES == 0) begin
++      // The lane makes a line mark with the line's centre beat 0
++      if (centre > 0 && centre % MARK_LINES == 0 && (beats > 0 || force_optional)) begin
+         logic [31:0] value = {4'hf, 2'(state.index), 2'd1, 17'd0, 7'(centre / MARK_LINES)};
+         expected_record r = new(KIND_MARK, value, edge_number);
+         r.optional = force_optional;
+@@ -795,7 +847,6 @@
+       r.optional = optional;
+       r.centre_line = centre;
+       state.records.push_back(r);
+-      state.last_line.push_back(r);
+       state.made_by_class[class_code]++;
      endfunction
  

@@ -193,7 +193,61 @@
      if (model.epoch_closed) board.close_epoch(edge_number);
      board.set_dump_bounds();
      board.step(edge_number);
-@@ -1470,6 +1473,823 @@
+@@ -1027,7 +1030,24 @@
+     return value;
+   endfunction
+ 
+-  // Framing and packet errors, counted and dumped
++  // Lone set pixels in consecutive beats of line y, at the same place in each
++  // beat, clear of the pattern's features
++  function automatic void lone_pixels(stripe_pattern p, int y, int first_beat, int beats);
++    for (int i = 1; i < 7; i++) begin
++      int x0 = 8 * first_beat + i;
++      int x1 = 8 * (first_beat + beats - 1) + i;
++      if (!p.region_is(x0, x1, y, y, 2, 0)) continue;
++      for (int b = 0; b < beats; b++) p.add_rect(x0 + 8 * b, x0 + 8 * b, y, y, 1);
++      return;
++    end
++    note_failure($sformatf("stimulus: no room for lone pixels in beats %0d to %0d of line %0d", first_beat,
++                           first_beat + beats - 1, y));
++  endfunction
++
++  // Framing and packet errors, counted and dumped. The centre line processed
++  // while a bad line is live has lone pixels in its last centre beats, so that
++  // each of its records is checked: up to the beat before the last one
++  // received of a cut line, and to beat 511 of an overlong line.
+   task automatic test_framing();
+     head_driver d;
+     stripe_pattern p;
+@@ -1045,9 +1065,11 @@
+     d = driver[0];
+     send_preset(0, PLAN);
+     p = scatter_pattern(14, 12);
++    lone_pixels(p, 2, 297, 3);
+     for (int y = 0; y < 14; y++) d.line(p, y, y == 0, y == 13, 0, 3, y == 6 ? 300 : BEATS);
+     d.packet(single_packet(8'h60));
+     p = scatter_pattern(12, 10);
++    lone_pixels(p, 1, 509, 3);
+     for (int y = 0; y < 12; y++) d.line(p, y, y == 0, y == 11, 0, 3, y == 5 ? BEATS + 3 : BEATS);
+     d.packet(single_packet(8'h60));
+     d.idle_for(2400);
+@@ -1066,6 +1088,7 @@
+     d = driver[1];
+     send_preset(1, SWAP);
+     p = scatter_pattern(9, 8);
++    lone_pixels(p, 4, 198, 3);
+     for (int y = 0; y < 9; y++) d.line(p, y, y == 0, y == 8, 0, 3, y == 8 ? 201 : BEATS);
+     d.idle_for(2400);
+     d.packet(single_packet(8'h60));
+@@ -1083,6 +1106,7 @@
+ 
+     // then openings that cut a line, of a long and of a short stripe
+     p = scatter_pattern(6, 6);
++    lone_pixels(p, 1, 97, 3);
+     for (int y = 0; y < 6; y++) d.line(p, y, y == 0, 0, 0, 3, y == 5 ? 100 : BEATS);
+     p = scatter_pattern(2, 2);
+     for (int y = 0; y < 2; y++) d.line(p, y, y == 0, 0, 0, 3, y == 1 ? 37 : BEATS);
+@@ -1470,6 +1494,823 @@
      wait_idle();
    endtask
  
@@ -1017,7 +1071,7 @@
    // Summary
  
    task automatic report();
-@@ -1504,6 +2324,7 @@
+@@ -1504,6 +2345,7 @@
        $display("FIGURE pixels_per_cycle %0.2f", model.pixels_per_cycle());
        $display("FIGURE passthrough_cycles %0d", max_latency);
      end
@@ -1025,7 +1079,7 @@
      $display("FIGURE cycles %0d", edge_number);
      if (failures == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
-@@ -1512,6 +2333,7 @@
+@@ -1512,6 +2354,7 @@
  
    task automatic run_test();
      max_edges = test_name == "long" ? 830000 : 160000;
@@ -1033,7 +1087,7 @@
      wait_until_edge(16);
      case (test_name)
        "workload": test_workload();
-@@ -1527,6 +2349,11 @@
+@@ -1527,6 +2370,11 @@
        "reset": test_reset();
        "random": test_random();
        "isolated": test_isolated();
