@@ -255,10 +255,13 @@ F2 to F6 are faults of the documents and the reference model.
        checked, since the error is known only at its 513th beat, but the
        documents said it was not.
      - low
-     - The interface states that exception. The model still takes those
-       records as optional, so a design that dropped them would pass.
-     - ``framing``, ``flush_random``; the records stay optional in the
-       model (a listed weakness)
+     - The interface states that exception, and the specification gives
+       the centre beats with records for each kind of bad line. The model
+       expects exactly those records, where it took them as optional.
+     - ``framing``, with lone pixels in the last centre beats of four bad
+       lines, and ``flush_random``. A lane that also drops the last centre
+       beat that it made of a cut line fails ``framing`` (a fault of the
+       fixed top's sign-off configuration, run R?)
    * - F5
      - A 7-line stripe whose last line has 520 beats with ``stripe`` on beat
        519, then a counter dump: the model ignored an end marker that came

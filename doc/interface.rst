@@ -126,7 +126,8 @@ is live. The error is known only at the beat that makes it, so that centre
 line is checked (or not) as its line start decided, for the centre beats made
 before the error. For a 513th beat that is the whole centre line. A cut line,
 and a line that an early end marker ends, give the centre beats up to the one
-before their last beat, as below.
+before their last beat (none for a line of one beat), as below, with every
+record of those beats.
 
 For example, take a 6-line stripe whose lines 3 and 4 are cut after one beat
 and whose line 5 is whole, followed at once by another stripe. Line 5 and the
@@ -341,8 +342,9 @@ A head's records arrive in the order in which they were made, except that a
 defect record may be lost when the east link is held back. Records of
 different heads interleave freely.
 
-* A line mark is made before the first record of centre line 512, 1,024 and
-  so on of a stripe.
+* A line mark is made with centre beat 0 of centre line 512, 1,024 and so on
+  of a stripe, before any record of that line, whether or not the line is
+  checked. A centre line that gives no centre beat 0 has no line mark.
 * A stripe-end record is made after every record of the stripe's last centre
   line, and for a stripe of fewer than 4 lines at its end marker, after all
   records of the stripes before it.

@@ -126,6 +126,30 @@ which centre lines 2 to 5, so the stripe gives no defect record, and its
 stripe-end record has the checked flag clear. A stripe that follows it at
 once is checked from its own first centre line.
 
+The bad line's own centre line, the one processed while the bad line is live,
+is not suppressed by it. The deframer knows of the error only at the beat that
+makes it, and by then the lane has made that centre line's earlier beats, so
+they are checked or not as the line start decided. The lane gives exactly the
+records of these centre beats, of every class, and none of later beats:
+
+===============================================  ===========================
+Bad line                                         Centre beats with records
+===============================================  ===========================
+cut after ``k`` beats by the next line's start    0 to ``k-2`` (none for
+or by a stripe start                              ``k`` = 1)
+ended by an end marker on beat ``c`` below 511    0 to ``c-1``
+with a 513th beat                                 0 to 511, the whole line
+===============================================  ===========================
+
+A cut line's last beat is dropped, because its centre beat would need the
+pixels right of it. The line mark of centre line 512, 1,024 and so on comes
+with its centre beat 0, whether or not the line is checked, so a centre line
+that gives no beat has no mark either. For example, in a 14-line stripe whose
+line 6 is cut after 300 beats, lone pixels in beats 297 to 299 of line 2 give
+records for beats 297 and 298, and none for beat 299. With line 6 of 600
+beats instead, centre line 2 is checked whole, and an isolated pixel at
+(803, 2) gives its record for beat 100 (design review F4).
+
 A stripe of fewer than 4 lines is a framing error. The flush would need its
 centre start after the next stripe's start, when its settings have been
 replaced, so it runs no flush and is not checked. It still gets its stripe-end

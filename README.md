@@ -90,11 +90,13 @@ Open:
   suppresses (run R17). On the fixed deframer, `end_queue`, a step towards
   the undecided link of top 8, no longer closes, and the sequence that showed
   the stricter line-mark rule false no longer breaks it (run R17).
-* The model counts one packet error where the RTL counts two when a reset
-  cuts a parser packet and a stripe start comes before its payload is
-  complete; the interface supports the RTL, and no run covers the case
-  (run R15). The model takes the records of a bad line's own centre line as
-  optional (design review F4).
+* The counters take no dump while the head's previous dump is still being
+  sent, which the interface does not state and the model does not follow.
+  `flush_random` keeps a head's dumps 200 planned edges apart, so no run
+  meets the case; without that spacing one seed lost a dump (run R?).
+* No run of the bench reaches the line mark of a bad line's own centre line
+  (centre line 512 of a stripe of 517 lines or more); the model's rule for it
+  agreed with the RTL in one development run (run R?).
 * The SRAMs have a typical timing model only, so the figures on paths to and
   from them are estimates, as are the top's power and IR drop (8 mW a macro).
 * The ECO changes the antenna areas of 5 lane pins in the abstract; the top
