@@ -126,7 +126,8 @@ is live. The error is known only at the beat that makes it, so that centre
 line is checked (or not) as its line start decided, for the centre beats made
 before the error. For a 513th beat that is the whole centre line. A cut line,
 and a line that an early end marker ends, give the centre beats up to the one
-before their last beat, as below.
+before their last beat (none for a line of one beat), as below, with every
+record of those beats.
 
 For example, take a 6-line stripe whose lines 3 and 4 are cut after one beat
 and whose line 5 is whole, followed at once by another stripe. Line 5 and the
@@ -174,6 +175,15 @@ head whose upload is already open. A header with an unknown opcode is
 discarded alone, and the next byte is read as a header. Any other discarded
 packet is discarded with its payload. The index of opcodes other than 0x1 is
 ignored, and so are unused payload bits.
+
+A refused packet is still in progress until its payload is complete, so a
+pixel beat that comes before then adds one more, and the packet counts two
+errors. A reset clears the packet in progress, and the first packet byte
+taken after it is read as a header. For example, a reset cuts a tile write
+after its address, and the rasterizer goes on with the four data bytes. The
+first data byte, 0x45, is read as a tile write header and refused, because
+the reset closed the upload. A stripe start after the other three data bytes
+cuts that packet, and the head's packet-error counter then reads 2.
 
 Lane settings
 ~~~~~~~~~~~~~
@@ -332,8 +342,9 @@ A head's records arrive in the order in which they were made, except that a
 defect record may be lost when the east link is held back. Records of
 different heads interleave freely.
 
-* A line mark is made before the first record of centre line 512, 1,024 and
-  so on of a stripe.
+* A line mark is made with centre beat 0 of centre line 512, 1,024 and so on
+  of a stripe, before any record of that line, whether or not the line is
+  checked. A centre line that gives no centre beat 0 has no line mark.
 * A stripe-end record is made after every record of the stripe's last centre
   line, and for a stripe of fewer than 4 lines at its end marker, after all
   records of the stripes before it.

@@ -24,11 +24,13 @@
  first_front: setattr -mod -unset keep
 --- a/tb/pic_stim_pkg.sv
 +++ b/tb/pic_stim_pkg.sv
-@@ -268,13 +268,15 @@
+@@ -268,13 +268,17 @@
  
    // Rasterizer bus of one head
  
 -  typedef enum int {ITEM_IDLE, ITEM_LINE, ITEM_BYTES, ITEM_BEAT, ITEM_UNTIL, ITEM_SIGNAL} item_kind_e;
++  localparam int NO_LINE = 32'h7fffffff;
++
 +  typedef enum int {ITEM_IDLE, ITEM_LINE, ITEM_BYTES, ITEM_BEAT, ITEM_UNTIL, ITEM_SIGNAL, ITEM_SAVE} item_kind_e;
  
    class stim_item;
@@ -41,7 +43,7 @@
      stripe_pattern pattern;
      int y;
      bit line_flag;
-@@ -291,6 +293,8 @@
+@@ -291,6 +295,8 @@
        count = 0;
        until_edge = 0;
        after_end = 0;
@@ -50,7 +52,7 @@
        pattern = null;
        y = 0;
        line_flag = 1;
-@@ -317,6 +321,8 @@
+@@ -317,6 +323,8 @@
      bit junk_idle;
      int late_untils;
      int last_end_edge;
@@ -59,7 +61,7 @@
  
      function new(int head_in, longint unsigned seed);
        head = head_in;
-@@ -331,6 +337,8 @@
+@@ -331,6 +339,8 @@
        junk_idle = 1;
        late_untils = 0;
        last_end_edge = 0;
@@ -68,7 +70,7 @@
      endfunction
  
      function bit idle();
-@@ -342,6 +350,11 @@
+@@ -342,6 +352,11 @@
        current = null;
      endfunction
  
@@ -80,7 +82,7 @@
      function beat_t idle_beat();
        beat_t b = '0;
        if (junk_idle) begin
-@@ -373,7 +386,7 @@
+@@ -373,7 +388,7 @@
              current = null;
            end
            ITEM_UNTIL: begin
@@ -89,7 +91,7 @@
              if (edge_in < target) begin
                position++;
                return idle_beat();
-@@ -385,6 +398,10 @@
+@@ -385,6 +400,10 @@
              signal = current.signal_value;
              current = null;
            end
@@ -100,7 +102,7 @@
            ITEM_BEAT: begin
              b = current.raw;
              current = null;
-@@ -402,6 +419,7 @@
+@@ -402,6 +421,7 @@
              b.line = position == 0 && current.line_flag;
              b.stripe = (position == 0 && current.stripe_start) || position == current.end_beat;
              if (b.stripe && !b.line) last_end_edge = edge_in;
@@ -108,7 +110,7 @@
              position++;
              beat_position = position;
              if (position >= current.count) begin
-@@ -454,6 +472,39 @@
+@@ -454,6 +474,62 @@
        items.push_back(item);
      endfunction
  
@@ -138,11 +140,34 @@
 +      return item.until_edge;
 +    endfunction
 +
-+    // The edge at which line y will start, when the bus is held for it now
-+    function int held_line_edge(int y);
-+      if (current == null || current.kind != ITEM_UNTIL || items.size() == 0) return -1;
-+      if (items[0].kind != ITEM_LINE || items[0].y != y || items[0].stripe_start) return -1;
-+      return hold_target(current);
++    // The edge at which the next line y of an open stripe will start, read
++    // from the queue with edge_in as the next edge driven. NO_LINE when the
++    // queue reaches a saved edge or its end first, -1 when a gap makes it
++    // unknown.
++    function int planned_line_edge(int y, int edge_in);
++      int at = edge_in;
++      for (int i = -1; i < items.size(); i++) begin
++        stim_item item = i < 0 ? current : items[i];
++        int done = i < 0 ? position : 0;
++        if (item == null) continue;
++        case (item.kind)
++          ITEM_SAVE: return NO_LINE;
++          ITEM_UNTIL: if (hold_target(item) > at) at = hold_target(item);
++          ITEM_IDLE: at += item.count - done;
++          ITEM_BEAT: at++;
++          ITEM_BYTES: begin
++            if (item.gap_percent > 0) return -1;
++            at += item.bytes.size() - done;
++          end
++          ITEM_LINE: begin
++            if (i >= 0 && item.y == y && !item.stripe_start) return at;
++            if (item.gap_percent > 0) return -1;
++            at += item.count - done;
++          end
++          default: ;
++        endcase
++      end
++      return NO_LINE;
 +    endfunction
 +
      function void signal_at(int value);
@@ -168,7 +193,61 @@
      if (model.epoch_closed) board.close_epoch(edge_number);
      board.set_dump_bounds();
      board.step(edge_number);
-@@ -1470,6 +1473,745 @@
+@@ -1027,7 +1030,24 @@
+     return value;
+   endfunction
+ 
+-  // Framing and packet errors, counted and dumped
++  // Lone set pixels in consecutive beats of line y, at the same place in each
++  // beat, clear of the pattern's features
++  function automatic void lone_pixels(stripe_pattern p, int y, int first_beat, int beats);
++    for (int i = 1; i < 7; i++) begin
++      int x0 = 8 * first_beat + i;
++      int x1 = 8 * (first_beat + beats - 1) + i;
++      if (!p.region_is(x0, x1, y, y, 2, 0)) continue;
++      for (int b = 0; b < beats; b++) p.add_rect(x0 + 8 * b, x0 + 8 * b, y, y, 1);
++      return;
++    end
++    note_failure($sformatf("stimulus: no room for lone pixels in beats %0d to %0d of line %0d", first_beat,
++                           first_beat + beats - 1, y));
++  endfunction
++
++  // Framing and packet errors, counted and dumped. The centre line processed
++  // while a bad line is live has lone pixels in its last centre beats, so that
++  // each of its records is checked: up to the beat before the last one
++  // received of a cut line, and to beat 511 of an overlong line.
+   task automatic test_framing();
+     head_driver d;
+     stripe_pattern p;
+@@ -1045,9 +1065,11 @@
+     d = driver[0];
+     send_preset(0, PLAN);
+     p = scatter_pattern(14, 12);
++    lone_pixels(p, 2, 297, 3);
+     for (int y = 0; y < 14; y++) d.line(p, y, y == 0, y == 13, 0, 3, y == 6 ? 300 : BEATS);
+     d.packet(single_packet(8'h60));
+     p = scatter_pattern(12, 10);
++    lone_pixels(p, 1, 509, 3);
+     for (int y = 0; y < 12; y++) d.line(p, y, y == 0, y == 11, 0, 3, y == 5 ? BEATS + 3 : BEATS);
+     d.packet(single_packet(8'h60));
+     d.idle_for(2400);
+@@ -1066,6 +1088,7 @@
+     d = driver[1];
+     send_preset(1, SWAP);
+     p = scatter_pattern(9, 8);
++    lone_pixels(p, 4, 198, 3);
+     for (int y = 0; y < 9; y++) d.line(p, y, y == 0, y == 8, 0, 3, y == 8 ? 201 : BEATS);
+     d.idle_for(2400);
+     d.packet(single_packet(8'h60));
+@@ -1083,6 +1106,7 @@
+ 
+     // then openings that cut a line, of a long and of a short stripe
+     p = scatter_pattern(6, 6);
++    lone_pixels(p, 1, 97, 3);
+     for (int y = 0; y < 6; y++) d.line(p, y, y == 0, 0, 0, 3, y == 5 ? 100 : BEATS);
+     p = scatter_pattern(2, 2);
+     for (int y = 0; y < 2; y++) d.line(p, y, y == 0, 0, 0, 3, y == 1 ? 37 : BEATS);
+@@ -1470,6 +1494,823 @@
      wait_idle();
    endtask
  
@@ -543,6 +622,73 @@
 +    wait_idle();
 +  endtask
 +
++  // Packet bytes at planned edges, one a cycle from edge at, or with the
++  // bus held from the edge after the skipped byte to resume
++  function automatic void timed_bytes(int h, byte_queue_t bytes, int at, int skip = -1, int resume = 0);
++    driver[h].hold_until(at);
++    foreach (bytes[i]) begin
++      if (i == skip) driver[h].hold_until(resume);
++      driver[h].raw_beat(make_beat(bytes[i], 0, 0, 1));
++    end
++  endfunction
++
++  // A reset that cuts a packet, and a stripe start after it. The parser then
++  // reads the packet's later bytes, or the packet sent again, as a new
++  // packet, which the reset has left refused: a tile write with the upload
++  // closed on heads 0 and 1, a checker index of 7 on head 2. The stripe start
++  // comes before that packet's payload is complete, which adds a second
++  // packet error. Head 3's stripe start follows the cut packet at once, with
++  // nothing to count. A dump after each head's stripe reads the counters, and
++  // a second stripe with settings sent again shows the checks working.
++  task automatic test_reset_packet();
++    int first_low;
++    int taken;
++    logic [26:0] setting[CHECKERS];
++    byte_queue_t write;
++    byte_queue_t rule;
++    for (int h = 0; h < 2; h++) begin
++      driver[h].packet(single_packet(8'h30));
++      send_preset(h, PLAN);
++    end
++    send_preset(2, SWAP);
++    send_preset(3, PLAN);
++    wait_idle();
++    first_low = edge_number + 40;
++    taken = first_low + RESET_LENGTH + 2;
++
++    // head 0: a tile write whose first data byte reads as a tile write header
++    write = write_packet(37, 32'h5a3c_9645, 7'd0);
++    timed_bytes(0, write, first_low - 1, 3, taken);
++
++    // head 1: the tile write cut after its address, sent again after the reset
++    write = write_packet(300, 32'h0f1e_2d3c, 7'd0);
++    timed_bytes(1, write, first_low - 1);
++    write = write[0:3];
++    timed_bytes(1, write, taken);
++
++    // head 2: a rule packet whose third payload byte reads as checker 7
++    preset(SPACES, setting);
++    setting[1][23:16] = 8'h17;
++    rule = rule_packet(1, setting[1], 5'd0);
++    timed_bytes(2, rule, first_low - 1, 3, taken);
++
++    // head 3: an offset packet cut after its first payload byte
++    rule = offset_packet(3, 11, 6'd0);
++    rule = rule[0:1];
++    timed_bytes(3, rule, first_low);
++    driver[3].hold_until(taken);
++
++    for (int h = 0; h < HEADS; h++) begin
++      driver[h].stripe(scatter_pattern(6, 6), 6);
++      driver[h].packet(single_packet(8'h60));
++      send_preset(h, h == 2 ? SWAP : PLAN);
++      driver[h].stripe(scatter_pattern(6, 6), 6);
++      driver[h].packet(single_packet(8'h60));
++    end
++    reset_at(first_low, RESET_LENGTH);
++    wait_idle();
++  endtask
++
 +  // Cases met, read from the model's state around each edge
 +
 +  typedef enum int {
@@ -680,7 +826,7 @@
 +
 +  // Random stripes against the flush
 +
-+  int random_edges = 180000;
++  int random_edges = 270000;
 +  bit resets_running = 0;
 +
 +  // Edge of the fifth line after the flush base, an end marker or a start
@@ -691,19 +837,25 @@
 +    int roll = rng.below(100);
 +    int shift = restart ? 0 : 1;
 +    if (roll < 10) return line_zero + 4 + rng.range(0, 8);
-+    if (roll < 25) return 4 * BEATS - 1 + shift;
-+    if (roll < 38) return 4 * BEATS + shift;
-+    if (roll < 92) return BEATS * rng.range(1, 3) + shift + rng.range(-1, 1);
++    if (roll < 28) return 4 * BEATS - 1 + shift;
++    if (roll < 48) return 4 * BEATS + shift;
++    if (roll < 98) return BEATS * rng.range(1, 3) + shift + rng.range(-1, 1);
 +    return rng.range(4, 4 * BEATS + 8) + shift;
 +  endfunction
 +
 +  function automatic int pick_four_end();
-+    if (rng.below(100) < 20) return rng.range(BEATS + 8, 4 * BEATS - 3);
++    if (rng.below(100) < 10) return rng.range(BEATS + 8, 4 * BEATS - 3);
 +    return 4 * BEATS + rng.range(-1, 3);
 +  endfunction
 +
-+  // Packets between stripes, without idle cycles. Returns their bytes.
-+  function automatic int random_packets(int h);
++  // Packets between stripes, without idle cycles. Returns their bytes. A
++  // dump comes at least DUMP_SPACING planned edges after the head's last one,
++  // because the counters take no dump while the head's last one is still being
++  // sent, which the interface does not state.
++  localparam int DUMP_SPACING = 200;
++  int last_dump[HEADS] = '{-DUMP_SPACING, -DUMP_SPACING, -DUMP_SPACING, -DUMP_SPACING};
++
++  function automatic int random_packets(int h, int position);
 +    int roll = rng.below(100);
 +    int which[6] = '{PLAN, SWAP, WIDTHS, SPACES, MIXED, LEVEL};
 +    if (roll < 30) begin
@@ -719,8 +871,9 @@
 +      return 3;
 +    end
 +    if (roll < 50) return refresh_tile(h);
-+    if (roll < 56) begin
++    if (roll < 56 && position - last_dump[h] >= DUMP_SPACING) begin
 +      driver[h].packet(single_packet(8'h60));
++      last_dump[h] = position;
 +      return 1;
 +    end
 +    return 0;
@@ -766,7 +919,7 @@
 +
 +      // packets and idle cycles, but never after a line that the start will cut
 +      if (!open || open_whole) begin
-+        int bytes = random_packets(h);
++        int bytes = random_packets(h, planned);
 +        planned += bytes;
 +        if (next >= 0) next += bytes;
 +      end
@@ -779,7 +932,7 @@
 +
 +      // the opening, placed against the flush where one can be met
 +      line_zero = restart_base ? 0 : next;
-+      if (lines >= 5 && line_zero >= 0 && rng.below(100) < 85)
++      if (lines >= 5 && line_zero >= 0 && rng.below(100) < 95)
 +        for (int attempt = 0; attempt < 4 && held < 0; attempt++) begin
 +          int form = rng.below(4);
 +          int room;
@@ -835,29 +988,33 @@
 +      open = !marked && !early;
 +      open_whole = length[lines - 1] >= BEATS;
 +    end
++    if (planned - last_dump[h] < DUMP_SPACING) d.idle_for(DUMP_SPACING);
 +    d.packet(single_packet(8'h60));
 +  endfunction
 +
-+  // Resets aimed at a fifth line that will stop a flush, or at a flush's
-+  // last beat, so that the reset takes hold in that cycle or the next. When
-+  // neither comes soon the reset falls wherever the traffic is.
++  // Resets aimed at a fifth line that will stop a flush, or at the last beat
++  // of a flush that no queued line stops, so that the reset takes hold in
++  // that cycle or the next. When neither comes soon the reset falls wherever
++  // the traffic is. A reset also cuts the stripes in flight on every head and
++  // with them the cases planned against their flushes, so resets are spaced
++  // 5,500 to 8,500 edges apart.
 +  task automatic aim_resets();
 +    while (resets_running) begin
 +      bit at_stop;
 +      int deadline;
 +      int first_low;
 +      int target = -1;
-+      wait_edges(rng.range(3500, 5500));
-+      at_stop = rng.below(10) < 5;
++      wait_edges(rng.range(5500, 8500));
++      at_stop = rng.below(100) < 45;
 +      deadline = edge_number + 6000;
 +      while (target < 0 && resets_running && edge_number < deadline) begin
 +        for (int h = 0; h < HEADS && target < 0; h++)
 +          if (model.head[h].flushing != null) begin
 +            int last_beat = model.head[h].flush_edge + 4 * BEATS;
-+            int fifth = driver[h].held_line_edge(4);
++            int fifth = driver[h].planned_line_edge(4, edge_number + 1);
 +            int planned = at_stop ? fifth : last_beat;
 +            bit stops = fifth >= 0 && fifth <= last_beat;
-+            if (planned >= edge_number + 3 && planned <= last_beat && stops == at_stop) target = planned;
++            if (fifth >= 0 && planned >= edge_number + 3 && planned <= last_beat && stops == at_stop) target = planned;
 +          end
 +        if (target < 0) @(posedge clk);
 +      end
@@ -914,7 +1071,7 @@
    // Summary
  
    task automatic report();
-@@ -1504,6 +2246,7 @@
+@@ -1504,6 +2345,7 @@
        $display("FIGURE pixels_per_cycle %0.2f", model.pixels_per_cycle());
        $display("FIGURE passthrough_cycles %0d", max_latency);
      end
@@ -922,7 +1079,7 @@
      $display("FIGURE cycles %0d", edge_number);
      if (failures == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
-@@ -1512,6 +2255,7 @@
+@@ -1512,6 +2354,7 @@
  
    task automatic run_test();
      max_edges = test_name == "long" ? 830000 : 160000;
@@ -930,7 +1087,7 @@
      wait_until_edge(16);
      case (test_name)
        "workload": test_workload();
-@@ -1527,6 +2271,10 @@
+@@ -1527,6 +2370,11 @@
        "reset": test_reset();
        "random": test_random();
        "isolated": test_isolated();
@@ -938,6 +1095,7 @@
 +      "flush_reset": test_flush_reset();
 +      "flush_random": test_flush_random();
 +      "write_buffer": test_write_buffer();
++      "reset_packet": test_reset_packet();
        default: note_failure({"unknown test ", test_name});
      endcase
      drain();
