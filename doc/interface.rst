@@ -236,7 +236,10 @@ Counter dump
 
 A counter dump from head ``h`` sends the head's five counters as status
 records (kind 3), indices 0 to 4 in order, with the values they had when the
-dump's byte was sampled. Their order against the lanes' records is free.
+dump's byte was sampled. Their order against the lanes' records is free. A
+dump from a head whose five records of the dump before have not all passed
+into the record merger yet (they wait while the FIFO is full or other
+records go first) is not taken, and leaves no record and no error.
 
 Defect classes
 --------------

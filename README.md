@@ -91,7 +91,7 @@ Open:
   the undecided link of top 8, no longer closes, and the sequence that showed
   the stricter line-mark rule false no longer breaks it (run R17).
 * The counters take no dump while the head's previous dump is still being
-  sent, which the interface does not state and the model does not follow.
+  sent. The interface now states it, but the model does not follow it.
   `flush_random` keeps a head's dumps 200 planned edges apart, so no run
   meets the case; without that spacing one seed lost a dump (run R?).
 * No run of the bench reaches the line mark of a bad line's own centre line
