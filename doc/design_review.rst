@@ -261,7 +261,7 @@ F2 to F6 are faults of the documents and the reference model.
      - ``framing``, with lone pixels in the last centre beats of four bad
        lines, and ``flush_random``. A lane that also drops the last centre
        beat that it made of a cut line fails ``framing`` (a fault of the
-       fixed top's sign-off configuration, run R?)
+       fixed top's sign-off configuration, run R20)
    * - F5
      - A 7-line stripe whose last line has 520 beats with ``stripe`` on beat
        519, then a counter dump: the model ignored an end marker that came

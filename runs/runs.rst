@@ -40,6 +40,7 @@ R16    59cf1d2  top fix    GDS, rebuilt       +0.180     0       +0.150      n/a
 R17    65a7ab1  top fix    sign-off (PASS)    +0.095     0       +0.133      n/a       0    5,580,995
 R18    de00689  5 configs  release (2 PASS)   +0.095     0       +0.133      n/a       0    5,580,995
 R19    c6ac8d2  top fix    SRAM factors       +0.095     0       +0.133      n/a       n/a  5,580,995
+R20    f071354  top fix    RTL, 12 runs       n/a        n/a     n/a         n/a       n/a  n/a
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -68,6 +69,8 @@ again. R18 is release 1.2 from a clean checkout: the shipping configurations
 pass, with ``--release`` too, and the three on the released top are open as
 listed; its row gives the fixed top's figures. R19 times the fixed top with the SRAM
 corner factors (sign-off's timing checks alone); the flow's own extraction
-puts its worst path at +0.062 ns, on an SRAM address.
+puts its worst path at +0.062 ns, on an SRAM address. R20 is the fix's model and testbench
+with the random run on seeds 1 to 8, the packet error count and the records
+of a bad line's own centre line.
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -93,10 +93,10 @@ Open:
 * The counters take no dump while the head's previous dump is still being
   sent. The interface now states it, but the model does not follow it.
   `flush_random` keeps a head's dumps 200 planned edges apart, so no run
-  meets the case; without that spacing one seed lost a dump (run R?).
+  meets the case; without that spacing one seed lost a dump (run R20).
 * No run of the bench reaches the line mark of a bad line's own centre line
   (centre line 512 of a stripe of 517 lines or more); the model's rule for it
-  agreed with the RTL in one development run (run R?).
+  agreed with the RTL in one development run (run R20).
 * The SRAMs have a typical timing model only, so the figures on paths to and
   from them are estimates, as are the top's power and IR drop (8 mW a macro).
 * The ECO changes the antenna areas of 5 lane pins in the abstract; the top
