@@ -132,14 +132,13 @@ makes it, and by then the lane has made that centre line's earlier beats, so
 they are checked or not as the line start decided. The lane gives exactly the
 records of these centre beats, of every class, and none of later beats:
 
-===============================================  ===========================
-Bad line                                         Centre beats with records
-===============================================  ===========================
-cut after ``k`` beats by the next line's start    0 to ``k-2`` (none for
-or by a stripe start                              ``k`` = 1)
-ended by an end marker on beat ``c`` below 511    0 to ``c-1``
-with a 513th beat                                 0 to 511, the whole line
-===============================================  ===========================
+===================================================================  ==================================
+Bad line                                                             Centre beats with records
+===================================================================  ==================================
+cut after ``k`` beats by the next line's start or by a stripe start  0 to ``k-2`` (none for ``k`` = 1)
+ended by an end marker on beat ``c`` below 511                       0 to ``c-1``
+with a 513th beat                                                    0 to 511, the whole line
+===================================================================  ==================================
 
 A cut line's last beat is dropped, because its centre beat would need the
 pixels right of it. The line mark of centre line 512, 1,024 and so on comes

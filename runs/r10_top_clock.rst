@@ -24,15 +24,15 @@ lane's pin and the roots of its parts of channels N and S, and the easternmost
 node feeds the root of the east end of row S. The sinks are moved to their
 roots:
 
-=====================  ======  =====================  ======
-Root                   Sinks   Root                   Sinks
-=====================  ======  =====================  ======
-channel N, lane 0      247     channel S, lane 0      10
-channel N, lane 1      198     channel S, lane 1      341
-channel N, lane 2      185     channel S, lane 2      230
-channel N, lane 3      232     channel S, lane 3      33
-east end of row S      136
-=====================  ======  =====================  ======
+=================  =====  =================  =====
+Root               Sinks  Root               Sinks
+=================  =====  =================  =====
+channel N, lane 0  247    channel S, lane 0  10
+channel N, lane 1  198    channel S, lane 1  341
+channel N, lane 2  185    channel S, lane 2  230
+channel N, lane 3  232    channel S, lane 3  33
+east end of row S  136
+=================  =====  =================  =====
 
 The tree builder makes the leaf level, with ``-clk_nets``: first the 123
 gated nets, then the 9 roots. Built in one call, a root's tree ignored the
@@ -76,29 +76,29 @@ Before is the R07 layout (commit acc61cc); after is commit 967f586, rebuilt
 with ``make flow clocks timing CPUS=4-7`` (the lane rebuilt byte for byte).
 Latencies are the clock check's, function mode, in ns.
 
-============================================  ==============  ==============
-Figure                                        Before          After
-============================================  ==============  ==============
-registers, ss: min / max / mean               4.657 / 5.236   4.656 / 5.261
-                                              / 4.965         / 4.960
-registers, ff: min / max / mean               1.725 / 1.907   1.689 / 1.915
-                                              / 1.811         / 1.805
-lanes by their view, ss / ff (mean)           5.025 / 1.841   4.854 / 1.774
-SRAM read clock - capture flops, ss           -0.306 to       -0.072 to
-                                              +0.121          +0.109
-SRAM read clock - capture flops, ff           -0.093 to       -0.019 to
-                                              +0.058          +0.046
-worst tree slew, ss / ff                      0.247 / 0.109   0.291 / 0.129
-sign-off latency / skew, ss                   5.050 / 0.618   4.919 / 0.548
-sign-off port skew, ss / tt / ff              0.319 / 0.185   0.252 / 0.144
-                                              / 0.121         / 0.095
-sign-off register clock slew, tt              103 ps          148 ps
-setup WNS, ss (``make timing``)               +0.256          +0.360
-hold WNS, ss / ff (``make timing``)           +0.612 / +0.160 +0.591 / +0.159
-flat timing: setup ss, hold ss, hold ff       +0.256, +0.499, +0.360, +0.499,
-                                              +0.100          +0.100
-router DRC / antenna violations               0 / 0           0 / 0
-============================================  ==============  ==============
+=======================================  ===============  ===============
+Figure                                   Before           After
+=======================================  ===============  ===============
+registers, ss: min / max / mean          4.657 / 5.236    4.656 / 5.261
+                                         / 4.965          / 4.960
+registers, ff: min / max / mean          1.725 / 1.907    1.689 / 1.915
+                                         / 1.811          / 1.805
+lanes by their view, ss / ff (mean)      5.025 / 1.841    4.854 / 1.774
+SRAM read clock - capture flops, ss      -0.306 to        -0.072 to
+                                         +0.121           +0.109
+SRAM read clock - capture flops, ff      -0.093 to        -0.019 to
+                                         +0.058           +0.046
+worst tree slew, ss / ff                 0.247 / 0.109    0.291 / 0.129
+sign-off latency / skew, ss              5.050 / 0.618    4.919 / 0.548
+sign-off port skew, ss / tt / ff         0.319 / 0.185    0.252 / 0.144
+                                         / 0.121          / 0.095
+sign-off register clock slew, tt         103 ps           148 ps
+setup WNS, ss (``make timing``)          +0.256           +0.360
+hold WNS, ss / ff (``make timing``)      +0.612 / +0.160  +0.591 / +0.159
+flat timing: setup ss, hold ss, hold ff  +0.256, +0.499,  +0.360, +0.499,
+                                         +0.100           +0.100
+router DRC / antenna violations          0 / 0            0 / 0
+=======================================  ===============  ===============
 
 The sign-off lines are from ``signoff run signoff/pic_top.toml --only
 timing,clocks`` (folders ``build/so_clock_before`` and ``build/so_clock_after``),

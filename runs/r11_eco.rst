@@ -85,19 +85,19 @@ partial checks had not, and these were mended too:
 What was tried, by the project's own extraction (``make eco-timing``,
 setup WNS in function mode at ss_100C_1v60):
 
-================================================================  ================
-Layout ECO                                                        Setup WNS
-================================================================  ================
-as found: spare bit last, legalizer, repair on global routes      -0.560 ns
-frozen cells near each new cell free to give way (8 sites, 1 row) -0.207 ns
-the same with 30 sites and 2 rows                                 -0.435 ns
-own row legalizer for the new cells (5 variants)                  -0.92 to -0.12 ns
-repair on extracted wires alone                                   -0.277 ns
-spare bit first alone                                             -0.072 ns
-spare bit first, row legalizer, repair on extracted wires         +0.013 ns
-spare bit first, repair on extracted wires                        +0.041 ns
-the same, with the leaf buffer and the port cells kept (final)    +0.036 ns
-================================================================  ================
+=================================================================  =================
+Layout ECO                                                         Setup WNS
+=================================================================  =================
+as found: spare bit last, legalizer, repair on global routes       -0.560 ns
+frozen cells near each new cell free to give way (8 sites, 1 row)  -0.207 ns
+the same with 30 sites and 2 rows                                  -0.435 ns
+own row legalizer for the new cells (5 variants)                   -0.92 to -0.12 ns
+repair on extracted wires alone                                    -0.277 ns
+spare bit first alone                                              -0.072 ns
+spare bit first, row legalizer, repair on extracted wires          +0.013 ns
+spare bit first, repair on extracted wires                         +0.041 ns
+the same, with the leaf buffer and the port cells kept (final)     +0.036 ns
+=================================================================  =================
 
 The legalizer does not push legal cells aside, so freeing frozen cells
 around the new ones changed little. The row legalizer placed each new cell
@@ -112,15 +112,15 @@ slack allows.
 Results
 -------
 
-=====================================  ==============  ==============  ==============
-Figure                                 Frozen lane     ECO as found    ECO
-=====================================  ==============  ==============  ==============
-setup slack, sign-off                  +0.051 ns       not run         +0.048 ns
-hold slack, sign-off                   +0.042 ns       not run         +0.043 ns
-setup slack at ss, own extraction      +0.040 ns       -0.560 ns       +0.036 ns
-slack of ``record_total[2]`` at ss     +0.82 ns        -0.56 ns        +0.12 ns
-clock arrival at ss (mean, spread)     2.578, 0.150    not run         2.601, 0.169
-=====================================  ==============  ==============  ==============
+==================================  ============  ============  ============
+Figure                              Frozen lane   ECO as found  ECO
+==================================  ============  ============  ============
+setup slack, sign-off               +0.051 ns     not run       +0.048 ns
+hold slack, sign-off                +0.042 ns     not run       +0.043 ns
+setup slack at ss, own extraction   +0.040 ns     -0.560 ns     +0.036 ns
+slack of ``record_total[2]`` at ss  +0.82 ns      -0.56 ns      +0.12 ns
+clock arrival at ss (mean, spread)  2.578, 0.150  not run       2.601, 0.169
+==================================  ============  ============  ============
 
 The worst setup path of the ECO lane is now a frozen one
 (``rule[3].rule_checker.eroded[52]``, +0.04 ns, as in the frozen lane). The
@@ -154,13 +154,13 @@ ones::
    LEF: size 1032.24 BY 231.2, 185 pins, 7 obstruction shapes compared; antenna figures differ on cfg_data[25], scan_out[3], win_first, win_north[26], win_north[28]
    ABSTRACT KEPT: pins, obstructions, size and arcs as frozen
 
-=============  =====  ====  =========================  ================  ==========================
-Corner         Ports  Arcs  Largest change             Ports over 10 ps  Largest capacitance change
-=============  =====  ====  =========================  ================  ==========================
-ss_100C_1v60   183    331   +0.332 ns (cfg_addr[3])    152               +0.0035 pF (win_north[26])
-tt_025C_1v80   183    331   +0.271 ns (clk)            72                +0.0031 pF (win_north[26])
-ff_n40C_1v95   183    331   +0.212 ns (clk)            16                +0.0026 pF (win_north[26])
-=============  =====  ====  =========================  ================  ==========================
+============  =====  ====  =======================  ================  ==========================
+Corner        Ports  Arcs  Largest change           Ports over 10 ps  Largest capacitance change
+============  =====  ====  =======================  ================  ==========================
+ss_100C_1v60  183    331   +0.332 ns (cfg_addr[3])  152               +0.0035 pF (win_north[26])
+tt_025C_1v80  183    331   +0.271 ns (clk)          72                +0.0031 pF (win_north[26])
+ff_n40C_1v95  183    331   +0.212 ns (clk)          16                +0.0026 pF (win_north[26])
+============  =====  ====  =======================  ================  ==========================
 
 The lane's minimum period in its slow view goes from 8.749 to 8.974 ns
 (the ``clk`` row), against the 9.091 ns period. Tables that the view

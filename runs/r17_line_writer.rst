@@ -63,16 +63,16 @@ slack at +0.061 ns. The worst path of the final layout runs from a deframer
 copy's window column in channel S to the held-write clock gate of head 1's
 odd-line writer (+0.07 ns by the flow's extraction).
 
-===========================================  ==================  ==================
-Figure                                       Fix of R16 (59cf1d2) Whole fix
-===========================================  ==================  ==================
-changed instances (added, removed,           620, 32, 3, 2       869, 58, 15, 9
+========================================  ====================  ==================
+Figure                                    Fix of R16 (59cf1d2)  Whole fix
+========================================  ====================  ==================
+changed instances (added, removed,        620, 32, 3, 2         869, 58, 15, 9
 resized, moved)
-share of the released top's 22,250 cells     2.95%               4.27%
-setup slack, sign-off                        +0.180 ns           +0.095 ns
-hold slack, sign-off                         +0.150 ns           +0.133 ns
-flat timing, setup at ss / hold at ff        n/a                 +0.067 / +0.113 ns
-===========================================  ==================  ==================
+share of the released top's 22,250 cells  2.95%                 4.27%
+setup slack, sign-off                     +0.180 ns             +0.095 ns
+hold slack, sign-off                      +0.150 ns             +0.133 ns
+flat timing, setup at ss / hold at ff     n/a                   +0.067 / +0.113 ns
+========================================  ====================  ==================
 
 The 3% that the specification had set for the fix before run R16 cannot hold
 the writer's change as well, whose cones reach every write pin of the SRAM in
@@ -147,22 +147,22 @@ side; the tasks that had not ended after about 40 minutes were stopped::
    end_after_alone: FAIL    mark_alone: FAIL       first_alone: FAIL
    first_head_loose: FAIL   mark_front_loose: FAIL
 
-==================  ==========================================  ==============================
-Task                Release 1.1 deframer (run R13)              Fixed deframer, same script
-==================  ==========================================  ==============================
-end_queue           PASS, 1 s                                   no answer after 40 min
-                                                                (k-induction, step 77)
-mark_window_loose   FAIL, 6 s (step 49), as it must             no failure after 38 min
-                                                                (BMC, step 86)
-first_window_loose  FAIL, as it must                            no failure after 38 min
-                                                                (BMC, step 76)
-mark_head_loose     FAIL, as it must                            no failure after 38 min
-                                                                (BMC, step 93)
-mark_head           undecided after 45 min                      undecided after 42 min
-first_on_head       undecided after 45 min                      undecided after 42 min
-first_check_head    undecided after 45 min                      undecided after 42 min
-mark_window         undecided after 38 min                      undecided after 42 min
-==================  ==========================================  ==============================
+==================  ===============================  ===========================
+Task                Release 1.1 deframer (run R13)   Fixed deframer, same script
+==================  ===============================  ===========================
+end_queue           PASS, 1 s                        no answer after 40 min
+                                                     (k-induction, step 77)
+mark_window_loose   FAIL, 6 s (step 49), as it must  no failure after 38 min
+                                                     (BMC, step 86)
+first_window_loose  FAIL, as it must                 no failure after 38 min
+                                                     (BMC, step 76)
+mark_head_loose     FAIL, as it must                 no failure after 38 min
+                                                     (BMC, step 93)
+mark_head           undecided after 45 min           undecided after 42 min
+first_on_head       undecided after 45 min           undecided after 42 min
+first_check_head    undecided after 45 min           undecided after 42 min
+mark_window         undecided after 38 min           undecided after 42 min
+==================  ===============================  ===========================
 
 Every task that answers top 8 (``take_mark``) and top 22 (``flag_first``)
 on the lane, the encoder or the front passes on the fixed deframer as
