@@ -6,7 +6,7 @@
 
 FIX := build/fix
 FIX_SRC := $(FIX)/src
-FIX_PATCHES := $(wildcard eco/fix/model.patch eco/fix/rtl.patch eco/fix/tb.patch)
+FIX_PATCHES := $(wildcard eco/fix/model.patch eco/fix/rtl.patch eco/fix/tb.patch eco/fix/formal.patch)
 
 .PHONY: fix-src fix-function fix-function-pic_lane_eco fix-function-pic_top_fix
 fix-src: $(FIX_SRC)/patched

@@ -78,11 +78,18 @@ reset-x: $(foreach run,$(RESET_RUNS),reset-x-$(run))
 # tasks that hold the same checks to looser inputs must end in FAIL. The open tasks, the halves on the top of the
 # split proofs of the line-mark and first-beat mutants, were still undecided after 45 minutes each (run R13); they are
 # run apart and must end in PASS too. So must mark_window, the deframer-alone half of the line-mark rule after a
-# further split at the window outputs, whose rule now allows an end next to any line that is not a line mark, as the
-# stricter rule of run R13 is false (mark-window-trace below). PROOF_SOURCES names the tree whose tb/formal and RTL
-# are read, the ECO's patched copy for eco-mutant-proofs.
-PROOF_SOURCES ?= .
+# further split at the window outputs, whose rule allows an end next to any line that is not a line mark, as the
+# stricter rule of run R13 is false on the released deframer (mark-window-trace below).
+#
+# PROOF_SOURCES names the tree whose tb/formal and RTL are read. By default that is the shipping sources, the copy with
+# the deframer fix, which is patched first. PROOF_SOURCES=. reads the released tree, and eco-mutant-proofs the ECO's
+# patched copy, both with the released deframer. PROOF_LIMIT stops each task after that many seconds, which then ends
+# with no status and fails.
+FIX_PROOF_SOURCES := build/fix/src
+PROOF_SOURCES ?= $(FIX_PROOF_SOURCES)
 PROOFS ?= build/proofs
+PROOF_PATCHED := $(if $(filter .,$(PROOF_SOURCES)),,$(PROOF_SOURCES)/patched)
+PROOF_LIMIT ?=
 PROOF_TASKS := settings_load end_delay window_inside take_lost end_after mark_encoder first_encoder \
 	mark_front first_window first_front end_queue
 PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone end_after_alone mark_alone first_alone \
@@ -90,41 +97,74 @@ PROOF_FAILS := end_delay_short window_inside_alone take_mark_alone end_after_alo
 	mark_window_loose mark_front_loose first_window_loose first_front_loose end_queue_loose
 PROOF_OPEN := mark_head first_on_head first_check_head mark_window
 
+# On the fixed deframer a stopped flush holds the end queue for a cycle, and end_queue proves a bound of 2,559 cycles
+# there instead of 2,049; end-queue-trace shows the old bound broken. The sequence that breaks the stricter line-mark
+# rule on the released deframer passes it on the fixed one, and no sequence that breaks it there is known.
+ifeq ($(PROOF_SOURCES),$(FIX_PROOF_SOURCES))
+PROOF_TRACES := mark-window-trace end-queue-trace
+MARK_WINDOW_STRICT := PASS
+else
+PROOF_TRACES := mark-window-trace
+MARK_WINDOW_STRICT := FAIL
+endif
+
 # $(1) task, $(2) status it must end in
 define mutant_proof
 .PHONY: mutant-proof-$(1)
-mutant-proof-$(1):
+mutant-proof-$(1): $(PROOF_PATCHED)
 	@mkdir -p $(PROOFS)
-	@cd $(PROOF_SOURCES)/tb/formal && taskset -c $(CPUS) sby -f -d $(CURDIR)/$(PROOFS)/$(1) mutants.sby $(1) \
-		> $(CURDIR)/$(PROOFS)/$(1).log 2>&1; \
+	@cd $(PROOF_SOURCES)/tb/formal && start=$$$$(date +%s) && \
+		$(if $(PROOF_LIMIT),timeout -s INT -k 60 $(PROOF_LIMIT)) taskset -c $(CPUS) \
+		sby -f -d $(CURDIR)/$(PROOFS)/$(1) mutants.sby $(1) > $(CURDIR)/$(PROOFS)/$(1).log 2>&1; \
 	status=$$$$(cut -d' ' -f1 $(CURDIR)/$(PROOFS)/$(1)/status 2>/dev/null); \
-	echo "$(1): $$$${status:-no status}"; [ "$$$$status" = "$(2)" ]
+	echo "$(1): $$$${status:-no status} ($$$$(( $$$$(date +%s) - start )) s)"; [ "$$$$status" = "$(2)" ]
 endef
 
 $(foreach task,$(PROOF_TASKS) $(PROOF_OPEN),$(eval $(call mutant_proof,$(task),PASS)))
 $(foreach task,$(PROOF_FAILS),$(eval $(call mutant_proof,$(task),FAIL)))
 
 .PHONY: mutant-proofs mutant-proofs-open
-mutant-proofs: $(foreach task,$(PROOF_TASKS) $(PROOF_FAILS),mutant-proof-$(task)) mark-window-trace
+mutant-proofs: $(foreach task,$(PROOF_TASKS) $(PROOF_FAILS),mutant-proof-$(task)) $(PROOF_TRACES)
 mutant-proofs-open: $(foreach task,$(PROOF_OPEN),mutant-proof-$(task))
 
 # The stricter line-mark rule on the window outputs, which allowed an end next to a checked beat 0 only on the
-# centre-start line, is false: a fixed input sequence breaks it on a deframer alone in cycle 2,585. That simulation
-# must end in the rule's assertion, and the same sequence must pass the rule as mark_window now asserts it.
+# centre-start line, is false on the released deframer: a fixed input sequence breaks it on a deframer alone in cycle
+# 2,585. There that simulation must end in the rule's assertion, and on the fixed deframer it must pass. The same
+# sequence must pass the rule as mark_window now asserts it on either.
 MARK_WINDOW_TRACE := mark_window_trace.sv clock_gate_model.sv window_front.sv mark_end_window.sv \
 	../../rtl/pic_clock_gate.sv ../../rtl/pic_deframer.sv
-mark_window_sim = cd $(PROOF_SOURCES)/tb/formal && taskset -c $(CPUS) yosys -q -l $(CURDIR)/$(PROOFS)/$(1).log \
-	-p "read_slang --top mark_window_trace $(MARK_WINDOW_TRACE) $(2); prep; async2sync; chformal -lower; \
-	setundef -zero -init; sim -clock clk -n 2700 -assert" > /dev/null 2>&1
+trace_sim = cd $(PROOF_SOURCES)/tb/formal && taskset -c $(CPUS) yosys -q -l $(CURDIR)/$(PROOFS)/$(1).log \
+	-p "read_slang --top $(2) $(3); prep; async2sync; chformal -lower; setundef -zero -init; sim -clock clk -n $(4) \
+	-assert" > /dev/null 2>&1
+mark_window_sim = $(call trace_sim,$(1),mark_window_trace,$(MARK_WINDOW_TRACE) $(2),2700)
 
-.PHONY: mark-window-trace
-mark-window-trace:
+.PHONY: mark-window-trace end-queue-trace
+mark-window-trace: $(PROOF_PATCHED)
 	@mkdir -p $(PROOFS)
+ifeq ($(MARK_WINDOW_STRICT),FAIL)
 	@if ! ($(call mark_window_sim,mark_window_strict,mark_window_strict.sv)) && \
 		grep -q "mark_end_window.sv.* failed" $(CURDIR)/$(PROOFS)/mark_window_strict.log; then \
 		echo "mark_window_strict: FAIL"; else echo "mark_window_strict: no failure"; exit 1; fi
+else
+	@if $(call mark_window_sim,mark_window_strict,mark_window_strict.sv); then echo "mark_window_strict: PASS"; \
+	else echo "mark_window_strict: FAIL"; exit 1; fi
+endif
 	@if $(call mark_window_sim,mark_window_trace,mark_window_deframer.sv); then echo "mark_window_trace: PASS"; \
 	else echo "mark_window_trace: FAIL"; exit 1; fi
+
+# On the fixed deframer a fixed input sequence keeps a queued end 2,556 cycles after the last short stripe: it must
+# break the released drain bound of 2,049 cycles, and pass the bound that end_queue proves.
+END_QUEUE_TRACE := end_queue_trace.sv clock_gate_model.sv end_queue_drain.sv ../../rtl/pic_clock_gate.sv \
+	../../rtl/pic_deframer.sv
+end_queue_sim = $(call trace_sim,$(1),end_queue_trace,$(END_QUEUE_TRACE) $(2),7800)
+
+end-queue-trace: $(PROOF_PATCHED)
+	@mkdir -p $(PROOFS)
+	@if ! ($(call end_queue_sim,end_queue_released,end_queue_released.sv)) && \
+		grep -q "end_queue_drain.sv.* failed" $(CURDIR)/$(PROOFS)/end_queue_released.log; then \
+		echo "end_queue_released: FAIL"; else echo "end_queue_released: no failure"; exit 1; fi
+	@if $(call end_queue_sim,end_queue_trace,end_queue_deframer.sv); then echo "end_queue_trace: PASS"; \
+	else echo "end_queue_trace: FAIL"; exit 1; fi
 
 .PHONY: eco-mutant-proofs
 eco-mutant-proofs: eco-src
