@@ -24,10 +24,12 @@ fix-function: fix-function-pic_lane_eco fix-function-pic_top_fix
 fix-function-pic_lane_eco fix-function-pic_top_fix: fix-function-%: $(FIX_SRC)/patched
 	$(PINNED) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(FIX)/signoff_function/$*
 
-# Runs of the fix's testbench beyond the sign-off command's twelve: the flush cases, resets around the flush, and the
-# random run of cut lines against the flush on four seeds, each of whose case counts must reach its minimum. The
-# sign-off command also runs the first three as extra benches, for coverage and mutants.
-FIX_BENCH_RUNS := flush_cases flush_reset write_buffer flush_random1 flush_random3 flush_random5 flush_random6
+# Runs of the fix's testbench beyond the sign-off command's twelve: the flush cases, resets around the flush, the line
+# writer's buffer against the flush's reads, a held write that the flush's first line reads, and the random run of cut
+# lines against the flush on four seeds, each of whose case counts must reach its minimum. The sign-off command also
+# runs the first three as extra benches, for coverage and mutants.
+FIX_BENCH_RUNS := flush_cases flush_reset write_buffer held_write flush_random1 flush_random3 flush_random5 \
+	flush_random6
 FIX_BENCH_SOURCES = $(FIX_SRC)/tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	$(FIX_SRC)/tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v $(FIX_SRC)/rtl/*.sv $(FIX_SRC)/model/pic_model_pkg.sv \
 	$(FIX_SRC)/tb/pic_check_pkg.sv $(FIX_SRC)/tb/pic_stim_pkg.sv $(FIX_SRC)/tb/pic_tb.sv

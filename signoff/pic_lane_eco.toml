@@ -62,9 +62,9 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 # Runs of the fix's testbench beyond the twelve of the bench list, which the command allows at most: the flush cases,
-# resets around the flush, the line writer's buffer against the flush's reads and one seed of the random run of cut
-# lines against the flush. They count for coverage and
-# mutants; make fix-bench runs them with three more seeds. The lane is tested in place, so the top's RTL comes first.
+# resets around the flush, the line writer's buffer against the flush's reads, a held write that the flush's first line
+# reads, and one seed of the random run of cut lines against the flush. They count for coverage and mutants; make
+# fix-bench runs them with three more seeds. The lane is tested in place, so the top's RTL comes first.
 [[extra_bench]]
 top = "pic_tb"
 files = ["build/fix/src/rtl/pic_counters.sv", "build/fix/src/rtl/pic_defect_fifo.sv",
@@ -76,7 +76,8 @@ files = ["build/fix/src/rtl/pic_counters.sv", "build/fix/src/rtl/pic_defect_fifo
     "build/fix/src/rtl/pic_tile_reader.sv", "build/fix/src/rtl/pic_tile_store.sv", "build/fix/src/rtl/pic_top.sv",
     "build/fix/src/model/pic_model_pkg.sv", "build/fix/src/tb/pic_check_pkg.sv", "build/fix/src/tb/pic_stim_pkg.sv",
     "build/fix/src/tb/pic_tb.sv"]
-plusargs = ["+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=flush_random +seed=1"]
+plusargs = ["+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=held_write",
+    "+test=flush_random +seed=1"]
 timescale = "1ns/1ps"
 
 # Scan flops and chains are put in by the layout

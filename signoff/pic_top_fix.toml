@@ -36,14 +36,15 @@ gds = "build/eco/pic_lane/final.gds"
 lib = { ss_100C_1v60 = "build/eco/pic_lane/views/pic_lane_ss_100C_1v60.lib", tt_025C_1v80 = "build/eco/pic_lane/views/pic_lane_tt_025C_1v80.lib", ff_n40C_1v95 = "build/eco/pic_lane/views/pic_lane_ff_n40C_1v95.lib" }
 
 # Runs of the fix's testbench beyond the twelve of the bench list, which the command allows at most: the flush cases,
-# resets around the flush, the line writer's buffer against the flush's reads and one seed of the random run of cut
-# lines against the flush. They count for coverage and
-# mutants; make fix-bench runs them with three more seeds.
+# resets around the flush, the line writer's buffer against the flush's reads, a held write that the flush's first line
+# reads, and one seed of the random run of cut lines against the flush. They count for coverage and mutants; make
+# fix-bench runs them with three more seeds.
 [[extra_bench]]
 top = "pic_tb"
 files = ["build/fix/src/model/pic_model_pkg.sv", "build/fix/src/tb/pic_check_pkg.sv", "build/fix/src/tb/pic_stim_pkg.sv",
     "build/fix/src/tb/pic_tb.sv"]
-plusargs = ["+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=flush_random +seed=1"]
+plusargs = ["+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=held_write",
+    "+test=flush_random +seed=1"]
 timescale = "1ns/1ps"
 
 # Scan flops and chains are put in by the layout, at the top and in each lane

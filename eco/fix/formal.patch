@@ -169,3 +169,46 @@
  
  [script]
  settings_load: read_slang --top pic_lane clock_gate_model.sv macro_boxes.sv reset_rules.sv pic_clock_gate.sv pic_comparator.sv pic_encoder.sv pic_isolation_checker.sv pic_lane.sv pic_lane_settings.sv pic_rule_checker.sv pic_window_former.sv lane_rules.sv settings_load_check.sv
+--- a/tb/pic_tb.sv
++++ b/tb/pic_tb.sv
+@@ -2212,6 +2212,32 @@
+     resets_running = 0;
+   endtask
+ 
++  // The start of write_buffer that makes a held write meet the flush's read
++  // twice: 512 edges after the end marker, with line 0 one beat short. Line
++  // 1's beat 0 is held, meets the read of its column again and lets the write
++  // behind it go first. The later stripe's own flush starts with centre line
++  // 5, which is checked, and line 1 is the oldest line in its window. A 5 x 5
++  // block at pixels 1 to 5 of lines 1 to 5, with nothing below it, is the only
++  // cover of line 5's pixels there, so without that write they are flagged.
++  // The earlier stripe has 11 or 12 lines, so that line 1 falls on each
++  // line-buffer SRAM once.
++  task automatic test_held_write();
++    for (int h = 0; h < HEADS; h++) send_preset(h, PLAN);
++    wait_idle();
++    for (int h = 0; h < HEADS; h++) begin
++      head_driver d = driver[h];
++      for (int k = 0; k < 2; k++) begin
++        stripe_pattern later = new(null, 0, 0);
++        later.add_rect(1, 5, 1, 5, 1);
++        d.stripe(scatter_pattern(11 + k, 10), 11 + k);
++        d.after_end(512);
++        d.line(later, 0, 1, 0, 0, 3, BEATS - 1);
++        for (int y = 1; y < 9; y++) d.line(later, y, 0, y == 8);
++      end
++    end
++    wait_idle();
++  endtask
++
+   // Summary
+ 
+   task automatic report();
+@@ -2275,6 +2301,7 @@
+       "flush_reset": test_flush_reset();
+       "flush_random": test_flush_random();
+       "write_buffer": test_write_buffer();
++      "held_write": test_held_write();
+       default: note_failure({"unknown test ", test_name});
+     endcase
+     drain();
