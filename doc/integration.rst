@@ -392,11 +392,11 @@ Open items
      - R05, R08, R17
    * - Surviving mutants at the top that no test kills and no whole proof
        covers
-     - 3 of the fixed top's draw: the lane's line-mark and first-beat terms
+     - 2 of the fixed top's draw: the lane's line-mark and first-beat terms
        (every link of their split proofs passes but one each, which is
-       undecided) and a term of the line writer's hold condition, whose
-       only effect falls on lines that a cut suppresses
-     - R13, R17
+       undecided). A third, a term of the line writer's hold condition,
+       is killed by ``held_write``
+     - R13, R17, R?
    * - Releases 1.0 and 1.1 (``pic_top``, ``pic_top_eco``) keep the
        deframer, tile reader and line writer faults
      - ``hidden_start`` and ``suppression_end`` fail in their sign-off

@@ -82,14 +82,18 @@ Open:
   had set 3% before the first layout of the fix (657 cells, 2.95%, run R16)
   and raised the bound to 5% when the line writer's change joined the fix,
   after one trial layout had been measured (run R17).
-* Three of the fixed top's surviving mutants have neither a test nor a whole
+* Two of the fixed top's surviving mutants have neither a test nor a whole
   proof: the lane's line-mark and first-beat terms (top 8 and 22 of the
   earlier draws, 9 and 23 now), whose split proofs pass in every link but
-  one, which is undecided (runs R13, R17), and a term of the line writer's
-  hold condition (17), whose only effect falls on a line that a cut
-  suppresses (run R17). On the fixed deframer, `end_queue`, a step towards
-  the undecided link of top 8, no longer closes, and the sequence that showed
-  the stricter line-mark rule false no longer breaks it (run R17).
+  one, which is undecided (runs R13, R17, R?). A third, a term of the line
+  writer's hold condition (17), loses a write that a checked flush line
+  reads; `held_write`, one of the fix's extra benches, now kills it, but a
+  release counts only the design's own bench (run R?). On the fixed deframer
+  a stopped flush holds the end queue for a cycle, so `end_queue`, a step
+  towards the undecided link of top 8, proves a drain bound of 2,559 cycles
+  there instead of 2,049. The sequence that shows the stricter line-mark rule
+  false on the released deframer keeps it on the fixed one, and no sequence
+  that breaks it there is known (run R?).
 * The model counts one packet error where the RTL counts two when a reset
   cuts a parser packet and a stripe start comes before its payload is
   complete; the interface supports the RTL, and no run covers the case
@@ -119,7 +123,7 @@ equivalence proof of each last netlist against its RTL.
 | `make scan-shift reset-x` | scan shift through every chain; four-state and random-start reset simulation |
 | `make eco-lane eco-top eco-sims` | the ECO on the frozen lane, the top with it, and scan shift and reset on the ECO netlist |
 | `make fix-top fix-checks fix-equivalence fix-sims fix-bench` | the deframer fix as an ECO of the top with the ECO lane, its timing, clock, floorplan, layout and flat timing checks, its proof against the fixed RTL, scan shift and reset on its netlist, and the fix's testbench runs beyond the sign-off's |
-| `make mutant-proofs eco-mutant-proofs` | proofs that the surviving mutants which no test reaches change no output, and their looser forms that must fail, on the RTL and on the ECO's copy; `make mutant-proofs-open` runs the undecided ones |
+| `make mutant-proofs eco-mutant-proofs` | proofs that the surviving mutants which no test reaches change no output, and their looser forms that must fail, on the shipping sources with the deframer fix (`PROOF_SOURCES=.` for the released RTL) and on the ECO's copy; `make mutant-proofs-open` runs the undecided ones |
 | `make views` | hand-off views in `build/views/`, after the ECO in `build/views/eco/` and after the deframer fix in `build/views/fix/`: GDS, LEF, Liberty, netlist, SPEF, SDC, flat timing |
 | `make signoff` | every level rebuilt to GDS, the ECO and the deframer fix included, the sign-off command on each configuration, and the project's own checks |
 
