@@ -272,7 +272,7 @@ names.
 After the deframer fix
 ----------------------
 
-Release 1.2 ships the isolated-pixel lane in a top whose deframer, tile
+Releases 1.2 and 1.3 ship the isolated-pixel lane in a top whose deframer, tile
 reader and line writer were fixed by a functional ECO on the routed top
 (specification, Deframer fix (ECO); runs R15 to R17). Nothing changes at the
 pins, in the outline, in the port budgets or in the lane: pins, pin order and
@@ -300,16 +300,18 @@ rasterizer ports:
 The changes act only after framing errors, and the testbench's runs without
 them pass on both releases.
 
-===========================================  =====================  =====================
-Timing of the fixed top (run R17)            Release 1.1 top        Fixed top
-===========================================  =====================  =====================
-setup slack, worst mode at ss                +0.310 ns              +0.095 ns
-hold slack, worst mode and corner            +0.157 ns              +0.133 ns
-flat timing, setup slack at ss               +0.117 ns              +0.067 ns
-flat timing, hold slack at ff                +0.113 ns              +0.113 ns
-===========================================  =====================  =====================
+===========================================  ===============  ===============  ================
+Timing of the fixed top                      Release 1.1 top  Release 1.2      Release 1.3
+===========================================  ===============  ===============  ================
+setup slack, worst mode at ss                +0.310 ns        +0.095 ns        +0.095 ns
+hold slack, worst mode and corner            +0.157 ns        +0.133 ns        +0.133 ns
+flat timing, setup slack at ss               +0.117 ns        +0.067 ns        +0.062 ns
+flat timing, hold slack at ff                +0.113 ns        +0.113 ns        +0.113 ns
+===========================================  ===============  ===============  ================
 
-The release 1.1 column is the top with the isolated-pixel lane. Flat timing
+The release 1.1 column is the top with the isolated-pixel lane (run R12),
+release 1.2 is run R17, and release 1.3 is the same layout with the SRAM
+corner factors (runs R19, R22). Flat timing
 is the flow's own extraction; the other figures are the sign-off's. The
 fixed top's registers have a mean clock arrival of 5.37 ns at ss with a
 spread of 0.53 ns, against 5.35 and 0.52 ns before. The views after the fix
@@ -539,6 +541,10 @@ Open items
      - estimates from the typical model, scaled by the corner factors from
        release 1.3, and 8 mW a macro, as above
      - R19
+   * - A counter dump that meets the head's previous dump in flight
+     - not taken, as the interface now states; the model does not follow
+       the rule and no run checks it
+     - R20
    * - SRAM read data as slow as the macro's simulation model
      - 3 ns after the falling edge at tt, 6.15 ns scaled to ss, against 2.17
        ns that the layout captures at ss: not met, see SRAM margins
