@@ -39,8 +39,9 @@ eight that a cut line 0 suppresses. A sweep of 3,024 variants of that
 sequence broke the strict rule twice on the released deframer and never on
 the fixed one, and two random runs of 34.7 M cycles broke neither rule. The
 target now expects the strict rule to break on the released and the ECO
-trees and to hold on the fixed one. Nothing was proved about the strict rule
-on the fixed deframer; the sweep was not kept.
+trees and to hold on the fixed one. A proof of the strict rule on the fixed
+deframer was stopped undecided after 35 minutes, so nothing was proved about
+it; the sweep was not kept.
 
 Survivor 17
 -----------
@@ -89,10 +90,10 @@ released one. The open tasks of survivors 9 and 23, each stopped after
 ================  ======  ===========================
 Task              Mutant  Result
 ================  ======  ===========================
-mark_head         9       undecided, PDR at frame 58
+mark_head         9       undecided, PDR at frame 59
 first_on_head     23      undecided, PDR at frame 43
 mark_window       9       undecided, PDR at frame 148
-first_check_head  23      FIRST_CHECK
+first_check_head  23      undecided, PDR at frame 198
 ================  ======  ===========================
 
 Survivors 9 and 23 stay open in the state of run R17.

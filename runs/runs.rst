@@ -41,6 +41,8 @@ R17    65a7ab1  top fix    sign-off (PASS)    +0.095     0       +0.133      n/a
 R18    de00689  5 configs  release (2 PASS)   +0.095     0       +0.133      n/a       0    5,580,995
 R19    c6ac8d2  top fix    SRAM factors       +0.095     0       +0.133      n/a       n/a  5,580,995
 R20    f071354  top fix    RTL, 12 runs       n/a        n/a     n/a         n/a       n/a  n/a
+R21    9a788a9  top fix    proofs, mutants    n/a        n/a     n/a         n/a       n/a  n/a
+R22    9c96c63  5 configs  release (2 PASS)   +0.095     0       +0.133      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -71,6 +73,9 @@ listed; its row gives the fixed top's figures. R19 times the fixed top with the 
 corner factors (sign-off's timing checks alone); the flow's own extraction
 puts its worst path at +0.062 ns, on an SRAM address. R20 is the fix's model and testbench
 with the random run on seeds 1 to 8, the packet error count and the records
-of a bad line's own centre line.
+of a bad line's own centre line. R21 is the mutant proofs on the shipping
+sources and the run that kills the line writer's survivor. R22 is release
+1.3 from a clean checkout, with the SRAM corner factors; its row gives the
+fixed top's figures.
 
 Each run has a record of its own in this folder, titled by its run number.
