@@ -41,7 +41,8 @@ SRAM factors, the SRAM margins and the factors' derivation, the clock check,
 scan shift through all 24 chains, the reset simulation, the floorplan and
 layout checks (the top's utilization open, as listed), the equivalence proof
 of every final netlist against its RTL, and the fix's 13 testbench runs
-beyond the sign-off's.
+beyond the sign-off's. CI passed on commit 870f282 in 1,909 s; the commits
+after it change documents and records only.
 
 | Target | Limit | Release 1.0 | Run | Lane ECO | Run | Deframer fix (1.2) | Run | Release 1.3 (shipping) | Run |
 |---|---|---|---|---|---|---|---|---|---|
