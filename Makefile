@@ -158,6 +158,17 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	$(eval $(call final_checks,$(level),$(mode),$(corner))))))
 
+# Insertion delay by stage of the tree at each corner, function mode
+define clock_stages
+build/$(1)/reports/clock_stages_$(2).txt: build/$(1)/final.odb build/$(1)/final_$(2).spef flow/clock_stages.tcl \
+		flow/clock_tree.tcl constraints/$(1).func.sdc $(FLOW_COMMON) $(if $(filter pic_top,$(1)),$(LANE_VIEWS)) FORCE
+	$$(call hashed,$(1),clock_stages_$(2),$$(call check,$(1),flow/clock_stages.tcl,clock_stages_$(2),CORNER=$(2)))
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call clock_stages,$(level),$(corner)))))
+
+.PHONY: clock-stages
+clock-stages: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),build/$(level)/reports/clock_stages_$(corner).txt))
+
 # Slew at the SRAMs' address and mask pins at the slow corner, with each pin's driver
 SRAM_PINS := $(TOP)/reports/sram_pins_ss_100C_1v60.txt
 $(SRAM_PINS): $(TOP)/final.odb $(TOP)/final_ss_100C_1v60.spef flow/sram_pins.tcl flow/sram_drivers.tcl \
@@ -257,3 +268,4 @@ include ci.mk
 include sims.mk
 include eco.mk
 include fix.mk
+include v2.mk
