@@ -315,6 +315,10 @@ proc balance_roots {roots taps} {
         }
         if {$round == 0} {
             set aim [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 0}]]
+            foreach group [lrange [lsort -real -decreasing -index 0 $groups] 0 4] {
+                lassign $group time net
+                puts [format "Clock balance: %s at %.3f ns" [$net getName] $time]
+            }
         }
         set early 0
         foreach group $groups {
@@ -465,4 +469,75 @@ proc long_net {net length} {
     }
     expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
         [tcl::mathfunc::min {*}$ys] > $length * $dbu}
+}
+
+# Release 2.0: a copy of a clock gate for each further clock region that its registers lie in, placed among them and
+# fed from the same clock, enable and test enable, so that no gated net reaches across the level. The pass-through's
+# gates, for one, clock registers at both the north and the south pins, and their nets came out at up to 4 mm of wire
+# and 2.8 ns behind the gate at ss. Given the name of a procedure that gives the region of a point in microns; returns
+# the count of copies.
+proc copy_clock_gates {region_of} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [[$inst findITerm GCLK] getAvgXY] -> x y
+        set own [$region_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set groups [dict create]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] -> x y
+                dict lappend groups [$region_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] [list $x $y $iterm]
+            }
+        }
+        if {[dict size $groups] < 2} {
+            continue
+        }
+        # The gate keeps the region that holds most of its registers, its own region on a tie
+        set kept $own
+        foreach region [dict keys $groups] {
+            if {![dict exists $groups $kept] ||
+                    [llength [dict get $groups $region]] > [llength [dict get $groups $kept]]} {
+                set kept $region
+            }
+        }
+        set index 0
+        dict for {region members} $groups {
+            if {$region eq $kept} {
+                continue
+            }
+            set name [$inst getName]_copy$index
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create $block ${name}_clock]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            set xs {}
+            set ys {}
+            foreach member $members {
+                lassign $member x y iterm
+                $iterm disconnect
+                $iterm connect $net
+                lappend xs $x
+                lappend ys $y
+            }
+            $copy setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+            $copy setPlacementStatus PLACED
+            incr index
+            incr copies
+        }
+    }
+    global_connect
+    return $copies
 }

@@ -99,6 +99,19 @@ proc nearest_crossing {x} {
     return $best
 }
 
+# Release 2.0: channel S gets a trunk of its own, down through the lane gap nearest the clock pin and along the channel
+# to a node under each lane, in place of a run from each node of channel N through the band, which put the channel S
+# roots three stages behind those of channel N
+if {$clock_south_trunk} {
+    set gap [nearest_crossing $entry_x]
+    set drop $entry_net
+    if {abs($gap - $entry_x) > 1.0} {
+        set drop [trunk_run clock_trunk_south_across $drop $entry_x $entry_y $gap $entry_y]
+    }
+    set drop [trunk_run clock_trunk_south_drop $drop $gap $entry_y $gap $channel_south]
+    set south_nodes [trunk_tree clock_trunk_south $drop $gap $channel_south $lane_x $channel_south]
+}
+
 # A run from channel N to a point south of the band, through the nearest gap or band end, since the lanes leave no
 # room for the top's wires over them: a buffer at each mouth of the gap, then on to the end
 proc band_run {name input x0 y0 x1 y1} {
@@ -110,6 +123,7 @@ proc band_run {name input x0 y0 x1 y1} {
 
 # Each node feeds its lane's clock pin through a tap beside it, and roots for its parts of channels N and S
 set lane_taps {}
+set root_x {}
 set north_roots {}
 set south_roots {}
 set index 0
@@ -119,8 +133,26 @@ foreach node $nodes entry $lane_pins {
     $iterm disconnect
     $iterm connect $tap
     lappend lane_taps $tap
-    lappend north_roots [trunk_cell clock_root_north$index $x $channel_north $node]
-    lappend south_roots [band_run clock_root_south$index $node $x $channel_north $x $channel_south]
+    if {$clock_region_count == 1} {
+        lappend north_roots [trunk_cell clock_root_north$index $x $channel_north $node]
+        lappend south_roots [band_run clock_root_south$index $node $x $channel_north $x $channel_south]
+        lappend root_x $x
+    } else {
+        # Release 2.0: the lane's width in each channel is cut into regions, each with a root at its middle, so that
+        # the tree builder makes a shallow tree under each
+        if {$clock_south_trunk} {
+            set south [lindex $south_nodes $index]
+        } else {
+            set south [band_run clock_south$index $node $x $channel_north $x $channel_south]
+        }
+        lassign [lindex $lane_boxes $index] west east
+        for {set region 0} {$region < $clock_region_count} {incr region} {
+            set region_x [expr {$west + ($east - $west) * ($region + 0.5) / $clock_region_count}]
+            lappend north_roots [trunk_cell clock_root_north${index}_$region $region_x $channel_north $node]
+            lappend south_roots [trunk_cell clock_root_south${index}_$region $region_x $channel_south $south]
+            lappend root_x $region_x
+        }
+    }
     incr index
 }
 
@@ -138,19 +170,45 @@ if {[llength $east]} {
     set ys [lmap entry $east {lindex $entry 1}]
     set east_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set east_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set east_root [band_run clock_root_east [lindex $nodes end] [lindex $lane_x end] $channel_north $east_x $east_y]
+    if {$clock_south_trunk} {
+        set east_root [trunk_run clock_root_east [lindex $south_nodes end] [lindex $lane_x end] $channel_south $east_x \
+            $east_y]
+    } else {
+        set east_root [band_run clock_root_east [lindex $nodes end] [lindex $lane_x end] $channel_north $east_x $east_y]
+    }
 }
 
 # Sinks to their roots: north of the band's middle to the channel N root nearest across, south of it to the east
 # end's root or the nearest channel S root
 proc nearest {x} {
     set best 0
-    for {set i 1} {$i < [llength $::lane_x]} {incr i} {
-        if {abs([lindex $::lane_x $i] - $x) < abs([lindex $::lane_x $best] - $x)} {
+    for {set i 1} {$i < [llength $::root_x]} {incr i} {
+        if {abs([lindex $::root_x $i] - $x) < abs([lindex $::root_x $best] - $x)} {
             set best $i
         }
     }
     return $best
+}
+
+# Release 2.0: clock gates are copied into each root's region that their registers reach, and the sinks on the
+# port's net taken again with the copies
+if {$clock_gate_copies} {
+    proc sink_region {x y} {
+        if {$y >= $::band_middle} {
+            return north[nearest $x]
+        } elseif {$::east_root ne "" && $x > $::east_end} {
+            return east
+        }
+        return south[nearest $x]
+    }
+    puts "Clock gates: [copy_clock_gates sink_region] copies in further regions"
+    set sinks {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_trunk* [[$iterm getInst] getName]]} {
+            lassign [$iterm getAvgXY] -> x y
+            lappend sinks [list [microns $x] [microns $y] $iterm]
+        }
+    }
 }
 
 set moved [dict create]

@@ -11,8 +11,11 @@ source flow/clock_tree.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_nets {}
+set clock_rooted [expr {$clock_trunk || $clock_region_count > 1}]
 if {$clock_trunk} {
     source flow/clock_trunk.tcl
+} elseif {$clock_rooted} {
+    source flow/clock_regions.tcl
 }
 
 estimate_parasitics -placement
@@ -30,7 +33,7 @@ foreach nets $clock_nets {
     clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -distance_between_buffers $clock_buffer_distance \
         {*}$options
     report_cts
-    if {$clock_trunk && $nets eq $gated} {
+    if {$clock_rooted && $nets eq $gated} {
         estimate_parasitics -placement
         puts "Clock trunk: [move_gated_roots $gated $clock_slew_aim] buffers moved beside their clock gates"
     }
@@ -54,8 +57,10 @@ if {$clock_split} {
     estimate_parasitics -placement
     puts "Clock tree: [split_clock_nets $clock_slew_aim] nets split"
 }
-if {$clock_trunk} {
+if {$clock_rooted} {
     puts "Clock trunk: [balance_roots $roots $lane_taps] delay stages at the roots and lane taps"
+}
+if {$clock_trunk} {
     puts "Clock trunk: [balance_sram_reads] changes at the SRAM read clocks"
 }
 detailed_placement
@@ -70,7 +75,7 @@ foreach entry [clock_tree_pins] {
         lappend wide [get_full_name [get_nets -of_objects $pin]]
     }
 }
-if {$clock_trunk} {
+if {$clock_rooted} {
     lappend wide {*}[lmap net $trunk_nets {$net getName}]
     foreach entry [clock_tree_pins] {
         lassign $entry kind pin

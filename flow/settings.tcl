@@ -231,6 +231,9 @@ if {$design eq "pic_lane"} {
 # easternmost node also feeds a root for the east end of row S. The tree builder makes the leaf level under each
 # root. The trunk's runs take a repeater every 600 um at most, because the nets at 800 um came out over the slew
 # limit at ss.
+set clock_region_count 1
+set clock_gate_copies 0
+set clock_south_trunk 0
 if {$design eq "pic_top"} {
     set clock_trunk 1
 } else {
@@ -272,4 +275,19 @@ proc free_scan_enable {} {
     unset_case_analysis [get_ports $scan_enable]
     set_multicycle_path -setup 4 -from [get_ports $scan_enable]
     set_multicycle_path -hold 3 -from [get_ports $scan_enable]
+}
+
+# Release 2.0 (LAYOUT_RELEASE=2), laid out again from synthesis. At the top the clock gates are copied into each region
+# that their registers reach, channel S has a trunk of its own, and each lane's width in each channel is cut into two
+# regions. Groups of registers are balanced to within 0.30 ns of the latest rather than 0.10, since the clock window
+# allows 0.50 either side of the mean and each step above the window's need costs clock power. The lane keeps the tree
+# builder's tree over the whole lane: cut into regions, it came out no shallower.
+set release [expr {[info exists ::env(LAYOUT_RELEASE)] ? $::env(LAYOUT_RELEASE) : 1}]
+if {$release >= 2} {
+    set clock_balance_step 0.30
+    if {$design eq "pic_top"} {
+        set clock_region_count 2
+        set clock_gate_copies 1
+        set clock_south_trunk 1
+    }
 }
