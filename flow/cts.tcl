@@ -92,6 +92,12 @@ if {[llength $wide]} {
     }
 }
 
+# Spare flops are sinks of the tree, so they are held only once it stands
+if {$spare_cells} {
+    source flow/spare_cells.tcl
+    puts "Spare flops held: [keep_spare_flops]"
+}
+
 # The port budgets count from the tree's mean arrival once it stands, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc

@@ -33,6 +33,15 @@ set mended 0
 foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes $fast_corner -group_path_count 200 \
         -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
+
+    # Release 2.0: a scan input whose first flop sits early in the tree has little setup to spare in function mode,
+    # and one such buffer took it 0.11 ns short at ss. It keeps the hold that it has, if that is not negative.
+    if {$release >= 2 && [get_property $path slack] >= 0} {
+        set setup [lindex [find_timing_paths -to $pin -path_delay max -scenes $slow_corner] 0]
+        if {[llength $setup] && [get_property $setup slack] < $setup_margin + 0.2} {
+            continue
+        }
+    }
     incr mended
     insert_buffer -buffer_cell $hold_delay_cell -load_pins [list $pin] -buffer_name port_hold_$mended \
         -net_name port_hold_net_$mended

@@ -157,7 +157,7 @@ set clock_sink_slew 0.19
 set clock_slew_aim 0.20
 set clock_route_slew_aim 0.24
 set clock_tree_masters {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_*
-    sky130_fd_sc_hd__sdlclkp_*}
+    sky130_fd_sc_hd__bufbuf_* sky130_fd_sc_hd__sdlclkp_*}
 
 # Options of the tree builder beyond OpenROAD's, which the layout tool's hook sets from the level's figures below
 set clock_tree_options {}
@@ -283,6 +283,7 @@ proc free_scan_enable {} {
 # allows 0.50 either side of the mean and each step above the window's need costs clock power. The lane keeps the tree
 # builder's tree over the whole lane: cut into regions, it came out no shallower.
 set release [expr {[info exists ::env(LAYOUT_RELEASE)] ? $::env(LAYOUT_RELEASE) : 1}]
+set spare_cells [expr {$release >= 2}]
 if {$release >= 2} {
     set clock_balance_step 0.30
     if {$design eq "pic_top"} {
@@ -291,3 +292,14 @@ if {$release >= 2} {
         set clock_south_trunk 1
     }
 }
+
+# Spare cells of release 2.0: groups of this mix, the specification's (Spare cells), placed before detailed placement
+# so that every register lies within the reach of a group's centre, measured in x plus y
+set spare_mix {
+    sky130_fd_sc_hd__inv_2 3 sky130_fd_sc_hd__buf_2 2 sky130_fd_sc_hd__nand2_1 3 sky130_fd_sc_hd__nor2_1 3
+    sky130_fd_sc_hd__and2_1 1 sky130_fd_sc_hd__nand3_1 1 sky130_fd_sc_hd__nand4_1 1 sky130_fd_sc_hd__nor4_1 1
+    sky130_fd_sc_hd__a21oi_1 2 sky130_fd_sc_hd__o21ai_1 2 sky130_fd_sc_hd__a22oi_1 1 sky130_fd_sc_hd__o22ai_1 1
+    sky130_fd_sc_hd__xor2_1 1 sky130_fd_sc_hd__xnor2_1 2 sky130_fd_sc_hd__fa_1 1 sky130_fd_sc_hd__sdfxtp_1 2
+}
+set spare_reach 150.0
+set spare_prefix spare

@@ -309,8 +309,13 @@ proc sinks {net} {
 # Scan: every flop a scan flop, no other sequential cell
 set flops {}
 set plain {}
+set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+        incr spare_flops [string match ${scan_master}_* $master]
+        continue
+    }
     if {[string match ${scan_master}_* $master]} {
         lappend flops $inst
     } elseif {[regexp {^sky130_fd_sc_hd__(df|edf|sdf|sedf|dlx|dlr|dlclkp)} $master]} {
@@ -318,7 +323,8 @@ foreach inst $cells {
     }
 }
 check scan/flops [expr {[llength $flops] > 0 && [llength $plain] == 0}] \
-    "[llength $flops] scan flops, [llength $plain] other sequential cells [lrange $plain 0 4]"
+    "[llength $flops] scan flops, [llength $plain] other sequential cells [lrange $plain 0 4], $spare_flops spare\
+    flops apart (tied off, on no chain; the spare table checks them)"
 
 # Scan: the enable on every SCE, through buffers only
 set enable_pins [dict create]
@@ -335,7 +341,9 @@ set unreached {}
 set enable_count 0
 foreach inst [$block getInsts] {
     set pins {}
-    if {[string match $lane_instances [$inst getName]]} {
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+        continue
+    } elseif {[string match $lane_instances [$inst getName]]} {
         set pins [list $scan_enable]
     } elseif {[$inst findITerm SCE] ne "NULL"} {
         set pins [list SCE]
