@@ -32,7 +32,8 @@ TMPDIR=/tmp $(PINNED) $(EQUIVALENCE_REFERENCE) --top $(1) --lib $(CELL_LIB) $(fo
 cp -r build/$(1)/synth_stages $(EQUIVALENCE_DIR)/$(1)/in/stages
 cp $(CELL_LIB) $(EQUIVALENCE_DIR)/$(1)/in/cells.lib
 $(foreach lib,$(2),cp $(lib) $(EQUIVALENCE_DIR)/$(1)/in/$(patsubst %_TT_1p8V_25C.lib,%.lib,$(notdir $(lib)));)
-cp tools/equivalence/$(1).yaml $(EQUIVALENCE_DIR)/$(1)/job.yaml
+cp $(firstword $(wildcard tools/equivalence/$(1)$(EQUIVALENCE_RELEASE).yaml) tools/equivalence/$(1).yaml) \
+	$(EQUIVALENCE_DIR)/$(1)/job.yaml
 cd "$$(realpath $(EQUIVALENCE_DIR)/$(1))" && $(PINNED) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 status=$$?; grep -h 'Verdict' run.log || tail -5 run.log; exit $$status
 endef
