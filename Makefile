@@ -103,6 +103,16 @@ build/%/8_droute.odb: build/%/7_groute.odb flow/droute.tcl constraints/%.func.sd
 build/%/final.odb: build/%/8_droute.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call hashed,$*,9_final,$(call layout,$*,flow/final.tcl,9_final))
 
+# A level laid out again with frozen pins reads them from the earlier layout's DEF
+ifdef FROZEN_PINS_pic_lane
+$(LANE)/1_floorplan.odb: export FROZEN_PINS := $(FROZEN_PINS_pic_lane)
+$(LANE)/1_floorplan.odb: $(FROZEN_PINS_pic_lane)
+endif
+ifdef FROZEN_PINS_pic_top
+$(TOP)/1_floorplan.odb: export FROZEN_PINS := $(FROZEN_PINS_pic_top)
+$(TOP)/1_floorplan.odb: $(FROZEN_PINS_pic_top)
+endif
+
 # Each stage writes its DEF beside its database; the final stage writes the netlist and the parasitics too
 build/%/5_dplace.def: build/%/5_dplace.odb ;
 build/%/final.def build/%/final.v $(foreach corner,$(CORNERS),build/%/final_$(corner).spef): build/%/final.odb ;

@@ -9,19 +9,22 @@
 V2 := build/v2
 V2_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk flow constraints tools scripts signoff designs eco tests doc
 V2_SOURCES := rtl model tb
-V2_ENV := LAYOUT_RELEASE=2 SRAM_CORNER_FACTORS=1
-V2_MAKE = $(V2_ENV) $(MAKE) -C $(V2) -f Makefile
+V2_ENV := LAYOUT_RELEASE=2 SRAM_CORNER_FACTORS=1 EQUIVALENCE_RELEASE=_v2
+V2_MAKE = $(V2_ENV) $(MAKE) -C $(V2) -f Makefile $(V2_PINS)
 
 .PHONY: v2-links v2-flow v2-lane v2-top v2-checks v2-timing v2-clocks v2-flat-timing v2-floorplan v2-layout \
 	v2-equivalence v2-sims v2-views v2-spares v2-clock-stages v2-sram-margins
 
-v2-links: $(FIX_SRC)/patched
+v2-links: $(FIX_SRC)/patched eco-lane fix-top
 	mkdir -p $(V2)
 	for link in $(V2_LINKS); do ln -sfn $(CURDIR)/$$link $(V2)/$$link; done
 	for link in $(V2_SOURCES); do ln -sfn $(CURDIR)/$(FIX_SRC)/$$link $(V2)/$$link; done
 	ln -sfn $(CURDIR)/$(V2) $(V2)/build
 
 v2-flow: v2-lane v2-top
+
+# The pins of each level are release 1.3's: the ECO lane's and the fixed top's
+V2_PINS := FROZEN_PINS_pic_lane=$(CURDIR)/$(ECO_LANE)/final.def FROZEN_PINS_pic_top=$(CURDIR)/$(FIX_TOP)/final.def
 
 v2-lane: v2-links
 	$(V2_MAKE) lane
@@ -58,3 +61,22 @@ V2_FROZEN := $(V2)/frozen
 
 v2-clock-stages: v2-links
 	$(V2_MAKE) clock-stages
+
+# Spare cells of each level from its final layout: the table of groups, and the checks that every group is whole,
+# tied and in reach of every register. The tables in the integration notes are copies of these.
+V2_SPARE_TABLES := $(foreach level,$(LEVELS),$(V2)/reports/spares_$(level).rst)
+
+v2-spares: $(V2_SPARE_TABLES)
+
+$(V2)/reports/spares_%.rst: $(V2)/%/final.def scripts/spare_table.py flow/settings.tcl FORCE
+	mkdir -p $(@D)
+	python3 scripts/spare_table.py $< --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --mix-file flow/settings.tcl \
+		--reach 150 --output $@
+	tail -3 $@
+
+# The frozen floorplan against release 1.3: every macro in its place and the same supply grid at both levels. Pins,
+# their order and the outline are the sign-off command's frozen check.
+.PHONY: v2-frozen
+v2-frozen: eco-lane fix-top
+	python3 scripts/compare_floorplan.py $(V2)/pic_lane/final.def $(ECO_LANE)/final.def
+	python3 scripts/compare_floorplan.py $(V2)/pic_top/final.def $(FIX_TOP)/final.def

@@ -58,4 +58,10 @@ set middle [expr {$site_width * round($lane_width / 2 / $site_width) + $site_wid
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle $lane_height] -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
 
+# Release 2.0 keeps release 1.3's pins, shapes and order, which placing them anew from this netlist would not
+if {$release >= 2} {
+    source flow/frozen_pins.tcl
+    puts "Pins copied from release 1.3: [copy_frozen_pins $::env(FROZEN_PINS)]"
+}
+
 write_db $build/1_floorplan.odb

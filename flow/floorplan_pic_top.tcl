@@ -235,6 +235,12 @@ foreach port [get_ports *] {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 40
 
+# Release 2.0 keeps release 1.3's pins, shapes and order, which placing them anew from this netlist would not
+if {$release >= 2} {
+    source flow/frozen_pins.tcl
+    puts "Pins copied from release 1.3: [copy_frozen_pins $::env(FROZEN_PINS)]"
+}
+
 # SRAM pin drivers. Each address and mask pin of an SRAM has its own inverter in the wrapper, which repair would
 # otherwise resize, merge or move away from the pin, so the inverter and its net to the pin are held from here on.
 source flow/sram_drivers.tcl

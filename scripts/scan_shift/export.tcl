@@ -105,7 +105,12 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}
 # Every scan flop lies on exactly one chain
 set flops 0
 set loose {}
+set spares 0
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     if {[string match ${scan_master}_* [[$inst getMaster] getName]]} {
         incr flops
         if {![dict exists $flops_on_chains [$inst getName]]} {
@@ -118,7 +123,7 @@ if {[llength $loose] > 0} {
     incr failures
 }
 
-puts "Scan chains of $design: [llength $lines], $flops flops"
+puts "Scan chains of $design: [llength $lines], $flops flops, $spares spare cells apart"
 puts [join $lines \n]
 if {$failures > 0} {
     error "$failures faults in the scan chains of $design"
