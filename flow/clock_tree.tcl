@@ -87,9 +87,12 @@ proc split_clock_nets {aim} {
     set split 0
     foreach entry [clock_tree_pins] {
         lassign $entry kind pin
+        if {$kind ne "output"} {
+            continue
+        }
         set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set master [[$driver getMaster] getName]
-        if {$kind ne "output" || ![regexp {__(clk)?(buf|inv)_} $master] || [dict exists $clock_upsizes $master]} {
+        if {![regexp {__(clk)?(buf|inv)_} $master] || [dict exists $clock_upsizes $master]} {
             continue
         }
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
@@ -129,6 +132,9 @@ proc split_clock_nets {aim} {
             set far [lmap entry $side {lindex $entry 2}]
         }
         set name [$driver getName]_split
+        for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+            set name [$driver getName]_split$index
+        }
         set copy [odb::dbInst_create $block [$driver getMaster] $name]
         set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
@@ -286,7 +292,7 @@ proc delay_stage {pin name} {
 # delay. The aim stays where the first round put it, since a group that a stage takes past it would otherwise raise
 # it again for all. Gives the count.
 proc balance_roots {roots taps} {
-    global clock_balance_step clock_late_derate slow_corner
+    global clock_balance_step clock_late_derate slow_corner clock_lane_lead
     set library build/pic_lane/views/pic_lane_$slow_corner.lib
     set added 0
     for {set round 0} {$round < 20} {incr round} {
@@ -309,12 +315,23 @@ proc balance_roots {roots taps} {
                 lassign $entry kind pin
                 if {$kind eq "lane"} {
                     set internal [lane_internal $library [get_property $pin slew_max]]
-                    lappend groups [list [expr {[get_property $pin arrival_max_rise] + $clock_late_derate * $internal}] $net]
+                    lappend groups [list [expr {[get_property $pin arrival_max_rise] + $clock_late_derate * $internal}] $net \
+                        lane]
                 }
             }
         }
         if {$round == 0} {
             set aim [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 0}]]
+
+            # The top's roots may be brought to a lead ahead of the lanes, which the clock window allows, rather
+            # than to the lanes themselves; the lanes are balanced among themselves
+            set lane_aim $aim
+            set lanes [lmap group $groups {if {[lindex $group 2] eq "lane"} {lindex $group 0} else continue}]
+            set others [lmap group $groups {if {[lindex $group 2] ne "lane"} {lindex $group 0} else continue}]
+            if {$clock_lane_lead > 0 && [llength $lanes] && [llength $others]} {
+                set lane_aim [tcl::mathfunc::max {*}$lanes]
+                set aim [expr {max($lane_aim - $clock_lane_lead, [tcl::mathfunc::max {*}$others])}]
+            }
             foreach group [lrange [lsort -real -decreasing -index 0 $groups] 0 4] {
                 lassign $group time net
                 puts [format "Clock balance: %s at %.3f ns" [$net getName] $time]
@@ -322,8 +339,8 @@ proc balance_roots {roots taps} {
         }
         set early 0
         foreach group $groups {
-            lassign $group time net
-            if {$time < $aim - $clock_balance_step} {
+            lassign $group time net kind
+            if {$time < ($kind eq "lane" ? $lane_aim : $aim) - $clock_balance_step} {
                 set driver [$net getFirstOutput]
                 delay_stage [get_pins [[$driver getInst] getName]/A] [$net getName]_delay$round
                 incr early
@@ -342,7 +359,7 @@ proc balance_roots {roots taps} {
 # Each SRAM's read clock to the mean of its capture flops: a stage in front of a pin that is early, and a pin that
 # is late moved once up to the net ahead of its driver. Gives the count of changes.
 proc balance_sram_reads {} {
-    global clock_balance_step
+    global clock_sram_step
     set reads [sram_read_clocks]
     set raised {}
     set changes 0
@@ -355,11 +372,11 @@ proc balance_sram_reads {} {
             set aim [mean [lmap pin $captures {get_property $pin arrival_max_rise}]]
             set time [get_property $clock arrival_max_rise]
             set iterm [sta::sta_to_db_pin $clock]
-            if {$time < $aim - $clock_balance_step} {
+            if {$time < $aim - $clock_sram_step} {
                 regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _ base
                 delay_stage $clock clock_sram_${base}_[[$iterm getMTerm] getName]_delay$round
                 incr changed
-            } elseif {$time > $aim + $clock_balance_step && $name ni $raised} {
+            } elseif {$time > $aim + $clock_sram_step && $name ni $raised} {
                 lappend raised $name
                 set net [$iterm getNet]
                 set driver [[$net getFirstOutput] getInst]
@@ -540,4 +557,214 @@ proc copy_clock_gates {region_of} {
     }
     global_connect
     return $copies
+}
+
+# Release 2.0: the leaf level built here rather than by the tree builder, whose trees under the top's roots and gates
+# took five to seven levels of buffers for a few hundred registers, most of the insertion delay and the clock power.
+# Sinks are cut in two along the longer side of their box, at the median, until each part holds at most the count
+# and spans at most the length (half perimeter, microns); each part gets a buffer at its centre.
+
+proc sink_parts {members count span} {
+    if {![llength $members]} {
+        return {}
+    }
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= $count && $wide + $tall <= $span * $::dbu} {
+        return [list $members]
+    }
+    set axis [expr {$wide >= $tall ? 0 : 1}]
+    set members [lsort -integer -index $axis $members]
+    set half [expr {[llength $members] / 2}]
+    concat [sink_parts [lrange $members 0 [expr {$half - 1}]] $count $span] \
+        [sink_parts [lrange $members $half end] $count $span]
+}
+
+# A buffer of the given master at the centre of the members, fed from the net, driving the members' pins; gives
+# the new net
+proc part_buffer {net members master name} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $block $cell $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set x [expr {round([mean [lmap member $members {lindex $member 0}]] - [$cell getWidth] / 2)}]
+    set y [expr {round([mean [lmap member $members {lindex $member 1}]] - [$cell getHeight] / 2)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Loads of a net as {x y iterm}, with the clock gates apart
+proc net_loads {net} {
+    set loads {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] -> x y
+        if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [list $x $y $iterm]
+        } else {
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    list $loads $gates
+}
+
+# One level of buffers over the given loads of a net, in parts of at most the count and span; gives the buffers'
+# inputs as loads
+proc buffer_level {net loads master name count span} {
+    set made {}
+    set index 0
+    set parts [sink_parts $loads $count $span]
+
+    # Loads that lie farther apart than the span are still joined when no part would hold two, so that every level
+    # brings the count down
+    if {[llength $parts] == [llength $loads] && [llength $loads] > 1} {
+        set parts [sink_parts $loads $count 1e9]
+    }
+    foreach part $parts {
+        set output [part_buffer $net $part $master ${name}_$index]
+        set iterm [[[$output getFirstOutput] getInst] findITerm A]
+        lassign [$iterm getAvgXY] -> x y
+        lappend made [list $x $y $iterm]
+        incr index
+    }
+    return $made
+}
+
+# A copy of a clock gate at {x y} in database units, on the gate's clock, enable and test enable; gives its output net
+proc gate_copy {gate name x y} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    return $net
+}
+
+# Moves the members' pins to a net
+proc move_loads {members net} {
+    foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Every register path under a root takes the same cells: a first cell (a clock gate, or a buffer in its place for
+# registers that no gate holds), a leaf buffer, then the register. Each first cell drives at most a few leaves, so a
+# gate with more registers is copied, one copy for each group of leaves, beside them.
+proc gate_tree {net} {
+    global clock_leaf_sinks clock_leaf_span clock_leaf_buffer clock_gate_loads clock_branch_span
+    lassign [net_loads $net] loads gates
+    set loads [concat $loads $gates]
+    if {![llength $loads]} {
+        return 0
+    }
+    set gate [[$net getFirstOutput] getInst]
+    set name clock_leaf_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    set leaves [buffer_level $net $loads $clock_leaf_buffer $name $clock_leaf_sinks $clock_leaf_span]
+    set groups [sink_parts $leaves $clock_gate_loads $clock_branch_span]
+    set copies 0
+    foreach group [lrange $groups 1 end] {
+        set x [expr {round([mean [lmap member $group {lindex $member 0}]])}]
+        set y [expr {round([mean [lmap member $group {lindex $member 1}]])}]
+        move_loads $group [gate_copy $gate [$gate getName]_part$copies $x $y]
+        incr copies
+    }
+    return $copies
+}
+
+proc root_tree {net} {
+    global clock_leaf_sinks clock_leaf_span clock_leaf_buffer clock_gate_loads clock_first_buffer
+    global clock_branch_loads clock_branch_span clock_branch_buffer
+    lassign [net_loads $net] loads gates
+    set name clock_leaf_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    set items $gates
+    if {[llength $loads]} {
+        set leaves [buffer_level $net $loads $clock_leaf_buffer $name $clock_leaf_sinks $clock_leaf_span]
+        lappend items {*}[buffer_level $net $leaves $clock_first_buffer ${name}_first $clock_gate_loads \
+            $clock_branch_span]
+    }
+    set level 0
+    while {[llength $items] > $clock_branch_loads} {
+        set items [buffer_level $net $items $clock_branch_buffer ${name}_branch$level $clock_branch_loads \
+            $clock_branch_span]
+        incr level
+    }
+}
+
+# The leaf level under every gated net, then under every root; gives the count of cells made
+proc build_leaf_level {gated roots} {
+    set block [ord::get_db_block]
+    set before [llength [$block getInsts]]
+    set copies 0
+    foreach name $gated {
+        incr copies [gate_tree [$block findNet $name]]
+    }
+    puts "Clock gates: $copies copies for groups of leaves, [place_clock_gates $gated] moved among their registers"
+    foreach name $roots {
+        root_tree [$block findNet $name]
+    }
+    expr {[llength [$block getInsts]] - $before}
+}
+
+# Each clock gate of the given gated nets to the middle of its loads; gives the count
+proc place_clock_gates {nets} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        set gate [[$net getFirstOutput] getInst]
+        lassign [net_loads $net] loads gates
+        set loads [concat $loads $gates]
+        if {![llength $loads]} {
+            continue
+        }
+        set master [$gate getMaster]
+        set x [expr {round([mean [lmap load $loads {lindex $load 0}]] - [$master getWidth] / 2)}]
+        set y [expr {round([mean [lmap load $loads {lindex $load 1}]] - [$master getHeight] / 2)}]
+        $gate setLocation $x $y
+        incr moved
+    }
+    return $moved
+}
+
+# Roots whose nets have no load are removed with their nets; gives the others
+proc drop_empty_roots {nets} {
+    set kept {}
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        if {$loads} {
+            lappend kept $net
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $net]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+    return $kept
 }

@@ -230,6 +230,12 @@ foreach {name count} $moved {
     puts "Clock root $name: $count sinks"
 }
 
+# Release 2.0: a region with no sinks loses its root
+if {$clock_region_count > 1} {
+    set north_roots [drop_empty_roots $north_roots]
+    set south_roots [drop_empty_roots $south_roots]
+}
+
 # The tree builder makes the leaf level under each root, and under each clock gate, whose branch it leaves alone
 # unless listed. It balances a root's tree against the delay behind its gates only where their own trees already
 # stand, so those are built first.

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 free_scan_enable
 
-set_routing_layers -signal met1-$top_layer -clock $clock_bottom_layer-$top_layer
+set_routing_layers -signal met1-$top_layer -clock $clock_bottom_layer-$clock_top_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -54,6 +54,7 @@ if {$repair_after_hold} {
     repair_design {*}$repair_design_options
 }
 global_route -start_incremental
+
 source flow/sram_drivers.tcl
 puts "SRAM pin drivers: [tie_sram_drivers] tie cells of their own"
 
@@ -83,9 +84,33 @@ foreach inst [$block getInsts] {
         incr diodes
     }
 }
+
+# Release 2.0: a diode beside each SRAM clock pin too. The clock tree's leaf nets reach those pins on met5 through
+# via4, which left two read clocks at 10.7 times the pin's gate area on via4 against 6, and antenna repair routed
+# them again without a cure.
+if {$release >= 2} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} {
+            continue
+        }
+        foreach pin {clk0 clk1} {
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] -> x y
+            set diode [odb::dbInst_create $block $diode_master "sram_clock_diode_$diodes"]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr diodes
+        }
+    }
+}
 if {$diodes} {
     global_connect
-    puts "Lane input diodes: $diodes"
+    puts "Lane input and SRAM clock diodes: $diodes"
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repair.rpt

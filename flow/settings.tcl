@@ -253,6 +253,8 @@ set clock_wide_length 300.0
 
 set clock_stage_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_balance_step 0.10
+set clock_lane_lead 0.0
+set clock_sram_step 0.10
 set clock_late_derate 1.05
 
 # The clock check holds each SRAM's read clock to this distance from the mean of its capture flops, at every corner:
@@ -282,14 +284,31 @@ proc free_scan_enable {} {
 # regions. Groups of registers are balanced to within 0.30 ns of the latest rather than 0.10, since the clock window
 # allows 0.50 either side of the mean and each step above the window's need costs clock power. The lane keeps the tree
 # builder's tree over the whole lane: cut into regions, it came out no shallower.
+set clock_top_layer $top_layer
+set clock_own_leaves 0
 set release [expr {[info exists ::env(LAYOUT_RELEASE)] ? $::env(LAYOUT_RELEASE) : 1}]
 set spare_cells [expr {$release >= 2}]
 if {$release >= 2} {
     set clock_balance_step 0.30
+    set clock_own_leaves 0
+    set clock_sink_slew 0.25
+    set clock_gate_copies 1
+    set clock_leaf_sinks 20
+    set clock_leaf_span 140.0
+    set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+    set clock_gate_sinks 16
+    set clock_gate_span 120.0
+    set clock_gate_loads 4
+    set clock_first_buffer sky130_fd_sc_hd__clkbuf_8
+    set clock_branch_loads 12
+    set clock_branch_span 300.0
+    set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
     if {$design eq "pic_top"} {
-        set clock_region_count 2
-        set clock_gate_copies 1
+        set clock_region_count 4
         set clock_south_trunk 1
+        set clock_lane_lead 0.30
+        set clock_balance_step 0.20
+        set clock_top_layer met4
     }
 }
 
