@@ -22,17 +22,8 @@ estimate_parasitics -placement
 if {$clock_cluster_diameter ne ""} {
     lappend clock_tree_options -sink_clustering_max_diameter $clock_cluster_diameter
 }
-if {![llength $clock_nets] && !$clock_own_leaves} {
+if {![llength $clock_nets]} {
     set clock_nets [list {}]
-}
-
-# Release 2.0 builds the leaf level itself: the gates' trees first, each gate moved among its registers, then the
-# roots' trees, level by level
-if {$clock_own_leaves} {
-    set root_names [lindex $clock_nets end]
-    puts "Clock leaves: [build_leaf_level $gated $root_names] cells"
-    set_propagated_clock [all_clocks]
-    set clock_nets {}
 }
 
 foreach nets $clock_nets {
@@ -49,7 +40,7 @@ foreach nets $clock_nets {
     }
 }
 
-if {$clock_trunk && !$clock_own_leaves} {
+if {$clock_trunk} {
     puts "Clock trunk: [place_macro_leaves] buffers moved beside their SRAM clock pins"
 }
 

@@ -280,29 +280,19 @@ proc free_scan_enable {} {
 }
 
 # Release 2.0 (LAYOUT_RELEASE=2), laid out again from synthesis. At the top the clock gates are copied into each region
-# that their registers reach, channel S has a trunk of its own, and each lane's width in each channel is cut into two
-# regions. Groups of registers are balanced to within 0.30 ns of the latest rather than 0.10, since the clock window
-# allows 0.50 either side of the mean and each step above the window's need costs clock power. The lane keeps the tree
-# builder's tree over the whole lane: cut into regions, it came out no shallower.
+# that their registers reach, channel S has a trunk of its own, and each lane's width in each channel is cut into four
+# regions, each with a root. The top's roots are balanced to within 0.20 ns of an aim 0.30 ns ahead of the lanes,
+# which the clock window of 0.50 ns allows, rather than to the lanes themselves. The tree builder aims at 0.25 ns at
+# the registers at ss, which keeps them under sign-off's 150 ps at tt. The top's clock nets stay on met3 and met4:
+# reaching an SRAM clock pin from met5, one via4 already holds ten times the pin's gate area against 6. The lane keeps
+# the tree builder's tree over the whole lane: cut into regions, it came out no shallower.
 set clock_top_layer $top_layer
-set clock_own_leaves 0
 set release [expr {[info exists ::env(LAYOUT_RELEASE)] ? $::env(LAYOUT_RELEASE) : 1}]
 set spare_cells [expr {$release >= 2}]
 if {$release >= 2} {
     set clock_balance_step 0.30
-    set clock_own_leaves 0
     set clock_sink_slew 0.25
     set clock_gate_copies 1
-    set clock_leaf_sinks 20
-    set clock_leaf_span 140.0
-    set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-    set clock_gate_sinks 16
-    set clock_gate_span 120.0
-    set clock_gate_loads 4
-    set clock_first_buffer sky130_fd_sc_hd__clkbuf_8
-    set clock_branch_loads 12
-    set clock_branch_span 300.0
-    set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
     if {$design eq "pic_top"} {
         set clock_region_count 4
         set clock_south_trunk 1
