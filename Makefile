@@ -75,7 +75,8 @@ $(TOP)/macros/%.lef: $(SRAM_VIEWS)/lef/%.lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Layout stages, the same at both levels
-build/%/1_floorplan.odb: build/%/synth.v flow/floorplan_%.tcl flow/sram_drivers.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+build/%/1_floorplan.odb: build/%/synth.v flow/floorplan_%.tcl flow/sram_drivers.tcl flow/frozen_pins.tcl \
+		constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,1_floorplan,$(call layout,$*,flow/floorplan_$*.tcl,1_floorplan))
 
 build/%/2_pdn.odb: build/%/1_floorplan.odb flow/pdn_%.tcl $(FLOW_COMMON) FORCE
@@ -84,13 +85,15 @@ build/%/2_pdn.odb: build/%/1_floorplan.odb flow/pdn_%.tcl $(FLOW_COMMON) FORCE
 build/%/3_scan.odb: build/%/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(call hashed,$*,3_scan,$(call layout,$*,flow/scan_swap.tcl,3_scan))
 
-build/%/4_gplace.odb: build/%/3_scan.odb flow/gplace.tcl flow/sram_drivers.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+build/%/4_gplace.odb: build/%/3_scan.odb flow/gplace.tcl flow/channel_sides.tcl flow/sram_drivers.tcl flow/spare_cells.tcl \
+		constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,4_gplace,$(call layout,$*,flow/gplace.tcl,4_gplace))
 
 build/%/5_dplace.odb: build/%/4_gplace.odb flow/dplace.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,5_dplace,$(call layout,$*,flow/dplace.tcl,5_dplace))
 
-build/%/6_cts.odb: build/%/5_dplace.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_trunk.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
+build/%/6_cts.odb: build/%/5_dplace.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_regions.tcl \
+		flow/spare_cells.tcl constraints/%.func.sdc $(FLOW_COMMON) FORCE
 	$(call hashed,$*,6_cts,$(call layout,$*,flow/cts.tcl,6_cts))
 
 build/%/7_groute.odb: build/%/6_cts.odb flow/groute.tcl flow/clock_tree.tcl flow/sram_drivers.tcl constraints/%.func.sdc \
@@ -238,7 +241,9 @@ level_handoff = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v \
 	$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).spef) \
 	$(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc)
 
-views: $(foreach level,$(HANDOFF_LEVELS),$(call level_handoff,$(level))) $(HANDOFF_FLAT)
+.PHONY: views-levels
+views: views-levels
+views-levels: $(foreach level,$(HANDOFF_LEVELS),$(call level_handoff,$(level))) $(HANDOFF_FLAT)
 
 define handoff
 $(HANDOFF)/$(1).gds: build/$(1)/final.gds

@@ -30,7 +30,7 @@ timing_reports = $$(stage=$$(basename $(1) .def); folder=$$(dirname $(1))/report
 # layout of the fix.
 CI_FIX_PROOF ?= layout
 
-.PHONY: ci ci-function ci-early ci-floorplan ci-layout ci-layout-eco signoff
+.PHONY: ci ci-function ci-early ci-floorplan ci-layout ci-layout-eco signoff signoff-history
 
 include tools/equivalence/rules.mk
 
@@ -39,11 +39,10 @@ include tools/equivalence/rules.mk
 # layout check fails a level that stops short of its final layout unless the open items list it.
 ci:
 	mkdir -p $(CI_DIR)
-	$(MAKE) -k ci-function eco-function fix-function; function=$$?; \
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing $(if $(filter layout,$(CI_FIX_PROOF)),fix-top); \
-	$(MAKE) -k ci-early ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks flat-timing \
-		fix-equivalence FIX_PROOF=$(CI_FIX_PROOF) $(if $(filter layout,$(CI_FIX_PROOF)),fix-checks) fix-bench \
-		|| exit 1; \
+	$(MAKE) -k ci-function eco-function v2-function; function=$$?; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow; \
+	$(MAKE) -k v2-early v2-floorplan v2-layout v2-equivalence v2-clocks v2-flat-timing v2-frozen v2-spares \
+		ci-floorplan ci-layout fix-bench || exit 1; \
 	exit $$function
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
@@ -82,15 +81,25 @@ ci-layout-eco:
 		$(PINNED) $(OPENROAD) scripts/check_layout.tcl > $(CI_DIR)/layout_pic_lane_eco.log 2>&1; status=$$?; \
 	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CI_DIR)/layout_pic_lane_eco.log; exit $$status
 
-# Whole sign-off: every level rebuilt to GDS, the ECO of the lane, the top with it and the top's deframer fix included,
-# the command on each configuration, lane first, then the project's own checks. Every step runs, and the target fails
-# if any did.
-SIGNOFF_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco pic_top_fix
-
+# Whole sign-off of the shipping release 2.0: every level rebuilt to GDS, release 1.3's layouts first since release
+# 2.0 takes their pins, then the command on each release 2.0 configuration, lane first, and the project's own checks
+# of release 2.0. Every step runs, and the target fails if any did.
 signoff:
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow; \
+	status=$$?; \
+	for configuration in $(V2_CONFIGURATIONS); do \
+		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) -k v2-own-checks fix-bench || status=1; \
+	exit $$status
+
+# The configurations kept as history (releases 1.0 to 1.3), rebuilt and judged as release 1.3 was
+HISTORY_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco pic_top_fix
+
+signoff-history:
 	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing eco-top-gds fix-top; \
 	status=$$?; \
-	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
+	for configuration in $(HISTORY_CONFIGURATIONS); do \
 		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	$(MAKE) -k ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks eco-clocks flat-timing \

@@ -42,7 +42,7 @@ v2-flat-timing: v2-links
 	$(V2_MAKE) flat-timing
 
 v2-floorplan: v2-links
-	$(V2_MAKE) ci-floorplan FROZEN_LAYOUTS=$(CURDIR)/$(V2_FROZEN)
+	$(V2_MAKE) ci-floorplan
 
 v2-layout: v2-timing
 	$(V2_MAKE) ci-layout
@@ -55,9 +55,6 @@ v2-sims: v2-links
 
 v2-views: v2-links
 	$(V2_MAKE) views-levels
-
-# Release 1.3's layouts, against which the frozen floorplan of release 2.0 is checked: the ECO lane and the fixed top
-V2_FROZEN := $(V2)/frozen
 
 v2-clock-stages: v2-links
 	$(V2_MAKE) clock-stages
@@ -80,3 +77,41 @@ $(V2)/reports/spares_%.rst: $(V2)/%/final.def scripts/spare_table.py flow/settin
 v2-frozen: eco-lane fix-top
 	python3 scripts/compare_floorplan.py $(V2)/pic_lane/final.def $(ECO_LANE)/final.def
 	python3 scripts/compare_floorplan.py $(V2)/pic_top/final.def $(FIX_TOP)/final.def
+
+# Sign-off command on the sources of release 2.0 and on its placed layouts
+V2_CONFIGURATIONS := pic_lane_v2 pic_top_v2
+.PHONY: v2-function v2-early $(foreach configuration,$(V2_CONFIGURATIONS),v2-function-$(configuration))
+
+v2-function: $(foreach configuration,$(V2_CONFIGURATIONS),v2-function-$(configuration))
+
+$(foreach configuration,$(V2_CONFIGURATIONS),v2-function-$(configuration)): v2-function-%: $(FIX_SRC)/patched
+	$(PINNED) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(V2)/signoff_function/$*
+
+v2-early:
+	$(PINNED) $(SIGNOFF) run signoff/pic_lane_v2.toml -j $(SIGNOFF_CORES) --early $(V2)/pic_lane/5_dplace.def \
+		--out $(V2)/signoff_early/pic_lane_v2
+	$(PINNED) $(SIGNOFF) run signoff/pic_top_v2.toml -j $(SIGNOFF_CORES) --early $(V2)/pic_top/5_dplace.def \
+		--out $(V2)/signoff_early/pic_top_v2
+
+# SRAM margins of release 2.0's top by macro and pin group: setup at ss and tt, hold at ff, in function mode
+V2_MARGINS := $(foreach corner,$(FLAT_CORNERS),$(V2)/pic_top/reports/sram_margins_func_$(corner).txt) \
+	$(V2)/pic_top/reports/sram_margins_func_tt_025C_1v80_setup.txt
+
+v2-sram-margins: sram-factors $(V2_MARGINS)
+
+$(foreach corner,$(FLAT_CORNERS),$(V2)/pic_top/reports/sram_margins_func_$(corner).txt): \
+		$(V2)/pic_top/reports/sram_margins_func_%.txt: $(V2)/pic_top/final.odb flow/sram_margins.tcl \
+		constraints/pic_top.func.sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) FORCE | v2-links
+	$(call hashed,v2/pic_top,sram_margins_func_$*,cd $(V2) && \
+		$(call check,pic_top,flow/sram_margins.tcl,sram_margins_func_$*,$(SRAM_CORNERS) MODE=func CORNER=$*))
+
+$(V2)/pic_top/reports/sram_margins_func_tt_025C_1v80_setup.txt: $(V2)/pic_top/final.odb flow/sram_margins.tcl \
+		constraints/pic_top.func.sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) FORCE | v2-links
+	$(call hashed,v2/pic_top,sram_margins_func_tt_setup,cd $(V2) && \
+		$(call check,pic_top,flow/sram_margins.tcl,sram_margins_func_tt_setup,$(SRAM_CORNERS) CHECK=setup MODE=func \
+		CORNER=tt_025C_1v80))
+
+# The project's own checks of release 2.0's layouts
+.PHONY: v2-own-checks
+v2-own-checks: v2-layout v2-floorplan v2-clocks v2-clock-stages v2-flat-timing v2-frozen v2-spares v2-sram-margins \
+	v2-equivalence v2-sims

@@ -300,11 +300,19 @@ proc balance_roots {roots taps} {
         set groups {}
         foreach net $roots {
             set arrivals {}
+            set macros {}
             foreach entry [clock_tree_pins [get_nets [$net getName]]] {
                 lassign $entry kind pin
                 if {$kind eq "register"} {
                     lappend arrivals [get_property $pin arrival_max_rise]
+                } elseif {$kind eq "sram"} {
+                    lappend macros [get_property $pin arrival_max_rise]
                 }
+            }
+
+            # A root that clocks SRAM pins alone, as a small region at a write port can, is balanced by them
+            if {![llength $arrivals]} {
+                set arrivals $macros
             }
             if {[llength $arrivals]} {
                 lappend groups [list [mean $arrivals] $net]

@@ -68,11 +68,13 @@ detailed_placement
 
 # SRAM write clocks reach round the macro to its far edge, and their wires' resistance alone slowed the edge past the
 # limit, so those nets are routed at twice the width and spacing. At the top, so are the trunk and the long tree
-# nets, such as those behind a clock gate whose registers lie far apart along a channel.
+# nets, such as those behind a clock gate whose registers lie far apart along a channel. Release 2.0 leaves the SRAM
+# nets at the default rule: wide, they were routed down to the pins from met5, and one via4 there holds ten times an
+# SRAM clock pin's gate area against the rule's 6.
 set wide {}
 foreach entry [clock_tree_pins] {
     lassign $entry kind pin
-    if {$kind eq "sram"} {
+    if {$kind eq "sram" && $release < 2} {
         lappend wide [get_full_name [get_nets -of_objects $pin]]
     }
 }

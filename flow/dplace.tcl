@@ -6,20 +6,11 @@ read_db $build/4_gplace.odb
 read_sdc constraints/$design.func.sdc
 free_scan_enable
 
-# Spare cells, from release 2.0
-if {$spare_cells} {
-    source flow/spare_cells.tcl
-    place_spare_cells
-}
-
 # Legalizing moves drivers out of the SRAMs' shadow, away from write pins that face the die edge, so the nets are
 # repaired once more before the final legalization. Setup is repaired here too, because the long nets of the top
 # (scan outputs, the reset to the lanes) need repeaters that the ideal-clock repair after the tree would come to late.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-if {$spare_cells} {
-    lock_spare_cells
-}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -73,9 +73,11 @@ proc place_spare_cells {} {
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
 
-    # The cover aims at 85% of the reach, because legalization and timing repair move the registers after it.
-    # Covered to 90%, three registers of the lane ended up to 7 um beyond the reach after the clock tree stage.
-    set reach [expr {round(0.85 * $spare_reach * $dbu)}]
+    # The cover aims at 80% of the reach, because the placement after it, legalization and timing repair move the
+    # registers. Covered to 90%, three registers of the lane ended up to 7 um beyond the reach after the clock tree
+    # stage.
+    set cover 0.80
+    set reach [expr {round($cover * $spare_reach * $dbu)}]
 
     # Cells of one group, the tie first so that it sits among them
     set tie_master [$db findMaster $tie_cell]
@@ -247,7 +249,7 @@ proc place_spare_cells {} {
     for {set register 0} {$register < $register_count} {incr register} {
         if {![dict exists $reachers $register]} {
             lassign [lindex $registers $register] x y
-            error "no spare group can stand within [expr {0.85 * $spare_reach}] um of the register at\
+            error "no spare group can stand within [expr {$cover * $spare_reach}] um of the register at\
                 ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
         }
     }
@@ -260,6 +262,7 @@ proc place_spare_cells {} {
     for {set register 0} {$register < $register_count} {incr register} {
         lappend order [list $register [llength [dict get $reachers $register]]]
     }
+
     set covered [dict create]
     set chosen {}
     foreach entry [lsort -integer -index 1 $order] {
