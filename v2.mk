@@ -115,3 +115,8 @@ $(V2)/pic_top/reports/sram_margins_func_tt_025C_1v80_setup.txt: $(V2)/pic_top/fi
 .PHONY: v2-own-checks
 v2-own-checks: v2-layout v2-floorplan v2-clocks v2-clock-stages v2-flat-timing v2-frozen v2-spares v2-sram-margins \
 	v2-equivalence v2-sims
+
+# Pictures of release 2.0's levels, placed and routed
+.PHONY: v2-pictures
+v2-pictures: v2-links
+	$(V2_MAKE) $(foreach level,$(LEVELS),build/$(level)/5_dplace.png build/$(level)/final.png)

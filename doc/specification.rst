@@ -865,3 +865,383 @@ rebuilt in every copy: about 35 cells a copy, near 300 in all. The deframer
 part had no such margin left, so the bound for the whole fix is 5%. It was
 raised after one trial layout of the whole fix had changed 951 instances
 (4.27%, run R17).
+
+Release 2.0
+-----------
+
+Release 2.0 lays out both levels again, from synthesis of release 1.3's
+shipping RTL (the lane with the isolated-pixel class, the top with the
+deframer fix), unchanged. It keeps release 1.3's outlines, pins and pin
+order, the top's macro places, channels and supply grid, and every limit
+above. What changes is the clock tree, which was the block's largest
+insertion delay, and the spare cells, which let the next change of the logic
+be made in the metal layers alone. The top's layout stages take the SRAM
+corner factors from the floorplan on. The flow runs the release 1.x stage
+scripts in ``build/v2`` with ``LAYOUT_RELEASE=2``, and the pins are copied
+from release 1.3's layouts at the floorplan.
+
+Insertion delay of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured where release 1.3's insertion goes before changing the tree
+(``make clock-stages``, run R23). For each sink the delay of every cell on
+its way from the clock port, with the wire after it, is added to the cell's
+kind. At ss the top's registers see 5.37 ns:
+
+======================================  =====  =========  ==================
+Stage, top registers (ss)               Cells  Delay, ns  Cells used
+======================================  =====  =========  ==================
+clock port to the entry buffer          -      0.05       wire
+trunk to the lane nodes                 3.3    1.27       clkbuf_16
+delay stages to the latest group        4.0    0.91       clkbuf_4
+region root                             2.0    0.65       clkbuf_16
+tree builder's tree under the root      6.8    2.21       clkbuf_4 to 16,
+                                                          buf_8 to 16
+clock gate                              0.7    0.28       sdlclkp_4
+======================================  =====  =========  ==================
+
+A lane's pin is reached at 2.80 ns and its registers 2.60 ns later, through
+the tree builder's six to seven levels inside the lane. The top's registers
+were balanced to those, and the channel S roots, three buffers behind the
+channel N roots through the band, set the latest group.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget below is what release 2.0 aims at, at ss, against a mean of at
+most 4.0 ns at the top's registers. The clock check's windows stay as they
+are (Clock tree, above).
+
+=====================================  ====================  ========
+Stage                                  Cells                 Aim, ns
+=====================================  ====================  ========
+clock port to the entry buffer         wire                  0.05
+trunk: channel N, and channel S by a   clkbuf_16, at most    1.65
+trunk of its own through the middle    600 um apart
+gap
+region root, four along each lane's    clkbuf_16             0.25
+width in each channel
+delay stages                           clkbuf_4              0.30
+tree under the root                    tree builder's        1.45
+clock gate, copied into each region    sdlclkp_4             0.30
+that its registers reach
+**top registers and SRAM clock pins**                        **4.00**
+lane tap and pin, from the channel N   clkbuf_16             0.40
+node
+lane's own tree                        tree builder's,       2.00
+                                       sdlclkp_4
+**lane registers**                                           **4.10**
+=====================================  ====================  ========
+
+Each SRAM's read clock stays within 0.20 ns of its own capture flops, and the
+lanes' registers within 0.50 ns of the top's mean. The top's roots are
+therefore brought to 0.30 ns ahead of the lanes rather than to the lanes
+themselves.
+
+Clock tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk of channel N is release 1.3's. Channel S gets a trunk of its own,
+down through the lane gap below the clock pin and along the channel to a
+node under each lane, so its roots no longer wait for three buffers through
+the band. Each lane's width is cut into four regions in each channel, each
+with a root, and every clock gate whose registers reach into further regions
+is copied into them, fed from the same clock, enable and test enable. The
+pass-through's gate, which clocks registers at the north and at the south
+pins, had the deepest tree in release 1.3 for this reason. The tree builder
+then makes the tree behind each gate and under each root, for a register
+slew of 0.25 ns at ss. The roots are balanced in steps of one clkbuf_4 to
+within 0.20 ns of an aim 0.30 ns ahead of the lanes. The top's clock nets
+stay on met3 and met4, and the SRAM clock nets take the default rule,
+because one via4 down to an SRAM clock pin already holds ten times the pin's
+gate area against the rule's 6.
+
+The lane keeps the tree builder's tree over the whole lane. We tried cutting
+the lane into two, four and eight regions with their own roots and gate
+copies, and a leaf level built without the tree builder at both levels (run
+R24). Neither came out shallower than the tree builder's own tree.
+
+Measured at ss on the layouts of run R25 (``make v2-clock-stages``), against
+the budget:
+
+=====================================  ============  ============  ========
+Stage                                  Release 1.3   Release 2.0   Aim
+=====================================  ============  ============  ========
+trunk                                  1.27          1.65          1.65
+delay stages                           0.91          0.61          0.30
+region root                            0.65          0.25          0.25
+tree under the root                    2.21          1.80          1.45
+clock gate                             0.28          0.27          0.30
+**top registers (mean)**               **5.37**      **4.63**      **4.00**
+lane pin                               2.80          2.35          1.70
+lane's own tree                        2.60          2.42          2.00
+=====================================  ============  ============  ========
+
+The mean misses the aim by 0.6 ns. The lane's own tree and the trunk to the
+lane pins set the lanes at 4.77 ns, and the top's registers must stay within
+0.50 ns of them, so the lanes bound the top's mean from below. The tree under
+each root is deeper than its aim because the tree builder balances every
+gate's tree against the root's, and the gated registers of a region lie far
+apart along the channel. Trunk runs of up to 1,200 um, which would save a
+stage, left the trunk's nets at 0.40 ns of slew against 0.30 ns.
+
+Power
+~~~~~
+
+Sign-off takes power on its workload at tt. The top's clock network in
+release 1.3 draws 22.1 mW, of which 11.6 mW is the tree cells' own (internal)
+power and 10.6 mW the switching of the clock nets and the pins on them. The
+aim for release 2.0 was 16 mW at the top, no more than release 1.3's 5.4 mW
+in the lane, and less than release 1.3's 319.2 mW in all. The figures of
+release 2.0, from its sign-off runs, are in the integration notes (Release
+2.0). None of the trees that we tried, the tree builder's with other cluster
+sizes, slew aims and buffer lists, or our own leaf level, came out more than
+about 5% below release 1.3's, because the capacitance of 5,800 clock pins and
+of the leaf wiring along two channels of 4.4 mm, and the drive it needs for
+150 ps at tt, set most of it (run R24).
+
+Spare cells
+~~~~~~~~~~~
+
+The production respin carries spare cells at both levels, so that a later
+change of the logic can be made in the metal layers alone. They stand in
+groups, each group a fixed mix of gates, two scan flops and a tie cell, and
+every register of the level lies within 150 um of a group's centre. We measure
+that as the Manhattan distance from the register's centre to the mean of the
+group's cell centres, because a metal-only change is routed in x and y.
+
+Mix
+^^^
+
+We took the mix from the two changes that this block has already needed: the
+isolated-pixel class in the lane (92 cells in its functional patch) and the
+deframer fix at the top (778 cells). The table counts the cells that each
+patch added, by function. Neither patch resized a cell. A group holds 28
+cells.
+
+==================  ============================================  ==========  ========  ============
+Function            Cells in a group                              Area (um2)  Lane ECO  Deframer fix
+==================  ============================================  ==========  ========  ============
+inverters, buffers  3 inv_2, 2 buf_2                                    21.3         1           120
+NAND, NOR, AND, OR  3 nand2_1, 3 nor2_1, and2_1, nand3_1,                46.3        59           254
+                    nand4_1, nor4_1
+AOI, OAI            2 a21oi_1, 2 o21ai_1, a22oi_1, o22ai_1                33.8        12           233
+XOR, XNOR           xor2_1, 2 xnor2_1                                     26.3         0           130
+MUX                 none                                                   0.0         0             0
+adders              fa_1                                                  20.0         4            11
+flops               2 sdfxtp_1                                            52.6        16            16
+ties                conb_1, the group's own tie                            3.8         0            14
+total               28                                                   203.9        92           778
+==================  ============================================  ==========  ========  ============
+
+The lane's change is the kind that spares are for: a few tens of cells in one
+part of the partition, mostly two- and four-input NAND and NOR gates, some AOI
+gates, a small adder and 16 flops. Its 20 four-input gates are why each group
+keeps a nand4_1 and a nor4_1 beside the two-input gates. One group covers 20
+of its 92 cells (22%), four groups cover 65 (71%), and eight cover all of it.
+The flops decide that count, at two a group, because every register of the
+design is a scan flop of 26.3 um2 and we did not want them to take more than a
+quarter of a group's area. The lane's patch cells were placed over about 560 x
+120 um, which a few groups of the lane's 18 reach.
+
+The deframer fix adds many XOR and XNOR gates, OAI gates and inverters,
+which is why a group holds three XOR-type gates, six AOI and OAI gates and
+five inverters and buffers. One group covers 28 of its
+778 cells (3.6%). A change of that size is beyond any spare budget in one
+neighbourhood. The 61 groups of the top together hold enough cells of every
+kind, but they are spread over 4.4 mm, so such a change needs new base layers.
+
+Neither change used a multiplexer, so the groups hold none. A multiplexer is
+made from an a22oi_1 or an o22ai_1 and an inverter when one is needed. The
+constants that the deframer fix needed come from the group's tie cell, whose
+HI output is free and whose LO net is already routed through the group.
+
+The layout rounds of both changes added far more buffers than their patches
+did (142 inverters and buffers in the lane, 153 at the top, for hold and for
+drive) and resized 7 and 15 cells to x2 or x4 drive. A metal-only change can
+do neither on that scale. The buf_2 and inv_2 of each group cover drive and a
+few hold fixes near the change, and a change that needs more takes them from
+the neighbouring groups.
+
+Inputs, outputs and clock
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every input of a spare is tied from its own group's conb_1. Low is a legal
+value for every data input, so all of them, the flops' D, SCD and SCE
+included, hang on the tie's LO output (the net ``spare_G_low`` of group G).
+HI stays open for the change that uses a gate and needs a high input. Outputs
+are left open, so a spare drives no load and adds no timing path.
+
+The spare flops' CLK is on the level's clock (port ``clk``) before the clock
+tree is built, so the tree builder takes each of them as a sink and the flop
+arrives at the change already clocked. A metal-only change cannot add a clock
+buffer, and a register without a clock would be an unconstrained endpoint. The
+scan enable stays low, so a spare flop is in no chain and is never shifted.
+
+Every spare except the flops is set dont_touch as it is made, so that repair
+neither resizes nor removes it. The flops stay free until the tree is built,
+because the tree builder stops on a dont_touch sink, and are then set
+dont_touch too.
+
+Placement
+^^^^^^^^^
+
+The groups are placed at global placement, once the top's cells are each on
+their side of the lane band, then legalized and locked. We cover the
+registers by a greedy choice over candidate centres on a grid of an eighth of
+the reach, on the standard-cell rows and clear of the SRAMs, the lanes and the
+placement blockages. Registers that fewest candidates reach are taken first,
+and a group whose registers all lie within reach of other groups is dropped at
+the end. The cover aims at 80% of the reach, because detailed placement and
+timing repair still move the registers. Global placement leaves some
+registers of the top over an SRAM or a lane, and we count them at the nearest
+row outside it, where the detailed placer puts them. A group is locked once
+legalized, because timing repair after the clock tree moves unlocked cells
+that it may not otherwise touch and took unlocked groups apart across the
+lane. Placed only at detailed placement, the groups pushed cells at the edges
+of the lane band across it and doubled the nets that cross the band (run
+R25).
+
+The final layouts of run R25 hold the groups below (``make v2-spares``, whose
+tables the integration notes give group by group). Shares are of each level's
+standard-cell area with fill, tap and decap cells left out.
+
+=====  ======  =====  ==========  =====  =================
+Level  Groups  Cells  Area (um2)  Share  Farthest register
+=====  ======  =====  ==========  =====  =================
+lane       18    504       3,671   2.3%           126 um
+top        61  1,708      12,441   4.3%           129 um
+=====  ======  =====  ==========  =====  =================
+
+The top needs more than three times as many groups for about twice as many
+registers, because its registers lie along two channels 4.4 mm long and in
+the gaps of SRAM row S, where one group reaches few of them.
+
+Base layers
+~~~~~~~~~~~
+
+The production respin carries spare cells, so that a later logic change can be
+made in metal alone and the base masks can be reused. The base layers are
+those that such a change must leave alone. In sky130hd they are every layer up
+to li1: the wells, diffusion, implants, poly, licon1 and li1, with the mask
+adjustments and area markers drawn on them. mcon, met1 to met5 and the vias
+between them, with their pin and label datatypes, belong to the metal change.
+Names and numbers are those of the kit's KLayout layer properties (SkyWater
+130nm technology).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 30 34
+
+   * - Mask
+     - Drawing
+     - Pin and marker
+     - Mask adjustment (add, drop)
+   * - dnwell
+     - 64/18
+     -
+     - cdnm 110/21, 110/22
+   * - nwell
+     - 64/20
+     - nwell.pin 64/16
+     - cnwm 109/43, 109/42
+   * - pwell
+     - 64/44
+     - pwell.pin 122/16, pwelliso.pin 44/16
+     -
+   * - diff, tap
+     - 65/20, 65/44
+     - diff.pin 65/16, tap.pin 65/48
+     - cfom 22/21, 22/22
+   * - nsdm
+     - 93/44
+     -
+     - cnsdm 29/21, 29/22
+   * - psdm
+     - 94/20
+     -
+     - cpsdm 31/21, 31/22
+   * - lvtn
+     - 125/44
+     -
+     - clvtnm 25/43, 25/42
+   * - hvtp
+     - 78/44
+     -
+     - chvtpm 97/43, 97/42
+   * - hvtr
+     - 18/20
+     -
+     - chvtrm 98/43, 98/42
+   * - hvntm
+     - 125/20
+     -
+     - chvntm 38/21, 38/22
+   * - ldntm, hvi, vhvi
+     - 11/44, 75/20, 74/21
+     -
+     -
+   * - tunm
+     - 80/20
+     -
+     - ctunm 96/21, 96/22
+   * - poly
+     - 66/20
+     - poly.pin 66/16, poly.short 66/15, poly.model 66/83
+     - cp1m 33/43, 33/42
+   * - npc
+     - 95/20
+     -
+     - cnpc 44/43, 44/42
+   * - rpm, urpm
+     - 86/20, 79/20
+     -
+     - crpm 53/43, 53/42
+   * - licon1
+     - 66/44
+     - licon1.pin 66/58
+     - clicm1 106/43, 106/42
+   * - li1
+     - 67/20
+     - li1.pin 67/16
+     - cli1m 115/43, 115/42
+   * - area markers
+     -
+     - areaid.core 81/2, areaid.standardc 81/4, areaid.diode 81/23
+     -
+
+The area markers are on no mask, but they select the rules and the mask
+preparation for what lies under them (the SRAM core, the standard cells,
+diodes), so they are held with the base.
+
+li1 is base and mcon is not, because of how the cells' pins are reached. In
+sky130_fd_sc_hd a signal pin is an li1.pin shape (67/16) over li1 (67/20),
+with its name as a text on li1.label (67/5). The router uses met1 to met5 and
+reaches a pin with an L1M1_PR via, whose li1 square is the 0.17 um square of
+its mcon cut. In the release 1.1 top every one of the 356,080 li1 squares of
+these vias lies inside the cells' own li1, so routing adds nothing to the li1
+mask, while every connection to a pin is a new mcon. A metal-only change
+therefore needs mcon but never li1. Six cells of the kit have a signal pin on
+met1 (mux2_8, fah_1, fahcin_1, fahcon_1, a211oi_4 and macro_sparecell), and
+none of them is placed in this design.
+
+Note that the cells draw met1 too. Every cell has its VPWR and VGND rails on
+met1, and 131 of the kit's 446 cells draw met1 inside as well. In the release
+1.2 top that is 16,099 of the 278,164 cell instances, nearly all of them the
+scan flops (``sky130_fd_sc_hd__sdfxtp_1``, 15,286) and the clock gates. This
+met1 and the cells' own mcon stay as drawn as long as the cells stay, and the
+router treats them as obstructions, so they do not make met1 or mcon a base
+layer.
+
+Text labels are not compared, because they are on no mask. Neither are the
+place-and-route boundary (235/4, 235/0), the cells' boundary (236/0) and the
+placement blockages of the DEF, which the GDS merge writes on 14/0.
+
+The check
+^^^^^^^^^
+
+``scripts/gds_base_layers.py A.gds B.gds [--top NAME]`` flattens both top
+cells in tiles, takes A not B and B not A on every base layer, and reports the
+area and number of the differences per layer. It exits 0 when every base layer
+is identical, 1 on any difference, and 2 when it cannot run (an unreadable
+file, a missing top cell, or no base layer in either file).
