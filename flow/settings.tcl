@@ -279,13 +279,15 @@ proc free_scan_enable {} {
     set_multicycle_path -hold 3 -from [get_ports $scan_enable]
 }
 
-# Release 2.0 (LAYOUT_RELEASE=2), laid out again from synthesis. At the top the clock gates are copied into each region
-# that their registers reach, channel S has a trunk of its own, and each lane's width in each channel is cut into four
-# regions, each with a root. The top's roots are balanced to within 0.20 ns of an aim 0.30 ns ahead of the lanes,
-# which the clock window of 0.50 ns allows, rather than to the lanes themselves. The tree builder aims at 0.22 ns at
-# the registers at ss, which keeps them about 10% under sign-off's 150 ps at tt (146 ps with an aim of 0.25 ns). The top's clock nets stay on met3 and met4:
-# reaching an SRAM clock pin from met5, one via4 already holds ten times the pin's gate area against 6. The lane keeps
-# the tree builder's tree over the whole lane: cut into regions, it came out no shallower.
+# Release 2.0 (LAYOUT_RELEASE=2), laid out again from synthesis. At the top the clock gates are copied into each
+# region that their registers reach, channel S has a trunk of its own, and each lane's width in each channel is cut
+# into four regions, each with a root. The top's roots are balanced to within 0.15 ns of an aim 0.15 ns ahead of the
+# lanes, which the clock window of 0.50 ns allows, rather than to the lanes themselves. With 0.30 ns and 0.20 ns,
+# roots that launch into lane 0 came 0.5 ns ahead of it, and three of its inputs missed their early budget by up to
+# 0.043 ns at ff in flat timing. The tree builder aims at 0.22 ns at the registers at ss, which keeps them about 10%
+# under sign-off's 150 ps at tt (146 ps with an aim of 0.25 ns). The top's clock nets stay on met3 and met4: reaching
+# an SRAM clock pin from met5, one via4 already holds ten times the pin's gate area against 6. The lane keeps the tree
+# builder's tree over the whole lane: cut into regions, it came out no shallower.
 set clock_top_layer $top_layer
 set release [expr {[info exists ::env(LAYOUT_RELEASE)] ? $::env(LAYOUT_RELEASE) : 1}]
 set spare_cells [expr {$release >= 2}]
@@ -296,8 +298,8 @@ if {$release >= 2} {
     if {$design eq "pic_top"} {
         set clock_region_count 4
         set clock_south_trunk 1
-        set clock_lane_lead 0.30
-        set clock_balance_step 0.20
+        set clock_lane_lead 0.15
+        set clock_balance_step 0.15
         set clock_top_layer met4
     }
 }

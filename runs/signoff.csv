@@ -34,18 +34,18 @@ pic_lane_eco,wire_length_um,826911
 pic_lane_v2,bench_cycles,21324
 pic_lane_v2,bench_passthrough_cycles,3
 pic_lane_v2,bench_pixels_per_cycle,32
-pic_lane_v2,cell_area_um2,160180
+pic_lane_v2,cell_area_um2,161394
 pic_lane_v2,core_area_um2,231792
 pic_lane_v2,die_area_um2,238654
 pic_lane_v2,excepted_endpoints,0
 pic_lane_v2,exceptions,2
-pic_lane_v2,hold_slack_ns,0.053314
+pic_lane_v2,hold_slack_ns,0.03641
 pic_lane_v2,period_ns,9.0909
-pic_lane_v2,power_mw,27.4332
-pic_lane_v2,setup_slack_ns,0.078098
+pic_lane_v2,power_mw,27.8266
+pic_lane_v2,setup_slack_ns,0.105632
 pic_lane_v2,synth_cells,13683
 pic_lane_v2,timed_endpoints,9868
-pic_lane_v2,wire_length_um,783863
+pic_lane_v2,wire_length_um,793361
 pic_top,bench_cycles,21324
 pic_top,bench_passthrough_cycles,3
 pic_top,bench_pixels_per_cycle,32
