@@ -96,3 +96,19 @@ pic_top_fix,setup_slack_ns,0.094555
 pic_top_fix,synth_cells,15059
 pic_top_fix,timed_endpoints,25866
 pic_top_fix,wire_length_um,1.74603e+06
+pic_top_v2,bench_cycles,21324
+pic_top_v2,bench_passthrough_cycles,3
+pic_top_v2,bench_pixels_per_cycle,32
+pic_top_v2,cell_area_um2,287457
+pic_top_v2,core_area_um2,5.25294e+06
+pic_top_v2,die_area_um2,5.581e+06
+pic_top_v2,die_aspect,3.50002
+pic_top_v2,excepted_endpoints,0
+pic_top_v2,exceptions,2
+pic_top_v2,hold_slack_ns,0.160752
+pic_top_v2,period_ns,9.0909
+pic_top_v2,power_mw,319.06
+pic_top_v2,setup_slack_ns,0.558057
+pic_top_v2,synth_cells,15033
+pic_top_v2,timed_endpoints,26054
+pic_top_v2,wire_length_um,1.73844e+06
