@@ -13,9 +13,10 @@ chip wiring may cross it.
 What is seen at the ports (the beats, packets, records and the reset) is
 given in the interface document (Bowenite-PIC interface). These notes give
 what the chip needs around the block. They describe the layouts of run R08,
-after the lane's ECO those of run R11, and after the top's deframer fix those
-of run R17, which all keep the same pins, outline and abstract. The views to
-take are those after the deframer fix (see After the deframer fix).
+after the lane's ECO those of run R11, after the top's deframer fix those of
+run R17, and in release 2.0 those of run R25, which all keep the same pins,
+outline and abstract. The views to take are release 2.0's (see Release
+2.0).
 
 Pins
 ----
@@ -315,9 +316,227 @@ corner factors (runs R19, R22). Flat timing
 is the flow's own extraction; the other figures are the sign-off's. The
 fixed top's registers have a mean clock arrival of 5.37 ns at ss with a
 spread of 0.53 ns, against 5.35 and 0.52 ns before. The views after the fix
-are in ``build/views/fix``, under the names below, and they are the ones to
-take: the top's GDS, abstract, Liberty, netlist, parasitics and constraints
-with the fixed top, and the lane's views after its ECO.
+are in ``build/views/fix``, under the names below: the top's GDS, abstract,
+Liberty, netlist, parasitics and constraints with the fixed top, and the
+lane's views after its ECO. Release 2.0's replace them.
+
+Release 2.0
+-----------
+
+Release 2.0 lays out both levels again from synthesis of release 1.3's RTL,
+with a shorter clock tree and spare cells for metal-only changes
+(specification, Release 2.0). Pins, pin order, outline, the top's macro
+places, channels and supply grid, and the port budgets are release 1.3's:
+the sign-off command's frozen check holds the pins, their order and the
+outline, and ``make v2-frozen`` the macros and the grid. Records and timing
+at the ports are as in release 1.3. The views to take are release 2.0's, in
+``build/v2/views`` (``make v2-views``), under the names of Views below.
+
+Clock
+~~~~~
+
+The block is one sink of the chip's tree, with the insertion delay below
+(mean arrival at the top's registers, by the sign-off command, run R27).
+The Liberty views give it as the clock tree path of ``clk``
+(``min_clock_tree_path`` and ``max_clock_tree_path``, with the on-chip
+variation), and the chip's registers that talk to the block are balanced
+against that delay, not against the pin.
+
+.. list-table:: Mean insertion delay at the top's registers, and the clock tree path of the views
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Corner
+     - Release 1.3
+     - Release 2.0
+     - Clock tree path of the 2.0 view, min to max, at a sharp edge
+   * - ss_100C_1v60
+     - 5.33 ns
+     - 4.63 ns
+     - 4.40 to 4.82 ns
+   * - tt_025C_1v80
+     - 2.97 ns
+     - 2.58 ns
+     - 2.43 to 2.66 ns
+   * - ff_n40C_1v95
+     - 1.98 ns
+     - 1.72 ns
+     - 1.60 to 1.77 ns
+
+The clock check holds, at every corner and in both modes, every register of
+the top, every SRAM clock pin and each lane's registers within 0.50 ns of the
+top's mean, the registers inside a lane within 0.30 ns of the lane's mean,
+and each SRAM read clock within 0.20 ns of its capture flops. On release
+2.0's layouts (run R25):
+
+.. list-table:: Clock windows of release 2.0, function mode
+   :header-rows: 1
+   :widths: 16 24 24 22 14
+
+   * - Corner
+     - Top registers, min to max
+     - Lanes' registers by their view
+     - SRAM read clock from its flops
+     - Slowest edge in the tree
+   * - ss_100C_1v60
+     - 4.489 to 4.911 ns
+     - 4.708 to 4.820 ns
+     - -0.076 to 0.165 ns
+     - 0.263 ns
+   * - tt_025C_1v80
+     - 2.477 to 2.684 ns
+     - 2.604 to 2.660 ns
+     - -0.016 to 0.096 ns
+     - 0.158 ns
+   * - ff_n40C_1v95
+     - 1.635 to 1.771 ns
+     - 1.722 to 1.755 ns
+     - -0.008 to 0.059 ns
+     - 0.110 ns
+
+The register clock slew at tt is 111.4 ps at the top and 133.3 ps in
+the lane, against sign-off's 150 ps.
+
+Power
+~~~~~
+
+The sign-off command's power on its workload at tt, each level by its own
+run; the top's figures hold its own cells, and its total the lanes and 8 mW
+for each SRAM. Release 1.3's figures are those of run R22.
+
+================================  ===========  ===========  ===========  ===========
+mW                                Lane 1.3     Lane 2.0     Top 1.3      Top 2.0
+================================  ===========  ===========  ===========  ===========
+clock network                     5.41         5.33         22.14        25.4
+sequential                        9.99         10.12        17.57        17.98
+combinational                     13.35        12.37        10.95        10.88
+level in all                      28.76        27.83        319.20       319.1
+================================  ===========  ===========  ===========  ===========
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries groups of 28 spare cells: 3 inv_2, 2 buf_2, 3 nand2_1,
+3 nor2_1, and2_1, nand3_1, nand4_1, nor4_1, 2 a21oi_1, 2 o21ai_1, a22oi_1,
+o22ai_1, xor2_1, 2 xnor2_1, fa_1 and 2 sdfxtp_1, with a conb_1 that ties
+every input of the group low. Outputs are open. The spare flops are clocked
+by the tree like every register and lie on no scan chain, with D, SCD and
+SCE low. Every register lies within 150 um (x plus y) of a group's centre.
+The lane has 18 groups (2.3% of its cell area), the top
+62 (4.4%). The tables below are generated from the final
+layouts by ``scripts/spare_table.py`` (``make v2-spares``); a group's cells
+are named ``spare_G_MASTER_N`` and its tie ``spare_G_tie``.
+
+.. include:: spares_pic_lane.rst
+
+.. include:: spares_pic_top.rst
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change made with the spares may touch mcon, met1 to met5 and the vias
+between them. The wells, diffusion, implants, poly, licon1 and li1 are the
+base layers, which it must leave as they are (specification, Base layers).
+``scripts/gds_base_layers.py`` compares two GDS files on those layers and
+exits 1 on any difference: it passed release 1.2's top against itself and
+failed it against release 1.1's, whose cells changed, on 11 of the 22 base
+layers present (run R26).
+
+SRAM margins of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top takes the SRAM corner factors in every layout stage, so its SRAM
+paths were placed, repaired and routed with them. Worst slack by macro and
+pin group, as in SRAM margins below (``make v2-sram-margins``, run R25):
+
+.. list-table:: SRAM margins of release 2.0 in function mode (ns), setup at ss and hold at ff, run R25
+   :header-rows: 1
+   :widths: 22 16 12 12 12 12 12
+
+   * - Macro
+     - Read data, setup
+     - Address and enables, setup
+     - Write data and mask, setup
+     - Read data, hold
+     - Address and enables, hold
+     - Write data and mask, hold
+   * - head 0, even lines
+     - 2.260 (3.084)
+     - 2.689
+     - 2.283
+     - 4.750
+     - 0.285
+     - 0.503
+   * - head 0, odd lines
+     - 2.146 (2.969)
+     - 2.643
+     - 2.664
+     - 4.842
+     - 0.219
+     - 0.364
+   * - head 1, even lines
+     - 1.873 (2.687)
+     - 3.040
+     - 1.470
+     - 4.776
+     - 0.287
+     - 0.442
+   * - head 1, odd lines
+     - 2.061 (2.880)
+     - 2.491
+     - 2.575
+     - 4.756
+     - 0.350
+     - 0.325
+   * - head 2, even lines
+     - 2.141 (2.973)
+     - 2.272
+     - 1.889
+     - 4.704
+     - 0.352
+     - 0.394
+   * - head 2, odd lines
+     - 1.513 (2.347)
+     - 3.353
+     - 2.818
+     - 4.936
+     - 0.229
+     - 0.193
+   * - head 3, even lines
+     - 1.840 (2.691)
+     - 2.021
+     - 1.239
+     - 4.777
+     - 0.231
+     - 0.398
+   * - head 3, odd lines
+     - 1.789 (2.677)
+     - 2.699
+     - 2.165
+     - 4.929
+     - 0.225
+     - 0.396
+   * - tile store, heads 0 and 1
+     - 1.711 (2.661)
+     - 2.816
+     - 4.783
+     - 4.741
+     - 0.245
+     - 0.268
+   * - tile store, heads 2 and 3
+     - 2.007 (2.829)
+     - 3.289
+     - 5.186
+     - 4.689
+     - 0.216
+     - 0.270
+   * - defect FIFO
+     - 1.538 (2.308)
+     - 5.107
+     - 4.301
+     - 4.782
+     - 0.202
+     - 0.294
 
 SRAM margins
 ------------
@@ -446,7 +665,9 @@ within 2.17 ns. This is an open item.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``. Each Liberty
+``make v2-views`` writes release 2.0's hand-off views into
+``build/v2/views``, and ``make views`` those of the earlier releases into
+``build/views``. Each Liberty
 view is written in a session of its own corner, from the function-mode
 constraints without the input drivers and with ``scan_en`` free, so that one
 view serves both modes. Its arcs count from the ``clk`` pin and include the
@@ -518,6 +739,19 @@ Open items
    * - Item
      - Figure
      - Run
+   * - Mean insertion at the top's registers in release 2.0, against 4.0 ns
+       at ss
+     - 4.63 ns at ss (5.33 in release 1.3); the lanes' own trees and the
+       trunk to their pins bound it
+     - R24, R27
+   * - The top's clock power in release 2.0, against 16 mW
+     - 25.4 mW on the workload at tt (22.1 in release 1.3); the block in all
+       319.1 mW against 319.2
+     - R24, R27
+   * - Data nets across the lane band in release 2.0
+     - 112 against the plan's 96, with the SRAM corner factors in the
+       layout; routed with no overflow and no DRC
+     - R25
    * - Top utilization, against 54% at RTL freeze
      - 20.5% of the core beside the macros in the final layout (17.8% after
        placement, 16.5% at the floorplan); 21.4% after the deframer fix. The

@@ -935,8 +935,10 @@ lane's own tree                        tree builder's,       2.00
 
 Each SRAM's read clock stays within 0.20 ns of its own capture flops, and the
 lanes' registers within 0.50 ns of the top's mean. The top's roots are
-therefore brought to 0.30 ns ahead of the lanes rather than to the lanes
-themselves.
+therefore brought to 0.15 ns ahead of the lanes rather than to the lanes
+themselves. At 0.30 ns ahead, with groups within 0.20 ns, roots that launch
+into lane 0 came 0.5 ns ahead of it, and three of its inputs missed their
+early budget of 0.0 ns by up to 0.043 ns at ff in flat timing.
 
 Clock tree of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -950,8 +952,9 @@ is copied into them, fed from the same clock, enable and test enable. The
 pass-through's gate, which clocks registers at the north and at the south
 pins, had the deepest tree in release 1.3 for this reason. The tree builder
 then makes the tree behind each gate and under each root, for a register
-slew of 0.25 ns at ss. The roots are balanced in steps of one clkbuf_4 to
-within 0.20 ns of an aim 0.30 ns ahead of the lanes. The top's clock nets
+slew of 0.22 ns at ss, which stays about 10% under sign-off's 150 ps at tt.
+The roots are balanced in steps of one clkbuf_4 to within 0.15 ns of an aim
+0.15 ns ahead of the lanes. The top's clock nets
 stay on met3 and met4, and the SRAM clock nets take the default rule,
 because one via4 down to an SRAM clock pin already holds ten times the pin's
 gate area against the rule's 6.
@@ -961,25 +964,27 @@ the lane into two, four and eight regions with their own roots and gate
 copies, and a leaf level built without the tree builder at both levels (run
 R24). Neither came out shallower than the tree builder's own tree.
 
-Measured at ss on the layouts of run R25 (``make v2-clock-stages``), against
-the budget:
+Measured at ss on the layouts of run R25 (``make v2-clock-stages``, which
+takes each sink's arrival midway between early and late), against the
+budget. The sign-off command's mean is 4.63 ns (run R27).
 
 =====================================  ============  ============  ========
 Stage                                  Release 1.3   Release 2.0   Aim
 =====================================  ============  ============  ========
-trunk                                  1.27          1.65          1.65
-delay stages                           0.91          0.61          0.30
-region root                            0.65          0.25          0.25
-tree under the root                    2.21          1.80          1.45
+trunk                                  1.27          1.67          1.65
+delay stages                           0.91          0.76          0.30
+region root                            0.65          0.24          0.25
+tree under the root                    2.21          1.70          1.45
 clock gate                             0.28          0.27          0.30
-**top registers (mean)**               **5.37**      **4.63**      **4.00**
-lane pin                               2.80          2.35          1.70
-lane's own tree                        2.60          2.42          2.00
+**top registers (mean)**               **5.37**      **4.69**      **4.00**
+lane pin                               2.80          2.33          1.70
+lane's own tree                        2.60          2.54          2.00
 =====================================  ============  ============  ========
 
-The mean misses the aim by 0.6 ns. The lane's own tree and the trunk to the
-lane pins set the lanes at 4.77 ns, and the top's registers must stay within
-0.50 ns of them, so the lanes bound the top's mean from below. The tree under
+The mean misses the aim by 0.6 to 0.7 ns. The lane's own tree and the trunk
+to the lane pins set the lanes at 4.87 ns, and the top's registers must stay
+within 0.50 ns of them and launch into the lanes no earlier than their
+budgets allow, so the lanes bound the top's mean from below. The tree under
 each root is deeper than its aim because the tree builder balances every
 gate's tree against the root's, and the gated registers of a region lie far
 apart along the channel. Trunk runs of up to 1,200 um, which would save a
@@ -991,14 +996,21 @@ Power
 Sign-off takes power on its workload at tt. The top's clock network in
 release 1.3 draws 22.1 mW, of which 11.6 mW is the tree cells' own (internal)
 power and 10.6 mW the switching of the clock nets and the pins on them. The
-aim for release 2.0 was 16 mW at the top, no more than release 1.3's 5.4 mW
-in the lane, and less than release 1.3's 319.2 mW in all. The figures of
-release 2.0, from its sign-off runs, are in the integration notes (Release
-2.0). None of the trees that we tried, the tree builder's with other cluster
-sizes, slew aims and buffer lists, or our own leaf level, came out more than
-about 5% below release 1.3's, because the capacitance of 5,800 clock pins and
-of the leaf wiring along two channels of 4.4 mm, and the drive it needs for
-150 ps at tt, set most of it (run R24).
+aim for release 2.0 was 16 mW at the top, no more than release 1.3's 5.41 mW
+in the lane, and less than release 1.3's 319.2 mW in all.
+
+Release 2.0's lane draws 5.33 mW in its clock network and its top 25.4 mW,
+15% more than release 1.3's (run R27). What the shorter tree adds is the
+copied clock gates (241 against 147) with the wire ahead of them, which is
+always clocked, 0.8 mW more in trunk cells for channel S, and 0.5 mW more in
+delay stages; the leaf level draws less. None of the trees that we tried,
+the tree builder's with other cluster sizes, slew aims and buffer lists, or
+our own leaf level, came out more than about 5% below release 1.3's, because
+the capacitance of 5,800 clock pins and of the leaf wiring along two channels
+of 4.4 mm, and the drive it needs for 150 ps at tt, set most of it (run R24).
+The block draws 319.1 mW in all against release 1.3's 319.2 mW, the spare
+cells included, and the figures by level are in the integration notes
+(Release 2.0, Power).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1019,20 +1031,60 @@ deframer fix at the top (778 cells). The table counts the cells that each
 patch added, by function. Neither patch resized a cell. A group holds 28
 cells.
 
-==================  ============================================  ==========  ========  ============
-Function            Cells in a group                              Area (um2)  Lane ECO  Deframer fix
-==================  ============================================  ==========  ========  ============
-inverters, buffers  3 inv_2, 2 buf_2                                    21.3         1           120
-NAND, NOR, AND, OR  3 nand2_1, 3 nor2_1, and2_1, nand3_1,                46.3        59           254
-                    nand4_1, nor4_1
-AOI, OAI            2 a21oi_1, 2 o21ai_1, a22oi_1, o22ai_1                33.8        12           233
-XOR, XNOR           xor2_1, 2 xnor2_1                                     26.3         0           130
-MUX                 none                                                   0.0         0             0
-adders              fa_1                                                  20.0         4            11
-flops               2 sdfxtp_1                                            52.6        16            16
-ties                conb_1, the group's own tie                            3.8         0            14
-total               28                                                   203.9        92           778
-==================  ============================================  ==========  ========  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 12 14
+
+   * - Function
+     - Cells in a group
+     - Area (um2)
+     - Lane ECO
+     - Deframer fix
+   * - inverters, buffers
+     - 3 inv_2, 2 buf_2
+     - 21.3
+     - 1
+     - 120
+   * - NAND, NOR, AND, OR
+     - 3 nand2_1, 3 nor2_1, and2_1, nand3_1, nand4_1, nor4_1
+     - 46.3
+     - 59
+     - 254
+   * - AOI, OAI
+     - 2 a21oi_1, 2 o21ai_1, a22oi_1, o22ai_1
+     - 33.8
+     - 12
+     - 233
+   * - XOR, XNOR
+     - xor2_1, 2 xnor2_1
+     - 26.3
+     - 0
+     - 130
+   * - MUX
+     - none
+     - 0.0
+     - 0
+     - 0
+   * - adders
+     - fa_1
+     - 20.0
+     - 4
+     - 11
+   * - flops
+     - 2 sdfxtp_1
+     - 52.6
+     - 16
+     - 16
+   * - ties
+     - conb_1, the group's own tie
+     - 3.8
+     - 0
+     - 14
+   * - total
+     - 28
+     - 203.9
+     - 92
+     - 778
 
 The lane's change is the kind that spares are for: a few tens of cells in one
 part of the partition, mostly two- and four-input NAND and NOR gates, some AOI

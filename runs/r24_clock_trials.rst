@@ -42,14 +42,14 @@ attempt.
 Sign-off's own power figures for the trial that became release 2.0, on the
 workload at tt (``--only power``):
 
-====================================  ==========  ====================
+====================================  ===========  =========================
 Figure (sign-off, tt)                 Release 1.3  Release 2.0 trial
-====================================  ==========  ====================
-top clock network, mW                 22.1        22.9 (24.5 before the
-                                                  leaf slew aim of 0.25)
-lane clock network, mW                5.41        4.92
-lane, all, mW                         28.76       27.44
-====================================  ==========  ====================
+====================================  ===========  =========================
+top clock network, mW                 22.1         22.9 (24.5 before the leaf
+                                                   slew aim of 0.25 ns)
+lane clock network, mW                5.41         4.92
+lane, all, mW                         28.76        27.44
+====================================  ===========  =========================
 
 What limits both targets:
 

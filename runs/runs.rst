@@ -43,6 +43,13 @@ R19    c6ac8d2  top fix    SRAM factors       +0.095     0       +0.133      n/a
 R20    f071354  top fix    RTL, 12 runs       n/a        n/a     n/a         n/a       n/a  n/a
 R21    9a788a9  top fix    proofs, mutants    n/a        n/a     n/a         n/a       n/a  n/a
 R22    9c96c63  5 configs  release (2 PASS)   +0.095     0       +0.133      n/a       0    5,580,995
+R23    222ca6b  both 1.3   clock by stage     n/a        n/a     n/a         n/a       n/a  n/a
+R24    ccef0c3  both 2.0   tree trials        n/a        n/a     n/a         n/a       n/a  n/a
+R25    81e7b93  lane 2.0   GDS                +0.117     0       +0.034      0         0    238,654
+R25    81e7b93  top 2.0    GDS                +0.644     0       +0.114      0         0    5,580,995
+R26    222ca6b  top 1.1-2  base-layer check   n/a        n/a     n/a         n/a       n/a  n/a
+R27    81e7b93  lane 2.0   release (PASS)     +0.106     0       +0.036      n/a       0    238,654
+R27    81e7b93  top 2.0    release (PASS)     +0.558     0       +0.161      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -76,6 +83,13 @@ with the random run on seeds 1 to 8, the packet error count and the records
 of a bad line's own centre line. R21 is the mutant proofs on the shipping
 sources and the run that kills the line writer's survivor. R22 is release
 1.3 from a clean checkout, with the SRAM corner factors; its row gives the
-fixed top's figures.
+fixed top's figures. R23 measures release 1.3's insertion delay by stage of
+the clock tree. R24 is the trees tried for release 2.0, on scratch copies of
+the tree stage (the commit is that of the code at the first trials). R25 is
+release 2.0's layouts from synthesis with the new tree and the spare cells,
+and the project's own checks on them; its rows give the flow's own timing.
+R26 shows the base-layer check on releases 1.1 and 1.2 of the top. R27 is
+release 2.0's sign-off, whole runs and ``--release``; its rows give the
+sign-off's figures.
 
 Each run has a record of its own in this folder, titled by its run number.
