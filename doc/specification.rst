@@ -1100,7 +1100,7 @@ The deframer fix adds many XOR and XNOR gates, OAI gates and inverters,
 which is why a group holds three XOR-type gates, six AOI and OAI gates and
 five inverters and buffers. One group covers 28 of its
 778 cells (3.6%). A change of that size is beyond any spare budget in one
-neighbourhood. The 61 groups of the top together hold enough cells of every
+neighbourhood. The 62 groups of the top together hold enough cells of every
 kind, but they are spread over 4.4 mm, so such a change needs new base layers.
 
 Neither change used a multiplexer, so the groups hold none. A multiplexer is
@@ -1161,8 +1161,8 @@ standard-cell area with fill, tap and decap cells left out.
 =====  ======  =====  ==========  =====  =================
 Level  Groups  Cells  Area (um2)  Share  Farthest register
 =====  ======  =====  ==========  =====  =================
-lane       18    504       3,671   2.3%           126 um
-top        61  1,708      12,441   4.3%           129 um
+lane       18    504       3,671   2.3%           135 um
+top        62  1,736      12,645   4.4%           126 um
 =====  ======  =====  ==========  =====  =================
 
 The top needs more than three times as many groups for about twice as many

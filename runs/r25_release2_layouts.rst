@@ -32,8 +32,8 @@ its fix, in the order met:
   1.2 ns early. A root without registers is balanced by its SRAM pins.
 * **Nets across the lane band.** Spares placed at detailed placement pushed
   cells at the band's edges across it: 186 data nets crossed against the
-  plan's 96. Placed at global placement, after each cell is on its side, 125
-  cross. Trial placements without spares gave 121, and without the SRAM
+  plan's 96. Placed at global placement, after each cell is on its side, 112 to 125
+  cross in the layouts that followed. Trial placements without spares gave 121, and without the SRAM
   corner factors in the layout 75, so the factors, which the layout must take,
   draw logic to the band's edges. The layout routes with no overflow and no
   router DRC. The floorplan check lists it as open
@@ -47,35 +47,41 @@ The release 1.x layouts rebuilt byte for byte from the changed stage scripts:
 a clone of commit 222ca6b built with ``make flow eco-lane fix-top`` gave the
 same DEF, GDS and Liberty files as this build.
 
-Results on the final layouts (``make v2-flow v2-own-checks``):
+Results on the final layouts (commit 81e7b93, ``make v2-flow v2-own-checks``):
 
 =======================================  ==================  ==================
 Figure                                   pic_lane_v2         pic_top_v2
 =======================================  ==================  ==================
-setup WNS, ss (flow extraction)          +0.072 ns           +0.541 ns
-hold WNS, ff                             +0.053 ns           +0.158 ns
-mean insertion, ss / tt / ff             2.42 / 1.32 /       4.63 / 2.55 /
-                                         0.87 ns             1.69 ns
-spare groups, cells, area, share         18, 504, 3,671      61, 1,708, 12,441
-                                         um2, 2.3%           um2, 4.3%
-farthest register from a group           126 um              129 um
+setup WNS, ss (flow extraction)          +0.117 ns           +0.644 ns
+hold WNS, ff                             +0.034 ns           +0.114 ns
+mean insertion, ss / tt / ff             2.54 / 1.39 /       4.69 / 2.58 /
+(midway between early and late)          0.92 ns             1.71 ns
+spare groups, cells, area, share         18, 504, 3,671      62, 1,736, 12,645
+                                         um2, 2.3%           um2, 4.4%
+farthest register from a group           135 um              126 um
 router DRC, antenna faults               0, 0                0, 0
-data nets across the lane band           n/a                 125 (open)
+data nets across the lane band           n/a                 112 (open)
 =======================================  ==================  ==================
 
 Own checks, all passed but the two open rows: flat timing in all four
-placements (setup +0.276 ns at ss, hold +0.119 ns at ff, every lane budget
-held), the clock check at every corner and mode, the SRAM margins (+1.255 ns
-setup at ss, +0.171 ns hold at ff; read data captured up to 2.04 ns after the
-falling edge at ss and 3.09 ns at tt), the frozen floorplan against release
+placements (setup +0.322 ns at ss, hold +0.105 ns at ff, every lane budget
+held), the clock check at every corner and mode, the SRAM margins (+1.239 ns
+setup at ss, +0.193 ns hold at ff; read data captured up to 2.31 ns after the
+falling edge at ss and 3.23 ns at tt), the frozen floorplan against release
 1.3 (15 macros in place, 28,153 lines of supply wiring alike at the top, 8,737
 in the lane), the spare tables, the equivalence proof of both final netlists
 against the RTL, scan shift through all 24 chains (886 cycles) and the reset
 simulation (12 runs, signature a92765598a700856).
+
+Before the last two changes of the tree (the roots 0.15 ns ahead of the lanes
+rather than 0.30 ns, and a register slew aim of 0.22 ns rather than 0.25 ns)
+flat timing failed: with the roots 0.30 ns ahead, three inputs of lane 0
+(``ref_valid``, ``win_centre_start``, ``win_first``) came in up to 0.043 ns
+earlier than their budget of 0.0 ns at ff.
 
 The equivalence proof of the top pairs registers one to one and takes the
 copies of a clock gate as its gate (``cloned_gates: allow``), with the control
 rule off, so glitches on clocks and resets are not looked for there. Without
 those settings it stopped undecided on the gate copies. The sign-off
 command's ``equiv`` and ``rtl`` checks pass on the same netlist without any
-setting.
+setting (run R27).
