@@ -954,10 +954,9 @@ pins, had the deepest tree in release 1.3 for this reason. The tree builder
 then makes the tree behind each gate and under each root, for a register
 slew of 0.22 ns at ss, which stays about 10% under sign-off's 150 ps at tt.
 The roots are balanced in steps of one clkbuf_4 to within 0.15 ns of an aim
-0.15 ns ahead of the lanes. The top's clock nets
-stay on met3 and met4, and the SRAM clock nets take the default rule,
-because one via4 down to an SRAM clock pin already holds ten times the pin's
-gate area against the rule's 6.
+0.15 ns ahead of the lanes. The top's clock nets stay on met3 and met4, and
+the SRAM clock nets take the default rule, because one via4 down to an SRAM
+clock pin already holds ten times the pin's gate area against the rule's 6.
 
 The lane keeps the tree builder's tree over the whole lane. We tried cutting
 the lane into two, four and eight regions with their own roots and gate
@@ -977,7 +976,7 @@ region root                            0.65          0.24          0.25
 tree under the root                    2.21          1.70          1.45
 clock gate                             0.28          0.27          0.30
 **top registers (mean)**               **5.37**      **4.69**      **4.00**
-lane pin                               2.80          2.33          1.70
+lane pin                               2.80          2.33          2.10
 lane's own tree                        2.60          2.54          2.00
 =====================================  ============  ============  ========
 
