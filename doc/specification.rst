@@ -357,6 +357,9 @@ ss) until each group lies within 0.1 ns of its aim:
   next rising edge, so an offset between the two comes straight off the half
   cycle that the read data has to reach the channel.
 
+Release 2.0 keeps this trunk for channel N and changes the rest of the tree;
+its budget, stage by stage, and its structure are given under Release 2.0.
+
 Port budgets count from the mean clock arrival at the top's registers, so the
 insertion delay is not charged to them. The clock check of the layout holds:
 
