@@ -416,16 +416,16 @@ level in all                      28.76        27.83        319.20       319.1
 Spare cells
 ~~~~~~~~~~~
 
-Each level carries groups of 28 spare cells: 3 inv_2, 2 buf_2, 3 nand2_1,
-3 nor2_1, and2_1, nand3_1, nand4_1, nor4_1, 2 a21oi_1, 2 o21ai_1, a22oi_1,
-o22ai_1, xor2_1, 2 xnor2_1, fa_1 and 2 sdfxtp_1, with a conb_1 that ties
-every input of the group low. Outputs are open. The spare flops are clocked
-by the tree like every register and lie on no scan chain, with D, SCD and
-SCE low. Every register lies within 150 um (x plus y) of a group's centre.
-The lane has 18 groups (2.3% of its cell area), the top
-62 (4.4%). The tables below are generated from the final
-layouts by ``scripts/spare_table.py`` (``make v2-spares``); a group's cells
-are named ``spare_G_MASTER_N`` and its tie ``spare_G_tie``.
+Each level carries groups of 28 spare cells: 3 inv_2, 2 buf_2, 3 nand2_1, 3
+nor2_1, and2_1, nand3_1, nand4_1, nor4_1, 2 a21oi_1, 2 o21ai_1, a22oi_1,
+o22ai_1, xor2_1, 2 xnor2_1, fa_1 and 2 sdfxtp_1, with a conb_1 that ties every
+input of the group low. Outputs are open. The spare flops are clocked by the
+tree like every register and lie on no scan chain, with D, SCD and SCE low.
+Every register lies within 150 um (x plus y) of a group's centre. The lane has
+18 groups (2.3% of its cell area), the top 62 (4.4%). The tables below are
+generated from the final layouts by ``scripts/spare_table.py`` (``make
+v2-spares``); a group's cells are named ``spare_G_MASTER_N`` and its tie
+``spare_G_tie``.
 
 .. include:: spares_pic_lane.rst
 

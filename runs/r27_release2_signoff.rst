@@ -11,7 +11,7 @@ threads).
    SIGNOFF PASS pic_lane_v2: 29 passed; not applicable: macros, rebuilt, levels, faults, record
    SIGNOFF PASS pic_top_v2: 32 passed; not applicable: rebuilt, record
    SIGNOFF PASS pic_lane_v2: 30 passed; not applicable: macros, rebuilt, levels, faults      (--release)
-   {TOP_RELEASE_LINE}
+   SIGNOFF PASS pic_top_v2: 33 passed; not applicable: rebuilt                              (--release)
 
 ``frozen`` holds the pins, their order and the outline against release 1.3
 at both levels, ``levels`` finds the lane's whole run passed on the same GDS

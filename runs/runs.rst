@@ -50,6 +50,7 @@ R25    81e7b93  top 2.0    GDS                +0.644     0       +0.114      0  
 R26    222ca6b  top 1.1-2  base-layer check   n/a        n/a     n/a         n/a       n/a  n/a
 R27    81e7b93  lane 2.0   release (PASS)     +0.106     0       +0.036      n/a       0    238,654
 R27    81e7b93  top 2.0    release (PASS)     +0.558     0       +0.161      n/a       0    5,580,995
+R28    d643cc7  both 2.0   clean checkout     +0.558     0       +0.161      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -90,6 +91,7 @@ release 2.0's layouts from synthesis with the new tree and the spare cells,
 and the project's own checks on them; its rows give the flow's own timing.
 R26 shows the base-layer check on releases 1.1 and 1.2 of the top. R27 is
 release 2.0's sign-off, whole runs and ``--release``; its rows give the
-sign-off's figures.
+sign-off's figures. R28 is release 2.0's ``make signoff`` from a clean
+checkout, and CI; its row gives the top's figures.
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -9,7 +9,7 @@ Defects leave as 32-bit records on one valid/ready link. It is built in
 sky130hd at 110 MHz as four copies of one hardened lane partition
 (`pic_lane`) and a top level (`pic_top`) with 11 SRAMs.
 
-![pic_top with the deframer fix, routed](runs/pictures/pic_top_fix_small.png)
+![pic_top of release 2.0, routed](runs/pictures/pic_top_v2_small.png)
 
 The specification, the interface, the design review and the integration notes
 are in `doc/` (Bowenite-PIC specification; Bowenite-PIC interface; Design
@@ -17,134 +17,146 @@ review; Bowenite-PIC integration notes). The run records are in `runs/`.
 
 ## Status
 
-Release 1.3 ships the same two configurations and layouts as release 1.2:
-the isolated-pixel lane (`pic_lane_eco`) in the top with the deframer fix
-(`pic_top_fix`). It times the top's SRAMs at ss and ff with factors derived
-from the cell library, where release 1.2 took their typical view with 10%
-(specification, SRAMs at the slow and fast corners; integration notes, SRAM
-margins; run R19). With the factors every path still meets its limit, so no
-timing ECO followed and no instance changed against release 1.2. The
-release also closes verification items of release 1.2: the fix's random run
-meets every case minimum on seeds 1 to 8, the model counts the packet errors
-of a packet that a reset cuts as the RTL does, it expects exactly the
-records of a bad line's own centre line (a fault of the shipping top's
-configuration shows the bench catching a lane that drops them), a new run
-kills the line writer's surviving mutant, and the mutant proofs run on the
-shipping sources (runs R20 and R21).
+Release 2.0 ships the configurations `pic_lane_v2` and `pic_top_v2`: both
+levels laid out again from synthesis of release 1.3's shipping RTL (the lane
+with the isolated-pixel class, the top with the deframer fix), unchanged, in
+release 1.3's outlines, pins, pin order, macro places, channels and supply
+grid. It has a shorter clock tree and carries spare cells, so that the next
+change of the logic can be made in the metal layers alone (specification,
+Release 2.0; integration notes, Release 2.0). Both give SIGNOFF PASS in whole
+runs and with `--release` (R27, commit 81e7b93). From a clean checkout of
+commit d643cc7 with an empty build folder, `make signoff` rebuilt every
+layout byte for byte, gave SIGNOFF PASS for both and passed the project's
+own checks in 3,095 s (run R28).
 
-From a clean checkout of commit 9c96c63 with an empty build folder, `make
-signoff` rebuilt every level, the lane ECO and the fix, and gave SIGNOFF PASS
-for `pic_lane_eco` and `pic_top_fix`; `signoff run --release` then gave
-SIGNOFF PASS for both (run R22). The project's own checks passed: flat
-timing with the ECO lane and the fixed top in all four placements and the
-SRAM factors, the SRAM margins and the factors' derivation, the clock check,
-scan shift through all 24 chains, the reset simulation, the floorplan and
-layout checks (the top's utilization open, as listed), the equivalence proof
-of every final netlist against its RTL, and the fix's 13 testbench runs
-beyond the sign-off's. CI passed on commit 870f282 in 1,909 s; the commits
-after it change documents and records only.
+Two targets of the release are missed after three attempts each (run R24)
+and stay open in `signoff/pending`: the mean insertion at the top's
+registers is 4.63 ns at ss against 4.0 ns (release 1.3: 5.33 ns), and the
+top's clock network draws 25.4 mW on the sign-off workload at tt against
+16 mW (release 1.3: 22.1 mW). The lane's clock network draws 5.33 mW,
+below release 1.3's 5.41 mW, and the block 319.1 mW in all, against
+release 1.3's 319.2 mW.
 
-| Target | Limit | Release 1.0 | Run | Lane ECO | Run | Deframer fix (1.2) | Run | Release 1.3 (shipping) | Run |
-|---|---|---|---|---|---|---|---|---|---|
-| Clock, function mode | 9.0909 ns at ss 1.60 V 100 C, 5% OCV, 0.27 ns setup uncertainty | setup +0.051 ns (lane), +0.310 ns (top) | R08 | +0.048 ns (lane), +0.310 ns (top) | R11, R12 | +0.095 ns (top) | R17 | +0.095 ns (top), SRAM corner factors; worst SRAM path +0.201 ns | R22 |
-| Hold, ss and ff | 0.05 ns uncertainty | +0.042 ns (lane), +0.157 ns (top) | R08 | +0.043 ns (lane), +0.157 ns (top) | R11, R12 | +0.133 ns (top) | R17 | +0.133 ns (top); worst SRAM pin +0.194 ns at ff by the flow's extraction | R19, R22 |
-| Scan shift | 40 ns | 24 chains shift; setup +18.1 ns (lane), +16.8 ns (top) | R08 | 24 chains shift | R12 | 24 chains shift | R17 | 24 chains shift | R22 |
-| Flat timing across both levels | no negative slack, lane budgets held in all four placements | setup +0.214 ns, hold +0.113 ns at ff, every budget held; coupling between the levels measured, +0.192 ns with it doubled | R08 | setup +0.117 ns, hold +0.113 ns | R12 | setup +0.067 ns, hold +0.113 ns, every budget held | R17 | setup +0.062 ns, hold +0.113 ns, every budget held, with the SRAM factors | R22 |
-| Throughput | 32 pixels a cycle | 32.00 (workload run) | R08 | 32.00 | R11 | 32.00 | R17 | 32.00 | R22 |
-| Pass-through latency | at most 4 cycles | 3 cycles | R08 | 3 cycles | R11 | 3 cycles | R17 | 3 cycles | R22 |
-| I/O budgets | 3.6 ns in, 4.1 ns out, 4.5 ns on the defect link | met against the mean clock arrival; port skew 0.21 ns at ss | R08 | unchanged top | R12 | met; pins and pin order frozen | R17 | met; pins and pin order frozen | R22 |
-| Outline | aspect 3.5:1, under 7 mm2, frozen | 4,419.68 x 1,262.76 um, aspect 3.5000, 5.58 mm2; lane 1,032.24 x 231.20 um | R08 | unchanged | R11 | unchanged (frozen check) | R17 | unchanged (frozen check) | R22 |
-| Lane utilization | 60% at freeze | 59.8% at the floorplan | R06 | same core, 255 cells changed | R11 | lane unchanged | | lane unchanged | |
-| Top utilization | 54% at freeze | 16.5% at the floorplan, 20.5% final: **missed**, three arrangements tried | R05, R08 | unchanged | | 21.4%: **missed** | R17 | 21.4%: **missed** | R22 |
-| Channels between lanes | at most 30 um | 29.9 um | R06 | unchanged | | unchanged | R17 | unchanged | R22 |
-| Layers | met1-met4 lane, met1-met5 top | held | R08 | held | R11 | held | R17 | held | R22 |
-| Static IR drop | 3% a rail: 1% lane, 2% top | 0.05% (lane), 1.69% (top) | R08 | 0.05% (lane) | R11 | 1.72% (top) | R17 | 1.72% (top) | R22 |
-| Cells | 40,000 a lane, 44,000 top | 13,589 a lane, 14,619 top | R08 | 13,683 a lane | R11 | 15,059 top | R17 | 15,059 top | R22 |
-| Scan | 4 chains a lane, 8 at the top, at most 2,000 flops | longest 607 (lane), 753 (top) | R06, R08 | new flops on the lane's chains | R11 | 16 new flops on the top's chains, longest 753 | R17 | unchanged | R22 |
-| DRC, LVS, antennas | none | none at either level | R08 | none | R11 | none | R17 | none | R22 |
-| Coverage | 90% lines and branches | 100% / 100% at both levels | R12 | 100% / 100% (lane) | R12 | 100% / 100% (lane and top) | R17 | 100% / 100% (lane and top) | R22 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 28 and 19; every survivor proved equivalent but top 8 and 22 | R13 | lane 28 and 19, top 28 and 19 | R13 | lane 28 and 19, top 27 and 19 (one more proved equivalent by the command) | R17 | lane 28 and 19, top 28 and 19, of which 27 and 19 by the bench list alone | R21, R22 |
-| Changed instances | under 3% of the lane's (lane ECO); 5% of the top's (deframer fix, specification) | | | 255 of 16,775 (1.52%) | R11 | 951 of 22,250 (4.27%) | R17 | 0 against release 1.2; 951 of 22,250 (4.27%) against release 1.1 | R19, R22 |
-| ECO abstract | outline, pins and abstract kept | | | size, pins and obstructions kept; antenna areas differ on 5 pins; arcs move by up to +0.332 ns at ss | R11 | pins, pin order and outline kept | R17 | pins, pin order and outline kept | R22 |
-| SRAM margins | positive slack with the SRAM corner factors (specification) | | | | | +0.240 ns setup at ss, +0.234 ns hold at ff, with the view's 10% | R19 | +0.062 ns setup at ss, +0.194 ns hold at ff; 2.17 ns the longest clock to read data captured at ss | R19 |
+| Target | Limit | Release 1.3 | Run | Release 2.0 (shipping) | Run |
+|---|---|---|---|---|---|
+| Clock, function mode | 9.0909 ns at ss 1.60 V 100 C, 5% OCV, 0.27 ns setup uncertainty | setup +0.048 ns (lane), +0.095 ns (top); worst SRAM path +0.201 ns | R11, R22 | setup +0.106 ns (lane), +0.558 ns (top) | R27 |
+| Hold, ss and ff | 0.05 ns uncertainty | +0.043 ns (lane), +0.133 ns (top) | R11, R22 | +0.036 ns (lane), +0.161 ns (top) | R27 |
+| Scan shift | 40 ns | 24 chains shift | R22 | 24 chains shift (886 cycles), spare flops on no chain | R25 |
+| Flat timing across both levels | no negative slack, lane budgets held in all four placements | setup +0.062 ns, hold +0.113 ns | R22 | setup +0.322 ns, hold +0.105 ns, every budget held | R25 |
+| Clock insertion, top registers (mean) | 4.0 ns at ss (release 2.0) | 5.33 / 2.97 / 1.98 ns at ss / tt / ff | R22, R23 | 4.63 / 2.58 / 1.72 ns: **missed** | R27 |
+| Clock windows | registers, SRAM and lanes within 0.50 ns of the mean; 0.30 ns in the lane; SRAM read clock within 0.20 ns of its flops | held | R22 | held at every corner | R25 |
+| Register clock slew at tt | 150 ps | 126.7 ps (lane), 149.3 ps (top) | R22 | 133.3 ps (lane), 111.4 ps (top) | R27 |
+| Clock power at tt, workload | 16 mW top, 5.41 mW lane (release 2.0) | 22.1 mW (top), 5.41 mW (lane) | R22 | 25.4 mW (top): **missed**; 5.33 mW (lane) | R27 |
+| Power, whole block | below 319.2 mW (release 2.0) | 319.2 mW | R22 | 319.1 mW | R27 |
+| Spare cells | every register within 150 um of a whole group | none | | 18 groups, 2.3% of the lane's cell area; 62 groups, 4.4% of the top's; farthest register 135 um | R25 |
+| Throughput | 32 pixels a cycle | 32.00 | R22 | 32.00 | R27 |
+| Pass-through latency | at most 4 cycles | 3 cycles | R22 | 3 cycles | R27 |
+| I/O budgets | 3.6 ns in, 4.1 ns out, 4.5 ns on the defect link | met; pins and pin order frozen | R22 | met; pins and pin order of release 1.3 | R27 |
+| Outline | aspect 3.5:1, under 7 mm2, frozen | 4,419.68 x 1,262.76 um, 5.58 mm2; lane 1,032.24 x 231.20 um | R22 | unchanged; macro places and supply grid of release 1.3 | R25 |
+| Lane utilization | 60% at freeze | 59.8% at the floorplan | R06 | same core, 67.6% placed | R25 |
+| Top utilization | 54% at freeze | 21.4%: **missed** | R22 | 19.1%: **missed** | R25 |
+| Nets across the lane band | about 96 (plan) | 71 | R22 | 112: **over**, routes clean | R25 |
+| Channels between lanes | at most 30 um | 29.9 um | R22 | unchanged | R25 |
+| Layers | met1-met4 lane, met1-met5 top | held | R22 | held | R27 |
+| Static IR drop | 3% a rail: 1% lane, 2% top | 0.05% (lane), 1.72% (top) | R22 | 0.03% (lane), 1.74% (top) | R27 |
+| Cells | 40,000 a lane, 44,000 top | 13,683 a lane, 15,059 top | R22 | 13,683 a lane, 15,033 top (synthesis) | R27 |
+| DRC, LVS, antennas | none | none | R22 | none | R27 |
+| Coverage | 90% lines and branches | 100% / 100% | R22 | 100% / 100% | R27 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 28 and 19 | R22 | lane 28 and 19, top 28 and 19 | R27 |
+| SRAM margins | positive slack with the SRAM corner factors | +0.062 ns setup at ss, +0.194 ns hold at ff | R19 | +1.239 ns setup at ss, +0.193 ns hold at ff | R25 |
 
-Runs and the commits that they ran on: R05 9631480, R06 62d49c3, R08
-8934085 (lane) and 148cdc1 (top), R11 59c732e, R12 6754986, R13 4d35710,
-R17 65a7ab1, R18 de00689, R19 c6ac8d2, R20 f071354, R21 9a788a9, R22
-9c96c63 (`runs/runs.rst` lists every run).
+Runs and the commits that they ran on: R19 c6ac8d2, R22 9c96c63, R23
+222ca6b, R25 81e7b93, R27 81e7b93, R28 d643cc7 (`runs/runs.rst` lists
+every run, the earlier releases' with theirs).
 
-The configurations `pic_lane` and `pic_top` (release 1.0) and `pic_top_eco`
-(release 1.1, the top with the ECO lane) are kept as history, with the
-released top's RTL and testbench and the constraints that they were
-released with (the SRAMs' typical view with 10%). Their verdict is SIGNOFF OPEN: the runs
-`hidden_start` and `suppression_end` fail in their bench lists on the
-released deframer (238 and 8 failures, 239 with the ECO lane), and gatesim,
-coverage and mutants are open with them, all listed in `signoff/pending`
-(run R14). They also keep the tile reader's and the line writer's faults,
-which runs of the fix's testbench show (run R15) but their bench lists do
-not run.
+The configurations of releases 1.0 to 1.3 are kept as history and rebuild
+byte for byte from this checkout (run R25): `pic_lane` and `pic_top`
+(release 1.0), `pic_top_eco` (release 1.1), and `pic_lane_eco` with
+`pic_top_fix` (releases 1.2 and 1.3). Their verdicts are as release 1.3
+recorded them (run R22): SIGNOFF PASS for `pic_lane_eco` and `pic_top_fix`,
+SIGNOFF OPEN for the three on the released top, whose runs `hidden_start`
+and `suppression_end` fail on the released deframer, with gatesim, coverage
+and mutants, all listed in `signoff/pending` (run R14). `make
+signoff-history` rebuilds and judges them.
 
 Open:
 
-* Top utilization 21.4% against 54% (listed in `signoff/pending`).
-* The fix changed 951 of the top's placed cells (4.27%). The specification
-  had set 3% before the first layout of the fix (657 cells, 2.95%, run R16)
-  and raised the bound to 5% when the line writer's change joined the fix,
-  after one trial layout had been measured (run R17).
-* Two of the fixed top's surviving mutants have neither a test nor a whole
-  proof: the lane's line-mark and first-beat terms (top 8 and 22 of the
-  earlier draws, 9 and 23 now), whose split proofs pass in every link but
-  one, which is undecided (runs R13, R17, R21). A third, a term of the line
-  writer's hold condition (17), loses a write that a checked flush line
-  reads; `held_write`, one of the fix's extra benches, now kills it, but a
-  release counts only the design's own bench (run R21). On the fixed deframer
-  a stopped flush holds the end queue for a cycle, so `end_queue`, a step
-  towards the undecided link of top 8, proves a drain bound of 2,559 cycles
-  there instead of 2,049. The sequence that shows the stricter line-mark rule
-  false on the released deframer keeps it on the fixed one, and no sequence
-  that breaks it there is known (run R21).
+* The mean insertion at the top's registers, 4.63 ns at ss against the
+  aim of 4.0 ns. The lanes' own trees (2.5 ns at ss) and the trunk to their
+  pins (2.3 ns) bound it, since the top's registers must stay within 0.50 ns
+  of the lanes (specification, Release 2.0; run R24).
+* The top's clock power, 25.4 mW against 16 mW. Most of it is the
+  clock pins and leaf wiring of 5,800 registers along two channels of 4.4 mm
+  and the drive for 150 ps at tt; no tree tried came out more than about 5%
+  lower (run R24).
+* Top utilization 19.1% against 54% (listed in `signoff/pending`).
+* 112 data nets cross the lane band against the plan's 96, with the
+  SRAM corner factors in the layout; the layout routes with no overflow and
+  no DRC (listed).
+* The equivalence proof of the top pairs registers one to one and allows
+  the copies of the clock gates, with its control rule off, so it looks for
+  no glitch on clocks and resets; the sign-off command's checks pass on the
+  same netlist (run R25).
+* Two of the top's surviving mutants have neither a test nor a whole proof:
+  the lane's line-mark and first-beat terms (runs R13, R17, R21). A third,
+  of the line writer's hold condition, is killed by `held_write`, one of
+  the extra benches, but a release counts only the design's own bench.
 * The counters take no dump while the head's previous dump is still being
-  sent. The interface now states it, but the model does not follow it.
-  `flush_random` keeps a head's dumps 200 planned edges apart, so no run
-  meets the case; without that spacing one seed lost a dump (run R20).
+  sent. The interface states it, but the model does not follow it, and no
+  run meets the case (run R20).
 * No run of the bench reaches the line mark of a bad line's own centre line
-  (centre line 512 of a stripe of 517 lines or more); the model's rule for it
-  agreed with the RTL in one development run (run R20).
+  (centre line 512 of a stripe of 517 lines or more).
 * The SRAMs have a typical timing model only, scaled at ss and ff by factors
   taken from the cell library, so the figures on paths to and from them are
-  estimates, as are the top's power and IR drop (8 mW a macro). The layout
-  captures read data at ss up to 2.17 ns after the falling edge; the macro's
-  simulation model gives 3 ns at tt, 6.15 ns scaled to ss, which no read
-  would meet (integration notes, SRAM margins; run R19).
-* The ECO changes the antenna areas of 5 lane pins in the abstract; the top
-  was signed off with that abstract.
+  estimates, as are the top's power and IR drop (8 mW a macro). The macro's
+  simulation model gives read data 3 ns after the falling edge at tt, 6.15 ns
+  scaled to ss, which no read would meet (integration notes, SRAM margins).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's source checks: lock, design and bench for the configurations on
-the released top, and with coverage and mutants for the shipping ones on the
-fixed sources. It then runs the flow at full size through GDS at both levels,
-the ECO lane and the deframer fix's layout ECO, the sign-off command's early
-checks on the placed layouts, the project's floorplan and layout checks, the
-clock check, flat timing, the fix's own checks and testbench runs, and the
-equivalence proof of each last netlist against its RTL.
+the released top (history), and with coverage and mutants for the shipping
+release 2.0 configurations, whose sources are those of `pic_lane_eco` and
+`pic_top_fix` too. It then runs the flow at full size through GDS at both
+levels, the ECO lane and the deframer fix's layout ECO, which release 2.0
+takes its pins from, and release 2.0's layouts. On those it runs the sign-off
+command's early checks, the project's floorplan and layout checks, the
+frozen floorplan against release 1.3, the spare tables, the clock check,
+flat timing, the fix's testbench runs and the equivalence proof of each last
+netlist against its RTL. The floorplan and layout checks also run on the
+release 1.0 levels. CI does not run the whole sign-off, the views, scan
+shift, the reset simulation or the SRAM margins; `make signoff` does.
+
+`make signoff` rebuilds every layout from a clean checkout, the history's
+included because release 2.0 takes its pins from release 1.3, runs the
+sign-off command on `pic_lane_v2` and then `pic_top_v2`, and then the
+project's own checks of release 2.0 and the fix's testbench runs. It covers
+the shipping configurations only; `make signoff-history` rebuilds and judges
+the five configurations of releases 1.0 to 1.3 as release 1.3 did.
 
 | Target | What it does |
-|---|---|---|---|
-| `make flow` | both levels from synthesis to GDS; a stage reruns only when a hash of its inputs changes |
-| `make timing clocks` | timing of the final layouts by mode and corner; clock skew, insertion delay and tree slew |
-| `make flat-timing` | flat timing across both levels with each lane copy's parasitics, the lane's port budgets and the coupling between the levels |
-| `make scan-shift reset-x` | scan shift through every chain; four-state and random-start reset simulation |
-| `make eco-lane eco-top eco-sims` | the ECO on the frozen lane, the top with it, and scan shift and reset on the ECO netlist |
-| `make fix-top fix-checks fix-equivalence fix-sims fix-bench` | the deframer fix as an ECO of the top with the ECO lane, its timing, clock, SRAM margin, floorplan, layout and flat timing checks with the SRAM corner factors, its proof against the fixed RTL, scan shift and reset on its netlist, and the fix's testbench runs beyond the sign-off's |
-| `make sram-factors fix-sram-margins` | the SRAM corner factors derived from the cell library against those of the constraints; the margin of each SRAM and pin group on the shipping top |
-| `make mutant-proofs eco-mutant-proofs` | proofs that the surviving mutants which no test reaches change no output, and their looser forms that must fail, on the shipping sources with the deframer fix (`PROOF_SOURCES=.` for the released RTL) and on the ECO's copy; `make mutant-proofs-open` runs the undecided ones |
-| `make views` | hand-off views in `build/views/`, after the ECO in `build/views/eco/` and after the deframer fix in `build/views/fix/`: GDS, LEF, Liberty, netlist, SPEF, SDC, flat timing |
-| `make signoff` | every level rebuilt to GDS, the ECO and the deframer fix included, the sign-off command on each configuration, and the project's own checks |
+|---|---|
+| `make flow` | release 1.0's levels from synthesis to GDS; a stage reruns only when a hash of its inputs changes |
+| `make v2-flow` | release 2.0's levels from synthesis to GDS in `build/v2`, after the release 1.3 layouts whose pins they take |
+| `make v2-timing v2-clocks v2-clock-stages` | timing of release 2.0's final layouts by mode and corner; clock windows, insertion delay and tree slew; insertion delay by stage of the tree |
+| `make v2-flat-timing` | flat timing across both levels of release 2.0 with each lane copy's parasitics, the lane's port budgets and the coupling between the levels |
+| `make v2-floorplan v2-layout v2-frozen v2-spares` | floorplan and layout checks; macro places and supply grid against release 1.3; the spare-cell tables and their checks |
+| `make v2-equivalence v2-sims v2-sram-margins` | proofs of both final netlists against the RTL; scan shift and the reset simulation; the SRAM margins |
+| `make v2-own-checks` | all of the project's own checks of release 2.0 above |
+| `make v2-views v2-pictures` | hand-off views of release 2.0 in `build/v2/views/` (GDS, LEF, Liberty, netlist, SPEF, SDC, flat timing); pictures |
+| `make eco-lane fix-top fix-checks fix-bench` | release 1.1's lane ECO and the deframer fix of releases 1.2 and 1.3, their checks, and the fix's testbench runs beyond the sign-off's |
+| `make sram-factors` | the SRAM corner factors derived from the cell library against those of the constraints |
+| `make mutant-proofs eco-mutant-proofs` | proofs that the surviving mutants which no test reaches change no output, and their looser forms that must fail (`make mutant-proofs-open` runs the undecided ones) |
+| `make views` | hand-off views of releases 1.0 to 1.3 in `build/views/` and its folders `eco/` and `fix/` |
+| `make signoff`, `make signoff-history` | the whole sign-off of release 2.0, and of the history |
+
+`scripts/gds_base_layers.py A.gds B.gds` compares two layouts on the base
+layers that a metal-only change must keep (specification, Base layers).
 
 `build/` is a working folder and is never committed. Runs are pinned to four
-threads (`CPUS=0-3` by default).
+threads (`CPUS=0-3` by default), and the layouts repeat exactly at that
+thread count.
 
 ## Tools
 
