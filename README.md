@@ -126,7 +126,9 @@ frozen floorplan against release 1.3, the spare tables, the clock check,
 flat timing, the fix's testbench runs and the equivalence proof of each last
 netlist against its RTL. The floorplan and layout checks also run on the
 release 1.0 levels. CI does not run the whole sign-off, the views, scan
-shift, the reset simulation or the SRAM margins; `make signoff` does.
+shift, the reset simulation or the SRAM margins; `make signoff` does. CI
+passed on commit c1189f2 in 2,592 s (43 minutes, run R28); the commits after
+it change documents and records only.
 
 `make signoff` rebuilds every layout from a clean checkout, the history's
 included because release 2.0 takes its pins from release 1.3, runs the
