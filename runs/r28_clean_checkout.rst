@@ -24,5 +24,6 @@ tables, the SRAM margins, the equivalence proofs, scan shift through all 24
 chains (886 cycles), the reset simulation (12 runs, signature
 a92765598a700856) and the fix's 13 testbench runs.
 
-CI (``.ci/run``, the same way, on cores 0-7) passed on commit d643cc7 in
-2,533 s while this run shared the machine, and on commit c1189f2, alone on the machine, in 2,592 s. The later commits change documents and records only.
+CI (``.ci/run``, the same way, on cores 0-7) passed on commit d643cc7 in 2,533
+s while this run shared the machine, and on commit c1189f2, alone on the
+machine, in 2,592 s. The later commits change documents and records only.
