@@ -284,3 +284,4 @@ include sims.mk
 include eco.mk
 include fix.mk
 include v2.mk
+include dump.mk

@@ -235,11 +235,65 @@ Counter dump
 ~~~~~~~~~~~~
 
 A counter dump from head ``h`` sends the head's five counters as status
-records (kind 3), indices 0 to 4 in order, with the values they had when the
-dump's byte was sampled. Their order against the lanes' records is free. A
-dump from a head whose five records of the dump before have not all passed
-into the record merger yet (they wait while the FIFO is full or other
-records go first) is not taken, and leaves no record and no error.
+records (kind 3), indices 0 to 4 in order. Their order against the lanes'
+records is free.
+
+A dump takes a *copy* of the head's counters, and the copy's five records
+then pass into the record merger one at a time, as the merger takes them
+(they wait while the FIFO is full or other records go first). The five
+records of one copy pass with no record of another head's copy between
+them, and the heads' copies pass in turn. A copy is *in flight* from the
+edge at which it is taken up to and including the edge at which its fifth
+record passes into the merger. A dump whose byte is sampled at edge ``e``
+reaches the counters at edge ``e+3``, and then:
+
+* If no copy of the head is in flight and no dump of the head is held, the
+  copy is taken at edge ``e+3``.
+* If a copy of the head is in flight and no dump of the head is held, the
+  dump is *held*. Its copy is taken at the edge after the one at which the
+  fifth record of the copy in flight passes.
+* If a dump of the head is held, the new dump is answered by the held one's
+  copy and makes no records of its own. This holds up to and including the
+  edge at which the held dump's copy is taken.
+
+A copy taken at edge ``t`` holds, in indices 0 to 3, the counts of the beats
+sampled before edge ``t-3``, and in index 4 the head's records written into
+the FIFO up to edge ``t-2``. A copy taken at once therefore holds the counts
+of the beats before the dump's byte.
+
+So a dump that reaches the counters at the very edge at which the fifth
+record of the copy in flight passes is held, and its copy is taken one edge
+later. Each head holds at most one dump, and a head's copies never wait for
+another head's. A reset drops a held dump, the copy in flight and every dump
+byte sampled from edge ``a-1`` to ``b+1`` (see Reset). The counters wrap and
+are never cleared by a dump, so the differences between successive copies
+of a head still give the counts between them.
+
+The edge at which a fifth record passes is not seen at the ports. It comes
+at least five edges after its copy and at least four edges before that
+record is transferred on the east link. While the FIFO has room, the dump
+records get at least one of every five records that the merger takes, and a
+copy waits behind at most three other heads' copies. Whether a dump is held,
+or answered by a held one, can be told from the ports only where these
+bounds decide it.
+
+For example, head 0 sends three dump bytes at edges 100, 101 and 102 while
+the FIFO is full. The first is copied at edge 103, the second is held at
+edge 104, and the third reaches the counters at edge 105 and is answered by
+the second. When the first copy's fifth record passes at edge ``p``, the
+second copy is taken at edge ``p+1``. The head's records are two sets of
+five, and index 4 of the second set is 3 above that of the first, because
+the first set's last two records are written into the FIFO at edges ``p``
+and ``p+1``.
+
+Records do not show whether their copy was held. A held copy counts up to
+the edge at which it is taken, which can lie stripes after its dump while
+the east link is stalled. A dump sent after every set of the head has been
+transferred is copied at once, and a dump sent while the head owes at most
+one set always gets a set of its own.
+
+Up to release 2.0 a dump that found the head's copy in flight was not taken,
+and left no record and no error.
 
 Defect classes
 --------------

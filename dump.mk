@@ -1,0 +1,131 @@
+# Release 2.1: held counter dumps, a metal-only ECO of release 2.0's top
+#
+# Release 2.0's sources and layouts stay as they are. The change to the model, the RTL and the testbench is a set of
+# patches in eco/dump, applied after the fix's patches to a copy of their own in build/dump/src, which the release 2.1
+# sign-off configuration names.
+
+DUMP := build/dump
+DUMP_SRC := $(DUMP)/src
+DUMP_PATCHES := $(wildcard eco/dump/model.patch eco/dump/rtl.patch eco/dump/tb.patch)
+
+.PHONY: dump-src
+dump-src: $(DUMP_SRC)/patched
+
+$(DUMP_SRC)/patched: $(FIX_SRC)/patched $(DUMP_PATCHES) FORCE
+	$(call hashed,dump,src,rm -rf $(DUMP_SRC) && mkdir -p $(DUMP_SRC) && \
+		cp -r $(FIX_SRC)/rtl $(FIX_SRC)/model $(FIX_SRC)/tb $(DUMP_SRC)/ && \
+		for patch in $(DUMP_PATCHES); do patch -s -p1 -d $(DUMP_SRC) < $$patch || exit 1; done && \
+		sha256sum $(filter-out FORCE,$^) > $@)
+
+# Runs of the testbench for the held dumps, beside the fix's extra runs
+DUMP_BENCH_RUNS := dump_flight dump_burst dump_edge dump_full dump_reset
+DUMP_BENCH_SOURCES = $(DUMP_SRC)/tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	$(DUMP_SRC)/tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DUMP_SRC)/rtl/*.sv $(DUMP_SRC)/model/pic_model_pkg.sv \
+	$(DUMP_SRC)/tb/pic_check_pkg.sv $(DUMP_SRC)/tb/pic_stim_pkg.sv $(DUMP_SRC)/tb/pic_tb.sv
+
+.PHONY: dump-bench $(foreach run,$(DUMP_BENCH_RUNS),dump-bench-$(run))
+dump-bench: $(foreach run,$(DUMP_BENCH_RUNS),dump-bench-$(run))
+
+$(foreach run,$(DUMP_BENCH_RUNS),dump-bench-$(run)): dump-bench-%: $(DUMP_SRC)/patched
+	$(call simulate,pic_tb,$(DUMP_BENCH_SOURCES) +test=$*,$(DUMP)/bench/$*.log)
+	@grep -q '^BENCH PASS' $(DUMP)/bench/$*.log && ! grep -q 'BENCH FAIL' $(DUMP)/bench/$*.log \
+		|| { grep -m5 'BENCH FAIL' $(DUMP)/bench/$*.log; echo "$*: no pass"; exit 1; }
+	@echo "$*: BENCH PASS $$(grep -c '^CASE' $(DUMP)/bench/$*.log) cases counted"
+
+# Layout: the ECO on release 2.0's routed top. The stage scripts run in build/dump, which links the project's scripts
+# and constraints and calls itself build, as build/fix does: build/dump/pic_lane holds links to release 2.0's lane and
+# its views, and build/dump/pic_top is the changed top's own folder.
+DUMP_TOP := $(DUMP)/pic_top
+DUMP_LANE := $(DUMP)/pic_lane
+DUMP_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk flow constraints tools scripts signoff designs tests doc
+DUMP_SOURCES := rtl model tb
+DUMP_LANE_FILES := final.odb final.def final.v final.gds $(foreach corner,$(CORNERS),final_$(corner).spef) views
+DUMP_FROM := $(V2)/pic_top
+DUMP_ENV := LAYOUT_RELEASE=2 SRAM_CORNER_FACTORS=1 EQUIVALENCE_RELEASE=_dump CHECK_RELEASE=dump
+DUMP_VIEWS := $(foreach corner,$(CORNERS),$(V2)/pic_lane/views/pic_lane_$(corner).lib) $(V2)/pic_lane/views/pic_lane.lef \
+	$(SRAM_LIBS) $(SRAM_LEFS)
+
+.PHONY: dump-links dump-top
+
+dump-links: v2-links $(DUMP_SRC)/patched
+	mkdir -p $(DUMP_TOP) $(DUMP_LANE)
+	for link in $(DUMP_LINKS); do ln -sfn $(CURDIR)/$$link $(DUMP)/$$link; done
+	for link in $(DUMP_SOURCES); do ln -sfn $(CURDIR)/$(DUMP_SRC)/$$link $(DUMP)/$$link; done
+	ln -sfn $(CURDIR)/$(DUMP) $(DUMP)/build
+	for file in $(DUMP_LANE_FILES); do ln -sfn $(CURDIR)/$(V2)/pic_lane/$$file $(DUMP_LANE)/$$file; done
+	ln -sfn $(CURDIR)/$(DUMP_FROM)/macros $(DUMP_TOP)/macros
+
+# Synthesis of the changed RTL as release 2.0's top, with release 2.0's lane views: the netlist that the layout must
+# equal
+$(DUMP_TOP)/synth.v: $(DUMP_SRC)/patched tools/synth.tcl flow/settings.tcl constraints/pic_top.func.sdc \
+		constraints/pic_clock.sdc $(DUMP_VIEWS) FORCE | dump-links
+	$(call hashed,dump/pic_top,synth,cd $(DUMP) && export RTL="$$(ls $(CURDIR)/$(DUMP_SRC)/rtl/*.sv)" \
+		MACRO_LIBS="$(LANE)/views/pic_lane_ss_100C_1v60.lib $(SRAM_LIBS)" \
+		MACRO_LEFS="$(LANE)/views/pic_lane.lef $(SRAM_LEFS)" BLACKBOXES=pic_lane $(DUMP_ENV) && \
+		$(call synthesize,pic_top,$(TOP)/synth.v))
+
+# The patch on the spare cells of release 2.0's routed top, then the final stage: netlist and parasitics
+$(DUMP_TOP)/8_droute.odb: $(DUMP_FROM)/final.odb flow/eco_dump.tcl constraints/pic_top.func.sdc $(FLOW_COMMON) \
+		$(DUMP_VIEWS) FORCE | dump-links
+	$(call hashed,dump/pic_top,8_droute,cd $(DUMP) && $(call layout,pic_top,flow/eco_dump.tcl,eco_dump,\
+		$(DUMP_ENV) FROZEN_DATABASE=$(CURDIR)/$(DUMP_FROM)/final.odb))
+
+$(DUMP_TOP)/final.odb: $(DUMP_TOP)/8_droute.odb flow/final.tcl $(FLOW_COMMON) $(DUMP_VIEWS) FORCE | dump-links
+	$(call hashed,dump/pic_top,9_final,cd $(DUMP) && $(call layout,pic_top,flow/final.tcl,9_final,$(DUMP_ENV)))
+
+$(DUMP_TOP)/final.def $(DUMP_TOP)/final.v $(foreach corner,$(CORNERS),$(DUMP_TOP)/final_$(corner).spef): \
+	$(DUMP_TOP)/final.odb ;
+
+# GDS: the changed top's DEF merged with the cells, the SRAMs and release 2.0's lane
+$(DUMP_TOP)/final.gds: $(DUMP_TOP)/final.def flow/gds.py $(DUMP_VIEWS) FORCE | dump-links
+	$(call hashed,dump/pic_top,gds,python3 flow/gds.py pic_top $< $@ $(PLATFORM)/sky130hd.lyt \
+		"$(CELL_LEFS) $(V2)/pic_lane/views/pic_lane.lef $(SRAM_LEFS)" \
+		"$(CELL_GDS) $(SRAM_GDS) $(V2)/pic_lane/final.gds" 1 > $(DUMP_TOP)/logs/gds.log)
+
+dump-top: $(DUMP_TOP)/final.gds
+
+# Checks of the changed top: the main make file's check rules run in build/dump on its layout and on release 2.0's
+# lane, which they may read but never build, since neither level is laid out there
+DUMP_KEPT := $(foreach file,synth.v 8_droute.odb final.odb final.def final.v final.gds \
+	$(foreach corner,$(CORNERS),final_$(corner).spef),build/pic_top/$(file)) \
+	$(foreach file,synth.v final.odb final.def final.v final.gds $(foreach corner,$(CORNERS),final_$(corner).spef) \
+	$(patsubst $(LANE)/%,%,$(LANE_VIEWS)),build/pic_lane/$(file))
+DUMP_MAKE = $(DUMP_ENV) $(MAKE) -C $(DUMP) -f Makefile $(foreach file,$(DUMP_KEPT),-o $(file))
+
+.PHONY: dump-timing dump-clocks dump-flat-timing dump-floorplan dump-layout dump-equivalence dump-sims dump-views \
+	dump-checks
+
+dump-timing: dump-top
+	$(DUMP_MAKE) $(foreach mode,$(MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+		build/pic_top/reports/timing_$(mode)_$(corner).txt))
+
+dump-clocks: dump-top
+	$(DUMP_MAKE) $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),build/pic_top/reports/clock_$(mode)_$(corner).txt))
+
+dump-flat-timing: dump-top
+	$(DUMP_MAKE) flat-timing
+
+dump-floorplan: dump-top
+	mkdir -p $(CI_DIR)
+	cd $(DUMP) && $(DUMP_ENV) DESIGN=pic_top FLOORPLAN_DEF=$(TOP)/final.def $(PINNED) $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(CURDIR)/$(CI_DIR)/floorplan_pic_top_dump.log 2>&1; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL|NOTE|Floorplan check|Error)' $(CURDIR)/$(CI_DIR)/floorplan_pic_top_dump.log; exit $$status
+
+dump-layout: dump-timing
+	mkdir -p $(CI_DIR)
+	cd $(DUMP) && $(DUMP_ENV) DESIGN=pic_top LAYOUT_DEF=$(TOP)/final.def \
+		TIMING_REPORTS="$(TOP)/reports/final_*_setup.txt $(TOP)/reports/final_*_hold.txt" \
+		DRC_REPORT=$(TOP)/reports/eco_droute_drc.rpt $(PINNED) $(OPENROAD) scripts/check_layout.tcl \
+		> $(CURDIR)/$(CI_DIR)/layout_pic_top_dump.log 2>&1; status=$$?; \
+	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CURDIR)/$(CI_DIR)/layout_pic_top_dump.log; exit $$status
+
+dump-equivalence: dump-top $(DUMP_TOP)/synth.v
+	$(DUMP_MAKE) equivalence-pic_top
+
+dump-sims: dump-top
+	$(DUMP_MAKE) scan-shift reset-x
+
+dump-views: dump-top
+	$(DUMP_MAKE) views-levels
+
+dump-checks: dump-timing dump-clocks dump-flat-timing dump-floorplan dump-layout dump-equivalence dump-sims
