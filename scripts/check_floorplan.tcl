@@ -306,13 +306,27 @@ proc sinks {net} {
     return $found
 }
 
+# A spare cell that drives nothing is unused. A spare that a metal-only change wired in counts as any other cell.
+proc unused_spare {inst} {
+    global spare_prefix
+    if {![string match ${spare_prefix}_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Scan: every flop a scan flop, no other sequential cell
 set flops {}
 set plain {}
 set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match ${spare_prefix}_* [$inst getName]]} {
+    if {[unused_spare $inst]} {
         incr spare_flops [string match ${scan_master}_* $master]
         continue
     }
@@ -324,7 +338,7 @@ foreach inst $cells {
 }
 check scan/flops [expr {[llength $flops] > 0 && [llength $plain] == 0}] \
     "[llength $flops] scan flops, [llength $plain] other sequential cells [lrange $plain 0 4], $spare_flops spare\
-    flops apart (tied off, on no chain; the spare table checks them)"
+    flops apart (unused: tied off, on no chain; the spare table checks them)"
 
 # Scan: the enable on every SCE, through buffers only
 set enable_pins [dict create]
@@ -341,7 +355,7 @@ set unreached {}
 set enable_count 0
 foreach inst [$block getInsts] {
     set pins {}
-    if {[string match ${spare_prefix}_* [$inst getName]]} {
+    if {[unused_spare $inst]} {
         continue
     } elseif {[string match $lane_instances [$inst getName]]} {
         set pins [list $scan_enable]

@@ -1,6 +1,7 @@
 # Results of the project's own checks, against the open items of signoff/pending
 #
-# A row whose key has no colon belongs to these checks, as CHECK/LEVEL/ITEM, a level of release 2.0 as LEVEL_v2. A
+# A row whose key has no colon belongs to these checks, as CHECK/LEVEL/ITEM, a level of release 2.0 as LEVEL_v2 and a
+# configuration named by CHECK_RELEASE as LEVEL_NAME (pic_top_dump for release 2.1's top). A
 # listed miss is open and fails nothing, and a listed item that passes fails, so that a mended miss leaves the list.
 
 set passed 0
@@ -25,7 +26,11 @@ if {[file exists signoff/pending]} {
 
 proc check {name ok detail} {
     global passed open failed pending check_group design
-    set key $check_group/$design[expr {[info exists ::env(LAYOUT_RELEASE)] && $::env(LAYOUT_RELEASE) >= 2 ? "_v2" : ""}]/$name
+    if {[info exists ::env(CHECK_RELEASE)]} {
+        set key $check_group/${design}_$::env(CHECK_RELEASE)/$name
+    } else {
+        set key $check_group/$design[expr {[info exists ::env(LAYOUT_RELEASE)] && $::env(LAYOUT_RELEASE) >= 2 ? "_v2" : ""}]/$name
+    }
     set listed [dict exists $pending $key]
     if {$ok && $listed} {
         incr failed

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Compare two GDS files on the base layers, which a metal-only change must leave alone."""
+"""Compare two GDS files on the base layers, which a metal-only change must leave alone.
+
+With --metal the metal and cut masks above them are compared too, to list the masks that a change touches. They
+decide nothing: the exit status follows the base layers alone.
+"""
 
 import argparse
 import sys
@@ -43,6 +47,20 @@ BASE_LAYERS = [
     ("areaid.core", 81, 2), ("areaid.standardc", 81, 4), ("areaid.diode", 81, 23),
 ]
 
+# Masks of a metal change, each with the layers that make it: drawing and pin shapes
+METAL_MASKS = [
+    ("mcon", [("mcon.drawing", 67, 44)]),
+    ("met1", [("met1.drawing", 68, 20), ("met1.pin", 68, 16)]),
+    ("via", [("via.drawing", 68, 44)]),
+    ("met2", [("met2.drawing", 69, 20), ("met2.pin", 69, 16)]),
+    ("via2", [("via2.drawing", 69, 44)]),
+    ("met3", [("met3.drawing", 70, 20), ("met3.pin", 70, 16)]),
+    ("via3", [("via3.drawing", 70, 44)]),
+    ("met4", [("met4.drawing", 71, 20), ("met4.pin", 71, 16)]),
+    ("via4", [("via4.drawing", 71, 44)]),
+    ("met5", [("met5.drawing", 72, 20), ("met5.pin", 72, 16)]),
+]
+
 
 def load(path, top_name):
     layout = db.Layout()
@@ -77,6 +95,7 @@ def main():
     parser.add_argument("--top", help="top cell of both files (default: the one top cell of each)")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--tile", type=float, default=200.0, help="tile edge in um")
+    parser.add_argument("--metal", action="store_true", help="also list the metal and cut masks that differ")
     options = parser.parse_args()
 
     a_layout, a_top = load(options.a_gds, options.top)
@@ -88,6 +107,14 @@ def main():
                if has_shapes(a_layout, a_top, *entry[1:]) or has_shapes(b_layout, b_top, *entry[1:])]
     if not present:
         raise SystemExit("no base layer found in either file")
+    metal = []
+    if options.metal:
+        for mask, layers in METAL_MASKS:
+            found = [entry for entry in layers
+                     if has_shapes(a_layout, a_top, *entry[1:]) or has_shapes(b_layout, b_top, *entry[1:])]
+            if not found:
+                raise SystemExit(f"no shape of the {mask} mask in either file")
+            metal += found
 
     # Both differences on every layer in one pass of tiles
     tiles = db.TilingProcessor()
@@ -95,7 +122,7 @@ def main():
     tiles.tile_size(options.tile, options.tile)
     tiles.dbu = min(a_layout.dbu, b_layout.dbu)
     results = []
-    for number, (name, layer, datatype) in enumerate(present):
+    for number, (name, layer, datatype) in enumerate(present + metal):
         info = db.LayerInfo(layer, datatype)
         tiles.input(f"a{number}", a_layout, a_top.cell_index(), info)
         tiles.input(f"b{number}", b_layout, b_top.cell_index(), info)
@@ -119,6 +146,14 @@ def main():
         if not (a_only.is_empty() and b_only.is_empty()):
             differing.append(name)
     print(f"{len(BASE_LAYERS) - len(present)} more listed base layers are in neither file")
+    if options.metal:
+        differing_names = {name for name, layer, datatype, a_only, b_only in results
+                           if not (a_only.is_empty() and b_only.is_empty())}
+        touched = [mask for mask, layers in METAL_MASKS if any(entry[0] in differing_names for entry in layers)]
+        kept = [mask for mask, layers in METAL_MASKS if mask not in touched]
+        print(f"METAL MASKS CHANGED ({len(touched)} of {len(METAL_MASKS)}): {' '.join(touched) or 'none'}")
+        print(f"METAL MASKS UNCHANGED: {' '.join(kept) or 'none'}")
+        differing = [name for name in differing if name in {entry[0] for entry in present}]
 
     if differing:
         print(f"BASE LAYERS DIFFER on {len(differing)} of {len(present)} layers: {' '.join(differing)}")

@@ -2,7 +2,11 @@
 """Table of a level's spare-cell groups from its DEF, and the checks that the groups are whole and in reach.
 
 usage: spare_table.py DEF --lef LEF [--lef LEF ...] (--mix "MASTER COUNT ..." | --mix-file FILE) --reach UM
-                      [--prefix spare] [--output TABLE]
+                      [--prefix spare] [--changed] [--output TABLE]
+
+With --changed the DEF is that of a change made on the spares: a spare whose inputs left the tie net or whose output
+drives a net is used, the tables list the used spares with the signal that each drives and the spares left by group,
+and the reach is that of the groups left whole, reported but not held to --reach.
 """
 
 import argparse
@@ -135,6 +139,18 @@ def centre(location, size):
     return x + width / 2, y + height / 2
 
 
+def rst_table(title, header, body):
+    widths = [max(len(text) for text in column) for column in zip(header, *body)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [".. table:: %s" % title, "", "   " + rule,
+             "   " + "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), "   " + rule]
+    for row in body:
+        lines.append("   " + "  ".join(text.rjust(width) if index == 0 or text[:1].isdigit() else text.ljust(width)
+                                       for index, (text, width) in enumerate(zip(row, widths))).rstrip())
+    lines.append("   " + rule)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", metavar="DEF")
@@ -144,6 +160,7 @@ def main():
     mix.add_argument("--mix-file")
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--prefix", default="spare")
+    parser.add_argument("--changed", action="store_true")
     parser.add_argument("--output", "-o")
     arguments = parser.parse_args()
 
@@ -177,6 +194,7 @@ def main():
 
     complete = {}
     rows = []
+    used_rows = []
     for group in sorted(groups):
         cells = groups[group]
         whole = True
@@ -202,6 +220,7 @@ def main():
 
         points = []
         area = 0.0
+        left = 0
         for cell, (name, master, location) in sorted(cells.items()):
             if master not in masters or masters[master]["size"] is None:
                 raise SystemExit("%s: master %s of %s is in no LEF given" % (arguments.def_file, master, name))
@@ -212,26 +231,37 @@ def main():
             size = masters[master]["size"]
             points.append(centre(location, size))
             area += size[0] * size[1]
-            for pin, (direction, use) in masters[master]["pins"].items():
-                net = pin_net.get((name, pin))
-                if use in ("POWER", "GROUND"):
-                    continue
-                if direction == "OUTPUT":
-                    if cell == "tie":
-                        continue
-                    if net is not None:
-                        failures.append("group %d: output %s/%s is on net %s" % (group, name, pin, net))
-                elif use == "CLOCK":
-                    if net is None or net in tie_nets or len(net_pins.get(net, [])) < 2:
-                        failures.append("group %d: clock pin %s/%s is not on a clock net" % (group, name, pin))
-                elif net is None or net not in tie_nets:
-                    failures.append("group %d: input %s/%s is on %s, not on the group's tie" %
-                                    (group, name, pin, net or "no net"))
+            pins = [(pin, direction, use, pin_net.get((name, pin)))
+                    for pin, (direction, use) in masters[master]["pins"].items() if use not in ("POWER", "GROUND")]
+            outputs = [net for pin, direction, use, net in pins if direction == "OUTPUT" and net is not None]
+            inputs = [(pin, net) for pin, direction, use, net in pins if direction != "OUTPUT" and use != "CLOCK"]
+            clock_ok = all(net is not None and net not in tie_nets and len(net_pins.get(net, [])) >= 2
+                           for pin, direction, use, net in pins if use == "CLOCK")
+            if not clock_ok:
+                failures.append("group %d: a clock pin of %s is not on a clock net" % (group, name))
+            used = cell != "tie" and (outputs or any(net not in tie_nets for pin, net in inputs))
+            if used and not arguments.changed:
+                failures.append("group %d: %s is wired to %s, not tied" %
+                                (group, name, " ".join(sorted(set(outputs + [net or "no net" for pin, net in inputs
+                                                                             if net not in tie_nets])))))
+            elif used:
+                whole = False
+                for pin, net in inputs:
+                    if net is None:
+                        failures.append("group %d: used spare %s has input %s on no net" % (group, name, pin))
+                for net in outputs:
+                    if len(net_pins.get(net, [])) < 2:
+                        failures.append("group %d: used spare %s drives %s, which nothing reads" % (group, name, net))
+                if not outputs:
+                    failures.append("group %d: used spare %s drives nothing" % (group, name))
+                used_rows.append((group, name, master, location[0], location[1], " ".join(outputs)))
+            elif cell != "tie":
+                left += 1
         x = sum(point[0] for point in points) / len(points) if points else 0.0
         y = sum(point[1] for point in points) / len(points) if points else 0.0
         if whole:
             complete[group] = (x, y)
-        rows.append((group, x, y, len(cells), area))
+        rows.append((group, x, y, len(cells), area, left, whole))
 
     # Registers: flops by their pins, the spares aside
     def is_flop(master):
@@ -260,7 +290,7 @@ def main():
         distances = [abs(x - group_x) + abs(y - group_y) for group_x, group_y in complete.values()]
         nearest = min(distances) if distances else float("inf")
         farthest = max(farthest, nearest)
-        if nearest > arguments.reach:
+        if nearest > arguments.reach and not arguments.changed:
             failures.append("register %s at (%.1f, %.1f) is %.1f um from the nearest complete group" %
                             (name, x, y, nearest))
     if registers == 0:
@@ -284,30 +314,40 @@ def main():
             break
     cell_count = sum(row[3] for row in rows)
     spare_area = sum(row[4] for row in rows)
-    header = ("Group", "Centre x (um)", "Centre y (um)", "Cells", "Area (um2)")
-    body = [("%d" % group, "%.1f" % x, "%.1f" % y, "%d" % cells, "%.1f" % area) for group, x, y, cells, area in rows]
-    widths = [max(len(text) for text in column) for column in zip(header, *body)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [
-        ".. Generated by scripts/spare_table.py from %s; do not edit." % arguments.def_file,
-        "",
-        ".. table:: Spare-cell groups of %s" % design,
-        "",
-        "   " + rule,
-        "   " + "  ".join(text.ljust(width) for text, width in zip(header, widths)),
-        "   " + rule,
-    ]
-    for row in body:
-        lines.append("   " + "  ".join(text.rjust(width) for text, width in zip(row, widths)))
-    lines.append("   " + rule)
-    lines += [
-        "",
-        "%s holds %d spare groups of %d cells in all, %.1f um2, which is %.2f%% of its %.1f um2 of standard cells "
-        "(fill, tap and decap cells aside). Every one of its %d registers lies within %.0f um (Manhattan) of a "
-        "complete group, the farthest at %.1f um." % (design, len(rows), cell_count, spare_area,
-                                                      100 * spare_area / standard_area, standard_area, registers,
-                                                      arguments.reach, farthest),
-    ]
+    lines = [".. Generated by scripts/spare_table.py from %s; do not edit." % arguments.def_file, ""]
+    if not arguments.changed:
+        lines += rst_table("Spare-cell groups of %s" % design,
+                           ("Group", "Centre x (um)", "Centre y (um)", "Cells", "Area (um2)"),
+                           [("%d" % group, "%.1f" % x, "%.1f" % y, "%d" % cells, "%.1f" % area)
+                            for group, x, y, cells, area, left, whole in rows])
+        lines += [
+            "",
+            "%s holds %d spare groups of %d cells in all, %.1f um2, which is %.2f%% of its %.1f um2 of standard "
+            "cells (fill, tap and decap cells aside). Every one of its %d registers lies within %.0f um (Manhattan) "
+            "of a complete group, the farthest at %.1f um." % (design, len(rows), cell_count, spare_area,
+                                                              100 * spare_area / standard_area, standard_area,
+                                                              registers, arguments.reach, farthest),
+        ]
+    else:
+        lines += rst_table("Spare cells used in %s" % design,
+                           ("Group", "Instance", "Cell", "x (um)", "y (um)", "Drives"),
+                           [("%d" % group, name, master.split("__")[-1], "%.2f" % x, "%.2f" % y, drives)
+                            for group, name, master, x, y, drives in sorted(used_rows)])
+        lines.append("")
+        lines += rst_table("Spare cells left in %s by group" % design,
+                           ("Group", "Centre x (um)", "Centre y (um)", "Cells left", "Whole"),
+                           [("%d" % group, "%.1f" % x, "%.1f" % y, "%d" % left, "yes" if whole else "no")
+                            for group, x, y, cells, area, left, whole in rows])
+        beyond = "" if farthest <= arguments.reach else ", beyond the %.0f um that the groups were placed for" % \
+            arguments.reach
+        lines += [
+            "",
+            "%s uses %d spare cells of %d groups, and %d of its %d groups are left whole with %d cells, besides "
+            "%d cells left in the groups used. The farthest of its %d registers lies %.1f um (Manhattan) from a "
+            "whole group%s." % (design, len(used_rows), len({row[0] for row in used_rows}), len(complete), len(rows),
+                                sum(row[5] for row in rows if row[6]), sum(row[5] for row in rows if not row[6]),
+                                registers, farthest, beyond),
+        ]
     text = "\n".join(lines) + "\n"
     if arguments.output:
         with open(arguments.output, "w") as table:

@@ -102,12 +102,26 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}
     lappend lines [format "%-5d %6d %9d" $chain $length $inversion]
 }
 
-# Every scan flop lies on exactly one chain
+# Every scan flop lies on exactly one chain. A spare that drives nothing is unused and apart; one that a metal-only
+# change wired in counts as any other flop.
+proc unused_spare {inst} {
+    global spare_prefix
+    if {![string match ${spare_prefix}_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set flops 0
 set loose {}
 set spares 0
 foreach inst [$block getInsts] {
-    if {[string match ${spare_prefix}_* [$inst getName]]} {
+    if {[unused_spare $inst]} {
         incr spares
         continue
     }
@@ -123,7 +137,7 @@ if {[llength $loose] > 0} {
     incr failures
 }
 
-puts "Scan chains of $design: [llength $lines], $flops flops, $spares spare cells apart"
+puts "Scan chains of $design: [llength $lines], $flops flops, $spares unused spare cells apart"
 puts [join $lines \n]
 if {$failures > 0} {
     error "$failures faults in the scan chains of $design"
