@@ -7,8 +7,8 @@ CI_LEVELS := pic_lane pic_top
 CI_DIR := build/ci
 
 # Checks of the sources at every landing: the testbench passes, so mutants run too, and coverage joins at RTL freeze.
-# The configurations on the released top run the source checks alone: two of their runs fail on the released
-# deframer, and the sign-off command takes coverage and mutants only when every run passes.
+# The history's configurations on the released top take the source checks alone (make ci-function): two of their runs
+# fail on the released deframer, and the sign-off command takes coverage and mutants only when every run passes.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 RELEASED_CHECKS ?= lock,design,bench
 
@@ -34,15 +34,17 @@ CI_FIX_PROOF ?= layout
 
 include tools/equivalence/rules.mk
 
-# The source checks run first and the layout checks after the flow, and a failed source check still lets the
-# layout be judged, so that one run shows every failure. The flow goes as far as it can at each level, and the
-# layout check fails a level that stops short of its final layout unless the open items list it.
+# The source checks of the shipping configurations (release 2.0's lane and release 2.1's top) run first and the layout
+# checks after the flow, and a failed source check still lets the layout be judged, so that one run shows every
+# failure. Every level is laid out, since each release starts from the one before. The flow goes as far as it can at
+# each level, and the layout check fails a level that stops short of its final layout unless the open items list it.
+# The history's source checks are part of its whole runs in make signoff-history.
 ci:
 	mkdir -p $(CI_DIR)
-	$(MAKE) -k ci-function eco-function v2-function; function=$$?; \
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow; \
-	$(MAKE) -k v2-early v2-floorplan v2-layout v2-equivalence v2-clocks v2-flat-timing v2-frozen v2-spares \
-		ci-floorplan ci-layout fix-bench || exit 1; \
+	$(MAKE) -k v2-function-pic_lane_v2 dump-function; function=$$?; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow dump-top; \
+	$(MAKE) -k v2-early v2-floorplan v2-layout v2-equivalence v2-clocks v2-frozen v2-spares ci-floorplan ci-layout \
+		dump-floorplan dump-layout dump-clocks dump-flat-timing dump-equivalence dump-spares fix-bench || exit 1; \
 	exit $$function
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
@@ -81,27 +83,32 @@ ci-layout-eco:
 		$(PINNED) $(OPENROAD) scripts/check_layout.tcl > $(CI_DIR)/layout_pic_lane_eco.log 2>&1; status=$$?; \
 	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CI_DIR)/layout_pic_lane_eco.log; exit $$status
 
-# Whole sign-off of the shipping release 2.0: every level rebuilt to GDS, release 1.3's layouts first since release
-# 2.0 takes their pins, then the command on each release 2.0 configuration, lane first, and the project's own checks
-# of release 2.0. Every step runs, and the target fails if any did.
+# Whole sign-off of the shipping release 2.1: every level rebuilt to GDS, release 1.3's layouts first since release
+# 2.0 takes their pins, then release 2.0's, whose top the change starts from, then the command on release 2.0's lane
+# and release 2.1's top, lane first, and the project's own checks of both. Every step runs, and the target fails if
+# any did.
+SHIPPING_CONFIGURATIONS := pic_lane_v2 pic_top_dump
+
 signoff:
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow dump-top; \
 	status=$$?; \
-	for configuration in $(V2_CONFIGURATIONS); do \
+	for configuration in $(SHIPPING_CONFIGURATIONS); do \
 		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
-	$(MAKE) -k v2-own-checks fix-bench || status=1; \
+	$(MAKE) -k v2-own-checks dump-own-checks fix-bench || status=1; \
 	exit $$status
 
-# The configurations kept as history (releases 1.0 to 1.3), rebuilt and judged as release 1.3 was
-HISTORY_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco pic_top_fix
+# The configurations kept as history (releases 1.0 to 2.0), rebuilt and judged as each was released, and the fix's
+# runs on release 1.3's sources
+HISTORY_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco pic_top_fix pic_top_v2
 
 signoff-history:
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing eco-top-gds fix-top; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing eco-top-gds fix-top v2-flow; \
 	status=$$?; \
 	for configuration in $(HISTORY_CONFIGURATIONS); do \
 		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	$(MAKE) -k ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks eco-clocks flat-timing \
-		eco-top scan-shift reset-x eco-sims fix-checks fix-equivalence fix-sims fix-bench || status=1; \
+		eco-top scan-shift reset-x eco-sims fix-checks fix-equivalence fix-sims history-bench v2-flat-timing \
+		|| status=1; \
 	exit $$status

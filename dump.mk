@@ -17,20 +17,42 @@ $(DUMP_SRC)/patched: $(FIX_SRC)/patched $(DUMP_PATCHES) FORCE
 		for patch in $(DUMP_PATCHES); do patch -s -p1 -d $(DUMP_SRC) < $$patch || exit 1; done && \
 		sha256sum $(filter-out FORCE,$^) > $@)
 
-# Runs of the testbench for the held dumps, beside the fix's extra runs
+# Runs of the testbench beyond the sign-off command's twelve, on release 2.1's sources: the fix's flush cases, resets
+# around the flush, the line writer's buffer against the flush's reads, a held write that the flush's first line reads,
+# a reset that cuts a packet before a stripe start, and the random run of cut lines against the flush on seeds 1 to 8,
+# each of whose case counts must reach its minimum; then the held dumps' runs. The sign-off command also runs the
+# first five, seed 1 and the held dumps' runs as extra benches, for coverage and mutants. make history-bench runs the
+# fix's runs on release 1.3's sources.
+FIX_BENCH_RUNS := flush_cases flush_reset write_buffer held_write reset_packet \
+	$(foreach seed,1 2 3 4 5 6 7 8,flush_random$(seed))
 DUMP_BENCH_RUNS := dump_flight dump_burst dump_edge dump_full dump_reset
-DUMP_BENCH_SOURCES = $(DUMP_SRC)/tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-	$(DUMP_SRC)/tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v $(DUMP_SRC)/rtl/*.sv $(DUMP_SRC)/model/pic_model_pkg.sv \
-	$(DUMP_SRC)/tb/pic_check_pkg.sv $(DUMP_SRC)/tb/pic_stim_pkg.sv $(DUMP_SRC)/tb/pic_tb.sv
+bench_sources = $(1)/tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v $(1)/tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	$(1)/rtl/*.sv $(1)/model/pic_model_pkg.sv $(1)/tb/pic_check_pkg.sv $(1)/tb/pic_stim_pkg.sv $(1)/tb/pic_tb.sv
+bench_args = $(if $(filter flush_random%,$(1)),+test=flush_random +seed=$(patsubst flush_random%,%,$(1)),+test=$(1))
 
-.PHONY: dump-bench $(foreach run,$(DUMP_BENCH_RUNS),dump-bench-$(run))
-dump-bench: $(foreach run,$(DUMP_BENCH_RUNS),dump-bench-$(run))
+# $(1) run, $(2) sources, $(3) log
+define bench_run
+$(call simulate,pic_tb,$(call bench_sources,$(2)) $(call bench_args,$(1)),$(3))
+@grep -q '^BENCH PASS' $(3) && ! grep -q 'BENCH FAIL' $(3) || { grep -m5 'BENCH FAIL' $(3); echo "$(1): no pass"; exit 1; }
+@echo "$(1): BENCH PASS $$(grep -c '^CASE' $(3)) cases counted"
+endef
 
-$(foreach run,$(DUMP_BENCH_RUNS),dump-bench-$(run)): dump-bench-%: $(DUMP_SRC)/patched
-	$(call simulate,pic_tb,$(DUMP_BENCH_SOURCES) +test=$*,$(DUMP)/bench/$*.log)
-	@grep -q '^BENCH PASS' $(DUMP)/bench/$*.log && ! grep -q 'BENCH FAIL' $(DUMP)/bench/$*.log \
-		|| { grep -m5 'BENCH FAIL' $(DUMP)/bench/$*.log; echo "$*: no pass"; exit 1; }
-	@echo "$*: BENCH PASS $$(grep -c '^CASE' $(DUMP)/bench/$*.log) cases counted"
+.PHONY: fix-bench dump-bench history-bench
+fix-bench: $(foreach run,$(FIX_BENCH_RUNS) $(DUMP_BENCH_RUNS),bench-$(run))
+dump-bench: $(foreach run,$(DUMP_BENCH_RUNS),bench-$(run))
+history-bench: $(foreach run,$(FIX_BENCH_RUNS),history-bench-$(run))
+
+$(foreach run,$(FIX_BENCH_RUNS) $(DUMP_BENCH_RUNS),bench-$(run)): bench-%: $(DUMP_SRC)/patched
+	$(call bench_run,$*,$(DUMP_SRC),$(DUMP)/bench/$*.log)
+
+$(foreach run,$(FIX_BENCH_RUNS),history-bench-$(run)): history-bench-%: $(FIX_SRC)/patched
+	$(call bench_run,$*,$(FIX_SRC),$(FIX)/bench/$*.log)
+
+# Sign-off command on release 2.1's sources
+.PHONY: dump-function
+dump-function: $(DUMP_SRC)/patched
+	$(PINNED) $(SIGNOFF) run signoff/pic_top_dump.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) \
+		--out $(DUMP)/signoff_function/pic_top_dump
 
 # Layout: the ECO on release 2.0's routed top. The stage scripts run in build/dump, which links the project's scripts
 # and constraints and calls itself build, as build/fix does: build/dump/pic_lane holds links to release 2.0's lane and
@@ -129,3 +151,45 @@ dump-views: dump-top
 	$(DUMP_MAKE) views-levels
 
 dump-checks: dump-timing dump-clocks dump-flat-timing dump-floorplan dump-layout dump-equivalence dump-sims
+
+# Spares used by the change and left by group, with the reach of the groups left whole; the integration notes include
+# the table
+DUMP_SPARES := $(DUMP)/reports/spares_pic_top_dump.rst
+
+.PHONY: dump-spares dump-masks dump-sram-margins dump-own-checks dump-pictures
+dump-spares: $(DUMP_SPARES)
+
+$(DUMP_SPARES): $(DUMP_TOP)/final.def scripts/spare_table.py flow/settings.tcl FORCE
+	mkdir -p $(@D)
+	python3 scripts/spare_table.py $< --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --mix-file flow/settings.tcl \
+		--reach 150 --changed --output $@
+	tail -3 $@
+
+# The base layers of release 2.0's GDS and 2.1's alike, and the metal and cut masks that the change touches
+dump-masks: $(DUMP_TOP)/final.gds
+	mkdir -p $(DUMP)/reports
+	python3 scripts/gds_base_layers.py $(V2)/pic_top/final.gds $(DUMP_TOP)/final.gds --metal --threads $(THREADS) \
+		> $(DUMP)/reports/masks.txt; status=$$?; tail -4 $(DUMP)/reports/masks.txt; exit $$status
+
+# SRAM margins of release 2.1's top by macro and pin group: setup at ss and tt, hold at ff, in function mode
+DUMP_MARGINS := $(foreach corner,$(FLAT_CORNERS),$(DUMP_TOP)/reports/sram_margins_func_$(corner).txt) \
+	$(DUMP_TOP)/reports/sram_margins_func_tt_025C_1v80_setup.txt
+
+dump-sram-margins: sram-factors $(DUMP_MARGINS)
+
+$(foreach corner,$(FLAT_CORNERS),$(DUMP_TOP)/reports/sram_margins_func_$(corner).txt): \
+		$(DUMP_TOP)/reports/sram_margins_func_%.txt: $(DUMP_TOP)/final.odb flow/sram_margins.tcl \
+		constraints/pic_top.func.sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) FORCE | dump-links
+	$(call hashed,dump/pic_top,sram_margins_func_$*,cd $(DUMP) && \
+		$(call check,pic_top,flow/sram_margins.tcl,sram_margins_func_$*,$(SRAM_CORNERS) MODE=func CORNER=$*))
+
+$(DUMP_TOP)/reports/sram_margins_func_tt_025C_1v80_setup.txt: $(DUMP_TOP)/final.odb flow/sram_margins.tcl \
+		constraints/pic_top.func.sdc $(SRAM_CORNER_SDC) $(FLOW_COMMON) FORCE | dump-links
+	$(call hashed,dump/pic_top,sram_margins_func_tt_setup,cd $(DUMP) && \
+		$(call check,pic_top,flow/sram_margins.tcl,sram_margins_func_tt_setup,$(SRAM_CORNERS) CHECK=setup MODE=func \
+		CORNER=tt_025C_1v80))
+
+dump-pictures: dump-top
+	$(DUMP_MAKE) build/pic_top/final.png
+
+dump-own-checks: dump-checks dump-spares dump-masks dump-sram-margins dump-views

@@ -24,27 +24,6 @@ fix-function: fix-function-pic_lane_eco fix-function-pic_top_fix
 fix-function-pic_lane_eco fix-function-pic_top_fix: fix-function-%: $(FIX_SRC)/patched
 	$(PINNED) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(FIX)/signoff_function/$*
 
-# Runs of the fix's testbench beyond the sign-off command's twelve: the flush cases, resets around the flush, the line
-# writer's buffer against the flush's reads, a held write that the flush's first line reads, a reset that cuts a
-# packet before a stripe start, and the random run of cut lines against the flush on seeds 1 to 8, each of whose case
-# counts must reach its minimum. The sign-off command also runs the first five and seed 1 as extra benches, for
-# coverage and mutants.
-FIX_BENCH_RUNS := flush_cases flush_reset write_buffer held_write reset_packet \
-	$(foreach seed,1 2 3 4 5 6 7 8,flush_random$(seed))
-FIX_BENCH_SOURCES = $(FIX_SRC)/tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-	$(FIX_SRC)/tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v $(FIX_SRC)/rtl/*.sv $(FIX_SRC)/model/pic_model_pkg.sv \
-	$(FIX_SRC)/tb/pic_check_pkg.sv $(FIX_SRC)/tb/pic_stim_pkg.sv $(FIX_SRC)/tb/pic_tb.sv
-fix_bench_args = $(if $(filter flush_random%,$(1)),+test=flush_random +seed=$(patsubst flush_random%,%,$(1)),+test=$(1))
-
-.PHONY: fix-bench $(foreach run,$(FIX_BENCH_RUNS),fix-bench-$(run))
-fix-bench: $(foreach run,$(FIX_BENCH_RUNS),fix-bench-$(run))
-
-$(foreach run,$(FIX_BENCH_RUNS),fix-bench-$(run)): fix-bench-%: $(FIX_SRC)/patched
-	$(call simulate,pic_tb,$(FIX_BENCH_SOURCES) $(call fix_bench_args,$*),$(FIX)/bench/$*.log)
-	@grep -q '^BENCH PASS' $(FIX)/bench/$*.log && ! grep -q 'BENCH FAIL' $(FIX)/bench/$*.log \
-		|| { grep -m5 'BENCH FAIL' $(FIX)/bench/$*.log; echo "$*: no pass"; exit 1; }
-	@echo "$*: BENCH PASS $$(grep -c '^CASE' $(FIX)/bench/$*.log) cases counted"
-
 # Layout of the fix, on the top as signed off with the isolated-pixel lane. The frozen stage scripts run in
 # build/fix, which links the project's scripts and constraints and calls itself build, as build/eco does: there
 # build/pic_lane holds links to the ECO lane's layout and views, and build/pic_top is the fixed top's own folder.

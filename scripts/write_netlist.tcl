@@ -29,6 +29,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "Scan outputs removed: $removed"
 
+# A spare flop that a metal-only change wired in keeps its spare's name in the layout. Here it takes the name that
+# synthesis gives the register on its output net, so that the proof pairs it with the RTL's register.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set output [[$inst findITerm Q] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+            $inst rename "[$output getName]\$_SDFF_PP0_"
+            incr renamed
+        }
+    }
+}
+puts "Spare flops named after their registers: $renamed"
+
 # Taps, fill, decap and antenna diodes
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
