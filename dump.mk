@@ -86,11 +86,24 @@ $(DUMP_TOP)/synth.v: $(DUMP_SRC)/patched tools/synth.tcl flow/settings.tcl const
 		MACRO_LEFS="$(LANE)/views/pic_lane.lef $(SRAM_LEFS)" BLACKBOXES=pic_lane $(DUMP_ENV) && \
 		$(call synthesize,pic_top,$(TOP)/synth.v))
 
-# The patch on the spare cells of release 2.0's routed top, then the final stage: netlist and parasitics
-$(DUMP_TOP)/8_droute.odb: $(DUMP_FROM)/final.odb flow/eco_dump.tcl constraints/pic_top.func.sdc $(FLOW_COMMON) \
+# The patch on the spare cells of release 2.0's routed top, the changed nets routed with every other net held, their
+# wiring put into the patched DEF, and that as the routed database; then the final stage: netlist and parasitics
+$(DUMP_TOP)/8_eco.def: $(DUMP_FROM)/final.odb flow/eco_dump.tcl constraints/pic_top.func.sdc $(FLOW_COMMON) \
 		$(DUMP_VIEWS) FORCE | dump-links
-	$(call hashed,dump/pic_top,8_droute,cd $(DUMP) && $(call layout,pic_top,flow/eco_dump.tcl,eco_dump,\
+	$(call hashed,dump/pic_top,8_eco,cd $(DUMP) && $(call layout,pic_top,flow/eco_dump.tcl,eco_dump,\
 		$(DUMP_ENV) FROZEN_DATABASE=$(CURDIR)/$(DUMP_FROM)/final.odb))
+
+$(DUMP_TOP)/8_eco_routed.def: $(DUMP_TOP)/8_eco.def flow/eco_route.tcl $(FLOW_COMMON) $(DUMP_VIEWS) FORCE | dump-links
+	$(call hashed,dump/pic_top,8_eco_routed,cd $(DUMP) && $(call layout,pic_top,flow/eco_route.tcl,eco_route,\
+		$(DUMP_ENV)))
+
+$(DUMP_TOP)/8_droute.def: $(DUMP_TOP)/8_eco.def $(DUMP_TOP)/8_eco_routed.def flow/eco_splice.py FORCE
+	$(call hashed,dump/pic_top,8_splice,python3 flow/eco_splice.py $(DUMP_TOP)/8_eco.def $(DUMP_TOP)/8_eco_routed.def \
+		$@ $(DUMP_TOP)/reports/eco_nets_changed.txt $(DUMP_TOP)/reports/eco_nets_released.txt)
+
+$(DUMP_TOP)/8_droute.odb: $(DUMP_TOP)/8_droute.def flow/eco_load.tcl constraints/pic_top.func.sdc $(FLOW_COMMON) \
+		$(DUMP_VIEWS) FORCE | dump-links
+	$(call hashed,dump/pic_top,8_droute,cd $(DUMP) && $(call layout,pic_top,flow/eco_load.tcl,eco_load,$(DUMP_ENV)))
 
 $(DUMP_TOP)/final.odb: $(DUMP_TOP)/8_droute.odb flow/final.tcl $(FLOW_COMMON) $(DUMP_VIEWS) FORCE | dump-links
 	$(call hashed,dump/pic_top,9_final,cd $(DUMP) && $(call layout,pic_top,flow/final.tcl,9_final,$(DUMP_ENV)))
@@ -108,7 +121,7 @@ dump-top: $(DUMP_TOP)/final.gds
 
 # Checks of the changed top: the main make file's check rules run in build/dump on its layout and on release 2.0's
 # lane, which they may read but never build, since neither level is laid out there
-DUMP_KEPT := $(foreach file,synth.v 8_droute.odb final.odb final.def final.v final.gds \
+DUMP_KEPT := $(foreach file,synth.v 8_eco.def 8_eco_routed.def 8_droute.def 8_droute.odb final.odb final.def final.v final.gds \
 	$(foreach corner,$(CORNERS),final_$(corner).spef),build/pic_top/$(file)) \
 	$(foreach file,synth.v final.odb final.def final.v final.gds $(foreach corner,$(CORNERS),final_$(corner).spef) \
 	$(patsubst $(LANE)/%,%,$(LANE_VIEWS)),build/pic_lane/$(file))
@@ -192,4 +205,20 @@ $(DUMP_TOP)/reports/sram_margins_func_tt_025C_1v80_setup.txt: $(DUMP_TOP)/final.
 dump-pictures: dump-top
 	$(DUMP_MAKE) build/pic_top/final.png
 
-dump-own-checks: dump-checks dump-spares dump-masks dump-sram-margins dump-views
+dump-own-checks: dump-checks dump-spares dump-masks dump-changed dump-sram-margins dump-views dump-abstract
+
+# Instances that the change touched, against release 2.0's top
+.PHONY: dump-changed
+dump-changed: $(DUMP_TOP)/final.def
+	mkdir -p $(DUMP)/reports
+	python3 scripts/changed_instances.py $(V2)/pic_top/final.def $< > $(DUMP)/reports/changed_instances.txt; \
+	status=$$?; grep -v '^  ' $(DUMP)/reports/changed_instances.txt; exit $$status
+
+# Release 2.1's top abstract against release 2.0's: LEF equal, Liberty arcs kept, with the change of their tables
+.PHONY: dump-abstract
+dump-abstract: dump-views
+	mkdir -p $(DUMP)/reports
+	$(V2_MAKE) views-levels
+	python3 scripts/compare_abstract.py $(V2)/views/pic_top.lef $(DUMP)/views/pic_top.lef \
+		$(foreach corner,$(CORNERS),$(corner):$(V2)/views/pic_top_$(corner).lib:$(DUMP)/views/pic_top_$(corner).lib) \
+		> $(DUMP)/reports/abstract.txt; status=$$?; cat $(DUMP)/reports/abstract.txt; exit $$status

@@ -1,24 +1,18 @@
 # Metal-only ECO of release 2.0's routed top: the held counter dumps of release 2.1 on spare cells. No cell is added,
-# removed, moved or resized. Spare cells leave their group's tie net for the patch's nets, the nets whose pins change
-# lose their wires, and the router joins them again. The stage ends where detailed routing ends; the final stage writes
-# the netlist and parasitics and finds no site left to fill.
+# removed, moved or resized. Spare cells leave their group's tie net for the patch's nets, and the nets whose pins
+# change lose their wires. Only nets whose wiring stays on the change's layers (met1 to $eco_top_layer) are touched,
+# so that the masks above them stay as they are. The stage ends with the patched database unrouted on those nets;
+# flow/eco_route.tcl routes them.
 
 source flow/settings.tcl
 source flow/read_views.tcl
 read_db $::env(FROZEN_DATABASE)
-set ::clock_tree_built 1
-read_sdc constraints/$design.func.sdc
-free_scan_enable
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
-
-set_routing_layers -signal met1-$top_layer -clock $clock_bottom_layer-$top_layer
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 proc net_pins {net} {
     set pins {}
@@ -39,9 +33,6 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-
-# Global routing follows every connection made from here on
-global_route -start_incremental
 
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
@@ -64,6 +55,43 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The highest routing level that a net's wiring reaches, 0 for none
+set eco_top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
+proc top_level {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set level 0
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set layer [[$shape getTechVia] getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        set level [expr {max($level, [$layer getRoutingLevel])}]
+    }
+    return $level
+}
+
+proc on_change_layers {net} {
+    global eco_top_level
+    expr {[top_level $net] <= $eco_top_level}
+}
+
+# The output net of an instance
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
 # Spare groups and their free cells by master, from the names that the spare stage gave them
 set groups {}
 foreach inst [$block getInsts] {
@@ -73,6 +101,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO spares: [dict size $groups] groups"
 
+set spare_cells_used {}
 proc group_cells {group master} {
     global groups spare_cells_used
     set free {}
@@ -129,28 +158,38 @@ proc reach_without {taken} {
     return $farthest
 }
 
-# A head's patch needs a flop, a nor2, an inv_2 and an o21ai, and for its next state a second nor2 or else a nor4,
-# whose two further inputs stay on the tie net. So one group serves two heads.
-proc group_fits {group} {
-    global scan_flop
-    foreach master [list $scan_flop sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__o21ai_1] {
-        if {[llength [group_cells $group $master]] < 1} {
+# Cells by kind: a two-input NOR is a nor2_1, or a nor4_1 whose two further inputs stay on the tie net
+set kinds [dict create flop [list ${scan_master}_1] nor [list sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__nor4_1] \
+    inv [list sky130_fd_sc_hd__inv_2] o21ai [list sky130_fd_sc_hd__o21ai_1] nand [list sky130_fd_sc_hd__nand2_1] \
+    buffer [list sky130_fd_sc_hd__buf_2]]
+
+proc kind_count {group kind} {
+    global kinds
+    set count 0
+    foreach master [dict get $kinds $kind] {
+        incr count [llength [group_cells $group $master]]
+    }
+    return $count
+}
+
+proc group_fits {group needs} {
+    dict for {kind count} $needs {
+        if {[kind_count $group $kind] < $count} {
             return 0
         }
     }
-    expr {[llength [group_cells $group sky130_fd_sc_hd__nor2_1]] >= 2 ||
-          [llength [group_cells $group sky130_fd_sc_hd__nor4_1]] >= 1}
+    return 1
 }
 
 # Of the groups that fit within the patch's reach of a point, the nearest one whose use keeps every register within
 # the reach limit of a whole group, or else the one that leaves the registers nearest to a whole group. The limit is
 # 1.4 times the reach that the groups were placed for, so that a later change still finds whole groups nearby: the
 # group nearest to the counters alone leaves 203 um.
-proc choose_group {x y} {
+proc choose_group {x y needs} {
     global group_centres taken_groups dbu patch_reach reach_limit
     set best ""
     foreach group [dict keys $group_centres] {
-        if {![group_fits $group]} {
+        if {![group_fits $group $needs]} {
             continue
         }
         lassign [dict get $group_centres $group] gx gy
@@ -173,11 +212,17 @@ proc choose_group {x y} {
     return [lindex $best 0]
 }
 
-# A spare takes the patch's nets on its pins, which were on the group's tie net
-set spare_cells_used {}
-proc use_spare {group master connections} {
-    global spare_cells_used
-    set inst [lindex [group_cells $group $master] 0]
+# A spare of a kind takes the patch's nets on its pins, which were on the group's tie net
+proc use_spare {group kind connections} {
+    global kinds spare_cells_used
+    set inst ""
+    foreach master [dict get $kinds $kind] {
+        set free [group_cells $group $master]
+        if {[llength $free]} {
+            set inst [lindex $free 0]
+            break
+        }
+    }
     dict set spare_cells_used [$inst getName] 1
     $inst setDoNotTouch 0
     foreach {pin net} $connections {
@@ -197,37 +242,51 @@ proc new_net {name} {
     return $net
 }
 
-# Held dumps: for each head one flop and four gates of a spare group near the head's pending flop, within 400 um
-#   wanted    = dump_relay | held, which takes the relay's place at the copy gates and the pending flop's logic
-#   held_next = wanted & pending, cleared by the reset that clears pending
-set scan_flop ${scan_master}_1
+proc move_load {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Held dumps, for each head in a spare group near its pending flop:
+#   wanted_n  = ~(dump_relay | held)
+#   copy_load = ~(pending | wanted_n), at both copies of the copy gate in place of release 2.0's copy_load
+#   ~copy_load, at the pending flop's next state in place of release 2.0's
+#   held_n    = ~((dump_relay | held) & pending), and held takes ~held_n
+# The request is tapped on its buffer chain at the last net that stays on the change's layers; an inverted tap takes
+# an inverter. Release 2.0's gates that made copy_load stay, with nothing left to drive.
 set patch_reach 400
 set reach_limit [expr {1.4 * $spare_reach}]
 set buffer_distance 150
 set taken_groups {}
 set held_flops {}
 for {set head 0} {$head < 4} {incr head} {
-    set relay [find_net "counters.dump_relay\\\[$head\\\]"]
     set pending [find_net "counters.pending\\\[$head\\\]"]
     set pending_flop [find_inst "counters.pending\\\[$head\\\]\$_SDFFE_PP0P_"]
-    # The pending flop's next state is cleared by the active-high reset at the input of the gate that drives it
-    set reset ""
-    foreach iterm [[[$pending_flop findITerm D] getNet] getITerms] {
-        set gate [$iterm getInst]
-        if {[$iterm isOutputSignal] && [[$gate getMaster] getName] eq "sky130_fd_sc_hd__a21oi_1"} {
-            set reset [[$gate findITerm B1] getNet]
+
+    # Release 2.0's copy_load: the net at the copy gates, and ~copy_load before its inverter
+    set gate [find_inst "counters.head\\\[$head\\\].copy_gate.gate"]
+    set copy_load_old [[$gate findITerm GATE] getNet]
+    set inverter ""
+    foreach iterm [$copy_load_old getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inverter [$iterm getInst]
         }
     }
-    if {$reset eq "" || $reset eq "NULL"} {
-        error "ECO: no reset term at the pending flop of head $head"
+    if {$inverter eq "" || ![string match *__inv_* [[$inverter getMaster] getName]]} {
+        error "ECO: copy_load of head $head does not come from an inverter"
     }
+    set copy_load_n_old [[$inverter findITerm A] getNet]
 
-    # The relay reaches the copy gates' logic through buffers and inverter pairs, placed for the long wire. The patch
-    # taps the last of them, beside that logic, and its loads other than scan inputs move to the new wanted net.
+    # The request's tap
+    set net [find_net "counters.dump_relay\\\[$head\\\]"]
     set inverted 0
+    set tap ""
     while {1} {
+        if {[on_change_layers $net]} {
+            set tap [list $net $inverted]
+        }
         set loads {}
-        foreach iterm [$relay getITerms] {
+        foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
                 lappend loads $iterm
             }
@@ -237,70 +296,89 @@ for {set head 0} {$head < 4} {incr head} {
             break
         }
         set inverted [expr {$inverted ^ ($kind eq "inv")}]
-        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set relay [$iterm getNet]
-            }
-        }
+        set net [output_net [[lindex $loads 0] getInst]]
     }
-    if {$inverted} {
-        error "ECO: the relay of head $head reaches its logic inverted"
+    if {$tap eq ""} {
+        error "ECO: no net of head $head's request stays on the change's layers"
     }
-
-    set held [new_net "counters.held\\\[$head\\\]"]
-    set held_next [new_net "counters.held_next\\\[$head\\\]"]
-    set wanted [new_net "counters.wanted\\\[$head\\\]"]
-    set wanted_n [new_net "counters.wanted_n\\\[$head\\\]"]
-    set hold_n [new_net "counters.hold_n\\\[$head\\\]"]
+    lassign $tap relay inverted
+    set tap_name [$relay getName]
 
     lassign [centre $pending_flop] px py
-    set group [choose_group $px $py]
+    set needs [dict create flop 1 nor 2 inv [expr {1 + $inverted}] o21ai 1 nand 1 buffer 0]
+    set group [choose_group $px $py $needs]
     lappend taken_groups $group
 
     # The pending flop also drives the merger's valid, its latest path. A group far from it gets pending through a
     # spare buffer beside the flop, so that the flop sees a short stub: without one, 300 um of wire on pending(3) cost
-    # the merger's data 0.7 ns and missed setup by 0.08 ns.
+    # the merger's data 0.7 ns and missed setup by 0.08 ns in a trial layout.
     lassign [dict get $group_centres $group] gx gy
-    if {abs($gx - $px) + abs($gy - $py) > $buffer_distance * $dbu} {
+    set far [expr {abs($gx - $px) + abs($gy - $py) > $buffer_distance * $dbu}]
+    if {$far} {
         set near ""
         set near_distance 0
         dict for {other xy} $group_centres {
             lassign $xy ox oy
             set distance [expr {abs($ox - $px) + abs($oy - $py)}]
-            if {[llength [group_cells $other sky130_fd_sc_hd__buf_2]] > 0 &&
-                    ($near eq "" || $distance < $near_distance)} {
+            if {[kind_count $other buffer] > 0 && ($near eq "" || $distance < $near_distance)} {
                 set near $other
                 set near_distance $distance
             }
         }
         set pending_far [new_net "counters.pending_far\\\[$head\\\]"]
-        use_spare $near sky130_fd_sc_hd__buf_2 [list A $pending X $pending_far]
+        use_spare $near buffer [list A $pending X $pending_far]
         lappend taken_groups $near
         puts "ECO head $head: pending buffered by a spare of group $near"
         set pending $pending_far
     }
-    set flop [use_spare $group $scan_flop [list D $held_next Q $held]]
-    use_spare $group sky130_fd_sc_hd__nor2_1 [list A $relay B $held Y $wanted_n]
-    use_spare $group sky130_fd_sc_hd__inv_2 [list A $wanted_n Y $wanted]
-    use_spare $group sky130_fd_sc_hd__o21ai_1 [list A1 $relay A2 $held B1 $pending Y $hold_n]
-    if {[llength [group_cells $group sky130_fd_sc_hd__nor2_1]] >= 2} {
-        use_spare $group sky130_fd_sc_hd__nor2_1 [list A $hold_n B $reset Y $held_next]
-    } else {
-        use_spare $group sky130_fd_sc_hd__nor4_1 [list A $hold_n B $reset Y $held_next]
+
+    set held [new_net "counters.held\\\[$head\\\]"]
+    set held_n [new_net "counters.held_n\\\[$head\\\]"]
+    set held_next [new_net "counters.held_next\\\[$head\\\]"]
+    set wanted_n [new_net "counters.wanted_n\\\[$head\\\]"]
+    set copy_load [new_net "counters.copy_load\\\[$head\\\]"]
+    set copy_load_n [new_net "counters.copy_load_n\\\[$head\\\]"]
+    if {$inverted} {
+        set request [new_net "counters.request\\\[$head\\\]"]
+        use_spare $group inv [list A $relay Y $request]
+        set relay $request
     }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $wanted
+
+    set flop [use_spare $group flop [list D $held_next Q $held]]
+    use_spare $group nor [list A $relay B $held Y $wanted_n]
+    if {$far} {
+        # A far group drives copy_load back to the copy gates through a spare buffer: from a nor4_1, 300 um of wire
+        # had 7 ns of slew in a trial layout
+        set copy_load_near [new_net "counters.copy_load_near\\\[$head\\\]"]
+        use_spare $group nor [list A $pending B $wanted_n Y $copy_load_near]
+        use_spare $group buffer [list A $copy_load_near X $copy_load]
+        use_spare $group inv [list A $copy_load_near Y $copy_load_n]
+    } else {
+        use_spare $group nor [list A $pending B $wanted_n Y $copy_load]
+        use_spare $group inv [list A $copy_load Y $copy_load_n]
+    }
+    use_spare $group o21ai [list A1 $relay A2 $held B1 $pending Y $held_n]
+    use_spare $group nand [list A $held_n B $held_n Y $held_next]
+
+    foreach iterm [$copy_load_old getITerms] {
+        if {[$iterm isInputSignal]} {
+            move_load $iterm $copy_load
+        }
+    }
+    foreach iterm [$copy_load_n_old getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+            move_load $iterm $copy_load_n
+        }
     }
     lappend held_flops $flop
-    puts "ECO head $head: spare group $group, [llength $loads] loads of [$relay getName] moved to [$wanted getName],\
-        reset [$reset getName]"
+    puts "ECO head $head: spare group $group, request tapped at $tap_name[expr {$inverted ? " inverted" : ""}]"
 }
-puts "ECO spare groups used: [lsort -unique $taken_groups]; farthest register from a whole group\
-    [format %.1f [expr {double([reach_without $taken_groups]) / $dbu}]] um"
+puts [format "ECO spare groups used: %s; farthest register from a whole group %.1f um" \
+    [lsort -unique $taken_groups] [expr {double([reach_without $taken_groups]) / $dbu}]]
 
-# Scan: each held flop joins the chain after the nearest flop whose output feeds the next flop's scan input, and
-# takes that flop's scan enable. Its scan inputs were on the tie net.
+# Scan: each held flop joins the chain after the nearest flop whose output feeds the next flop's scan input, of those
+# whose output and scan enable stay on the change's layers, and takes that flop's scan enable. Its scan inputs were
+# on the tie net.
 proc nearest_chain_link {flop} {
     global scan_master spare_prefix
     lassign [centre $flop] fx fy
@@ -322,10 +400,14 @@ proc nearest_chain_link {flop} {
         }
         lassign [centre $inst] x y
         set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [list $inst $next]
-            set best_distance $distance
+        if {$best ne "" && $distance >= $best_distance} {
+            continue
         }
+        if {![on_change_layers [[$inst findITerm Q] getNet]] || ![on_change_layers [[$inst findITerm SCE] getNet]]} {
+            continue
+        }
+        set best [list $inst $next]
+        set best_distance $distance
     }
     return $best
 }
@@ -336,8 +418,7 @@ foreach flop $held_flops {
     foreach pin {SCD SCE} {
         [$flop findITerm $pin] disconnect
     }
-    $next disconnect
-    $next connect [[$flop findITerm Q] getNet]
+    move_load $next [[$flop findITerm Q] getNet]
     [$flop findITerm SCD] connect [[$link findITerm Q] getNet]
     [$flop findITerm SCE] connect [[$link findITerm SCE] getNet]
     $flop setDoNotTouch 1
@@ -356,10 +437,8 @@ if {[llength [$block getInsts]] != [dict size $cells_before]} {
     error "ECO: the cell count changed"
 }
 
-# A net that lost a pin loses its wires, since they would still reach that pin, and the router joins it anew. A net
-# that only gained pins keeps its wires, and the router goes on from them.
+# Every net whose pins changed loses its wires, which must lie on the change's layers
 set changed {}
-set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -368,38 +447,20 @@ foreach net [$block getNets] {
     if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
         continue
     }
+    if {![on_change_layers $net]} {
+        error "ECO: net $name would be routed anew, and its wiring reaches above $eco_top_layer"
+    }
     lappend changed $net
-    if {[dict exists $before $name] && [$net getWire] ne "NULL"} {
-        foreach pin [dict get $before $name] {
-            if {$pin ni [net_pins $net]} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-                break
-            }
-        }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_dump_groute_congestion.rpt
-puts "ECO nets changed: [llength $changed], $cleared of them routed anew"
+puts "ECO nets changed: [llength $changed]"
 set listing [open $reports/eco_nets_changed.txt w]
 foreach net $changed {
     puts $listing [$net getName]
 }
 close $listing
 
-# Antennas are cured by bridges to another layer, since a metal-only change can add no diode
-detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $reports/eco_droute_drc.rpt \
-    -bridge_antennas -verbose 1
-check_antennas -report_file $reports/eco_droute_antennas.txt
-
-# Timing on the slow corner's extraction, for the log
-extract_parasitics -ext_model_file [dict get $extraction_rules $slow_corner]
-write_spef $build/8_droute_$slow_corner.spef
-read_spef $build/8_droute_$slow_corner.spef
-puts "ECO routed timing: setup WNS [format %.3f [worst_slack -max -scene $slow_corner]] ns at $slow_corner"
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/eco_dump_worst.txt
-report_checks -through [get_nets {counters.wanted* counters.held*}] -path_delay max -group_path_count 8 \
-    -format full_clock_expanded -fields {slew cap fanout} > $reports/eco_dump_paths.txt
-
-write_db $build/8_droute.odb
-write_def $build/8_droute.def
+write_db $build/8_eco.odb
+write_def $build/8_eco.def

@@ -314,3 +314,7 @@ set spare_mix {
 }
 set spare_reach 150.0
 set spare_prefix spare
+
+# A metal-only change routes on met1 to met3 and touches no net whose wiring reaches higher, so that via3, met4, via4
+# and met5 keep their masks
+set eco_top_layer met3

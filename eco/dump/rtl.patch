@@ -9,7 +9,7 @@
  
  module pic_counters (
    input  logic            clk,
-@@ -54,10 +54,25 @@
+@@ -54,10 +54,23 @@
    logic [3:0][4:0][15:0] counter;
    logic [3:0][4:0][15:0] copy;
    logic [3:0]            pending;
@@ -26,12 +26,10 @@
 +  assign wanted = dump_relay | held;
 +  assign copy_load = wanted & ~pending;
 +
++  // No reset of its own: pending is clear from the first reset edge, so held
++  // is clear from the second, well inside the minimum reset length.
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      held <= 4'd0;
-+    end else begin
-+      held <= wanted & pending;
-+    end
++    held <= wanted & pending;
 +  end
  
    for (genvar h = 0; h < 4; h++) begin : head
