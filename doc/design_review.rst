@@ -306,3 +306,130 @@ that an earlier flush's end released and that are still going out one a
 cycle, so the lane numbers those stripes out of order; every stripe involved
 has both flags clear, and the lane gives numbers in pulse order, so no record
 shows it.
+
+Review of the held counter dumps
+--------------------------------
+
+Release 2.1 changes what the counters do with a dump that meets its head's
+copy in flight (specification, Release 2.1). The change was reviewed before
+it was built, in the same way: a reviewer with no part in it was given the
+requirements, the interface's text of the new rule and the changed counters,
+and worked concrete cases through them edge by edge, by hand and in a small
+simulation of the counters with the record merger and reset pipe, against a
+model written from the text alone. The cases were two and three dumps back to
+back on one head at every spacing, a dump at the edge where the fifth record
+of the copy in flight passes, a dump at the edge where a held copy is taken,
+the text's own example, dumps from all four heads while the FIFO is full,
+resets at 21 offsets around a held dump and at random, and 40 random runs of
+20,000 edges with lane records, FIFO room and resets drawn at random. The
+changed counters did what the text said in every case. H1 is a fault of how
+the change would be built, H2 to H6 are faults of the documents and of the
+planned verification, and H7 to H10 were no fault once analysed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Each head's held flag is a spare flop, whose scan inputs are tied
+       low. Left so, the four flags lie on no chain, and the scan checks,
+       which set every spare apart, would not say so. A test pattern could
+       then never set the enable of the copy registers' clock gates.
+     - medium
+     - The metal change stitches each flag into the nearest top chain
+       (SCE to the scan enable, SCD from a chain flop, the next flop's SCD
+       from the flag), and the scan checks count a wired spare as any other
+       flop.
+     - scan shift through 24 chains, floorplan check scan/chains (run R29)
+   * - H2
+     - Head 0 sends dumps at edges 100, 101 and 107 with the FIFO open and
+       no lane records: three sets. The same one edge later gives two,
+       because the counters' head pointer stands elsewhere and the first
+       set passes four edges later. No port shows the edge at which a
+       fifth record passes, so a model written from the text could not
+       predict the number of sets or a held set's values.
+     - medium
+     - The interface gives bounds at the ports (a fifth record passes at
+       least five edges after its copy and at least four before its
+       transfer) and says that whether a dump is held or answered can be
+       told only where they decide it. The model takes the outcomes those
+       bounds allow.
+     - ``dump_edge``, ``dump_burst``
+   * - H3
+     - The bench never sent a dump while one was in flight: random dumps
+       were spaced 200 edges apart for release 2.0's rule. The changed
+       counters passed it with the held flag never set.
+     - medium
+     - Five runs for the held dumps and a fault that restores the old rule.
+     - ``dump_flight`` and the others, the fault ``dump_dropped``
+   * - H4
+     - Index 4 of a copy taken at edge ``t`` counts the records written
+       into the FIFO up to edge ``t-2``. A held copy, taken one edge after
+       the fifth record of the one before passes, misses that set's last
+       two records: in the text's example index 4 rises by 3, not 5.
+     - low
+     - The interface states the cut of each index and the +3 of the
+       example. Differences between copies still add up.
+     - ``dump_flight``, ``dump_burst``
+   * - H5
+     - Dumps after stripes A and B while the east link is stalled: B's
+       copy is taken when A's set passes, stripes later, so its line count
+       includes lines of the stripes after B. Nothing in a set shows that
+       it was held.
+     - low
+     - None is possible in the change, since the record format stays and
+       the copy's timing is what was asked for. The interface tells the
+       stripe controller when a set is tied to its dump's place: a dump
+       sent after every set of the head has been transferred is copied at
+       once, and a dump sent while the head owes at most one set gets a
+       set of its own.
+     - interface, Counter dump
+   * - H6
+     - At the edge where a held copy is taken, the text's second and third
+       rules both applied to a new dump: the copy just taken is in flight
+       by its own definition, so the second held the dump, while the third
+       answered it. The counters answer it.
+     - low
+     - The second rule applies only while no dump of the head is held.
+     - ``dump_edge``
+   * - H7
+     - A held set's first record passes at the earliest four edges after
+       the fifth record of the set before, three more than it could.
+     - none
+     - Latency only: the counters' head pointer moves on after a set and
+       steps one head a cycle, which keeps the heads in turn.
+     - ``dump_flight``
+   * - H8
+     - Resets at every offset from a held dump and from the fifth record's
+       edge, and dump bytes at edges ``b+1`` and ``b+2``.
+     - none
+     - A held dump, the copy in flight and every dump byte sampled from
+       ``a-1`` to ``b+1`` are dropped, and a byte at ``b+2`` gives a set,
+       as the Reset section says. The held flag needs no reset of its own,
+       since the in-flight flag clears it within the minimum reset length,
+       so the RTL gives it none and the change needs no connection to the
+       reset net.
+     - ``dump_reset``, reset simulation (run R29)
+   * - H9
+     - Four heads each sending three dumps while the FIFO is full.
+     - none
+     - Copies are taken by head and never wait for each other; sets leave
+       head by head in turn.
+     - ``dump_full``
+   * - H10
+     - The change's fit in release 2.0's netlist: each head's dump request
+       meets its in-flight flag in one gate that drives both copies of the
+       copy clock gate and the in-flight flag's next state.
+     - none
+     - One flop and five gates a head, one more where the request is
+       tapped inverted; the 16-bit counters wrap as before.
+     - run R29 (spares used)
+
+The review was run before the bench's runs and the layout of the change
+existed, so it ran none of the project's own checks; they are in runs R29 and
+after.

@@ -181,35 +181,26 @@ proc group_fits {group needs} {
     return 1
 }
 
-# Of the groups that fit within the patch's reach of a point, the nearest one whose use keeps every register within
-# the reach limit of a whole group, or else the one that leaves the registers nearest to a whole group. The limit is
-# 1.4 times the reach that the groups were placed for, so that a later change still finds whole groups nearby: the
-# group nearest to the counters alone leaves 203 um.
+# The nearest group within the patch's reach of a point that has the cells left
 proc choose_group {x y needs} {
-    global group_centres taken_groups dbu patch_reach reach_limit
+    global group_centres dbu patch_reach
     set best ""
+    set best_distance 0
     foreach group [dict keys $group_centres] {
         if {![group_fits $group $needs]} {
             continue
         }
         lassign [dict get $group_centres $group] gx gy
         set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-        if {$distance > $patch_reach * $dbu} {
-            continue
-        }
-        set reach [reach_without [lsort -unique [concat $taken_groups $group]]]
-        set score [list [expr {$reach > $reach_limit * $dbu ? $reach : 0}] $distance]
-        puts [format "ECO candidate group %s: %.1f um away, registers within %.1f um of a whole group" $group \
-            [expr {double($distance) / $dbu}] [expr {double($reach) / $dbu}]]
-        if {$best eq "" || [lindex $score 0] < [lindex $best 1] ||
-                ([lindex $score 0] == [lindex $best 1] && $distance < [lindex $best 2])} {
-            set best [list $group {*}$score]
+        if {$distance <= $patch_reach * $dbu && ($best eq "" || $distance < $best_distance)} {
+            set best $group
+            set best_distance $distance
         }
     }
     if {$best eq ""} {
         error "ECO: no spare group with the cells left lies within $patch_reach um"
     }
-    return [lindex $best 0]
+    return $best
 }
 
 # A spare of a kind takes the patch's nets on its pins, which were on the group's tie net
@@ -247,16 +238,18 @@ proc move_load {iterm net} {
     $iterm connect $net
 }
 
-# Held dumps, for each head in a spare group near its pending flop:
+# Held dumps, for each head in the spare group nearest its pending flop, within 150 um:
 #   wanted_n  = ~(dump_relay | held)
-#   copy_load = ~(pending | wanted_n), at both copies of the copy gate in place of release 2.0's copy_load
-#   ~copy_load, at the pending flop's next state in place of release 2.0's
+#   copy_load = ~(pending | wanted_n), through a buf_2 to both copies of the copy gate, in place of release 2.0's
+#   ~copy_load from an inv_2, at the pending flop's next state in place of release 2.0's
 #   held_n    = ~((dump_relay | held) & pending), and held takes ~held_n
-# The request is tapped on its buffer chain at the last net that stays on the change's layers; an inverted tap takes
-# an inverter. Release 2.0's gates that made copy_load stay, with nothing left to drive.
-set patch_reach 400
-set reach_limit [expr {1.4 * $spare_reach}]
-set buffer_distance 150
+# copy_load leaves its nor through a buffer, since the nor2_1 is held to 50 fF and the copy gates lie up to 130 um
+# away. The request is tapped on its buffer chain at the last net that stays on the change's layers; an inverted tap
+# takes an inverter. Release 2.0's gates that made copy_load stay, with nothing left to drive. With 150 um as the
+# reach, groups 30 and 32 serve the four heads; group 35, which would keep every register within 203 um of a whole
+# group rather than 306 um, lies 350 um from the counters, and its long wires needed three buffers beside the
+# pending flops, where group 30 has two (run R29).
+set patch_reach 150
 set taken_groups {}
 set held_flops {}
 for {set head 0} {$head < 4} {incr head} {
@@ -305,32 +298,9 @@ for {set head 0} {$head < 4} {incr head} {
     set tap_name [$relay getName]
 
     lassign [centre $pending_flop] px py
-    set needs [dict create flop 1 nor 2 inv [expr {1 + $inverted}] o21ai 1 nand 1 buffer 0]
+    set needs [dict create flop 1 nor 2 inv [expr {1 + $inverted}] o21ai 1 nand 1 buffer 1]
     set group [choose_group $px $py $needs]
     lappend taken_groups $group
-
-    # The pending flop also drives the merger's valid, its latest path. A group far from it gets pending through a
-    # spare buffer beside the flop, so that the flop sees a short stub: without one, 300 um of wire on pending(3) cost
-    # the merger's data 0.7 ns and missed setup by 0.08 ns in a trial layout.
-    lassign [dict get $group_centres $group] gx gy
-    set far [expr {abs($gx - $px) + abs($gy - $py) > $buffer_distance * $dbu}]
-    if {$far} {
-        set near ""
-        set near_distance 0
-        dict for {other xy} $group_centres {
-            lassign $xy ox oy
-            set distance [expr {abs($ox - $px) + abs($oy - $py)}]
-            if {[kind_count $other buffer] > 0 && ($near eq "" || $distance < $near_distance)} {
-                set near $other
-                set near_distance $distance
-            }
-        }
-        set pending_far [new_net "counters.pending_far\\\[$head\\\]"]
-        use_spare $near buffer [list A $pending X $pending_far]
-        lappend taken_groups $near
-        puts "ECO head $head: pending buffered by a spare of group $near"
-        set pending $pending_far
-    }
 
     set held [new_net "counters.held\\\[$head\\\]"]
     set held_n [new_net "counters.held_n\\\[$head\\\]"]
@@ -345,18 +315,12 @@ for {set head 0} {$head < 4} {incr head} {
     }
 
     set flop [use_spare $group flop [list D $held_next Q $held]]
+    # copy_load's nor takes a nor2_1 before wanted_n may take the nor4_1, whose output is held to 20 fF
+    set copy_load_near [new_net "counters.copy_load_near\\\[$head\\\]"]
+    use_spare $group nor [list A $pending B $wanted_n Y $copy_load_near]
+    use_spare $group buffer [list A $copy_load_near X $copy_load]
+    use_spare $group inv [list A $copy_load_near Y $copy_load_n]
     use_spare $group nor [list A $relay B $held Y $wanted_n]
-    if {$far} {
-        # A far group drives copy_load back to the copy gates through a spare buffer: from a nor4_1, 300 um of wire
-        # had 7 ns of slew in a trial layout
-        set copy_load_near [new_net "counters.copy_load_near\\\[$head\\\]"]
-        use_spare $group nor [list A $pending B $wanted_n Y $copy_load_near]
-        use_spare $group buffer [list A $copy_load_near X $copy_load]
-        use_spare $group inv [list A $copy_load_near Y $copy_load_n]
-    } else {
-        use_spare $group nor [list A $pending B $wanted_n Y $copy_load]
-        use_spare $group inv [list A $copy_load Y $copy_load_n]
-    }
     use_spare $group o21ai [list A1 $relay A2 $held B1 $pending Y $held_n]
     use_spare $group nand [list A $held_n B $held_n Y $held_next]
 
