@@ -14,9 +14,9 @@ What is seen at the ports (the beats, packets, records and the reset) is
 given in the interface document (Bowenite-PIC interface). These notes give
 what the chip needs around the block. They describe the layouts of run R08,
 after the lane's ECO those of run R11, after the top's deframer fix those of
-run R17, and in release 2.0 those of run R25, which all keep the same pins,
-outline and abstract. The views to take are release 2.0's (see Release
-2.0).
+run R17, in release 2.0 those of run R25, and in release 2.1 that of run
+R29, which all keep the same pins, outline and abstract. The views to take
+are release 2.1's (see Release 2.1).
 
 Pins
 ----
@@ -538,6 +538,129 @@ pin group, as in SRAM margins below (``make v2-sram-margins``, run R25):
      - 0.202
      - 0.294
 
+Release 2.1
+-----------
+
+Release 2.1 changes the top in its metal layers alone (specification,
+Release 2.1). A counter dump that arrives while the head's copy of the dump
+before is still being sent is now held and sent after it, where release 2.0
+did not take it (interface, Counter dump). Nothing else at the ports changes.
+The lane is release 2.0's. The top's cells, pins, outline and clock tree are
+release 2.0's, which the sign-off command's frozen check holds, and its
+abstract is too: ``make dump-abstract`` found the LEF equal byte for byte and
+every Liberty arc kept, the largest change of a table entry 0.001 ns. The
+views to take are release 2.1's, in ``build/dump/views`` (``make
+dump-views``), under the names of Views below, with release 2.0's lane.
+
+Masks
+~~~~~
+
+The change needs new masks for mcon, met1, via, met2, via2 and met3. Every
+base layer, and via3, met4, via4 and met5, are release 2.0's (``make
+dump-masks``, run R29). A chip that holds release 2.0 takes release 2.1 by
+those six masks.
+
+Clock, power and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is release 2.0's, and the insertion at the top's registers,
+the slew and the windows are as in Release 2.0 above (4.63 ns at ss by the
+sign-off command, run R30). On the sign-off workload at tt the
+block draws 319.07 mW in all (release 2.0: 319.06 mW), of which the top's
+clock network 25.42 mW, its other sequential cells 17.99 mW and its
+combinational cells 10.88 mW, each within 0.02 mW of release 2.0's (run
+R30).
+
+The four ``held`` flops join the top's own chain 20 (the top's chain 4,
+which runs through the counters), so it holds 762 flops, four more than in
+release 2.0. The top's chains hold 682, 681, 682, 681, 762, 758, 758 and 757
+flops, and the scan-shift simulation takes 890 cycles (run R29).
+
+Spare cells after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change uses 29 spare cells of groups 30 and 32, and leaves 60 of the 62
+groups whole. The farthest register now lies 306 um from a whole group,
+against 126 um before, in the counters' part of channel S, where groups 30
+and 32 stood; the two used groups keep 25 cells between them. The tables are
+generated from the final layout by ``scripts/spare_table.py --changed``
+(``make dump-spares``).
+
+.. include:: spares_pic_top_dump.rst
+
+SRAM margins of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack of each macro over its pin groups, setup at ss and hold at ff,
+release 2.0 (run R25) beside release 2.1 (``make dump-sram-margins``, run
+R29). Only the odd-line SRAM of head 2, whose capture flops lie beside group
+32, moves by more than 5 ps.
+
+.. list-table:: SRAM margins of releases 2.0 and 2.1 in function mode (ns)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Macro
+     - Setup, 2.0
+     - Setup, 2.1
+     - Hold, 2.0
+     - Hold, 2.1
+   * - head 0, even lines
+     - 2.260
+     - 2.262
+     - 0.285
+     - 0.285
+   * - head 0, odd lines
+     - 2.146
+     - 2.149
+     - 0.219
+     - 0.219
+   * - head 1, even lines
+     - 1.470
+     - 1.474
+     - 0.287
+     - 0.287
+   * - head 1, odd lines
+     - 2.061
+     - 2.063
+     - 0.325
+     - 0.325
+   * - head 2, even lines
+     - 1.889
+     - 1.889
+     - 0.352
+     - 0.352
+   * - head 2, odd lines
+     - 1.513
+     - 1.427
+     - 0.193
+     - 0.198
+   * - head 3, even lines
+     - 1.239
+     - 1.243
+     - 0.231
+     - 0.231
+   * - head 3, odd lines
+     - 1.789
+     - 1.792
+     - 0.225
+     - 0.225
+   * - tile store, heads 0 and 1
+     - 1.711
+     - 1.713
+     - 0.245
+     - 0.245
+   * - tile store, heads 2 and 3
+     - 2.007
+     - 2.009
+     - 0.216
+     - 0.216
+   * - defect FIFO
+     - 1.538
+     - 1.542
+     - 0.202
+     - 0.202
+
 SRAM margins
 ------------
 
@@ -665,7 +788,8 @@ within 2.17 ns. This is an open item.
 Views
 -----
 
-``make v2-views`` writes release 2.0's hand-off views into
+``make dump-views`` writes release 2.1's hand-off views into
+``build/dump/views``, ``make v2-views`` release 2.0's into
 ``build/v2/views``, and ``make views`` those of the earlier releases into
 ``build/views``. Each Liberty
 view is written in a session of its own corner, from the function-mode

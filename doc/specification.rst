@@ -1299,3 +1299,150 @@ cells in tiles, takes A not B and B not A on every base layer, and reports the
 area and number of the differences per layer. It exits 0 when every base layer
 is identical, 1 on any difference, and 2 when it cannot run (an unreadable
 file, a missing top cell, or no base layer in either file).
+
+Release 2.1
+-----------
+
+Release 2.1 changes what the counters do with a counter dump that arrives
+while the head's copy of the dump before is still being sent. Up to release
+2.0 such a dump was not taken, so the stripe controller could not tell a lost
+dump from a late one. Now it is held, one a head, and sent as soon as the
+copy before it has passed into the record merger. The rule, edge by edge, is
+in the interface (Counter dump). The lane is not touched: release 2.1 ships
+release 2.0's lane and a changed top, made as a metal-only change of release
+2.0's routed top on its spare cells.
+
+Function
+~~~~~~~~
+
+Each head gains one flag, *held*. A dump request that finds the head's copy
+in flight (``pending``) sets it, and the copy is taken in the first cycle in
+which ``pending`` is clear, which is the cycle after the fifth record passes.
+A request that finds the flag set is answered by the same copy. In the
+counters, with ``dump_relay`` the registered request:
+
+* ``wanted = dump_relay | held``
+* ``copy_load = wanted & ~pending`` (it was ``dump_relay & ~pending``)
+* ``held`` takes ``wanted & pending`` at every edge.
+
+``held`` has no reset of its own. ``pending`` is cleared at the first reset
+edge, so ``held`` is clear from the second, well inside the minimum reset
+length of 8 cycles, and a reset drops a held dump as the interface says.
+Leaving the reset out spares the change a connection to the reset net, whose
+wiring reaches met4 (Layout ECO, below).
+
+Nothing else changes: the record format, the order rules against the lanes'
+records, the other heads and the packet errors. Each counter goes on
+counting, so the differences between successive copies of a head still give
+the counts between them.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change is an RTL patch of the counters, applied after the deframer fix's
+patches to a copy of the sources of their own (``make dump-src``), with the
+model's and the testbench's patches beside it. The review of the change is in
+the design review (Review of the held counter dumps).
+
+In release 2.0's netlist each head's ``copy_load`` comes from one gate and an
+inverter, and drives both copies of the copy clock gate, while the gate's
+output (``~copy_load``) drives the next state of ``pending``. The change
+leaves those two cells in place with nothing left to drive, and builds the
+new ``copy_load`` and its complement from spare cells. For each head it
+takes one flop and six gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Spare cell
+     - Function
+     - Inputs
+   * - sdfxtp_1
+     - ``held``
+     - ``held_next``
+   * - nor2_1
+     - ``~(pending | wanted_n)``
+     - ``pending``, ``wanted_n``
+   * - buf_2
+     - ``copy_load``, to both copy gates
+     - the nor2_1 above
+   * - inv_2
+     - ``copy_load_n``, to the next state of ``pending``
+     - the nor2_1 above
+   * - nor2_1 or nor4_1
+     - ``wanted_n = ~(dump_relay | held)``
+     - request, ``held``
+   * - o21ai_1
+     - ``held_n = ~((dump_relay | held) & pending)``
+     - request, ``held``, ``pending``
+   * - nand2_1
+     - ``held_next = ~held_n``, both inputs on ``held_n``
+     - ``held_n``
+
+A group holds three nor2_1, so the second head in a group takes its nor4_1
+for ``wanted_n``, whose two other inputs stay on the tie net, and one group
+serves two heads. ``copy_load`` leaves through the buf_2 because the copy
+gates lie up to 130 um from the group, and a nor2_1 is held to 50 fF of load.
+
+Layout ECO
+~~~~~~~~~~
+
+The ECO starts from release 2.0's final top (``make dump-top``). No cell is
+added, removed, moved or resized, and fill and tap cells stay as they are.
+Spare cells leave their group's tie net for the patch's nets, the copy gates
+and the next state of ``pending`` move to the new nets, and each ``held``
+flop joins the scan chain of the nearest chain flop, between it and the flop
+that followed it, with that flop's scan enable.
+
+The change is held to met1, met2 and met3, with their vias, so that via3,
+met4, via4 and met5 keep their masks. It touches no net whose wiring reaches
+above met3: the reset net reaches met4, which is why ``held`` has no reset
+of its own. The request is tapped on its buffer chain at the last net that
+stays on those layers: the relay flop's own net for heads 0 and 3, the net
+after the relay's buffer for head 2, and for head 1 the net between its
+inverter pair, which takes one more spare inverter. Scan links are chosen in
+the same way. The changed nets are routed in a session of their own, in which
+every other net is held as special wiring that the router neither moves nor
+rips up (``flow/eco_route.tcl``). Nets on met1 to met3 that run within 5 um
+of a changed net's cells stay free to move, since in the spare groups the
+cells abut and their pins lie close: with every neighbour held, 12
+violations were left there. The wiring of the changed and moved nets is then
+put into the patched DEF. An antenna is cured by a bridge to another layer,
+never by a diode, since a metal-only change can add no cell (the router's own
+repair put two diodes into a first layout, routed without holding).
+
+Each head takes the spare group nearest its ``pending`` flop within 150 um:
+group 30 serves heads 0 and 1, and group 32 heads 2 and 3. That leaves the
+farthest register 306 um from a whole group, against 126 um before. We tried
+group 35 for heads 2 and 3, which keeps every register within 203 um, but it
+lies 350 um from the counters. Its long wires loaded ``pending``, which also
+drives the merger's valid, and the request flop of head 3 beyond their
+limits, and the buffers that they needed beside the counters are more than
+the groups there hold (run R29).
+
+Changed instances and masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/changed_instances.py`` compares release 2.0's final DEF with release
+2.1's: no cell is added, removed, resized or moved, and 45 cells have a pin on
+another net, 29 spares and 16 cells of release 2.0 (the eight copy clock
+gates, the four next-state gates of ``pending``, and four flops whose scan
+input now comes from a ``held`` flop). That is 0.18% of the top's 24,802
+placed cells (run R29).
+
+A metal-only change costs the masks that it touches. ``scripts/gds_base_layers.py
+--metal`` compares release 2.0's GDS with release 2.1's on every base layer and
+on each metal and cut mask:
+
+=========================================  ===============================
+Masks                                      Release 2.1 against 2.0 (R29)
+=========================================  ===============================
+base layers, up to li1 (22 present)        identical
+mcon, met1, via, met2, via2, met3          changed
+via3, met4, via4, met5                     unchanged
+=========================================  ===============================
+
+So release 2.1 needs six new masks. Without the held routing session the
+router moved neighbouring wires on every layer, and all ten metal and cut
+masks changed (run R29).
