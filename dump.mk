@@ -211,7 +211,7 @@ dump-own-checks: dump-checks dump-spares dump-masks dump-changed dump-sram-margi
 .PHONY: dump-changed
 dump-changed: $(DUMP_TOP)/final.def
 	mkdir -p $(DUMP)/reports
-	python3 scripts/changed_instances.py $(V2)/pic_top/final.def $< > $(DUMP)/reports/changed_instances.txt; \
+	python3 scripts/changed_instances.py $(V2)/pic_top/final.def $< --metal-only > $(DUMP)/reports/changed_instances.txt; \
 	status=$$?; grep -v '^  ' $(DUMP)/reports/changed_instances.txt; exit $$status
 
 # Release 2.1's top abstract against release 2.0's: LEF equal, Liberty arcs kept, with the change of their tables

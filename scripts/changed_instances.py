@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Instances of a layout change: cells added, removed, moved or resized, and cells whose pins changed net.
 
-usage: changed_instances.py START_DEF FINAL_DEF [--prefix spare]
+usage: changed_instances.py START_DEF FINAL_DEF [--prefix spare] [--metal-only]
 
 Counts are over the start's placed cells without fill, tap and decap cells. A pin changed net when the net that it is on
 has another name, or it is on a net in one layout only, which holds for a change that keeps the names of the nets
-that it leaves.
+that it leaves. With --metal-only it exits 1 if any cell was added, removed, resized or moved.
 """
 
 import argparse
@@ -67,6 +67,7 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--prefix", default="spare")
+    parser.add_argument("--metal-only", action="store_true")
     arguments = parser.parse_args()
 
     start_cells, start_net, start_pins = read(arguments.start)
@@ -96,6 +97,10 @@ def main():
         print("  rewired %s (%s)" % (name, final_cells[name][0]))
     print("instances changed: %d of %d placed cells (%.3f%%)" % (len(changed), len(counted),
                                                                 100.0 * len(changed) / len(counted)))
+    if arguments.metal_only and (added or removed or resized or moved):
+        print("NOT METAL-ONLY: cells were added, removed, resized or moved, among them %s" %
+              " ".join((added + removed + resized + moved)[:5]))
+        return 1
     return 0
 
 
