@@ -20,12 +20,15 @@ $(DUMP_SRC)/patched: $(FIX_SRC)/patched $(DUMP_PATCHES) FORCE
 # Runs of the testbench beyond the sign-off command's twelve, on release 2.1's sources: the fix's flush cases, resets
 # around the flush, the line writer's buffer against the flush's reads, a held write that the flush's first line reads,
 # a reset that cuts a packet before a stripe start, and the random run of cut lines against the flush on seeds 1 to 8,
-# each of whose case counts must reach its minimum; then the held dumps' runs. The sign-off command also runs the
-# first five, seed 1 and the held dumps' runs as extra benches, for coverage and mutants. make history-bench runs the
-# fix's runs on release 1.3's sources.
+# each of whose case counts must reach its minimum; then the held dumps' runs, and suppression_end, which release
+# 2.1's bench list gives up for dump_flight. The sign-off command also runs the first five, seed 1 and the held dumps'
+# runs as extra benches or in its bench list, for coverage and mutants. make history-bench runs the fix's runs on
+# release 1.3's sources.
 FIX_BENCH_RUNS := flush_cases flush_reset write_buffer held_write reset_packet \
 	$(foreach seed,1 2 3 4 5 6 7 8,flush_random$(seed))
 DUMP_BENCH_RUNS := dump_flight dump_burst dump_edge dump_full dump_reset
+# Release 2.0's bench-list run that release 2.1's bench list gives up for dump_flight
+MOVED_BENCH_RUNS := suppression_end
 bench_sources = $(1)/tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v $(1)/tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	$(1)/rtl/*.sv $(1)/model/pic_model_pkg.sv $(1)/tb/pic_check_pkg.sv $(1)/tb/pic_stim_pkg.sv $(1)/tb/pic_tb.sv
 bench_args = $(if $(filter flush_random%,$(1)),+test=flush_random +seed=$(patsubst flush_random%,%,$(1)),+test=$(1))
@@ -38,11 +41,11 @@ $(call simulate,pic_tb,$(call bench_sources,$(2)) $(call bench_args,$(1)),$(3))
 endef
 
 .PHONY: fix-bench dump-bench history-bench
-fix-bench: $(foreach run,$(FIX_BENCH_RUNS) $(DUMP_BENCH_RUNS),bench-$(run))
+fix-bench: $(foreach run,$(FIX_BENCH_RUNS) $(DUMP_BENCH_RUNS) $(MOVED_BENCH_RUNS),bench-$(run))
 dump-bench: $(foreach run,$(DUMP_BENCH_RUNS),bench-$(run))
 history-bench: $(foreach run,$(FIX_BENCH_RUNS),history-bench-$(run))
 
-$(foreach run,$(FIX_BENCH_RUNS) $(DUMP_BENCH_RUNS),bench-$(run)): bench-%: $(DUMP_SRC)/patched
+$(foreach run,$(FIX_BENCH_RUNS) $(DUMP_BENCH_RUNS) $(MOVED_BENCH_RUNS),bench-$(run)): bench-%: $(DUMP_SRC)/patched
 	$(call bench_run,$*,$(DUMP_SRC),$(DUMP)/bench/$*.log)
 
 $(foreach run,$(FIX_BENCH_RUNS),history-bench-$(run)): history-bench-%: $(FIX_SRC)/patched
@@ -202,8 +205,14 @@ $(DUMP_TOP)/reports/sram_margins_func_tt_025C_1v80_setup.txt: $(DUMP_TOP)/final.
 		$(call check,pic_top,flow/sram_margins.tcl,sram_margins_func_tt_setup,$(SRAM_CORNERS) CHECK=setup MODE=func \
 		CORNER=tt_025C_1v80))
 
-dump-pictures: dump-top
-	$(DUMP_MAKE) build/pic_top/final.png
+dump-pictures: $(DUMP_TOP)/final.png $(DUMP_TOP)/final_small.png
+
+$(DUMP_TOP)/final.png: $(DUMP_TOP)/final.def flow/picture.tcl FORCE | dump-links
+	$(call hashed,dump/pic_top,final_picture,cd $(DUMP) && $(call picture,pic_top,$(TOP)/final.def,$(TOP)/final.png))
+
+$(DUMP_TOP)/final_small.png: $(DUMP_TOP)/final.def flow/picture.tcl FORCE | dump-links
+	$(call hashed,dump/pic_top,small_picture,cd $(DUMP) && export PICTURE_PIXELS=900 && \
+		$(call picture,pic_top,$(TOP)/final.def,$(TOP)/final_small.png))
 
 dump-own-checks: dump-checks dump-spares dump-masks dump-changed dump-sram-margins dump-views dump-abstract
 

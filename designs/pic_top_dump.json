@@ -61,7 +61,7 @@
       "+test=releases",
       "+test=isolated",
       "+test=hidden_start",
-      "+test=suppression_end"
+      "+test=dump_flight"
     ],
     "timescale": "1ns/1ps"
   },

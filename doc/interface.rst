@@ -258,8 +258,10 @@ reaches the counters at edge ``e+3``, and then:
 
 A copy taken at edge ``t`` holds, in indices 0 to 3, the counts of the beats
 sampled before edge ``t-3``, and in index 4 the head's records written into
-the FIFO up to edge ``t-2``. A copy taken at once therefore holds the counts
-of the beats before the dump's byte.
+the FIFO up to edge ``t-2``. A record is written into the FIFO at the edge
+after the one at which it passes into the merger, so index 4 counts the
+records that passed up to edge ``t-3``. A copy taken at once therefore holds
+the counts of the beats before the dump's byte.
 
 So a dump that reaches the counters at the very edge at which the fifth
 record of the copy in flight passes is held, and its copy is taken one edge

@@ -38,19 +38,21 @@ lef = "build/v2/pic_lane/views/pic_lane.lef"
 gds = "build/v2/pic_lane/final.gds"
 lib = { ss_100C_1v60 = "build/v2/pic_lane/views/pic_lane_ss_100C_1v60.lib", tt_025C_1v80 = "build/v2/pic_lane/views/pic_lane_tt_025C_1v80.lib", ff_n40C_1v95 = "build/v2/pic_lane/views/pic_lane_ff_n40C_1v95.lib" }
 
-# Runs of the testbench beyond the twelve of the bench list, which the command allows at most: the fix's flush cases,
-# resets around the flush, the line writer's buffer against the flush's reads, a held write that the flush's first line
-# reads, a reset that cuts a packet before a stripe start and one seed of the random run of cut lines against the
-# flush; and the held dumps' runs: a second dump in flight, dumps back to back, a dump at the edge where the one before
-# passes, dumps from every head while the FIFO is full, and a reset while a dump is held. They count for coverage and
-# mutants; make fix-bench and make dump-bench run them on the changed sources.
+# Runs of the testbench beyond the twelve of the bench list, which the command allows at most. The bench list takes
+# dump_flight, the first run of the held dumps, in place of release 2.0's suppression_end, so that the fault below is
+# judged on it and the gate-level runs meet the held dumps. Here are suppression_end; the fix's flush cases, resets
+# around the flush, the line writer's buffer against the flush's reads, a held write that the flush's first line reads,
+# a reset that cuts a packet before a stripe start and one seed of the random run of cut lines against the flush; and
+# the other runs of the held dumps: dumps back to back, dumps at the edge where the copy before passes, dumps from every
+# head while the FIFO is full, and a reset while a dump is held. They count for coverage and mutants; make fix-bench runs
+# them on the changed sources, with seven more seeds.
 [[extra_bench]]
 top = "pic_tb"
 files = ["build/dump/src/model/pic_model_pkg.sv", "build/dump/src/tb/pic_check_pkg.sv", "build/dump/src/tb/pic_stim_pkg.sv",
     "build/dump/src/tb/pic_tb.sv"]
-plusargs = ["+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=held_write",
-    "+test=reset_packet", "+test=flush_random +seed=1", "+test=dump_flight", "+test=dump_burst", "+test=dump_edge",
-    "+test=dump_full", "+test=dump_reset"]
+plusargs = ["+test=suppression_end", "+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=held_write",
+    "+test=reset_packet", "+test=flush_random +seed=1", "+test=dump_burst", "+test=dump_edge", "+test=dump_full",
+    "+test=dump_reset"]
 timescale = "1ns/1ps"
 
 # A lane that drops the records of the last centre beat that it made of a cut line's own centre line, which the model
