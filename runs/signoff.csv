@@ -112,3 +112,19 @@ pic_top_v2,setup_slack_ns,0.558057
 pic_top_v2,synth_cells,15033
 pic_top_v2,timed_endpoints,26054
 pic_top_v2,wire_length_um,1.73844e+06
+pic_top_dump,bench_cycles,21324
+pic_top_dump,bench_passthrough_cycles,3
+pic_top_dump,bench_pixels_per_cycle,32
+pic_top_dump,cell_area_um2,287457
+pic_top_dump,core_area_um2,5.25294e+06
+pic_top_dump,die_area_um2,5.581e+06
+pic_top_dump,die_aspect,3.50002
+pic_top_dump,excepted_endpoints,0
+pic_top_dump,exceptions,2
+pic_top_dump,hold_slack_ns,0.160505
+pic_top_dump,period_ns,9.0909
+pic_top_dump,power_mw,319.067
+pic_top_dump,setup_slack_ns,0.559444
+pic_top_dump,synth_cells,14983
+pic_top_dump,timed_endpoints,26070
+pic_top_dump,wire_length_um,1.74152e+06
