@@ -34,18 +34,26 @@ CI_FIX_PROOF ?= layout
 
 include tools/equivalence/rules.mk
 
-# The source checks of the shipping configurations (release 2.0's lane and release 2.1's top) run first and the layout
-# checks after the flow, and a failed source check still lets the layout be judged, so that one run shows every
-# failure. Every level is laid out, since each release starts from the one before. The flow goes as far as it can at
-# each level, and the layout check fails a level that stops short of its final layout unless the open items list it.
-# The history's source checks are part of its whole runs in make signoff-history.
+# The source checks of the shipping configurations (release 2.0's lane and release 2.1's top) run on the cores in CPUS
+# while the layouts and their checks run on those in CI_LAYOUT_CPUS, still at four threads, so that the layouts repeat
+# exactly. The source checks write their own log, shown at the end, and a failed source check still lets the layout be
+# judged, so that one run shows every failure. Every level is laid out, since each release starts from the one before.
+# The flow goes as far as it can at each level, and the layout check fails a level that stops short of its final
+# layout unless the open items list it. The history's source checks are part of its whole runs in make
+# signoff-history.
+CI_LAYOUT_CPUS ?= $(CPUS)
+
 ci:
 	mkdir -p $(CI_DIR)
-	$(MAKE) -k v2-function-pic_lane_v2 dump-function; function=$$?; \
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow dump-top; \
+	{ $(MAKE) -k v2-function-pic_lane_v2 dump-function > $(CI_DIR)/function.log 2>&1; \
+		echo $$? > $(CI_DIR)/function.status; } & \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow dump-top CPUS=$(CI_LAYOUT_CPUS); \
 	$(MAKE) -k v2-early v2-floorplan v2-layout v2-equivalence v2-clocks v2-frozen v2-spares ci-floorplan ci-layout \
-		dump-floorplan dump-layout dump-clocks dump-flat-timing dump-equivalence dump-spares fix-bench || exit 1; \
-	exit $$function
+		dump-floorplan dump-layout dump-clocks dump-flat-timing dump-equivalence dump-spares fix-bench \
+		CPUS=$(CI_LAYOUT_CPUS); layout=$$?; \
+	wait; cat $(CI_DIR)/function.log; \
+	[ $$layout -eq 0 ] || exit 1; \
+	exit $$(cat $(CI_DIR)/function.status)
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
 ci-early: $(foreach level,$(CI_LEVELS),ci-early-$(level))

@@ -899,10 +899,22 @@ Open items
      - estimates from the typical model, scaled by the corner factors from
        release 1.3, and 8 mW a macro, as above
      - R19
-   * - A counter dump that meets the head's previous dump in flight
-     - not taken, as the interface now states; the model does not follow
-       the rule and no run checks it
-     - R20
+   * - A counter dump that meets the head's previous dump in flight, in
+       releases 1.0 to 2.0
+     - not taken; release 2.1 holds it and sends it after the dump before,
+       and five bench runs check that
+     - R20, R30
+   * - Spare cells after release 2.1's change
+     - the farthest register lies 306 um from a whole group, against the
+       150 um that the groups were placed for; group 35, which would have
+       kept 203 um, needed more buffers beside the counters than the groups
+       there hold
+     - R29
+   * - Held counter dumps in the bench
+     - a held copy's counts are predicted exactly where the east link is
+       never held; where it is held, index 4 is checked in a window, and no
+       random run meets a held dump
+     - R30
    * - SRAM read data as slow as the macro's simulation model
      - 3 ns after the falling edge at tt, 6.15 ns scaled to ss, against 2.17
        ns that the layout captures at ss: not met, see SRAM margins
