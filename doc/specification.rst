@@ -1347,8 +1347,8 @@ the design review (Review of the held counter dumps).
 In release 2.0's netlist each head's ``copy_load`` comes from one gate and an
 inverter, and drives both copies of the copy clock gate, while the gate's
 output (``~copy_load``) drives the next state of ``pending``. The change
-leaves those two cells in place with nothing left to drive, and builds the
-new ``copy_load`` and its complement from spare cells. For each head it
+leaves those two cells in place, the inverter with nothing left to drive,
+and builds the new ``copy_load`` and its complement from spare cells. For each head it
 takes one flop and six gates:
 
 .. list-table::
