@@ -28,8 +28,8 @@ new masks for mcon, met1, via, met2, via2 and met3 only (specification,
 Release 2.1; integration notes, Release 2.1; run R29). Both give SIGNOFF PASS in whole runs
 (`pic_lane_v2` 30 passed, `pic_top_dump` 33 passed with its base layers,
 pins, pin order, outline and clock tree frozen against release 2.0) and with
-`--release` (run R30). From a clean checkout with an empty build folder,
-`make signoff` @@CLEAN@@
+`--release` (run R30). `make signoff` from a clean checkout
+with an empty build folder covers both (run R31).
 
 Release 2.1's figures stand beside release 2.0's, from whose layouts it
 starts. Release 2.0's figures are those of runs R25 and R27 (commit
@@ -62,7 +62,7 @@ starts. Release 2.0's figures are those of runs R25 and R27 (commit
 | SRAM margins | positive slack with the SRAM corner factors | +1.239 ns setup at ss, +0.193 ns hold at ff | R25 | +1.243 ns setup at ss, +0.198 ns hold at ff | R29 |
 | Equivalence | final netlist equal to the RTL | proved | R25 | sign-off equiv and rtl pass; own proof EQUIVALENT | R29, R30 |
 
-Runs and the commits that they ran on: R25 81e7b93, R27 81e7b93, R29 7f5036c, R30 e221b1b (lane) and d7c1821 (top), R31 @@R31COMMIT@@ (`runs/runs.rst` lists
+Runs and the commits that they ran on: R25 81e7b93, R27 81e7b93, R29 7f5036c, R30 e221b1b (lane) and d7c1821 (top), R31 4e4524c (CI) (`runs/runs.rst` lists
 every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.0 are kept as history and rebuild
