@@ -130,5 +130,15 @@ rows (utilization 22.8%, 109 nets across the lane band, both as release
 2.0's final layout); the equivalence proof of the final netlist against the
 changed RTL.
 
+The new checks were each seen to fail on a bad input, on copies in /tmp that
+are not kept: ``scripts/changed_instances.py --metal-only`` on release 2.0's
+DEF against release 1.3's (exit 1: cells added, removed, resized and moved);
+``scripts/spare_table.py --changed`` on a copy of the final DEF whose
+``held_n(0)`` lost its loads (exit 1: a used spare with inputs on no net, and
+one that drives a net nothing reads); the floorplan check on a copy in which
+one ``held`` flop's scan input is on no net (``scan/chains`` FAIL: chain 20
+stops after 222 flops); and ``flow/eco_splice.py`` given a net that the
+routed DEF lacks (exit 1).
+
 Not kept: the layouts of the trials above, whose figures are taken from the
 logs of their stages.
