@@ -329,8 +329,9 @@ with a shorter clock tree and spare cells for metal-only changes
 places, channels and supply grid, and the port budgets are release 1.3's:
 the sign-off command's frozen check holds the pins, their order and the
 outline, and ``make v2-frozen`` the macros and the grid. Records and timing
-at the ports are as in release 1.3. The views to take are release 2.0's, in
-``build/v2/views`` (``make v2-views``), under the names of Views below.
+at the ports are as in release 1.3. Release 2.0's views are in
+``build/v2/views`` (``make v2-views``), under the names of Views below; the
+views to take are release 2.1's.
 
 Clock
 ~~~~~
