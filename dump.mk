@@ -81,7 +81,7 @@ dump-links: v2-links $(DUMP_SRC)/patched
 	ln -sfn $(CURDIR)/$(DUMP_FROM)/macros $(DUMP_TOP)/macros
 
 # Synthesis of the changed RTL as release 2.0's top, with release 2.0's lane views: the netlist that the layout must
-# equal
+# equal, which the sign-off command reads, so make dump-top builds it with the layout
 $(DUMP_TOP)/synth.v: $(DUMP_SRC)/patched tools/synth.tcl flow/settings.tcl constraints/pic_top.func.sdc \
 		constraints/pic_clock.sdc $(DUMP_VIEWS) FORCE | dump-links
 	$(call hashed,dump/pic_top,synth,cd $(DUMP) && export RTL="$$(ls $(CURDIR)/$(DUMP_SRC)/rtl/*.sv)" \
@@ -120,7 +120,7 @@ $(DUMP_TOP)/final.gds: $(DUMP_TOP)/final.def flow/gds.py $(DUMP_VIEWS) FORCE | d
 		"$(CELL_LEFS) $(V2)/pic_lane/views/pic_lane.lef $(SRAM_LEFS)" \
 		"$(CELL_GDS) $(SRAM_GDS) $(V2)/pic_lane/final.gds" 1 > $(DUMP_TOP)/logs/gds.log)
 
-dump-top: $(DUMP_TOP)/final.gds
+dump-top: $(DUMP_TOP)/final.gds $(DUMP_TOP)/synth.v
 
 # Checks of the changed top: the main make file's check rules run in build/dump on its layout and on release 2.0's
 # lane, which they may read but never build, since neither level is laid out there
