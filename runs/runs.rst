@@ -51,6 +51,13 @@ R26    222ca6b  top 1.1-2  base-layer check   n/a        n/a     n/a         n/a
 R27    81e7b93  lane 2.0   release (PASS)     +0.106     0       +0.036      n/a       0    238,654
 R27    81e7b93  top 2.0    release (PASS)     +0.558     0       +0.161      n/a       0    5,580,995
 R28    d643cc7  both 2.0   clean checkout     +0.558     0       +0.161      n/a       0    5,580,995
+R29    7f5036c  top 2.1    metal-only ECO     +0.559     0       +0.161      n/a       0    5,580,995
+R30    e221b1b  lane 2.0   sign-off (PASS)    +0.106     0       +0.036      n/a       0    238,654
+R30    d7c1821  top 2.1    sign-off (PASS)    +0.559     0       +0.161      n/a       0    5,580,995
+R30    42f41f0  lane 2.0   release (PASS)     +0.106     0       +0.036      n/a       0    238,654
+R30    42f41f0  top 2.1    release (PASS)     +0.559     0       +0.161      n/a       0    5,580,995
+R31    4e4524c  both 2.1   CI                 +0.559     0       +0.161      n/a       0    5,580,995
+R31    336667f  both 2.1   clean checkout     +0.559     0       +0.161      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -92,6 +99,10 @@ and the project's own checks on them; its rows give the flow's own timing.
 R26 shows the base-layer check on releases 1.1 and 1.2 of the top. R27 is
 release 2.0's sign-off, whole runs and ``--release``; its rows give the
 sign-off's figures. R28 is release 2.0's ``make signoff`` from a clean
-checkout, and CI; its row gives the top's figures.
+checkout, and CI; its row gives the top's figures. R29 is release 2.1's
+metal-only ECO of the top, its trials and the layout kept, with the
+sign-off command's layout checks; R30 is release 2.1's sign-off, whole runs
+and ``--release``; R31 is release 2.1's ``make signoff`` from a clean
+checkout, and CI.
 
 Each run has a record of its own in this folder, titled by its run number.

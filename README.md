@@ -28,19 +28,22 @@ new masks for mcon, met1, via, met2, via2 and met3 only (specification,
 Release 2.1; integration notes, Release 2.1; run R29). Both give SIGNOFF PASS in whole runs
 (`pic_lane_v2` 30 passed, `pic_top_dump` 33 passed with its base layers,
 pins, pin order, outline and clock tree frozen against release 2.0) and with
-`--release` (run R30). `make signoff` from a clean checkout
-with an empty build folder covers both (run R31).
+`--release` (run R30). From a clean checkout of commit 336667f
+with empty build and home folders, `make signoff` rebuilt every layout byte
+for byte, gave SIGNOFF PASS for both and passed the project's own checks of
+releases 2.0 and 2.1 in 3,791 s (run R31).
 
 Release 2.1's figures stand beside release 2.0's, from whose layouts it
 starts. Release 2.0's figures are those of runs R25 and R27 (commit
-81e7b93); release 2.1's are of the commit and run named in each row.
+81e7b93); release 2.1's are of the run named in each row, whose commit
+the list below the table gives.
 
 | Target | Limit | Release 2.0 | Run | Release 2.1 (shipping) | Run |
 |---|---|---|---|---|---|
 | Counter dump during a dump in flight | held and sent after it (release 2.1) | not taken | R20 | held, one a head; 5 bench runs and a fault | R30 |
 | Metal-only change | no cell added, removed, moved or resized; base layers kept | | | 0 added, removed, resized or moved; base layers identical; frozen check passes | R29, R30 |
 | Masks touched | as few as the change allows | | | 6 of 10 (mcon, met1, via, met2, via2, met3) | R29 |
-| Spare cells used, instances changed | | | | 29 spares of groups 30 and 32; 45 instances (0.18% of 24,802), 113 nets rewired | R29, R30 |
+| Spare cells used, instances changed | | | | 29 spares of groups 30 and 32; 45 instances changed (0.18% of 24,802), 113 nets rerouted | R29, R30 |
 | Clock, function mode | 9.0909 ns at ss 1.60 V 100 C, 5% OCV, 0.27 ns setup uncertainty | setup +0.106 ns (lane), +0.558 ns (top) | R27 | setup +0.106 ns (lane), +0.559 ns (top) | R30 |
 | Hold, ss and ff | 0.05 ns uncertainty | +0.036 ns (lane), +0.161 ns (top) | R27 | +0.036 ns (lane), +0.161 ns (top) | R30 |
 | Scan shift | 40 ns | 24 chains shift (886 cycles) | R25 | 24 chains shift (890 cycles), the held flops on chain 20 | R29 |
@@ -62,7 +65,7 @@ starts. Release 2.0's figures are those of runs R25 and R27 (commit
 | SRAM margins | positive slack with the SRAM corner factors | +1.239 ns setup at ss, +0.193 ns hold at ff | R25 | +1.243 ns setup at ss, +0.198 ns hold at ff | R29 |
 | Equivalence | final netlist equal to the RTL | proved | R25 | sign-off equiv and rtl pass; own proof EQUIVALENT | R29, R30 |
 
-Runs and the commits that they ran on: R25 81e7b93, R27 81e7b93, R29 7f5036c, R30 e221b1b (lane) and d7c1821 (top), R31 4e4524c (CI) (`runs/runs.rst` lists
+Runs and the commits that they ran on: R25 81e7b93, R27 81e7b93, R29 7f5036c, R30 e221b1b (lane) and d7c1821 (top), R31 4e4524c (CI) and 336667f (`make signoff`) (`runs/runs.rst` lists
 every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.0 are kept as history and rebuild
