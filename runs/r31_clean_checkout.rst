@@ -8,9 +8,11 @@ CI
 alone on the machine. From this commit CI runs the sign-off command's source
 checks of ``pic_lane_v2`` and ``pic_top_dump`` on cores 0 to 7 while the
 layouts and their checks run on cores 8 to 14, at four threads as always.
-It passed in 1,156 s (19 minutes)::
+It passed in 1,156 s (19 minutes), and again on commit 7af1de0, after the
+change of ``make dump-top`` below, in 1,074 s (18 minutes)::
 
-   ci: make ci ended with status 0 after 1156 s
+   ci: make ci ended with status 0 after 1156 s      4e4524c
+   ci: make ci ended with status 0 after 1074 s      7af1de0
 
 The layouts came out byte for byte as those of runs R25 and R29 (release 2.1's
 final DEF and GDS have the same hashes as the working build's). The source

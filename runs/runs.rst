@@ -56,7 +56,7 @@ R30    e221b1b  lane 2.0   sign-off (PASS)    +0.106     0       +0.036      n/a
 R30    d7c1821  top 2.1    sign-off (PASS)    +0.559     0       +0.161      n/a       0    5,580,995
 R30    42f41f0  lane 2.0   release (PASS)     +0.106     0       +0.036      n/a       0    238,654
 R30    42f41f0  top 2.1    release (PASS)     +0.559     0       +0.161      n/a       0    5,580,995
-R31    4e4524c  both 2.1   CI                 +0.559     0       +0.161      n/a       0    5,580,995
+R31    7af1de0  both 2.1   CI                 +0.559     0       +0.161      n/a       0    5,580,995
 R31    336667f  both 2.1   clean checkout     +0.559     0       +0.161      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 

@@ -65,7 +65,7 @@ the list below the table gives.
 | SRAM margins | positive slack with the SRAM corner factors | +1.239 ns setup at ss, +0.193 ns hold at ff | R25 | +1.243 ns setup at ss, +0.198 ns hold at ff | R29 |
 | Equivalence | final netlist equal to the RTL | proved | R25 | sign-off equiv and rtl pass; own proof EQUIVALENT | R29, R30 |
 
-Runs and the commits that they ran on: R25 81e7b93, R27 81e7b93, R29 7f5036c, R30 e221b1b (lane) and d7c1821 (top), R31 4e4524c (CI) and 336667f (`make signoff`) (`runs/runs.rst` lists
+Runs and the commits that they ran on: R25 81e7b93, R27 81e7b93, R29 7f5036c, R30 e221b1b (lane) and d7c1821 (top), R31 336667f (`make signoff`) and 7af1de0 (CI) (`runs/runs.rst` lists
 every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.0 are kept as history and rebuild
@@ -128,7 +128,7 @@ and the held dumps'), and the equivalence proof of each last netlist
 against its RTL. The floorplan and layout checks also run on the release 1.0
 levels. CI does not run the whole sign-off, the views, scan shift, the
 reset simulation, the SRAM margins or the mask comparison; `make signoff`
-does. The history's source checks are part of `make signoff-history`. CI passed on commit 4e4524c in 1,156 s (19 minutes, run R31), with the
+does. The history's source checks are part of `make signoff-history`. CI passed on commit 7af1de0 in 1,074 s (18 minutes, run R31), with the
 source checks on eight cores and the layouts beside them on seven; the
 commits after it change documents and records only.
 
