@@ -169,7 +169,8 @@ Header   Packet                     Payload  Payload fields
 
 Each of these adds one to the head's packet-error counter, and the packet is
 discarded: a header with another opcode, an index ``k`` not below
-``RULE_CHECKERS`` (5), a pixel beat before the packet is complete, a tile
+``RULE_CHECKERS`` (5), a pixel beat, inside or outside a stripe, before the
+packet is complete, a tile
 write or commit from a head whose upload is not open, and a tile begin from a
 head whose upload is already open. A header with an unknown opcode is
 discarded alone, and the next byte is read as a header. Any other discarded
@@ -210,10 +211,11 @@ Either head of a pair may upload. Each head has an upload-open flag.
   flight report the comparator flag clear.
 * Tile write stores its 32 bits at the word address.
 * Tile commit clears the sender's flag. When both flags of the pair are
-  clear, the tile is *ready*.
+  clear, the tile is *ready* from the edge after the one at which the commit
+  byte is sampled.
 * A head's comparator is on for a stripe if the tile was ready at the
-  stripe's first beat and stays ready until the stripe's end record. After a
-  reset no tile is ready.
+  stripe's first beat and no begin of the pair turns it off for any of the
+  stripe's window beats. After a reset no tile is ready.
 
 Writes of both heads of a pair that complete in the same cycle are both
 performed, the even head's first. A write never meets a comparator read of
@@ -272,8 +274,8 @@ are never cleared by a dump, so the differences between successive copies
 of a head still give the counts between them.
 
 The edge at which a fifth record passes is not seen at the ports. It comes
-at least five edges after its copy and at least four edges before that
-record is transferred on the east link. While the FIFO has room, the dump
+at least five edges after its copy. Every record passes into the merger at
+least four edges before it is transferred on the east link. While the FIFO has room, the dump
 records get at least one of every five records that the merger takes, and a
 copy waits behind at most three other heads' copies. Whether a dump is held,
 or answered by a held one, can be told from the ports only where these
@@ -378,7 +380,7 @@ Kind   Record         Fields
                       that the record reports; [22] every centre line of those
                       stripes checked; [18:16] number of stripes reported (1
                       to 7, saturating); [15:0] stripe number of the last one
-1      line mark      [6:0] centre line number divided by 512
+1      line mark      [6:0] centre line number divided by 512, modulo 128
 2      lost records   [15:0] defect records lost since the previous lost-records
                       record (saturating at 65,535)
 3      counter        [23:20] counter index; [15:0] counter value
@@ -398,12 +400,20 @@ Order and loss of a head's records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A head's records arrive in the order in which they were made, except that a
-defect record may be lost when the east link is held back. Records of
-different heads interleave freely.
+defect record may be lost while its lane's queue is full, which happens when
+records come faster than the east link takes them or while it is held back.
+Records of different heads interleave freely.
 
-* A line mark is made with centre beat 0 of centre line 512, 1,024 and so on
-  of a stripe, before any record of that line, whether or not the line is
-  checked. A centre line that gives no centre beat 0 has no line mark.
+* A line mark is made with the stripe's first centre beat in each block of
+  512 centre lines after the first (centre lines 512 to 1,023, 1,024 to
+  1,535 and so on), whatever its beat, before any record of that beat and
+  whether or not its line is checked. That is centre beat 0 of centre line
+  512, 1,024 and so on, unless that line gives no centre beat 0, and then the
+  block's next centre beat. For example, if centre line 512 is processed while
+  a line cut after one beat is live, it gives no centre beat, and the mark
+  comes with centre beat 0 of centre line 513. The field counts blocks modulo
+  128, so the mark of centre line 65,536 carries 0 and that of 66,048 carries
+  1.
 * A stripe-end record is made after every record of the stripe's last centre
   line, and for a stripe of fewer than 4 lines at its end marker, after all
   records of the stripes before it.
@@ -428,8 +438,8 @@ different heads interleave freely.
   7 when that count is saturated).
 
 So a stripe controller can place every kept defect record in its stripe and
-line, and the number of records made equals the kept ones plus the lost
-counts.
+line, and, unless a lost count saturated, the number of records made equals
+the kept ones plus the lost counts.
 
 East link
 ---------
@@ -490,7 +500,9 @@ line ``j`` (1 to 4) of a stripe whose end marker is sampled at edge ``e`` is
 taken to arrive at edge ``e + 512*(j-1) + c + 1``, unless the flush has been
 stopped by then. The window beat of live
 line ``l``, beat ``c``, checks centre line ``l-4``, beat ``c``; flush line
-``j`` checks centre line ``L-4+j``, where ``L`` is the last line.
+``j`` checks centre line ``L-4+j``, where ``L`` is the last line. After a
+stripe start that cut a line, every flush line is suppressed, and its line
+mark may come as that of centre line ``L-3+j``.
 
 Lane partition ports
 --------------------
@@ -509,7 +521,8 @@ Port                  Dir   Width  Meaning
 ``scan_en``           in    1      scan shift enable
 ``scan_in``           in    4      scan chain inputs
 ``scan_out``          out   4      scan chain outputs (0 in the RTL)
-``win_valid``         in    1      a window beat (live or flush)
+``win_valid``         in    1      a window beat: a live beat from the stripe's line 4 on, or a
+                                   flush beat
 ``win_first``         in    1      the window beat is beat 0 of its line
 ``win_live``          in    8      live line pixels (0 in a flush beat)
 ``win_north``         in    32     the even-line SRAM's four lines, byte ``k`` = ``k``-th newest
@@ -517,16 +530,19 @@ Port                  Dir   Width  Meaning
 ``win_parity``        in    1      bit 0 of the live line's count
 ``win_inside``        in    9      row ``r`` (0 = live, 8 = oldest) lies inside the stripe
 ``win_check``         in    1      the centre line of this beat is checked
-``win_centre_start``  in    1      the centre line of this beat is the stripe's first line
+``win_centre_start``  in    1      the centre line of this beat is the stripe's first line; it
+                                   takes the armed copy as it was before an arm in the same
+                                   cycle
 ``win_end``           in    1      pulse: make the stripe-end record after all earlier beats
 ``win_end_short``     in    1      with ``win_end``: the stripe-end record has both flags clear
 ``ref_valid``         in    1      the comparator is on for the window beat 3 cycles earlier
 ``ref_inner``         in    8      inner tile bits for that beat's 8 centre pixels
 ``ref_outer``         in    8      outer tile bits for that beat's 8 centre pixels
 ``cfg_valid``         in    1      settings write to the staged copy
-``cfg_addr``          in    4      checker index ``k`` (0 to 4)
+``cfg_addr``          in    4      checker index ``k`` (0 to ``RULE_CHECKERS`` - 1)
 ``cfg_data``          in    27     [24:0] element, [25] polarity, [26] enable
-``cfg_arm``           in    1      copy staged settings to armed (beat 0 of a stripe)
+``cfg_arm``           in    1      copy staged settings to armed (beat 0 of a stripe); a
+                                   ``cfg_valid`` write in the same cycle is armed with it
 ``rec_valid``         out   1      a record on ``rec_data``
 ``rec_data``          out   32     record, head field 0
 ``rec_credit``        in    1      one record slot freed in the top
