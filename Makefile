@@ -285,3 +285,4 @@ include eco.mk
 include fix.mk
 include v2.mk
 include dump.mk
+include mark.mk

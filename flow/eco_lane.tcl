@@ -282,7 +282,11 @@ proc nearest_chain_link {flop} {
         if {$inst eq $flop || ![string match ${scan_master}_* [[$inst getMaster] getName]]} {
             continue
         }
+        # A spare flop drives nothing
         set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
         set next ""
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
