@@ -69,7 +69,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # inverter right at the pin. The SDC's max transition holds these pins instead.
 [[timing.macro_pin]]
 name = ["*.memory/addr0", "*.memory/addr1", "*.memory/wmask0"]
-reason = "the 0.04 ns limit of the SRAM address and mask pins lies below what any sky130hd driver gives at ss; each pin has its own inv_8 placed beside it (0.31 ns worst at ss), and the SDC's 1.5 ns transition limit holds them"
+reason = "the 0.04 ns limit of the SRAM address and mask pins lies below what any sky130hd driver gives at ss; each pin has its own inv_8 placed beside it, which gives 0.200 ns at worst at ss in this layout (run R32); the SDC's 1.5 ns transition limit is the only bound that this configuration applies to them, and release 2.2 holds them to 0.35 ns"
 
 # Supply feeds
 # The block is fed at its core ring, met5 on the north and south sides and met4 on the east and west sides. The
