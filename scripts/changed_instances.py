@@ -3,7 +3,7 @@
 
 usage: changed_instances.py START_DEF FINAL_DEF [--prefix spare] [--metal-only]
 
-Counts are over the start's placed cells without fill, tap and decap cells. A pin changed net when the net that it is on
+Counts are over the start's placed cells without fill, tap and decap cells, which a change that fills again may rename. A pin changed net when the net that it is on
 has another name, or it is on a net in one layout only, which holds for a change that keeps the names of the nets
 that it leaves. With --metal-only it exits 1 if any cell was added, removed, resized or moved.
 """
@@ -76,8 +76,8 @@ def main():
     if not counted:
         raise SystemExit("%s: no placed cells" % arguments.start)
 
-    added = [name for name in final_cells if name not in start_cells]
-    removed = [name for name in start_cells if name not in final_cells]
+    added = [name for name in final_cells if name not in start_cells and not NOT_COUNTED.search(final_cells[name][0])]
+    removed = [name for name in start_cells if name not in final_cells and not NOT_COUNTED.search(start_cells[name][0])]
     resized = [name for name in start_cells if name in final_cells and start_cells[name][0] != final_cells[name][0]]
     moved = [name for name in start_cells if name in final_cells and start_cells[name][1] != final_cells[name][1]]
 
