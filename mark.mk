@@ -155,7 +155,7 @@ mark-layout: mark-timing
 	mkdir -p $(CI_DIR)
 	$(MARK_MAKE) ci-layout-pic_lane
 	cd $(MARK) && $(MARK_ENV) DESIGN=pic_top LAYOUT_DEF=$(TOP)/final.def \
-		TIMING_REPORTS="$(TOP)/reports/timing_*_*.txt" DRC_REPORT=$(CURDIR)/$(DUMP_TOP)/reports/eco_droute_drc.rpt \
+		TIMING_REPORTS="$(TOP)/reports/final_*_setup.txt $(TOP)/reports/final_*_hold.txt" DRC_REPORT=$(CURDIR)/$(DUMP_TOP)/reports/eco_droute_drc.rpt \
 		$(PINNED) $(OPENROAD) scripts/check_layout.tcl > $(CURDIR)/$(CI_DIR)/layout_pic_top_mark.log 2>&1; status=$$?; \
 	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CURDIR)/$(CI_DIR)/layout_pic_top_mark.log; exit $$status
 
@@ -229,4 +229,12 @@ $(MARK_TOP)/reports/sram_margins_func_tt_025C_1v80_setup.txt: $(DUMP_TOP)/final.
 mark-pictures: mark-lane
 	$(MARK_MAKE) build/pic_lane/final.png
 
-mark-own-checks: mark-checks mark-frozen mark-spares mark-abstract mark-sram-margins mark-views mark-bench
+mark-own-checks: mark-checks mark-frozen mark-spares mark-changed mark-abstract mark-sram-margins mark-views mark-bench
+
+# Instances that the lane's ECO touched, against release 2.0's lane
+.PHONY: mark-changed
+mark-changed: mark-lane
+	mkdir -p $(MARK)/reports
+	python3 scripts/changed_instances.py $(V2)/pic_lane/final.def $(MARK_LANE)/final.def \
+		> $(MARK)/reports/changed_instances.txt; status=$$?; grep -v '^  ' $(MARK)/reports/changed_instances.txt; \
+	exit $$status
