@@ -433,3 +433,91 @@ planned verification, and H7 to H10 were no fault once analysed.
 The review was run before the bench's runs and the layout of the change
 existed, so it ran none of the project's own checks; they are in runs R29 and
 after.
+
+Review of the line marks
+------------------------
+
+Release 2.2 changes when a lane makes its line marks (specification, Release
+2.2). The change was reviewed after its RTL was written and before its layout
+was judged, by a reviewer with no part in it, who was given the requirements,
+the interface and the changed RTL, but not the model or the testbench. The
+reviewer read the encoder, the window former, the lane settings, the
+comparator, the deframer, the tile reader and the record merger in full, and
+searched the rest of the RTL, for the two causes of the faults: an event
+tied to a centre beat that a cut line may not make, and a test of the 16-bit
+centre-line count that its wrap defeats. Cases were worked in a testbench of
+the reviewer's own on the changed top's RTL: stripes across centre lines
+65,536 and 131,072 (257 marks, values 1 to 127, 0, 1 to 127, 0, 1), a
+block's first line cut after one and after two beats, 1,500 one-beat lines,
+a stripe whose first centre beat lies in block 1, a waiting mark replaced and
+one cleared by its own stripe's end, flushes at and stopped at a block
+boundary, a reset in mid-stripe, back-to-back stripes, and scan shift in
+mid-stripe. All of these gave the marks that the text gives, and no other
+place was found with either cause. M1 to M4 are faults that need hundreds of
+framing errors in a row or are in the documents, and N1 was no fault once
+analysed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A stripe reaches centre line 100, then 65,535 lines cut after one beat
+       give no centre beat, then two-beat lines follow. The count reaches
+       65,636, block 128, whose 7 bits equal those of block 0 before it, so
+       no mark comes. A stripe whose first centre beat lies in block 128 is
+       the same case.
+     - low
+     - None in the design: a mark whose value repeats would be needed, and
+       the field is the block modulo 128 by definition. The interface states
+       that a change of the block modulo 128 makes the mark, and what a gap
+       of 65,536 lines without a centre beat does.
+     - listed (README, open items)
+   * - M2
+     - A 7-line stripe's flush runs while more than about 513 one-beat
+       stripes arrive, whose ends queue behind the flush. The next stripe's
+       first centre line stops the flush and lies in block 1 (its lines 4 to
+       515 have one beat). Its mark waits behind the queued ends, and the
+       next queued end clears it, as a stripe end clears a waiting mark,
+       although the end belongs to an earlier stripe. The stripe's later
+       records then reach the link with no mark before them.
+     - low
+     - None in this release, which mends the two causes of the missing marks
+       and no other: the fault needs over 500 framing errors within one
+       flush and 512 more lines without a centre beat. Listed as an open item.
+     - listed (README, open items)
+   * - M3
+     - A stripe whose last whole line is 511 and whose line 512 is cut by a
+       stripe start: the lane counted the cut line, so flush line 4 carries
+       centre line 512 and makes mark 1. The interface said that this mark
+       "may" come; where it can be seen it always does.
+     - low
+     - The interface (Timing of a window beat) says that the flush's marks
+       come as those of centre lines ``L-3+j``, with this example.
+     - interface text
+   * - M4
+     - From the lane's port table alone a reader cannot tell how the lane
+       numbers centre lines, so cannot predict a mark's value at the lane's
+       ports.
+     - low
+     - The window port rules give the numbering: 0 at a ``win_first`` beat
+       with ``win_centre_start``, one higher at every other ``win_first``
+       beat.
+     - interface text
+   * - N1
+     - Scan shift in mid-stripe, then function mode without a reset: the
+       block of the last centre beat is overwritten and a mark can be
+       missed.
+     - none
+     - Shift overwrites every flop, the window former's history too, and the
+       interface promises nothing after a shift without a reset; the mode
+       settings now say that a reset follows scan shift.
+     - interface text
+
+The review ran none of the project's own checks; they are in run R32 and
+after.

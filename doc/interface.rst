@@ -413,7 +413,11 @@ Records of different heads interleave freely.
   a line cut after one beat is live, it gives no centre beat, and the mark
   comes with centre beat 0 of centre line 513. The field counts blocks modulo
   128, so the mark of centre line 65,536 carries 0 and that of 66,048 carries
-  1.
+  1. A block is new when its number modulo 128 differs from that of the
+  stripe's centre beat before, or from 0 at the stripe's first centre beat.
+  So after 65,536 or more lines in a row that give no centre beat, a new
+  block can go without a mark, and its records are then placed a multiple
+  of 65,536 lines early.
 * A stripe-end record is made after every record of the stripe's last centre
   line, and for a stripe of fewer than 4 lines at its end marker, after all
   records of the stripes before it.
@@ -424,7 +428,9 @@ Records of different heads interleave freely.
     stripe count adds up, the stripe number becomes the new one's, and each
     flag is the AND of both;
   - a stripe end clears a waiting line mark, since no record of its stripe
-    after that mark was kept;
+    after that mark was kept. The ends of short stripes that wait behind a
+    flush are released after the next stripe's first centre line stops it,
+    and such an end clears a waiting mark of that next stripe too;
   - a line mark replaces a waiting line mark;
   - a lost-records count adds to the waiting count.
 
@@ -438,8 +444,10 @@ Records of different heads interleave freely.
   7 when that count is saturated).
 
 So a stripe controller can place every kept defect record in its stripe and
-line, and, unless a lost count saturated, the number of records made equals
-the kept ones plus the lost counts.
+line, except after the two cases above that need hundreds of framing errors
+in a row (65,536 lines without a centre beat, and over 500 short stripes
+queued behind one flush), and, unless a lost count saturated, the number of
+records made equals the kept ones plus the lost counts.
 
 East link
 ---------
@@ -501,8 +509,11 @@ taken to arrive at edge ``e + 512*(j-1) + c + 1``, unless the flush has been
 stopped by then. The window beat of live
 line ``l``, beat ``c``, checks centre line ``l-4``, beat ``c``; flush line
 ``j`` checks centre line ``L-4+j``, where ``L`` is the last line. After a
-stripe start that cut a line, every flush line is suppressed, and its line
-mark may come as that of centre line ``L-3+j``.
+stripe start that cut a line, every flush line is suppressed, and the lane
+numbers flush line ``j`` as centre line ``L-3+j`` for its line marks, because
+it counted the cut line. For example, a stripe whose last whole line is 511
+and whose line 512 is cut by a stripe start gives the mark of centre line
+512 with its fourth flush line.
 
 Lane partition ports
 --------------------
@@ -559,6 +570,12 @@ drops that last one. The lane makes
 the centre record of beat 511 by itself, in the cycle after beat 511, with
 the pixels right of the line read as outside.
 
+The lane numbers centre lines from 0 at a ``win_first`` beat with
+``win_centre_start``, and one higher at every other ``win_first`` beat; the
+line field and the line marks of its records come from that number. The
+first centre beat after a ``win_centre_start`` beat 0 is the stripe's first,
+even when its line was cut before it gave one.
+
 The ``ref_`` signals for a window beat arrive exactly 3 cycles after it.
 
 The stripe-end record of a ``win_end`` pulse follows the records of every
@@ -582,4 +599,5 @@ Mode settings
 
 In scan shift ``scan_en`` is 1: every clock gate is open, and every SRAM chip
 select is inactive, so the SRAM contents are kept. In function mode
-``scan_en`` is 0.
+``scan_en`` is 0. Shift overwrites every flop, so function mode after scan
+shift starts with a reset.

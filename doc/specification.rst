@@ -141,9 +141,10 @@ with a 513th beat                                                    0 to 511, t
 ===================================================================  ==================================
 
 A cut line's last beat is dropped, because its centre beat would need the
-pixels right of it. The line mark of centre line 512, 1,024 and so on comes
-with its centre beat 0, whether or not the line is checked, so a centre line
-that gives no beat has no mark either. For example, in a 14-line stripe whose
+pixels right of it. A line mark comes with the stripe's first centre beat in
+each new block of 512 centre lines, whether or not its line is checked, so a
+block whose first line gives no beat has its mark with the next beat that the
+block gives. For example, in a 14-line stripe whose
 line 6 is cut after 300 beats, lone pixels in beats 297 to 299 of line 2 give
 records for beats 297 and 298, and none for beat 299. With line 6 of 600
 beats instead, centre line 2 is checked whole, and an isolated pixel at
@@ -1446,3 +1447,106 @@ via3, met4, via4, met5                     unchanged
 So release 2.1 needs six new masks. Without the held routing session the
 router moved neighbouring wires on every layer, and all ten metal and cut
 masks changed (run R29).
+
+Release 2.2
+-----------
+
+Release 2.2 changes when a lane makes its line marks, and holds the SRAMs'
+address and mask pins to a slew bound that sign-off reads. Up to release 2.1
+a lane made a mark only with centre beat 0 of centre line 512, 1,024 and so
+on, and only where bits 15:9 of its 16-bit count of centre lines were not 0.
+So a block of 512 centre lines whose first line gave no centre beat 0 had no
+mark (a line cut after one beat gives no centre beat), and neither had centre
+line 65,536 or any multiple of it. A stripe controller then placed every
+kept record of that block 512 lines early. For example, a stripe of 66,136
+two-beat lines gave marks 1 to 127 for centre lines 512 to 65,024 and none for
+65,536, and a record of centre line 65,539 that followed the mark of value
+127 was placed at centre line 65,027. The rule is now the interface's (Order
+and loss of a head's records). The top's layout is release 2.1's, and the
+lane's change is an ECO on release 2.0's routed lane.
+
+Function
+~~~~~~~~
+
+The encoder's mask stage keeps the block (bits 15:9 of the centre line) of
+the stripe's centre beat before, ``previous_block``, and a centre beat whose
+block differs from it, or from 0 at the stripe's first centre beat, brings a
+mark:
+
+* ``record_mark <= slot_line[15:9] != (slot_first ? 7'd0 : previous_block)``
+  (it was ``slot_beat == 0 & slot_line[8:0] == 0 & slot_line[15:9] != 0``)
+* ``previous_block <= slot_line[15:9]``, at every centre beat.
+
+Within a stripe the count only grows, so the block differs from the one
+before exactly at the first centre beat of a new block, whatever its beat
+and whatever lines before it gave no beat. The 7-bit compare sees the step
+from 127 to 0 at centre line 65,536 as a change, so that mark carries 0. The
+mask stage's clock runs only with a centre beat, so ``previous_block`` always
+holds the block of the stripe's last centre beat. It needs no reset, since
+the stripe's first centre beat compares with 0. The mark then waits, merges
+and leaves as before. A run of 65,536 lines in a row with no centre beat
+would hide a change of exactly 128 blocks, but the 7-bit field could not
+place the records after it either.
+
+We looked for the same two causes elsewhere in the lane and the top. The
+active settings load with the stripe's first centre beat whatever its line,
+the comparator's queue pops one entry for every centre beat or drop token,
+the deframer's line index stops at 15 and the tile row has a 6-bit count of
+its own, and the record's line field is the count modulo 512, which the
+wrap keeps. None of them needs a change.
+
+The change is an RTL patch of the encoder, applied after release 2.1's
+patches to a copy of the sources of their own (``make mark-src``), with the
+model's and the testbench's patches beside it. The testbench places every
+kept defect record as a stripe controller does, from the marks and the line
+field, and compares the line exactly. Its runs ``mark_wrap`` (stripes longer
+than 65,536 lines on every head), ``mark_cut`` (blocks whose first line is
+cut after one or two beats, and a block hidden by one-beat lines) and
+``mark_stop`` (flushes stopped at a block boundary) each fail on release
+2.1's lane. The review of the change is in the design review (Review of the
+line marks).
+
+Layout ECO
+~~~~~~~~~~
+
+The lane's change is an ECO on release 2.0's routed lane by release 1.1's ECO
+stage (``flow/eco_lane.tcl``, ``make mark-lane``). The patch brings 24 cells
+(the seven ``previous_block`` flops and the compare) and sweeps the 9 cells
+of the old term. Each new flop joins the scan chain after the nearest chain
+flop, passing over the spare flops, which drive nothing, and takes the
+nearest leaf of its gated clock. Repair then adds 3 buffers and 27 hold
+buffers and resizes 14 cells of release 2.0 on paths that missed the margin,
+and the touched nets are routed again. No cell of release 2.0 moves.
+
+We tried a new layout of the lane from synthesis first, with release 2.0's
+settings and pins. It missed setup by 0.10 ns inside the lane and by 0.20 ns
+at the top, where a lane's scan output now came 5.1 ns after the clock (run
+R32). The ECO keeps release 2.0's placement and its timing.
+
+``scripts/changed_instances.py`` compares release 2.0's lane with release
+2.2's: 55 cells added, 9 removed, 14 resized and none moved, with 31 cells of
+release 2.0 on another net, so 109 of the lane's 17,233 placed cells (0.63%)
+change (run R32). The abstract keeps its outline, pins and obstructions, and
+only the antenna figures of ``win_end`` differ. Every Liberty arc is kept,
+and the largest change of an arc is 0.29 ns, at ``win_south[18]`` at ss
+(``make mark-abstract``).
+
+The top keeps release 2.1's layout as it is: the sign-off command's frozen
+check finds its netlist, base layers, metal layers, pins, outline and clock
+tree unchanged. Its GDS is release 2.1's DEF merged with the new lane.
+
+SRAM address and mask pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty limits the address and mask pins (``addr0``, ``addr1``,
+``wmask0``) to a 0.04 ns slew, which no sky130hd driver meets at ss, so each
+pin has an inv_8 placed beside it. Up to release 2.1 sign-off listed these
+pins as macro pins held to the SDC's limit, which is the design's 1.5 ns:
+the SDC that the timer reads sets a slew limit on clocks, ports and the
+design, but not on pins or instances. Release 2.2's run-time Liberty gives
+these pins 0.35 ns in place of 0.04 ns (``make mark-top``), and the sign-off
+command reads that copy, so its electrical check holds them to 0.35 ns in
+both modes at every corner. The pins reach 0.200 ns at ss at worst by the
+flow's extraction and 0.219 ns by the sign-off command's (run R32). The
+macro's tables end at an input slew of 0.04 ns, so the SRAM timing figures
+at these pins rest on extrapolation, and they remain estimates.
