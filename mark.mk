@@ -180,7 +180,7 @@ $(foreach configuration,$(MARK_CONFIGURATIONS),mark-function-$(configuration)): 
 	$(PINNED) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(MARK)/signoff_function/$*
 
 mark-early: mark-lane
-	$(PINNED) $(SIGNOFF) run signoff/pic_lane_mark.toml -j $(SIGNOFF_CORES) --early $(MARK_LANE)/8_droute.odb \
+	$(PINNED) $(SIGNOFF) run signoff/pic_lane_mark.toml -j $(SIGNOFF_CORES) --early $(MARK_LANE)/8_droute.def \
 		--out $(MARK)/signoff_early/pic_lane_mark
 
 # The lane's macro-free floorplan against release 2.0's: the same supply grid. Pins, their order and the outline are
