@@ -14,9 +14,10 @@ What is seen at the ports (the beats, packets, records and the reset) is
 given in the interface document (Bowenite-PIC interface). These notes give
 what the chip needs around the block. They describe the layouts of run R08,
 after the lane's ECO those of run R11, after the top's deframer fix those of
-run R17, in release 2.0 those of run R25, and in release 2.1 that of run
-R29, which all keep the same pins, outline and abstract. The views to take
-are release 2.1's (see Release 2.1).
+run R17, in release 2.0 those of run R25, in release 2.1 that of run R29,
+and in release 2.2 release 2.1's top with the lane of run R32, which all keep
+the same pins, outline and abstract. The views to take are release 2.2's
+(see Release 2.2).
 
 Pins
 ----
@@ -661,6 +662,44 @@ R29). Only the odd-line SRAM of head 2, whose capture flops lie beside group
      - 1.542
      - 0.202
      - 0.202
+
+Release 2.2
+-----------
+
+Release 2.2 changes the lane alone (specification, Release 2.2): a line mark
+now comes with the first centre beat of every 512-line block of a stripe,
+also where the block's first line gives no centre beat and at centre line
+65,536 and its multiples (interface, Order and loss of a head's records).
+Nothing else at the ports changes. The lane is an ECO of release 2.0's routed
+lane, and the top is release 2.1's layout as it stands, with the new lane in
+its GDS. The views to take are release 2.2's, in ``build/mark/views`` (``make
+mark-views``), under the names of Views below.
+
+Abstract and masks
+~~~~~~~~~~~~~~~~~~
+
+The lane's LEF keeps its size, its 185 pins and its obstructions, and only
+the antenna figures of ``win_end`` change. Its Liberty keeps every arc; the
+largest change of a table entry is 0.289 ns, at ``win_south[18]`` at ss
+(``make mark-abstract``, run R32). The top's LEF is release 2.1's. The ECO
+adds 55 cells to the lane, removes 9 and resizes 14, so the lane's base
+layers and metal change; the top's own cells and wiring are release 2.1's,
+which the sign-off command's frozen check holds.
+
+Timing, scan and SRAM pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing with the new lane in all four placements gives +0.327 ns setup
+at ss and +0.102 ns hold at ff, and every lane budget of Port budgets holds
+(run R32). The lane's chains hold 610, 617, 611 and 611 flops, seven more in
+all than release 2.0's; the scan-shift simulation takes 745 cycles in the
+lane and 890 at the top.
+
+The SRAMs' address and mask pins are held to a slew of 0.35 ns, by the
+top's run-time Liberty, in place of the kit's 0.04 ns, which no sky130hd
+driver meets at ss. They reach 0.219 ns at worst at ss by the sign-off
+command's extraction (run R32). The SRAM margins are release 2.1's layout's:
++1.243 ns setup at ss and +0.195 ns hold at ff (``make mark-sram-margins``).
 
 SRAM margins
 ------------
