@@ -31,9 +31,8 @@ $(foreach run,$(MARK_ALL_RUNS),mark-bench-$(run)): mark-bench-%: $(MARK_SRC)/pat
 
 # Layout. The lane's change is an ECO on release 2.0's routed lane, by the ECO stage of release 1.1: the cells that the
 # new netlist has and the routed one lacks, placed in the free space and routed, with every other cell where it was, so
-# the lane keeps its outline, pins and abstract. The top keeps release 2.1's layout: build/mark/pic_top holds copies of
-# its files, so that the check rules run there read the new lane's views and the sign-off command's frozen check has
-# two layouts to compare, and its GDS is that layout merged with the new lane.
+# the lane keeps its outline, pins and abstract. The top keeps release 2.1's layout: build/mark/pic_top links its files,
+# so that the check rules run there read the new lane's views, and its GDS is that layout merged with the new lane.
 MARK_TOP := $(MARK)/pic_top
 MARK_LANE := $(MARK)/pic_lane
 MARK_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk flow constraints tools scripts signoff designs tests doc
@@ -71,8 +70,7 @@ mark-links: v2-links dump-links $(MARK_SRC)/patched $(MARK_SRAM_VIEWS)
 	for link in $(MARK_LINKS); do ln -sfn $(CURDIR)/$$link $(MARK)/$$link; done
 	for link in $(MARK_SOURCES); do ln -sfn $(CURDIR)/$(MARK_SRC)/$$link $(MARK)/$$link; done
 	ln -sfn $(CURDIR)/$(MARK) $(MARK)/build
-	for file in $(MARK_TOP_FILES); do [ ! -L $(MARK_TOP)/$$file ] || rm $(MARK_TOP)/$$file; \
-		cmp -s $(DUMP_TOP)/$$file $(MARK_TOP)/$$file || cp $(DUMP_TOP)/$$file $(MARK_TOP)/$$file; done
+	for file in $(MARK_TOP_FILES); do ln -sfn $(CURDIR)/$(DUMP_TOP)/$$file $(MARK_TOP)/$$file; done
 
 mark-lane: $(MARK_LANE)/final.gds $(MARK_LANE_VIEWS)
 

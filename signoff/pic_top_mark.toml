@@ -106,11 +106,3 @@ VGND = [
     ["met4", 4410.64, 314.0], ["met4", 4410.64, 628.0], ["met4", 4410.64, 942.0],
     ["met4", 9.04, 314.0], ["met4", 9.04, 628.0], ["met4", 9.04, 942.0],
 ]
-
-# Release 2.2 keeps release 2.1's top as it is: every cell, connection and wire, the pins, the outline and the clock
-# tree. Only the lane inside it changes.
-[frozen]
-start = "build/dump/pic_top/final.def"
-keep = ["netlist", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
-reason = "the line marks change only the lane, whose outline, pins and abstract stay release 2.0's"
