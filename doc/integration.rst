@@ -684,7 +684,7 @@ largest change of a table entry is 0.289 ns, at ``win_south[18]`` at ss
 (``make mark-abstract``, run R32). The top's LEF is release 2.1's. The ECO
 adds 55 cells to the lane, removes 9 and resizes 14, so the lane's base
 layers and metal change; the top's own cells and wiring are release 2.1's,
-which the sign-off command's frozen check holds.
+whose files release 2.2's build links.
 
 Timing, scan and SRAM pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1531,9 +1531,11 @@ only the antenna figures of ``win_end`` differ. Every Liberty arc is kept,
 and the largest change of an arc is 0.29 ns, at ``win_south[18]`` at ss
 (``make mark-abstract``).
 
-The top keeps release 2.1's layout as it is: the sign-off command's frozen
-check finds its netlist, base layers, metal layers, pins, outline and clock
-tree unchanged. Its GDS is release 2.1's DEF merged with the new lane.
+The top keeps release 2.1's layout as it is: its database, DEF, netlist and
+parasitics are release 2.1's files, which ``build/mark/pic_top`` links, and
+its GDS is release 2.1's DEF merged with the new lane. The sign-off command's
+frozen check cannot show this, since it refuses a start that equals the
+final layout.
 
 SRAM address and mask pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
