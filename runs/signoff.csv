@@ -31,6 +31,21 @@ pic_lane_eco,setup_slack_ns,0.048249
 pic_lane_eco,synth_cells,13683
 pic_lane_eco,timed_endpoints,9868
 pic_lane_eco,wire_length_um,826911
+pic_lane_mark,bench_cycles,21324
+pic_lane_mark,bench_passthrough_cycles,3
+pic_lane_mark,bench_pixels_per_cycle,32
+pic_lane_mark,cell_area_um2,161756
+pic_lane_mark,core_area_um2,231792
+pic_lane_mark,die_area_um2,238654
+pic_lane_mark,excepted_endpoints,0
+pic_lane_mark,exceptions,2
+pic_lane_mark,hold_slack_ns,0.038743
+pic_lane_mark,period_ns,9.0909
+pic_lane_mark,power_mw,27.9222
+pic_lane_mark,setup_slack_ns,0.097574
+pic_lane_mark,synth_cells,13605
+pic_lane_mark,timed_endpoints,9896
+pic_lane_mark,wire_length_um,799429
 pic_lane_v2,bench_cycles,21324
 pic_lane_v2,bench_passthrough_cycles,3
 pic_lane_v2,bench_pixels_per_cycle,32
@@ -62,6 +77,22 @@ pic_top,setup_slack_ns,0.309673
 pic_top,synth_cells,14619
 pic_top,timed_endpoints,25802
 pic_top,wire_length_um,1.69471e+06
+pic_top_dump,bench_cycles,21324
+pic_top_dump,bench_passthrough_cycles,3
+pic_top_dump,bench_pixels_per_cycle,32
+pic_top_dump,cell_area_um2,287457
+pic_top_dump,core_area_um2,5.25294e+06
+pic_top_dump,die_area_um2,5.581e+06
+pic_top_dump,die_aspect,3.50002
+pic_top_dump,excepted_endpoints,0
+pic_top_dump,exceptions,2
+pic_top_dump,hold_slack_ns,0.160505
+pic_top_dump,period_ns,9.0909
+pic_top_dump,power_mw,319.067
+pic_top_dump,setup_slack_ns,0.559444
+pic_top_dump,synth_cells,14983
+pic_top_dump,timed_endpoints,26070
+pic_top_dump,wire_length_um,1.74152e+06
 pic_top_eco,bench_cycles,21324
 pic_top_eco,bench_passthrough_cycles,3
 pic_top_eco,bench_pixels_per_cycle,32
@@ -96,6 +127,22 @@ pic_top_fix,setup_slack_ns,0.094555
 pic_top_fix,synth_cells,15059
 pic_top_fix,timed_endpoints,25866
 pic_top_fix,wire_length_um,1.74603e+06
+pic_top_mark,bench_cycles,21324
+pic_top_mark,bench_passthrough_cycles,3
+pic_top_mark,bench_pixels_per_cycle,32
+pic_top_mark,cell_area_um2,287457
+pic_top_mark,core_area_um2,5.25294e+06
+pic_top_mark,die_area_um2,5.581e+06
+pic_top_mark,die_aspect,3.50002
+pic_top_mark,excepted_endpoints,0
+pic_top_mark,exceptions,2
+pic_top_mark,hold_slack_ns,0.160505
+pic_top_mark,period_ns,9.0909
+pic_top_mark,power_mw,319.45
+pic_top_mark,setup_slack_ns,0.559444
+pic_top_mark,synth_cells,14969
+pic_top_mark,timed_endpoints,26070
+pic_top_mark,wire_length_um,1.74152e+06
 pic_top_v2,bench_cycles,21324
 pic_top_v2,bench_passthrough_cycles,3
 pic_top_v2,bench_pixels_per_cycle,32
@@ -112,19 +159,3 @@ pic_top_v2,setup_slack_ns,0.558057
 pic_top_v2,synth_cells,15033
 pic_top_v2,timed_endpoints,26054
 pic_top_v2,wire_length_um,1.73844e+06
-pic_top_dump,bench_cycles,21324
-pic_top_dump,bench_passthrough_cycles,3
-pic_top_dump,bench_pixels_per_cycle,32
-pic_top_dump,cell_area_um2,287457
-pic_top_dump,core_area_um2,5.25294e+06
-pic_top_dump,die_area_um2,5.581e+06
-pic_top_dump,die_aspect,3.50002
-pic_top_dump,excepted_endpoints,0
-pic_top_dump,exceptions,2
-pic_top_dump,hold_slack_ns,0.160505
-pic_top_dump,period_ns,9.0909
-pic_top_dump,power_mw,319.067
-pic_top_dump,setup_slack_ns,0.559444
-pic_top_dump,synth_cells,14983
-pic_top_dump,timed_endpoints,26070
-pic_top_dump,wire_length_um,1.74152e+06
