@@ -695,6 +695,11 @@ at ss and +0.102 ns hold at ff, and every lane budget of Port budgets holds
 all than release 2.0's; the scan-shift simulation takes 745 cycles in the
 lane and 890 at the top.
 
+The clock tree is release 2.0's, with 4.63 ns of mean insertion at the
+top's registers at ss (run R33). On the sign-off workload at tt each lane
+draws 27.92 mW (release 2.0: 27.83 mW), 5.39 mW of it in its clock network,
+and the block 319.45 mW in all (release 2.1: 319.07 mW; run R33).
+
 The SRAMs' address and mask pins are held to a slew of 0.35 ns, by the
 top's run-time Liberty, in place of the kit's 0.04 ns, which no sky130hd
 driver meets at ss. They reach 0.219 ns at worst at ss by the sign-off

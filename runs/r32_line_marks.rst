@@ -92,6 +92,20 @@ path, and failed four slack items::
 
 It reads the path reports of the same timing runs now.
 
+Tests
+-----
+
+The three new runs were run with release 2.2's model and testbench on
+release 2.1's RTL, and each failed (40, 3 and 44 failures), first lines::
+
+   mark_cut:  head 0: took a0146408 (head 0 class 10 line 10 beat 100 pixels 08) at edge 11898, expected f1000001 (head 0 line mark 1)
+   mark_stop: head 3: took fc010000 (head 3 stripe end 0, count 1, comparator 0, checked 0) at edge 8001 before fd000001 (head 3 line mark 1), made at edge 7681
+   mark_wrap: head 0: record a0032c08 (head 0 class 10 line 1 beat 300 pixels 08) rebuilt to line 65025, made for line 65537
+
+On release 2.2's RTL they pass, with the 19 earlier runs beyond the bench
+lists and seeds 2 to 8 of the random run (``make mark-bench``, 22 runs). The
+longest new run, ``mark_wrap``, takes 153,574 cycles and about 20 s.
+
 The SRAM pins' bound
 --------------------
 
