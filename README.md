@@ -9,7 +9,7 @@ Defects leave as 32-bit records on one valid/ready link. It is built in
 sky130hd at 110 MHz as four copies of one hardened lane partition
 (`pic_lane`) and a top level (`pic_top`) with 11 SRAMs.
 
-![pic_top of release 2.1, routed](runs/pictures/pic_top_dump_small.png)
+![pic_top of release 2.2 (release 2.1's top layout), routed](runs/pictures/pic_top_dump_small.png)
 
 The specification, the interface, the design review and the integration notes
 are in `doc/` (Bowenite-PIC specification; Bowenite-PIC interface; Design
@@ -17,133 +17,158 @@ review; Bowenite-PIC integration notes). The run records are in `runs/`.
 
 ## Status
 
-Release 2.1 ships the configurations `pic_lane_v2` (release 2.0's lane,
-unchanged) and `pic_top_dump`. The top takes a counter dump that arrives
-while the head's copy of the dump before is still being sent: it is held,
-one a head, and sent as soon as that copy has passed, where release 2.0 did
-not take it (interface, Counter dump). The change is a metal-only ECO of
-release 2.0's routed top on its spare cells: no cell added, removed, moved
-or resized, every base layer and via3, met4, via4 and met5 as they were,
-new masks for mcon, met1, via, met2, via2 and met3 only (specification,
-Release 2.1; integration notes, Release 2.1; run R29). Both give SIGNOFF PASS in whole runs
-(`pic_lane_v2` 30 passed, `pic_top_dump` 33 passed with its base layers,
-pins, pin order, outline and clock tree frozen against release 2.0) and with
-`--release` (run R30). From a clean checkout of commit 336667f
+Release 2.2 ships the configurations `pic_lane_mark` and `pic_top_mark`.
+The lane makes a line mark with the first centre beat of every 512-line
+block of a stripe, also where the block's first line gives no centre beat
+and at centre line 65,536 and its multiples, where release 2.1 made none and
+a stripe controller placed the block's records 512 lines early (interface,
+Order and loss of a head's records; specification, Release 2.2). The lane's
+change is an ECO on release 2.0's routed lane: 109 of its 17,233 placed
+cells changed (0.63%), no cell moved, and its outline, pins and abstract
+shapes kept (run R32). The top is release 2.1's layout, whose files release
+2.2's build links, with the new lane's views. The SRAMs'
+address and mask pins are now held to a slew of 0.35 ns, which the sign-off
+command checks, where release 2.1 held them to the design's 1.5 ns (run R32).
+
+Both give SIGNOFF PASS in whole runs (`pic_lane_mark` 30 passed,
+`pic_top_mark` 31 passed; run R33). From a clean checkout of commit 78e3dbc
 with empty build and home folders, `make signoff` rebuilt every layout byte
-for byte, gave SIGNOFF PASS for both and passed the project's own checks of
-releases 2.0 and 2.1 in 3,791 s (run R31).
+for byte, gave SIGNOFF PASS for both (`pic_lane_mark` 31 passed,
+`pic_top_mark` 32 passed, record included) and passed the project's own
+checks of release 2.2 in 4,582 s (run R34).
 
-Release 2.1's figures stand beside release 2.0's, from whose layouts it
-starts. Release 2.0's figures are those of runs R25 and R27 (commit
-81e7b93); release 2.1's are of the run named in each row, whose commit
-the list below the table gives.
+Release 2.2's figures stand beside release 2.1's. Release 2.1's figures are
+those of runs R29 and R30 (commits 7f5036c, e221b1b and d7c1821); release
+2.2's are of the run named in each row, whose commit the list below the
+table gives.
 
-| Target | Limit | Release 2.0 | Run | Release 2.1 (shipping) | Run |
+| Target | Limit | Release 2.1 | Run | Release 2.2 (shipping) | Run |
 |---|---|---|---|---|---|
-| Counter dump during a dump in flight | held and sent after it (release 2.1) | not taken | R20 | held, one a head; 5 bench runs and a fault | R30 |
-| Metal-only change | no cell added, removed, moved or resized; base layers kept | | | 0 added, removed, resized or moved; base layers identical; frozen check passes | R29, R30 |
-| Masks touched | as few as the change allows | | | 6 of 10 (mcon, met1, via, met2, via2, met3) | R29 |
-| Spare cells used, instances changed | | | | 29 spares of groups 30 and 32; 45 instances changed (0.18% of 24,802), 113 nets rerouted | R29, R30 |
-| Clock, function mode | 9.0909 ns at ss 1.60 V 100 C, 5% OCV, 0.27 ns setup uncertainty | setup +0.106 ns (lane), +0.558 ns (top) | R27 | setup +0.106 ns (lane), +0.559 ns (top) | R30 |
-| Hold, ss and ff | 0.05 ns uncertainty | +0.036 ns (lane), +0.161 ns (top) | R27 | +0.036 ns (lane), +0.161 ns (top) | R30 |
-| Scan shift | 40 ns | 24 chains shift (886 cycles) | R25 | 24 chains shift (890 cycles), the held flops on chain 20 | R29 |
-| Flat timing across both levels | no negative slack, lane budgets held in all four placements | setup +0.322 ns, hold +0.105 ns | R25 | setup +0.322 ns, hold +0.105 ns, every budget held | R29 |
-| Clock insertion, top registers (mean) | 4.0 ns at ss (release 2.0) | 4.63 / 2.58 / 1.72 ns: **missed** | R27 | unchanged, 4.63 ns at ss: **missed** | R30 |
-| Register clock slew at tt | 150 ps | 133.3 ps (lane), 111.4 ps (top) | R27 | unchanged | R30 |
-| Clock power at tt, workload | 16 mW top (release 2.0) | 25.4 mW: **missed** | R27 | 25.4 mW: **missed** | R30 |
-| Power, whole block | below 319.2 mW (release 2.0) | 319.06 mW | R27 | 319.07 mW | R30 |
-| Spare cells | every register within 150 um of a whole group | 62 groups in the top, farthest register 126 um | R25 | 60 whole groups, farthest register 306 um | R29 |
-| Throughput | 32 pixels a cycle | 32.00 | R27 | 32.00 | R30 |
-| Pass-through latency | at most 4 cycles | 3 cycles | R27 | 3 cycles | R30 |
-| I/O budgets, outline, pins | 3.6 ns in, 4.1 ns out, 4.5 ns on the defect link; frozen | met; release 1.3's pins and outline | R27 | met; release 2.0's pins, outline and LEF | R30 |
-| Top utilization | 54% at freeze | 19.1%: **missed** | R25 | unchanged (22.8% in the final layout): **missed** | R29 |
-| Nets across the lane band | about 96 (plan) | 112 after placement: **over** | R25 | 109 in the final layout, as release 2.0's: **over** | R29 |
-| Static IR drop | 2% top | 1.74% | R27 | 1.74% | R30 |
-| DRC, LVS, antennas | none | none | R27 | none; antennas mended by layer bridges, no diode | R30 |
-| Coverage | 90% lines and branches | 100% / 100% | R27 | 100% / 100% | R30 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 and 19 | R27 | 28 and 19 | R30 |
-| SRAM margins | positive slack with the SRAM corner factors | +1.239 ns setup at ss, +0.193 ns hold at ff | R25 | +1.243 ns setup at ss, +0.198 ns hold at ff | R29 |
-| Equivalence | final netlist equal to the RTL | proved | R25 | sign-off equiv and rtl pass; own proof EQUIVALENT | R29, R30 |
+| Line marks | one for every 512-line block of a stripe, so that every kept record is placed | none where a block's first line gives no centre beat, none at 65,536 | R32 | the first centre beat of every block; 3 bench runs and a fault | R32, R33 |
+| SRAM address and mask pin slew | the 0.35 ns that their drivers were placed for | held to 1.5 ns; 0.200 ns at ss (flow) | R32 | held to 0.35 ns by sign-off; 0.219 ns at ss (sign-off), 0.200 ns (flow) | R32 |
+| Lane change | outline, pins and abstract kept | | | ECO on release 2.0's lane: 55 cells added, 9 removed, 14 resized, 0 moved; 109 instances (0.63%); LEF shapes equal | R32 |
+| Clock, function mode | 9.0909 ns at ss 1.60 V 100 C, 5% OCV, 0.27 ns setup uncertainty | setup +0.106 ns (lane), +0.559 ns (top) | R30 | +0.098 ns (lane), +0.559 ns (top) | R33 |
+| Hold, ss and ff | 0.05 ns uncertainty | +0.036 ns (lane), +0.161 ns (top) | R30 | +0.039 ns (lane), +0.161 ns (top) | R33 |
+| Scan shift | 40 ns | 24 chains shift (890 cycles) | R29 | 24 chains shift (890 cycles); lane 745 cycles | R32 |
+| Flat timing across both levels | no negative slack, lane budgets held in all four placements | setup +0.322 ns, hold +0.105 ns | R29 | setup +0.327 ns, hold +0.102 ns, every budget held | R32 |
+| Clock insertion, top registers (mean) | 4.0 ns at ss (release 2.0) | 4.63 ns at ss: **missed** | R30 | unchanged, 4.63 ns at ss: **missed** | R33 |
+| Clock power at tt, workload | 16 mW top (release 2.0) | 25.4 mW: **missed** | R30 | 25.4 mW: **missed** | R33 |
+| Power, whole block | below 319.2 mW (release 2.0) | 319.07 mW | R30 | 319.45 mW: **over** by 0.25 mW (the lane's ECO, 0.096 mW a lane) | R33 |
+| Spare cells | every register within 150 um of a whole group | top 60 whole groups, farthest register 306 um | R29 | top unchanged (306 um); lane 18 groups, farthest register 135 um | R32 |
+| Throughput | 32 pixels a cycle | 32.00 | R30 | 32.00 | R33 |
+| Pass-through latency | at most 4 cycles | 3 cycles | R30 | 3 cycles | R33 |
+| I/O budgets, outline, pins | 3.6 ns in, 4.1 ns out, 4.5 ns on the defect link; frozen | met; release 2.0's pins, outline and LEF | R30 | met; release 2.0's pins, outline and LEF shapes | R33 |
+| Utilization | 60% lane, 54% top at freeze | top 22.8%: **missed** | R29 | top 22.8%: **missed**; lane 69.8% in its final layout (67.6% once placed in release 2.0): **over** | R32 |
+| Nets across the lane band | about 96 (plan) | 109: **over** | R29 | 109, the same layout: **over** | R32 |
+| Static IR drop | 2% top | 1.74% | R30 | 1.74% | R33 |
+| DRC, LVS, antennas | none | none | R30 | none | R33 |
+| Coverage | 90% lines and branches | 100% / 100% | R30 | 100% / 100% | R33 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 and 19 | R30 | lane 28 and 19, top 29 and 19 | R33 |
+| SRAM margins | positive slack with the SRAM corner factors | +1.243 ns setup at ss, +0.198 ns hold at ff | R29 | +1.243 ns setup at ss, +0.195 ns hold at ff (release 2.1's layout gives the same today) | R32 |
+| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl pass; own proof EQUIVALENT | R30 | sign-off equiv and rtl pass; own proofs EQUIVALENT at both levels | R32, R33 |
 
-Runs and the commits that they ran on: R25 81e7b93, R27 81e7b93, R29 7f5036c, R30 e221b1b (lane) and d7c1821 (top), R31 336667f (`make signoff`) and 7af1de0 (CI) (`runs/runs.rst` lists
-every run, the earlier releases' with theirs).
+Runs and the commits that they ran on: R29 7f5036c, R30 e221b1b and d7c1821,
+R32 d50f3c5 (the new layout, not kept) and a0cc507, R33 a4c1813 (lane) and
+3de67a6 (top), R34 78e3dbc (`make signoff`) and 913b118 (CI) (`runs/runs.rst` lists every run, the
+earlier releases' with theirs).
 
-The configurations of releases 1.0 to 2.0 are kept as history and rebuild
+The configurations of releases 1.0 to 2.1 are kept as history and rebuild
 from this checkout: `pic_lane` and `pic_top` (release 1.0), `pic_top_eco`
 (release 1.1), `pic_lane_eco` with `pic_top_fix` (releases 1.2 and 1.3),
-and `pic_top_v2` (release 2.0, with `pic_lane_v2`). Their verdicts are as
-recorded at their release: SIGNOFF PASS for `pic_lane_eco`, `pic_top_fix`
-(run R22) and `pic_top_v2` (run R27), SIGNOFF OPEN for the three on the
-released top, whose runs `hidden_start` and `suppression_end` fail on the
-released deframer, with gatesim, coverage and mutants, all listed in
-`signoff/pending` (run R14). `make signoff-history` rebuilds and judges
-them.
+`pic_lane_v2` with `pic_top_v2` (release 2.0), and `pic_top_dump` (release
+2.1, with `pic_lane_v2`). Their verdicts are as recorded at their release:
+SIGNOFF PASS for `pic_lane_eco`, `pic_top_fix` (run R22), `pic_lane_v2`,
+`pic_top_v2` (run R27) and `pic_top_dump` (run R30), SIGNOFF OPEN for the
+three on the released top, whose runs `hidden_start` and `suppression_end`
+fail on the released deframer, with gatesim, coverage and mutants, all
+listed in `signoff/pending` (run R14). `make signoff-history` rebuilds and
+judges them; it was not run for release 2.2. Release 2.2 rests on every
+earlier layout, since its lane starts from release 2.0's and its top is
+release 2.1's, so no script of an earlier change was taken out of the
+build.
 
 Open:
 
 * The mean insertion at the top's registers, 4.63 ns at ss against the
   aim of 4.0 ns, and the top's clock power, 25.4 mW against 16 mW, both
-  release 2.0's and unchanged by the metal-only change (specification,
-  Release 2.0; run R24).
-* After the change the farthest register lies 306 um from a whole spare
-  group, against the 150 um that the groups were placed for. Group 35,
-  which would have kept 203 um, lies 350 um from the counters, and its
-  long wires needed more buffers than the groups beside the counters hold
-  (run R29).
-* Top utilization 19.1% against 54%, and 109 data nets across the lane
-  band against the plan's 96 (both listed in `signoff/pending`).
+  release 2.0's and unchanged since (specification, Release 2.0; run R24).
+  The whole block draws 319.45 mW, 0.25 mW over release 2.0's aim of less
+  than 319.2 mW, since the lane's ECO adds 0.096 mW a lane (run R33).
+* After release 2.1's change the farthest register of the top lies 306 um
+  from a whole spare group, against the 150 um that the groups were placed
+  for (run R29).
+* Top utilization 22.8% against 54%, and 109 data nets across the lane
+  band against the plan's 96. The lane's final layout holds 69.8% of its
+  core in cells, against 60% (57% to 68% once placed); the ECO has no placed
+  stage, and release 2.0's placed lane read 67.6% (all in `signoff/pending`).
+* Line marks can still be missed after hundreds of framing errors in a row
+  (design review, M1 and M2): after 65,536 or more lines that give no centre
+  beat, whose block the 7-bit field cannot tell, and where over 500 short
+  stripes queue behind one flush and their released ends clear the next
+  stripe's waiting mark. The interface states both.
+* The testbench skips a line mark on a head whose link is held without
+  checking that a later mark replaced it, and `mark_wrap` depends on its
+  stripes' timing to keep the other heads on two-beat lines while head 2's
+  link is held. The stopped-flush records at centre line 512 are checked by
+  `mark_stop` alone.
 * The equivalence proof of the top pairs registers one to one and allows
   the copies of the clock gates, with its control rule off, so it looks for
-  no glitch on clocks and resets. The held flops reach it under their
-  registers' names, since in the layout they keep their spare names.
+  no glitch on clocks and resets.
 * The bench predicts a held copy's counts exactly where the east link is
   never held; where it is held, index 4 is checked in a window. The random
   runs still space their dumps, so no random run meets a held dump.
-* Two of the top's surviving mutants have neither a test nor a whole proof:
-  the lane's line-mark and first-beat terms (runs R13, R17, R21). A third,
-  of the line writer's hold condition, is killed by `held_write`, one of
-  the extra benches, but a release counts only the design's own bench.
-* No run of the bench reaches the line mark of a bad line's own centre line
-  (centre line 512 of a stripe of 517 lines or more).
+* Surviving mutants: in the lane's draw 9, 14 and 108 of the control draw,
+  which run R09 proved equivalent and whose proofs pass on release 2.2's
+  sources; in the top's draw 9, the encoder's line-mark term of `blocked`,
+  with neither a test nor a whole proof (runs R09, R13, R21), and 98 of the
+  control draw, proved equivalent in run R09. The bench's runs take 75 s
+  (lane) and 106 s (top), over the 40 s in the design files.
 * The SRAMs have a typical timing model only, scaled at ss and ff by factors
   taken from the cell library, so the figures on paths to and from them are
-  estimates, as are the top's power and IR drop (8 mW a macro). The macro's
-  simulation model gives read data 3 ns after the falling edge at tt, 6.15 ns
-  scaled to ss, which no read would meet (integration notes, SRAM margins).
+  estimates, as are the top's power and IR drop (8 mW a macro). The model's
+  tables end at an input slew of 0.04 ns, so the timing at the address and
+  mask pins rests on extrapolation. The macro's simulation model gives read
+  data 3 ns after the falling edge at tt, 6.15 ns scaled to ss, which no
+  read would meet (integration notes, SRAM margins).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's source checks (lock, design, bench, coverage and mutants) on the
-shipping configurations, `pic_lane_v2` and `pic_top_dump`. It then runs the
-flow at full size through GDS at every level that release 2.1 rests on:
+shipping configurations, `pic_lane_mark` and `pic_top_mark`. It then runs the
+flow at full size through GDS at every level that release 2.2 rests on:
 release 1.0's levels, the ECO lane and the deframer fix, whose pins release
-2.0 takes, release 2.0's layouts, and release 2.1's metal-only ECO on
-release 2.0's top. On those it runs the sign-off command's early checks of
-release 2.0's placed levels, the project's floorplan and layout checks of
-release 2.0 and 2.1, the frozen floorplan, the spare tables before and after
-the change, the clock check, flat timing of release 2.1's top with release
-2.0's lane, the testbench runs beyond the sign-off's bench list (the fix's
-and the held dumps'), and the equivalence proof of each last netlist
-against its RTL. The floorplan and layout checks also run on the release 1.0
-levels. CI does not run the whole sign-off, the views, scan shift, the
-reset simulation, the SRAM margins or the mask comparison; `make signoff`
-does. The history's source checks are part of `make signoff-history`. CI passed on commit 7af1de0 in 1,074 s (18 minutes, run R31), with the
-source checks on eight cores and the layouts beside them on seven; the
-commits after it change documents and records only.
+2.0 takes, release 2.0's layouts, release 2.1's metal-only ECO on release
+2.0's top, and release 2.2's ECO on release 2.0's lane. On those it runs the
+sign-off command's early checks of release 2.0's placed levels and of release
+2.2's lane, the project's floorplan and layout checks of releases 2.0 and
+2.2, the frozen floorplans, the spare tables, the clock check and flat
+timing of release 2.2, the 22 testbench runs beyond the sign-off's bench
+lists, and the equivalence proof of each last netlist against its RTL. The
+floorplan and layout checks also run on the release 1.0 levels. CI does not
+run the whole sign-off, the views, scan shift, the reset simulation, the
+SRAM margins or the abstract comparison; `make signoff` does. CI passed on
+commit 913b118 in 1,710 s (28.5 minutes, run R34), with the source checks on
+eight cores and the layouts beside them on seven; the commits after it change
+documents and records only.
 
 `make signoff` rebuilds every layout from a clean checkout, the history's
 included because each release starts from the one before, runs the sign-off
-command on `pic_lane_v2` and then `pic_top_dump`, and then the project's own
-checks of releases 2.0 and 2.1 and the testbench runs beyond the bench list.
-It covers the shipping configurations only; `make signoff-history` rebuilds
-and judges the six configurations of releases 1.0 to 2.0.
+command on `pic_lane_mark` and then `pic_top_mark`, and then the project's
+own checks of release 2.2, the testbench runs beyond the bench lists and
+the top's spare table. `make signoff-history` rebuilds and judges the eight
+configurations of releases 1.0 to 2.1.
 
 | Target | What it does |
 |---|---|
 | `make flow` | release 1.0's levels from synthesis to GDS; a stage reruns only when a hash of its inputs changes |
 | `make v2-flow` | release 2.0's levels from synthesis to GDS in `build/v2`, after the release 1.3 layouts whose pins they take |
 | `make dump-top` | release 2.1's top in `build/dump`: the metal-only ECO on release 2.0's routed top, its routing with every other net held, and its GDS |
+| `make mark-lane mark-top` | release 2.2 in `build/mark`: the ECO on release 2.0's routed lane, its views, and release 2.1's top with the new lane in its GDS |
+| `make mark-src mark-bench` | the changed sources in `build/mark/src`; every testbench run beyond the sign-off's bench lists on them |
+| `make mark-checks` | release 2.2's timing, clock, floorplan and layout checks, flat timing, scan shift, the reset simulation and the equivalence proofs |
+| `make mark-changed mark-abstract mark-frozen mark-spares mark-sram-margins` | the lane's changed instances and abstract against release 2.0's; its supply grid; its spare cells; the SRAM margins |
+| `make mark-own-checks mark-views mark-pictures` | all of the project's own checks of release 2.2; its hand-off views in `build/mark/views/`; the lane's picture |
 | `make dump-src dump-bench fix-bench` | the changed sources in `build/dump/src`; the held dumps' runs; those with the fix's runs beyond the sign-off's bench list |
 | `make dump-checks` | release 2.1's timing, clock, floorplan and layout checks, flat timing with release 2.0's lane, scan shift, the reset simulation and the equivalence proof |
 | `make dump-spares dump-changed dump-masks dump-abstract` | spares used and left; instances changed against release 2.0; base layers and the metal masks touched; the top's abstract against release 2.0's |
@@ -157,7 +182,7 @@ and judges the six configurations of releases 1.0 to 2.0.
 | `make sram-factors` | the SRAM corner factors derived from the cell library against those of the constraints |
 | `make mutant-proofs eco-mutant-proofs` | proofs that the surviving mutants which no test reaches change no output, and their looser forms that must fail (`make mutant-proofs-open` runs the undecided ones) |
 | `make views` | hand-off views of releases 1.0 to 1.3 in `build/views/` and its folders `eco/` and `fix/` |
-| `make signoff`, `make signoff-history` | the whole sign-off of release 2.1, and of the history |
+| `make signoff`, `make signoff-history` | the whole sign-off of release 2.2, and of the history |
 
 `scripts/gds_base_layers.py A.gds B.gds [--metal]` compares two layouts on
 the base layers that a metal-only change must keep (specification, Base
