@@ -1,5 +1,5 @@
 R29: the held counter dumps as a metal-only change of release 2.0's top
-======================================================================
+=======================================================================
 
 Release 2.1 makes the held counter dumps (specification, Release 2.1) on
 release 2.0's routed top with its spare cells alone (``make dump-top``). The
