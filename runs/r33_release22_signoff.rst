@@ -7,12 +7,18 @@ lane of run R32, ``pic_lane_mark``, and release 2.1's top with that lane,
 ``runs/signoff.csv`` held no rows for them. The lane's run was started on
 commit a4c1813 and the top's on 3de67a6; the commits between them change
 documents and records, and take the ``[frozen]`` table out of
-``pic_top_mark``.
+``pic_top_mark``. Both were then run with ``--release`` on commit 913b118,
+whose later commits change documents and records only. There the mutants
+count the bench list alone: 28 of 30 and 19 of 20 at both levels, the top's
+survivor 17 (the line writer's hold condition) being one that the extra run
+``held_write`` kills.
 
 ::
 
    SIGNOFF PASS pic_lane_mark: 30 passed; not applicable: macros, rebuilt, levels, record       a4c1813, -j 5, --record
    SIGNOFF PASS pic_top_mark: 31 passed; not applicable: frozen, rebuilt, record                  3de67a6, -j 12, --record
+   SIGNOFF PASS pic_lane_mark: 31 passed; not applicable: macros, rebuilt, levels               913b118, --release, -j 12
+   SIGNOFF PASS pic_top_mark: 32 passed; not applicable: frozen, rebuilt                        913b118, --release, -j 12
 
 Two earlier top runs were stopped. The first named release 2.1's final DEF
 as the frozen start, through the link that ``build/mark/pic_top`` holds::

@@ -62,6 +62,8 @@ R32    d50f3c5  lane 2.2   GDS, new layout    -0.099     -0.099  +0.066      0  
 R32    a0cc507  lane 2.2   lane ECO           +0.107     0       +0.037      n/a       0    238,654
 R33    a4c1813  lane 2.2   sign-off (PASS)    +0.098     0       +0.039      n/a       0    238,654
 R33    3de67a6  top 2.2    sign-off (PASS)    +0.559     0       +0.161      n/a       0    5,580,995
+R33    913b118  lane 2.2   release (PASS)     +0.098     0       +0.039      n/a       0    238,654
+R33    913b118  top 2.2    release (PASS)     +0.559     0       +0.161      n/a       0    5,580,995
 R34    78e3dbc  both 2.2   clean checkout     +0.559     0       +0.161      n/a       0    5,580,995
 R34    913b118  both 2.2   CI                 +0.559     0       +0.161      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
@@ -112,8 +114,8 @@ and ``--release``; R31 is release 2.1's ``make signoff`` from a clean
 checkout, and CI. R32 is release 2.2's lane: a new layout from synthesis,
 not kept, then the ECO on release 2.0's routed lane, with the project's own
 checks of both levels and the SRAM pins' bound; its rows give the flow's own
-timing. R33 is release 2.2's sign-off, whole runs; its rows give the
-sign-off's figures. R34 is release 2.2's ``make signoff`` from a clean
+timing. R33 is release 2.2's sign-off, whole runs and ``--release``; its rows
+give the sign-off's figures. R34 is release 2.2's ``make signoff`` from a clean
 checkout, and CI; its rows give the top's figures.
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -31,7 +31,7 @@ address and mask pins are now held to a slew of 0.35 ns, which the sign-off
 command checks, where release 2.1 held them to the design's 1.5 ns (run R32).
 
 Both give SIGNOFF PASS in whole runs (`pic_lane_mark` 30 passed,
-`pic_top_mark` 31 passed; run R33). From a clean checkout of commit 78e3dbc
+`pic_top_mark` 31 passed) and with `--release` (31 and 32 passed; run R33). From a clean checkout of commit 78e3dbc
 with empty build and home folders, `make signoff` rebuilt every layout byte
 for byte, gave SIGNOFF PASS for both (`pic_lane_mark` 31 passed,
 `pic_top_mark` 32 passed, record included) and passed the project's own
@@ -68,8 +68,8 @@ table gives.
 | Equivalence | final netlist equal to the RTL | sign-off equiv and rtl pass; own proof EQUIVALENT | R30 | sign-off equiv and rtl pass; own proofs EQUIVALENT at both levels | R32, R33 |
 
 Runs and the commits that they ran on: R29 7f5036c, R30 e221b1b and d7c1821,
-R32 d50f3c5 (the new layout, not kept) and a0cc507, R33 a4c1813 (lane) and
-3de67a6 (top), R34 78e3dbc (`make signoff`) and 913b118 (CI) (`runs/runs.rst` lists every run, the
+R32 d50f3c5 (the new layout, not kept) and a0cc507, R33 a4c1813 (lane),
+3de67a6 (top) and 913b118 (`--release`), R34 78e3dbc (`make signoff`) and 913b118 (CI) (`runs/runs.rst` lists every run, the
 earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.1 are kept as history and rebuild
