@@ -121,7 +121,9 @@ Open:
   which run R09 proved equivalent and whose proofs pass on release 2.2's
   sources; in the top's draw 9, the encoder's line-mark term of `blocked`,
   with neither a test nor a whole proof (runs R09, R13, R21), and 98 of the
-  control draw, proved equivalent in run R09. The bench's runs take 75 s
+  control draw, proved equivalent in run R09. A release counts the bench
+  list alone, and there the top's 17 (the line writer's hold condition)
+  survives too, which the extra run `held_write` kills. The bench's runs take 75 s
   (lane) and 106 s (top), over the 40 s in the design files.
 * The SRAMs have a typical timing model only, scaled at ss and ff by factors
   taken from the cell library, so the figures on paths to and from them are
