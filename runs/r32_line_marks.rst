@@ -40,12 +40,9 @@ The change is small (seven flops and a compare), so release 1.1's ECO stage
 that ``flow/eco_patch.py`` finds between release 2.0's final netlist and a
 synthesis of the changed RTL: 24 cells added, the old mark term's 9 cells
 swept, ``encoder.record_mark`` rewired. The first run stopped in scan
-stitching::
-
-   Error: eco_lane.tcl, 314 invalid command name "NULL": a call before this one found nothing
-
-Release 2.0's lane holds spare flops, whose outputs drive nothing, and the
-stage looked for the next scan link through every flop's output net. It now
+stitching, at line 314 of the stage, on a net that did not exist: release
+2.0's lane holds spare flops, whose outputs drive nothing, and the stage
+looked for the next scan link through every flop's output net. It now
 passes over a flop without one. Release 1.1's ECO lane has no spares: its
 stage reran with the changed script and gave the same routed database, and
 its final stage found its inputs unchanged.
