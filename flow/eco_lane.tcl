@@ -127,10 +127,12 @@ set before [snapshot]
 puts "ECO start: [dict size $frozen_cells] instances without fillers"
 global_route -start_incremental
 
-# Functional patch. Flops come as their scan twins, as everywhere in the lane.
+# Functional patch. Flops come as their scan twins, as everywhere in the lane. A removed flop leaves its scan chain
+# first: its successor takes the removed flop's scan input.
 set added {}
 set clocked {}
 set loosened {}
+set removed {}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
     if {[string match "#*" $line]} {
@@ -159,6 +161,32 @@ while {[gets $patch line] >= 0} {
             if {$command eq "clock"} {
                 lappend clocked $iterm
             }
+        }
+        remove {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "no flop $name to remove"
+            }
+            set chain_in [[$inst findITerm SCD] getNet]
+            set output [[$inst findITerm Q] getNet]
+            if {[llength [$output getBTerms]] > 0} {
+                error "$name drives a port"
+            }
+            foreach iterm [$output getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    $iterm disconnect
+                    $iterm connect $chain_in
+                }
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend loosened [$net getName]
+                    $iterm disconnect
+                }
+            }
+            lappend removed [$output getName]
+            odb::dbInst_destroy $inst
         }
         default {
             error "unknown patch command: $line"
@@ -213,7 +241,27 @@ foreach name [lsort -unique $loosened] {
         incr swept [sweep $net]
     }
 }
-puts "ECO patch: [llength $added] cells added, $swept removed"
+puts "ECO patch: [llength $added] cells added, [llength $removed] flops and $swept other cells removed"
+
+# Nothing may still read a removed flop. A new register of the same name may have taken over its output net.
+foreach name $removed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 0 && $drivers != 1} {
+        error "a removed flop's output $name is still read, with $drivers drivers"
+    }
+}
 
 # New cells start at the mean of the placed cells that they share nets with, which a few rounds spread along the
 # chains of new cells; the clock and other wide nets don't count
@@ -317,14 +365,16 @@ foreach inst $added {
     [$inst findITerm SCE] connect $enable
 }
 
-# Clock: each new flop takes the leaf of its gated clock's tree whose driver is nearest. A leaf is a net that drives
-# frozen sinks; the new flops, still on the root, don't make it one.
+# Clock: each new flop takes the leaf of its gated clock's tree whose driver is nearest, among the leaves at the depth
+# that clocks most frozen sinks. A leaf is a net that drives frozen sinks; the new flops, still on the root, don't make
+# it one. The ungated tree also has shallow leaves, for the clock gates, whose clock comes about 1.7 ns early.
 proc clock_leaves {root} {
     global frozen_cells
     set leaves {}
-    set nets [list $root]
+    set depth_sinks {}
+    set nets [list [list $root 0]]
     while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net depth
         set nets [lrange $nets 1 end]
         set sinks 0
         foreach iterm [$net getITerms] {
@@ -340,16 +390,31 @@ proc clock_leaves {root} {
             }
             if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] ||
                 [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
-                lappend nets {*}$outputs
+                foreach output $outputs {
+                    lappend nets [list $output [expr {$depth + 1}]]
+                }
             } elseif {[dict exists $frozen_cells [$inst getName]]} {
                 incr sinks
             }
         }
         if {$sinks > 0} {
-            lappend leaves $net
+            lappend leaves [list $net $depth]
+            dict incr depth_sinks $depth $sinks
         }
     }
-    return $leaves
+    set common ""
+    dict for {depth sinks} $depth_sinks {
+        if {$common eq "" || $sinks > [dict get $depth_sinks $common]} {
+            set common $depth
+        }
+    }
+    set common_leaves {}
+    foreach leaf $leaves {
+        if {[lindex $leaf 1] == $common} {
+            lappend common_leaves [lindex $leaf 0]
+        }
+    }
+    return $common_leaves
 }
 
 set clock_reach 100000
@@ -393,8 +458,12 @@ dict for {leaf sinks} $far_sinks {
     dict lappend branches [$branch getName] {*}$sinks
 }
 set leaf_buffers {}
+set index 0
 dict for {name sinks} $branches {
-    set index [llength $leaf_buffers]
+    # A frozen layout from an earlier ECO has leaf buffers of its own, which keep their names even if swept
+    while {[dict exists $frozen_cells eco_clkbuf_leaf_$index] || [$block findNet eco_clknet_leaf_$index] ne "NULL"} {
+        incr index
+    }
     set buffer [odb::dbInst_create $block [dict get $branch_master $name] eco_clkbuf_leaf_$index]
     set net [odb::dbNet_create $block eco_clknet_leaf_$index]
     $net setSigType CLOCK
