@@ -286,3 +286,4 @@ include fix.mk
 include v2.mk
 include dump.mk
 include mark.mk
+include blocks.mk
