@@ -21,7 +21,7 @@ $(BLOCKS_SRC)/patched: $(MARK_SRC)/patched $(BLOCKS_PATCHES) FORCE
 # Runs of the testbench beyond the sign-off command's twelve, on release 2.3's sources: those of release 2.2 (make
 # mark-bench) and the new line marks' runs. The sign-off command runs them too, as extra benches or in the bench lists,
 # for coverage and mutants, except seeds 2 to 8 of the random run of cut lines.
-BLOCKS_BENCH_RUNS := mark_gap mark_release mark_order
+BLOCKS_BENCH_RUNS := mark_gap mark_release mark_order mark_flush mark_held mark_close
 BLOCKS_ALL_RUNS := $(MARK_ALL_RUNS) $(BLOCKS_BENCH_RUNS)
 
 .PHONY: blocks-bench $(foreach run,$(BLOCKS_ALL_RUNS),blocks-bench-$(run))

@@ -68,8 +68,9 @@ load_ff = 20
 # suppression_end; the fix's flush cases, resets around the flush, the line writer's buffer against the flush's reads,
 # a held write that the flush's first line reads, a reset that cuts a packet before a stripe start and one seed of the
 # random run of cut lines against the flush; and the line marks' runs: stripes longer than 65,536 lines, blocks whose
-# first line is cut, flushes stopped at a block boundary, 65,536 lines with no centre beat, and released ends against
-# the next stripe's first records. They count for coverage and mutants; make blocks-bench runs them on the changed
+# first line is cut, flushes stopped at a block boundary, 65,536 lines with no centre beat, released ends against the
+# next stripe's first records, during the next stripe's own flush, with the link held, and in the cycle of a closing
+# centre beat. They count for coverage and mutants; make blocks-bench runs them on the changed
 # sources, with seven more seeds. The lane is tested in place, so the top's RTL comes first.
 [[extra_bench]]
 top = "pic_tb"
@@ -84,7 +85,7 @@ files = ["build/blocks/src/rtl/pic_counters.sv", "build/blocks/src/rtl/pic_defec
     "build/blocks/src/tb/pic_tb.sv"]
 plusargs = ["+test=suppression_end", "+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=held_write",
     "+test=reset_packet", "+test=flush_random +seed=1", "+test=mark_wrap", "+test=mark_stop", "+test=mark_cut",
-    "+test=mark_gap", "+test=mark_order"]
+    "+test=mark_gap", "+test=mark_order", "+test=mark_flush", "+test=mark_held", "+test=mark_close"]
 timescale = "1ns/1ps"
 
 # A lane whose stripe keeps its line mark across a released short-stripe end, so that its next records follow that end

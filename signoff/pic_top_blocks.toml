@@ -51,7 +51,8 @@ lib = { ss_100C_1v60 = "build/blocks/pic_lane/views/pic_lane_ss_100C_1v60.lib", 
 # back, dumps at the edge where the copy before passes, dumps from every head while the FIFO is full, and a reset while
 # a dump is held; and the line marks' runs: stripes of more than 65,536 lines, blocks whose first line is cut,
 # flushes stopped at a block boundary, 65,536 lines with no centre beat, a stripe whose first lines meet hundreds of
-# released short-stripe ends, and released ends against the next stripe's first records. They count for coverage and
+# released short-stripe ends, and released ends against the next stripe's first records, during the next stripe's
+# own flush, with the link held, and in the cycle of a closing centre beat. They count for coverage and
 # mutants; make blocks-bench runs them on the changed sources, with seven more seeds.
 [[extra_bench]]
 top = "pic_tb"
@@ -60,7 +61,7 @@ files = ["build/blocks/src/model/pic_model_pkg.sv", "build/blocks/src/tb/pic_che
 plusargs = ["+test=suppression_end", "+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=held_write",
     "+test=reset_packet", "+test=flush_random +seed=1", "+test=dump_burst", "+test=dump_edge", "+test=dump_full",
     "+test=dump_reset", "+test=mark_wrap", "+test=mark_cut", "+test=mark_stop", "+test=mark_gap", "+test=mark_release",
-    "+test=mark_order"]
+    "+test=mark_order", "+test=mark_flush", "+test=mark_held", "+test=mark_close"]
 timescale = "1ns/1ps"
 
 # A lane that drops the records of the last centre beat that it made of a cut line's own centre line, which the model

@@ -133,7 +133,7 @@
        end
        window_beat(state, s, centre, c);
        if (c != BEATS - 1) return;
-@@ -662,7 +693,77 @@
+@@ -662,7 +693,80 @@
        end
        state.flushing = null;
        state.flush_end_edge = edge_number;
@@ -162,9 +162,12 @@
 +      state.releasable--;
 +      emit_end(state, r);
 +      state.last_release_edge = edge_number;
-+      if (state.open && state.live != null && state.live.marked) begin
-+        state.remark = mark_record(state, state.live.count_block, state.releasable > 0);
-+        state.remark_stripe = state.live;
++      begin
++        stripe_state current = state.flushing != null ? state.flushing : (state.open ? state.live : null);
++        if (current != null && current.marked) begin
++          state.remark = mark_record(state, current.count_block, state.releasable > 0);
++          state.remark_stripe = current;
++        end
 +      end
 +    endfunction
 +
@@ -212,7 +215,7 @@
      endfunction
  
      function expected_record end_record(head_state state, int number, int comp, int checked);
-@@ -678,7 +779,9 @@
+@@ -678,7 +782,9 @@
        return r;
      endfunction
  
@@ -222,7 +225,7 @@
        r.made_edge = edge_number;
        state.records.push_back(r);
        state.ends_made++;
-@@ -719,6 +822,7 @@
+@@ -719,6 +825,7 @@
      endfunction
  
      function void window_beat(head_state state, stripe_state s, int centre, int c);
@@ -230,7 +233,7 @@
        s.compared[c] = 1;
        s.comp_on[c] = (s.tile_ready || s.tile_uncertain) && s.comp_alive;
        s.beats_done = c + 1;
-@@ -794,18 +898,6 @@
+@@ -794,18 +901,6 @@
        int made = 0;
        int per_beat[BEATS];
        int window_sum = 0;
@@ -249,7 +252,7 @@
        if (status == LINE_SUPPRESSED) begin
          s.checked = 0;
          return;
-@@ -833,19 +925,19 @@
+@@ -833,19 +928,19 @@
          per_beat[c] = 0;
          for (int k = 0; k < CHECKERS; k++)
            if (flags[k][8*c +: 8] != 0) begin
@@ -273,7 +276,7 @@
            per_beat[c]++;
          end
          made += per_beat[c];
-@@ -860,11 +952,13 @@
+@@ -860,11 +955,13 @@
          problem($sformatf("head %0d centre line %0d makes %0d records", state.index, centre, made));
      endfunction
  

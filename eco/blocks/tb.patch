@@ -113,7 +113,7 @@
      stopped_flush(3, 518, beats_one, 300, 1);
  
      // head 1: flush line 2 after three beats, checked, with the records of
-@@ -2697,6 +2698,142 @@
+@@ -2697,6 +2698,232 @@
      wait_idle();
    endtask
  
@@ -253,16 +253,109 @@
 +    wait_idle();
 +  endtask
 +
++  // A stripe whose line 4 stops a flush runs one-beat lines and ends, so that
++  // its own flush starts while 1,500 released ends are still leaving. Its
++  // count enters block 1 on its line 516 (head 3, 521 lines), or on its
++  // flush line 2 or 1 (515 or 516 lines), and its mark is made again with the
++  // flush beats after each released end.
++  function automatic void flush_release_case(int h, int shorts, int lines);
++    stripe_pattern blank = new(null, 0, 0);
++    stripe_pattern later = new(null, 0, 0);
++    driver[h].stripe(blank, 5);
++    for (int k = 0; k < shorts; k++) driver[h].line(blank, 0, 1, 0, 0, 3, 1);
++    segment_stripe(h, blank, lines, '{0, lines - 1}, '{1, 2});
++    driver[h].idle_for(4200);
++    lone_column(later, 5, 12, 803);
++    driver[h].stripe(later, 14);
++  endfunction
++
++  task automatic test_mark_flush();
++    int start = edge_number + 20;
++    driver[3].hold_until(start);
++    flush_release_case(3, 1500, 521);
++    wait_idle();
++    start = edge_number + 20;
++    driver[3].hold_until(start);
++    flush_release_case(3, 1500, 515);
++    driver[1].hold_until(start + 9);
++    flush_release_case(1, 1500, 516);
++    wait_idle();
++  endtask
++
++  // The last released end comes in the cycle of a whole line's closing
++  // centre beat 511 in block 1, so that it goes after that beat's records,
++  // and the stripe's later records need the mark made again after it
++  task automatic test_mark_close();
++    int start = edge_number + 20;
++    max_edges = 400000;
++    driver[3].hold_until(start);
++    driver[1].hold_until(start + 11000);
++    for (int shorts = 1018; shorts <= 1028; shorts += 2) begin
++      released_marks(3, shorts);
++      released_marks(1, shorts + 1);
++    end
++    wait_idle();
++  endtask
++
++  // A whole line on centre line 511 and the next one entering block 1 while
++  // ends are released every cycle, so that an end comes after the closing
++  // beat 511 in the slot of the block token. Then the same with the link held
++  // over the releases, and with noise and the link held on every head, so
++  // that lost counts, merged ends and the next stripe's marks wait together.
++  function automatic void whole_release_case(int h, int shorts);
++    stripe_pattern blank = new(null, 0, 0);
++    stripe_pattern later = new(null, 0, 0);
++    lone_column(later, 520, 540, 1603);
++    driver[h].stripe(blank, 5);
++    for (int k = 0; k < shorts; k++) driver[h].line(blank, 0, 1, 0, 0, 3, 1);
++    segment_stripe(h, later, 545, '{0, 515}, '{1, BEATS});
++  endfunction
++
++  task automatic test_mark_held();
++    int start = edge_number + 20;
++    int shorts[HEADS] = '{1500, 1200, 700, 1400};
++    int whole_from[HEADS] = '{515, 515, 1030, 1040};
++    driver[1].hold_until(start);
++    whole_release_case(1, 1500);
++    driver[3].hold_until(start + 7);
++    whole_release_case(3, 1300);
++    wait_idle();
++    start = edge_number + 20;
++    board.board[2].lossy = 1;
++    driver[2].hold_until(start);
++    whole_release_case(2, 1500);
++    ready.stall(start + 2000, start + 6200);
++    wait_idle();
++    start = edge_number + 20;
++    for (int h = 0; h < HEADS; h++) begin
++      stripe_pattern noisy = new(null, 0, 0);
++      stripe_pattern later = new(null, 0, 0);
++      noisy.add_noise(60, 0, 4);
++      noisy.noise_seed = rng.next();
++      lone_column(later, whole_from[h] + 5, whole_from[h] + 25, 1603);
++      board.board[h].lossy = 1;
++      driver[h].hold_until(start + 5 * h);
++      driver[h].stripe(noisy, 5);
++      for (int k = 0; k < shorts[h]; k++) driver[h].line(noisy, 0, 1, 0, 0, 3, 1);
++      segment_stripe(h, later, whole_from[h] + 30, '{0, whole_from[h]}, '{1, BEATS});
++    end
++    ready.stall(start + 2000, start + 2560 + 1500 + 1100);
++    wait_idle();
++  endtask
++
    // Summary
  
    task automatic report();
-@@ -2771,6 +2908,9 @@
+@@ -2771,6 +2998,12 @@
        "mark_wrap": test_mark_wrap();
        "mark_cut": test_mark_cut();
        "mark_stop": test_mark_stop();
 +      "mark_gap": test_mark_gap();
 +      "mark_release": test_mark_release();
 +      "mark_order": test_mark_order();
++      "mark_flush": test_mark_flush();
++      "mark_held": test_mark_held();
++      "mark_close": test_mark_close();
        default: note_failure({"unknown test ", test_name});
      endcase
      drain();
