@@ -14,6 +14,21 @@ pic_lane,setup_slack_ns,0.050872
 pic_lane,synth_cells,13589
 pic_lane,timed_endpoints,9784
 pic_lane,wire_length_um,799346
+pic_lane_blocks,bench_cycles,21324
+pic_lane_blocks,bench_passthrough_cycles,3
+pic_lane_blocks,bench_pixels_per_cycle,32
+pic_lane_blocks,cell_area_um2,162547
+pic_lane_blocks,core_area_um2,231792
+pic_lane_blocks,die_area_um2,238654
+pic_lane_blocks,excepted_endpoints,0
+pic_lane_blocks,exceptions,2
+pic_lane_blocks,hold_slack_ns,0.03865
+pic_lane_blocks,period_ns,9.0909
+pic_lane_blocks,power_mw,27.9926
+pic_lane_blocks,setup_slack_ns,0.09435
+pic_lane_blocks,synth_cells,13751
+pic_lane_blocks,timed_endpoints,9932
+pic_lane_blocks,wire_length_um,816053
 pic_lane_eco,bench_cycles,21324
 pic_lane_eco,bench_passthrough_cycles,3
 pic_lane_eco,bench_pixels_per_cycle,32
