@@ -92,6 +92,22 @@ pic_top,setup_slack_ns,0.309673
 pic_top,synth_cells,14619
 pic_top,timed_endpoints,25802
 pic_top,wire_length_um,1.69471e+06
+pic_top_blocks,bench_cycles,21324
+pic_top_blocks,bench_passthrough_cycles,3
+pic_top_blocks,bench_pixels_per_cycle,32
+pic_top_blocks,cell_area_um2,287457
+pic_top_blocks,core_area_um2,5.25294e+06
+pic_top_blocks,die_area_um2,5.581e+06
+pic_top_blocks,die_aspect,3.50002
+pic_top_blocks,excepted_endpoints,0
+pic_top_blocks,exceptions,2
+pic_top_blocks,hold_slack_ns,0.160505
+pic_top_blocks,period_ns,9.0909
+pic_top_blocks,power_mw,319.731
+pic_top_blocks,setup_slack_ns,0.559444
+pic_top_blocks,synth_cells,15029
+pic_top_blocks,timed_endpoints,26070
+pic_top_blocks,wire_length_um,1.74152e+06
 pic_top_dump,bench_cycles,21324
 pic_top_dump,bench_passthrough_cycles,3
 pic_top_dump,bench_pixels_per_cycle,32
