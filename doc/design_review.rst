@@ -473,11 +473,10 @@ analysed.
        no mark comes. A stripe whose first centre beat lies in block 128 is
        the same case.
      - low
-     - None in the design: a mark whose value repeats would be needed, and
-       the field is the block modulo 128 by definition. The interface states
-       that a change of the block modulo 128 makes the mark, and what a gap
-       of 65,536 lines without a centre beat does.
-     - listed (README, open items)
+     - Release 2.3: a mark for every block that the stripe's count of centre
+       lines enters, with the window beat 0 of the block's first line, so
+       marks never skip a block (specification, Release 2.3).
+     - bench: ``mark_gap`` (fails on release 2.2's lane, run R35)
    * - M2
      - A 7-line stripe's flush runs while more than about 513 one-beat
        stripes arrive, whose ends queue behind the flush. The next stripe's
@@ -487,10 +486,9 @@ analysed.
        although the end belongs to an earlier stripe. The stripe's later
        records then reach the link with no mark before them.
      - low
-     - None in this release, which mends the two causes of the missing marks
-       and no other: the fault needs over 500 framing errors within one
-       flush and 512 more lines without a centre beat. Listed as an open item.
-     - listed (README, open items)
+     - Release 2.3: every stripe end clears the stripe's named block, and a
+       stripe past block 0 names its block again with its next centre beat.
+     - bench: ``mark_release``, fault ``mark_end_kept`` (run R35)
    * - M3
      - A stripe whose last whole line is 511 and whose line 512 is cut by a
        stripe start: the lane counted the cut line, so flush line 4 carries
@@ -521,3 +519,84 @@ analysed.
 
 The review ran none of the project's own checks; they are in run R32 and
 after.
+
+Review of release 2.3's line marks
+----------------------------------
+
+Release 2.3 makes a lane mark every block that its count of centre lines
+enters and name its block again after any stripe end (specification,
+Release 2.3), which mends M1 and M2. The change was reviewed after its RTL,
+model and testbench were written and before its sign-off, by a reviewer with
+no part in it, who was given the requirements, the plan, the interface, the
+earlier review and the changed RTL. The reviewer worked the window former,
+the lane's token stages, the encoder and the top's deframer through cycle by
+cycle, and ran cases of their own on a copy of the sources: the next
+stripe's own flush starting while released ends still leave, whole lines
+around block 1 during the release with the link free and held, every head
+held with losses and merged ends, a reset during the release, and, at the
+lane's ports, a released end with a checked beat. Every block's mark came in
+order, no earlier stripe's end followed a defect record of the next stripe,
+the mark made again was never lost, and the registers without a reset
+(``stripe_block`` and the token's start flags) are read only with a reset
+flag beside them. L1 is a fault of the model, L2 to L5 are in the
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The stripe whose line 4 stopped a flush ends, and its own flush starts
+       while 1,500 released ends still leave. The lane makes the mark again
+       with the flush beats, as the interface says, but the model expected
+       it only for an open live stripe, so the testbench failed on a correct
+       lane.
+     - low
+     - The model makes the mark again for the stripe in a flush too, and the
+       interface says that a flush beat counts as the stripe's centre beat.
+     - bench: ``mark_flush`` (fails with the old model and on release 2.2's
+       lane, run R35)
+   * - L2
+     - At the lane's ports, a released end with a checked window beat of a
+       stripe whose block is named: the end and the mark made again both take
+       the record stage's cycle, so the beat's records are lost and counted
+       with room in the queue.
+     - low
+     - None in the design: the top never sends such an end with a checked
+       beat, since the lines that stop a flush are suppressed for longer than
+       the ends take to leave. The lane's port rules state the loss and the
+       bound.
+     - interface text; ``mark_order``, ``mark_release``, ``mark_held`` show
+       no loss at the top
+   * - L3
+     - The interface said that every earlier end comes before the next
+       stripe's first record, which marks contradict, and gave no bound; the
+       specification spoke of 4,095 waiting ends.
+     - low
+     - "First defect record", with the bound of about 2,048 waiting ends,
+       each of which needs a cycle of a 2,048-cycle flush.
+     - interface text; ``mark_order``
+   * - L4
+     - The rule by which a stripe controller places records was not stated,
+       though the testbench's checker relies on it.
+     - low
+     - One paragraph in the interface (Order and loss of a head's records).
+     - interface text
+   * - L5
+     - After a stripe start that cuts the stripe's line 4, flush line 1
+       carries the centre start again, so the lane numbers flush line ``j``
+       as ``j-1``, not ``L-3+j``.
+     - none
+     - The interface gives the exception; all those lines lie in block 0,
+       so no mark shows it.
+     - interface text
+
+One more limit was found by reasoning while the rule was written, and
+stands: if the east link is held while a stripe enters 128 blocks or more,
+the waiting mark is replaced each time and names only the last block, which
+the 7-bit field cannot tell from a block 128 lower. The interface states it.

@@ -706,6 +706,43 @@ driver meets at ss. They reach 0.219 ns at worst at ss by the sign-off
 command's extraction (run R32). The SRAM margins are release 2.1's layout's:
 +1.243 ns setup at ss and +0.195 ns hold at ff (``make mark-sram-margins``).
 
+Release 2.3
+-----------
+
+Release 2.3 changes the lane alone (specification, Release 2.3): a line mark
+now comes for every 512-line block that a stripe's count of centre lines
+enters, with the window beat 0 of the block's first line, and a stripe past
+block 0 names its block again after any stripe end, so that the ends of
+short stripes released behind it leave its records placed (interface, Order
+and loss of a head's records). Nothing else at the ports changes. The lane
+is an ECO of release 2.2's routed lane, and the top is release 2.1's layout
+as it stands, with the new lane in its GDS. The views to take are release
+2.3's, in ``build/blocks/views`` (``make blocks-views``), under the names of
+Views below.
+
+Abstract and masks
+~~~~~~~~~~~~~~~~~~
+
+The lane's LEF keeps its size, its 185 pins and its obstructions; against
+release 2.0's, whose views the top was laid out with, only the antenna
+figures of ``rec_data[20]`` and ``win_end`` change. Its Liberty keeps every
+arc, and the largest change of a table entry is 0.289 ns, at
+``win_south[18]`` at ss (``make blocks-abstract``, run R35). The top's LEF
+is release 2.1's. The ECO adds 141 cells to the lane, removes 36, resizes 47
+and moves 7 (295 instances, 1.71% of release 2.2's lane), so the lane's base
+layers and metal change; the top's own cells and wiring are release 2.1's,
+whose files release 2.3's build links.
+
+Timing and scan
+~~~~~~~~~~~~~~~
+
+Flat timing with the new lane in all four placements gives +0.124 ns setup
+at ss and +0.104 ns hold at ff, and every lane budget of Port budgets holds
+(run R35). The lane's chains hold 610, 618, 619 and 611 flops; the
+scan-shift simulation takes 747 cycles in the lane and 890 at the top. The
+clock tree is release 2.0's, and the SRAM margins are release 2.1's layout's
+(+1.243 ns setup at ss, +0.195 ns hold at ff).
+
 SRAM margins
 ------------
 

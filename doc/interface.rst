@@ -404,20 +404,27 @@ defect record may be lost while its lane's queue is full, which happens when
 records come faster than the east link takes them or while it is held back.
 Records of different heads interleave freely.
 
-* A line mark is made with the stripe's first centre beat in each block of
-  512 centre lines after the first (centre lines 512 to 1,023, 1,024 to
-  1,535 and so on), whatever its beat, before any record of that beat and
-  whether or not its line is checked. That is centre beat 0 of centre line
-  512, 1,024 and so on, unless that line gives no centre beat 0, and then the
-  block's next centre beat. For example, if centre line 512 is processed while
-  a line cut after one beat is live, it gives no centre beat, and the mark
-  comes with centre beat 0 of centre line 513. The field counts blocks modulo
-  128, so the mark of centre line 65,536 carries 0 and that of 66,048 carries
-  1. A block is new when its number modulo 128 differs from that of the
-  stripe's centre beat before, or from 0 at the stripe's first centre beat.
-  So after 65,536 or more lines in a row that give no centre beat, a new
-  block can go without a mark, and its records are then placed a multiple
-  of 65,536 lines early.
+* A line mark is made for every block of 512 centre lines that the stripe
+  enters after the first (centre lines 512 to 1,023, 1,024 to 1,535 and so
+  on), with the window beat 0 of the block's first centre line. It comes
+  after every record of the centre lines before and before any record of its
+  own line, whether or not that line gives a centre beat and whether or not
+  it is checked. The lane counts a centre line for every window beat 0 from
+  the stripe's line 4 on, so a line cut after one beat, which gives no centre
+  beat, still counts and can bring a mark. The field counts blocks modulo
+  128, so the mark of centre line 65,536 carries 0 and that of 66,048
+  carries 1. Every block of a stripe thus has its mark, in order.
+* The ends of short stripes that wait behind a flush are released one a
+  cycle once the flush ends or is stopped, so they can come after the next
+  stripe's first marks. After such an end, that stripe's mark of its current
+  block is made again, with its next centre beat and before any record of
+  that beat, or with the next block's mark if that comes first. A flush beat
+  of that stripe counts as its centre beat here. Every end of an earlier
+  stripe still comes before the next stripe's first defect record. At most
+  about 2,048 ends wait, since each short stripe takes at least one cycle of
+  a flush of 2,048 cycles, and they leave one a cycle, so the last of them
+  comes at the latest in the cycle of the next stripe's first centre beat,
+  ahead of its records.
 * A stripe-end record is made after every record of the stripe's last centre
   line, and for a stripe of fewer than 4 lines at its end marker, after all
   records of the stripes before it.
@@ -428,9 +435,8 @@ Records of different heads interleave freely.
     stripe count adds up, the stripe number becomes the new one's, and each
     flag is the AND of both;
   - a stripe end clears a waiting line mark, since no record of its stripe
-    after that mark was kept. The ends of short stripes that wait behind a
-    flush are released after the next stripe's first centre line stops it,
-    and such an end clears a waiting mark of that next stripe too;
+    after that mark was kept. A released end of a short stripe clears a
+    waiting mark of the next stripe too, which then makes it again as above;
   - a line mark replaces a waiting line mark;
   - a lost-records count adds to the waiting count.
 
@@ -443,11 +449,18 @@ Records of different heads interleave freely.
   stripe-end records step by the second record's stripe count (by at least
   7 when that count is saturated).
 
+A stripe controller places the records in this way: a stripe-end record
+advances the stripe by its count and returns to block 0; a line mark of
+value ``v`` moves to the first block, at or after the current one, whose
+number modulo 128 is ``v``; and a defect record with line field ``l`` lies
+on centre line 512 times the block plus ``l`` of the current stripe.
 So a stripe controller can place every kept defect record in its stripe and
-line, except after the two cases above that need hundreds of framing errors
-in a row (65,536 lines without a centre beat, and over 500 short stripes
-queued behind one flush), and, unless a lost count saturated, the number of
-records made equals the kept ones plus the lost counts.
+line, and, unless a lost count saturated, the number of records made equals
+the kept ones plus the lost counts. The mark's 7-bit field sets one limit to
+this. If the east link is held while a stripe enters 128 blocks or more
+(65,536 centre lines, at least 65,536 cycles), the waiting mark is replaced
+each time and names only the last block, so the records kept after the hold
+are placed a multiple of 65,536 lines early.
 
 East link
 ---------
@@ -513,7 +526,9 @@ stripe start that cut a line, every flush line is suppressed, and the lane
 numbers flush line ``j`` as centre line ``L-3+j`` for its line marks, because
 it counted the cut line. For example, a stripe whose last whole line is 511
 and whose line 512 is cut by a stripe start gives the mark of centre line
-512 with its fourth flush line.
+512 with its fourth flush line. If the cut line is the stripe's line 4, its
+first flush line starts the centre count again, and flush line ``j`` is
+numbered ``j-1``; all of these lie in block 0, so no mark shows it.
 
 Lane partition ports
 --------------------
@@ -588,7 +603,14 @@ next stripe's first centre line stops the flush, the top raises ``win_end``
 and ``win_end_short`` with that line's beat 0 (``win_first`` and
 ``win_centre_start`` set), and the lane drops the partial flush line at that
 beat. The end of a short stripe that waited behind a flush can come in a
-later cycle, with any window beat.
+later cycle, with any window beat. If that beat belongs to a stripe past
+block 0 whose block is named, the end and the mark made again both need the
+record stage in that cycle, so the beat's defect records are lost and
+counted, even with room in the queue. The top never sends such an end with a
+checked beat: the lines that stop a flush follow a cut line and are
+suppressed for longer than the waiting ends take to leave, and after a flush
+that ends by itself the last end comes at the latest with the next stripe's
+line 4 beat 0.
 
 The lane may send a record in any cycle in which it holds a credit. It has 8
 credits after reset, spends one for each record sent, and gets one back for

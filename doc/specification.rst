@@ -141,10 +141,10 @@ with a 513th beat                                                    0 to 511, t
 ===================================================================  ==================================
 
 A cut line's last beat is dropped, because its centre beat would need the
-pixels right of it. A line mark comes with the stripe's first centre beat in
-each new block of 512 centre lines, whether or not its line is checked, so a
-block whose first line gives no beat has its mark with the next beat that the
-block gives. For example, in a 14-line stripe whose
+pixels right of it. A line mark comes with the window beat 0 of the first
+centre line of every new block of 512 centre lines, whether or not that line
+gives a centre beat or is checked, and a stripe past block 0 names its block
+again after any stripe end (Release 2.3). For example, in a 14-line stripe whose
 line 6 is cut after 300 beats, lone pixels in beats 297 to 299 of line 2 give
 records for beats 297 and 298, and none for beat 299. With line 6 of 600
 beats instead, centre line 2 is checked whole, and an isolated pixel at
@@ -1468,43 +1468,17 @@ lane's change is an ECO on release 2.0's routed lane.
 Function
 ~~~~~~~~
 
-The encoder's mask stage keeps the block (bits 15:9 of the centre line) of
-the stripe's centre beat before, ``previous_block``, and a centre beat whose
-block differs from it, or from 0 at the stripe's first centre beat, brings a
-mark:
-
-* ``record_mark <= slot_line[15:9] != (slot_first ? 7'd0 : previous_block)``
-  (it was ``slot_beat == 0 & slot_line[8:0] == 0 & slot_line[15:9] != 0``)
-* ``previous_block <= slot_line[15:9]``, at every centre beat.
-
-Within a stripe the count only grows, so the block differs from the one
-before exactly at the first centre beat of a new block, whatever its beat
-and whatever lines before it gave no beat. The 7-bit compare sees the step
-from 127 to 0 at centre line 65,536 as a change, so that mark carries 0. The
-mask stage's clock runs only with a centre beat, so ``previous_block`` always
-holds the block of the stripe's last centre beat. It needs no reset, since
-the stripe's first centre beat compares with 0. The mark then waits, merges
-and leaves as before. A run of 65,536 lines in a row with no centre beat
-would hide a change of exactly 128 blocks, but the 7-bit field could not
-place the records after it either.
-
-We looked for the same two causes elsewhere in the lane and the top. The
-active settings load with the stripe's first centre beat whatever its line,
-the comparator's queue pops one entry for every centre beat or drop token,
-the deframer's line index stops at 15 and the tile row has a 6-bit count of
-its own, and the record's line field is the count modulo 512, which the
-wrap keeps. None of them needs a change.
-
-The change is an RTL patch of the encoder, applied after release 2.1's
-patches to a copy of the sources of their own (``make mark-src``), with the
-model's and the testbench's patches beside it. The testbench places every
-kept defect record as a stripe controller does, from the marks and the line
-field, and compares the line exactly. Its runs ``mark_wrap`` (stripes longer
-than 65,536 lines on every head), ``mark_cut`` (blocks whose first line is
-cut after one or two beats, and a block hidden by one-beat lines) and
-``mark_stop`` (flushes stopped at a block boundary) each fail on release
-2.1's lane. The review of the change is in the design review (Review of the
-line marks).
+Release 2.2's lane makes a mark with the stripe's first centre beat of each
+new block, from a compare of the block with that of the centre beat before
+(``previous_block`` in the encoder's mask stage). Release 2.3 replaces this
+rule (Release 2.3). The change is an RTL patch of the encoder, applied after
+release 2.1's patches to a copy of the sources of their own (``make
+mark-src``), with the model's and the testbench's patches beside it. Its runs
+``mark_wrap`` (stripes longer than 65,536 lines on every head), ``mark_cut``
+(blocks whose first line is cut after one or two beats, and a block hidden by
+one-beat lines) and ``mark_stop`` (flushes stopped at a block boundary) serve
+release 2.3 too. The review of the change is in the design review (Review of
+the line marks).
 
 Layout ECO
 ~~~~~~~~~~
@@ -1552,3 +1526,94 @@ both modes at every corner. The pins reach 0.200 ns at ss at worst by the
 flow's extraction and 0.219 ns by the sign-off command's (run R32). The
 macro's tables end at an input slew of 0.04 ns, so the SRAM timing figures
 at these pins rest on extrapolation, and they remain estimates.
+
+Release 2.3
+-----------
+
+Release 2.3 makes a lane's line marks follow its count of centre lines rather
+than its centre beats, and makes a stripe name its block again after any
+stripe end. Both rules are the interface's (Order and loss of a head's
+records). The top's layout is release 2.1's, and the lane's change is an ECO
+on release 2.2's routed lane.
+
+Function
+~~~~~~~~
+
+The window former counts a centre line at every window beat 0 from the
+stripe's line 4 on, whether or not the line then gives a centre beat. At the
+edge where a beat 0 starts the count (the stripe's centre start) or takes it
+into a new block of 512 lines, the former sends a block token, with a flag
+for the centre start. The token travels beside the centre beats through the
+erosion and flag stages, like the drop and end tokens, and reaches the
+encoder in the slot of that edge. That slot may still hold centre beat 511
+of the line before, so the token's mark is made after the slot's records: it
+sets ``mark_waiting`` and ``mark_block`` in the record stage, and leaves
+before the records of the next slot, which holds the new line's centre beat
+0. The encoder counts blocks from the tokens in ``stripe_block``, which the
+centre start clears, and the step from 127 to 0 at centre line 65,536 gives a
+mark of value 0.
+
+A stripe controller goes back to block 0 at every stripe end, also at the
+end of a short stripe that the deframer releases after the next stripe's
+line 4 has stopped the flush (at most about 2,048 such ends wait, and they
+leave one a cycle). The encoder therefore keeps two flags: ``block_entered``, set by a
+token after the centre start, and ``block_named``, set when a mark of the
+stripe's current block is made and cleared by every stripe end. A centre beat
+of a stripe that has entered a block after the first, while its block is not
+named, brings the mark of its own block before its records, as release 2.2's
+marks did; a flush beat counts as a centre beat here. Every earlier stripe's
+end still comes before the next stripe's first defect record: a record needs
+a checked line, and the 8 suppressed lines after a cut, or the 4 whole lines
+before the first centre line, outlast the release of the ends (the
+testbench's ``mark_order`` meets this at its limit, with the last end and
+the first record in one slot). A released end that meets a checked beat of
+a stripe whose block is named would cost that beat's records, since the end
+and the mark made again take the record stage's cycle, but the top never
+sends one (interface, Lane partition ports).
+
+The record stage's next state of a waiting mark without the token is kept as
+a net of its own (``mark_kept``), since it lies on the queue's late take
+logic and the ECO joins the token's term to it at one gate. The change is an
+RTL patch of the window former, the lane and the encoder (``eco/blocks``),
+applied after release 2.2's patches to a copy of the sources of their own
+(``make blocks-src``), with the model's and the testbench's patches beside
+it. The testbench places every kept defect record by stripe and by line as a
+stripe controller does. Its runs ``mark_gap`` (65,535 one-beat lines between
+whole lines, and a stripe whose first centre beat lies in block 128),
+``mark_release`` (hundreds of short stripes queued behind a flush that the
+next stripe's line 4 stops), ``mark_order`` (released ends against the next
+stripe's first records), ``mark_flush`` (the next stripe's own flush during
+the release), ``mark_held`` (the release with the link held) and
+``mark_close`` (the last released end in the cycle of a closing centre beat)
+each fail on release 2.2's lane (run R35). The fault ``mark_end_kept``, a
+block that stays named across every end, fails ``mark_release``. The review
+of the change is in the design review (Review of release 2.3's line marks).
+
+Layout ECO
+~~~~~~~~~~
+
+The lane's change is an ECO on release 2.2's routed lane by the same ECO
+stage (``make blocks-lane``). The patch brings 86 cells, among them 16 flops
+(the six token flops, ``stripe_block``, the two flags and the token's mark
+register), and removes release 2.2's seven ``previous_block`` flops, which
+the new rule does not need: each leaves its scan chain, whose next flop then
+takes its scan input, and the 29 cells that served only those flops are
+swept. Registers are matched by name, also where synthesis appended another
+kind of flop to the name. New flops take the nearest leaf of their clock's
+tree among the leaves at the depth that clocks most of the lane's flops, so
+that they get the arrival of their neighbours rather than that of the clock
+gates' early leaves. The west half of the lane, where the encoder lies, is
+placed to 80 to 99%, so most new cells find room only 250 to 370 um east of
+it, and repair then adds buffers and resizes cells of release 2.2 on the
+paths that missed the margin.
+
+``scripts/changed_instances.py`` compares release 2.2's lane with release
+2.3's: 141 cells added, 36 removed, 47 resized and 7 moved, with 70 cells of
+release 2.2 on another net, so 295 of the lane's 17,279 placed cells (1.71%)
+change (run R35). The abstract keeps its outline, pins and obstructions, and
+only the antenna figures of ``rec_data[20]`` and ``win_end`` differ from
+release 2.0's, whose views the top was laid out with. Every Liberty arc is
+kept, and the largest change of an arc is 0.29 ns, at ``win_south[18]`` at
+ss, as in release 2.2 (``make blocks-abstract``). The top keeps release
+2.1's layout as release 2.2 did: ``build/blocks/pic_top`` links its files,
+and its GDS is release 2.1's DEF merged with the new lane.

@@ -66,6 +66,9 @@ R33    913b118  lane 2.2   release (PASS)     +0.098     0       +0.039      n/a
 R33    913b118  top 2.2    release (PASS)     +0.559     0       +0.161      n/a       0    5,580,995
 R34    78e3dbc  both 2.2   clean checkout     +0.559     0       +0.161      n/a       0    5,580,995
 R34    913b118  both 2.2   CI                 +0.559     0       +0.161      n/a       0    5,580,995
+R35    42f2ab2  lane 2.3   lane ECO           +0.084     0       +0.037      n/a       0    238,654
+R36    42f2ab2  lane 2.3   sign-off (PASS)    +0.094     0       +0.039      n/a       0    238,654
+R36    5ef8801  top 2.3    sign-off (PASS)    +0.559     0       +0.161      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -116,6 +119,10 @@ not kept, then the ECO on release 2.0's routed lane, with the project's own
 checks of both levels and the SRAM pins' bound; its rows give the flow's own
 timing. R33 is release 2.2's sign-off, whole runs and ``--release``; its rows
 give the sign-off's figures. R34 is release 2.2's ``make signoff`` from a clean
-checkout, and CI; its rows give the top's figures.
+checkout, and CI; its rows give the top's figures. R35 is release 2.3's lane:
+the ECO trials on release 2.2's routed lane and the one kept, with the new
+runs on release 2.2's RTL and the project's own checks of both levels; its
+row gives the flow's own timing. R36 is release 2.3's sign-off in whole
+runs; its rows give the sign-off's figures.
 
 Each run has a record of its own in this folder, titled by its run number.
