@@ -1,5 +1,5 @@
-# Lane partition of release 2.2: the line marks of every 512-line block, laid out again from synthesis with release
-# 2.0's settings, outline and pins
+# Lane partition of release 2.2: the line marks of every 512-line block, as an ECO on release 2.0's routed lane, with
+# its outline and pins
 include = "signoff/pic_lane.limits.toml"
 design = "designs/pic_lane_mark.json"
 
@@ -139,4 +139,4 @@ VGND = [
 [frozen]
 start = "build/v2/pic_lane/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the lane is laid out again for the line marks, and the top's layout relies on its outline and pins"
+reason = "the lane takes the line marks' change as an ECO, and the top's layout relies on its outline and pins"
