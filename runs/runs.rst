@@ -69,6 +69,8 @@ R34    913b118  both 2.2   CI                 +0.559     0       +0.161      n/a
 R35    42f2ab2  lane 2.3   lane ECO           +0.084     0       +0.037      n/a       0    238,654
 R36    42f2ab2  lane 2.3   sign-off (PASS)    +0.094     0       +0.039      n/a       0    238,654
 R36    5ef8801  top 2.3    sign-off (PASS)    +0.559     0       +0.161      n/a       0    5,580,995
+R37    6586faf  both 2.3   clean checkout     +0.559     0       +0.161      n/a       0    5,580,995
+R37    e318318  both 2.3   CI                 +0.559     0       +0.161      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -123,6 +125,7 @@ checkout, and CI; its rows give the top's figures. R35 is release 2.3's lane:
 the ECO trials on release 2.2's routed lane and the one kept, with the new
 runs on release 2.2's RTL and the project's own checks of both levels; its
 row gives the flow's own timing. R36 is release 2.3's sign-off in whole
-runs; its rows give the sign-off's figures.
+runs; its rows give the sign-off's figures. R37 is release 2.3's ``make
+signoff`` from a clean checkout, and CI; its rows give the top's figures.
 
 Each run has a record of its own in this folder, titled by its run number.

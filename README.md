@@ -32,7 +32,11 @@ and its outline, pins and abstract shapes kept (run R35). The top is release
 views.
 
 Both give SIGNOFF PASS in whole runs (`pic_lane_blocks` 30 passed,
-`pic_top_blocks` 31 passed; run R36). `make signoff` from a clean checkout and CI are run R37.
+`pic_top_blocks` 31 passed; run R36). From a clean checkout of commit 6586faf
+with empty build and home folders, `make signoff` rebuilt every layout byte
+for byte, gave SIGNOFF PASS for both (`pic_lane_blocks` 31 passed,
+`pic_top_blocks` 32 passed, records included) and passed the project's own
+checks of release 2.3 in 5,181 s (run R37).
 
 Release 2.3's figures stand beside release 2.2's. Release 2.2's figures are
 those of runs R32 and R33; release 2.3's are of the run named in each row,
@@ -58,14 +62,14 @@ whose commit the list below the table gives.
 | Static IR drop | 2% top | 1.74% | R33 | 1.74% | R36 |
 | DRC, LVS, antennas | none | none | R33 | none | R36 |
 | Coverage | 90% lines and branches | 100% / 100% | R33 | 100% / 100% | R36 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 29 and 19 | R33 | lane 27 and 19 (its survivor 16 killed since by `mark_close`), top 28 and 19 | R36 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 29 and 19 | R33 | lane 28 and 19, top 28 and 19 | R37 |
 | SRAM margins | positive slack with the SRAM corner factors | +1.243 ns setup at ss, +0.195 ns hold at ff | R32 | +1.243 ns setup at ss, +0.195 ns hold at ff | R35 |
 | Equivalence | final netlist equal to the RTL | sign-off equiv and rtl pass; own proofs EQUIVALENT | R32, R33 | sign-off equiv and rtl pass; own proofs EQUIVALENT at both levels | R35, R36 |
 
 Runs and the commits that they ran on: R32 a0cc507, R33 a4c1813, 3de67a6
 and 913b118, R35 42f2ab2 (checks) and 4fe3571 (the runs added after the
-review), R36 42f2ab2 (lane) and 5ef8801 (top)
-(`runs/runs.rst` lists every run, the earlier releases' with theirs).
+review), R36 42f2ab2 (lane) and 5ef8801 (top), R37 6586faf (`make signoff`)
+and e318318 (CI) (`runs/runs.rst` lists every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.2 are kept as history and rebuild
 from this checkout: `pic_lane` and `pic_top` (release 1.0), `pic_top_eco`
@@ -125,9 +129,10 @@ Open:
   restarts, neither with a test or a whole proof (runs R09, R13, R21, R36),
   and 98 of the control draw, proved equivalent in run R09. A release counts
   the bench list alone, and there the top's 17 (the line writer's hold
-  condition) survives too, which the extra run `held_write` kills. The
-  bench's runs take 86 s (lane) and over 100 s (top), over the 40 s in the
-  design files.
+  condition) and the lane's 16 (a block kept named across a released end in
+  the cycle of a closing centre beat) survive too, which the extra runs
+  `held_write` and `mark_close` kill (runs R36, R37). The bench's runs take
+  99 s (lane) and 103 s (top), over the 40 s in the design files.
 * The SRAMs have a typical timing model only, scaled at ss and ff by factors
   taken from the cell library, so the figures on paths to and from them are
   estimates, as are the top's power and IR drop (8 mW a macro). The model's
@@ -153,7 +158,9 @@ bench lists, and the equivalence proof of each of release 2.3's netlists
 against its RTL. The checks of the earlier releases' layouts run in `make
 signoff-history`. CI does not run the whole sign-off, the views, scan shift,
 the reset simulation, the SRAM margins or the abstract comparison; `make
-signoff` does. CI's time on release 2.3 is in run R37.
+signoff` does. CI passed on commit e318318 in 1,795 s (29.9 minutes, run R37), with the
+source checks on eight cores and the layouts beside them on seven; the
+commits after it change documents and records only.
 
 `make signoff` rebuilds every layout from a clean checkout, the history's
 included because each release starts from the one before, runs the sign-off
