@@ -15,9 +15,10 @@ given in the interface document (Bowenite-PIC interface). These notes give
 what the chip needs around the block. They describe the layouts of run R08,
 after the lane's ECO those of run R11, after the top's deframer fix those of
 run R17, in release 2.0 those of run R25, in release 2.1 that of run R29,
-and in release 2.2 release 2.1's top with the lane of run R32, which all keep
-the same pins, outline and abstract. The views to take are release 2.2's
-(see Release 2.2).
+in release 2.2 release 2.1's top with the lane of run R32, and in release 2.3
+release 2.1's top with the lane of run R35, which all keep the same pins,
+outline and abstract. The views to take are release 2.3's (see Release
+2.3).
 
 Pins
 ----
@@ -954,6 +955,17 @@ Open items
      - 25.4 mW on the workload at tt (22.1 in release 1.3); the block in all
        319.1 mW against 319.2
      - R24, R27
+   * - The block's power in release 2.3, against release 2.0's aim of less
+       than 319.2 mW
+     - 319.73 mW on the workload at tt; each lane draws 27.99 mW (release
+       2.0: 27.83 mW), since the ECOs add flops and repair buffers
+     - R36
+   * - Records kept after a hold of the east link during which a stripe
+       enters 128 blocks or more
+     - the waiting line mark names only the last block, which the 7-bit
+       field cannot tell from one 128 blocks lower (interface, Order and
+       loss of a head's records)
+     - R35
    * - Data nets across the lane band in release 2.0
      - 112 against the plan's 96, with the SRAM corner factors in the
        layout; routed with no overflow and no DRC
