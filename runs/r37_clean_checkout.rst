@@ -61,5 +61,18 @@ lane, the floorplan, layout, clock, flat-timing, frozen and spare checks of
 release 2.3, its equivalence proofs and the 28 runs of ``make
 blocks-bench``; every one passed.
 
-Not run: ``make signoff-history`` and ``--release`` on release 2.3's
-configurations.
+``--release``
+-------------
+
+On commit 7d6eeff, whose sources and configurations are 6586faf's, each
+level in a folder of its own (lane on 7 cores, top on 8 beside it)::
+
+   SIGNOFF PASS pic_lane_blocks: 31 passed; not applicable: macros, rebuilt, levels
+   SIGNOFF PASS pic_top_blocks: 32 passed; not applicable: frozen, rebuilt
+
+At a release the mutants count the bench list alone: the lane's draw leaves
+9, 14 and 16 (27 of 30) and the top's 9, 17 and 23 (27 of 30), with 93 and
+98 of the control draws (19 of 20); the extra runs ``mark_close`` and
+``held_write`` kill 16 and 17 in the whole runs.
+
+Not run: ``make signoff-history``.

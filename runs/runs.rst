@@ -71,6 +71,8 @@ R36    42f2ab2  lane 2.3   sign-off (PASS)    +0.094     0       +0.039      n/a
 R36    5ef8801  top 2.3    sign-off (PASS)    +0.559     0       +0.161      n/a       0    5,580,995
 R37    6586faf  both 2.3   clean checkout     +0.559     0       +0.161      n/a       0    5,580,995
 R37    e318318  both 2.3   CI                 +0.559     0       +0.161      n/a       0    5,580,995
+R37    7d6eeff  lane 2.3   release (PASS)     +0.094     0       +0.039      n/a       0    238,654
+R37    7d6eeff  top 2.3    release (PASS)     +0.559     0       +0.161      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -126,6 +128,7 @@ the ECO trials on release 2.2's routed lane and the one kept, with the new
 runs on release 2.2's RTL and the project's own checks of both levels; its
 row gives the flow's own timing. R36 is release 2.3's sign-off in whole
 runs; its rows give the sign-off's figures. R37 is release 2.3's ``make
-signoff`` from a clean checkout, and CI; its rows give the top's figures.
+signoff`` from a clean checkout, CI, and ``--release``; its rows give the top's
+figures, and the sign-off's for ``--release``.
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -36,7 +36,8 @@ Both give SIGNOFF PASS in whole runs (`pic_lane_blocks` 30 passed,
 with empty build and home folders, `make signoff` rebuilt every layout byte
 for byte, gave SIGNOFF PASS for both (`pic_lane_blocks` 31 passed,
 `pic_top_blocks` 32 passed, records included) and passed the project's own
-checks of release 2.3 in 5,181 s (run R37).
+checks of release 2.3 in 5,181 s (run R37). With `--release` on commit
+7d6eeff both give SIGNOFF PASS again (31 and 32 passed; run R37).
 
 Release 2.3's figures stand beside release 2.2's. Release 2.2's figures are
 those of runs R32 and R33; release 2.3's are of the run named in each row,
@@ -68,8 +69,8 @@ whose commit the list below the table gives.
 
 Runs and the commits that they ran on: R32 a0cc507, R33 a4c1813, 3de67a6
 and 913b118, R35 42f2ab2 (checks) and 4fe3571 (the runs added after the
-review), R36 42f2ab2 (lane) and 5ef8801 (top), R37 6586faf (`make signoff`)
-and e318318 (CI) (`runs/runs.rst` lists every run, the earlier releases' with theirs).
+review), R36 42f2ab2 (lane) and 5ef8801 (top), R37 6586faf (`make signoff`),
+e318318 (CI) and 7d6eeff (`--release`) (`runs/runs.rst` lists every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.2 are kept as history and rebuild
 from this checkout: `pic_lane` and `pic_top` (release 1.0), `pic_top_eco`
