@@ -415,16 +415,15 @@ Records of different heads interleave freely.
   128, so the mark of centre line 65,536 carries 0 and that of 66,048
   carries 1. Every block of a stripe thus has its mark, in order.
 * The ends of short stripes that wait behind a flush are released one a
-  cycle once the flush ends or is stopped, so they can come after the next
-  stripe's first marks. After such an end, that stripe's mark of its current
-  block is made again, with its next centre beat and before any record of
-  that beat, or with the next block's mark if that comes first. A flush beat
-  of that stripe counts as its centre beat here. Every end of an earlier
-  stripe still comes before the next stripe's first defect record. At most
-  about 2,048 ends wait, since each short stripe takes at least one cycle of
-  a flush of 2,048 cycles, and they leave one a cycle, so the last of them
-  comes at the latest in the cycle of the next stripe's first centre beat,
-  ahead of its records.
+  cycle once the flush ends or is stopped. At most about 2,048 ends wait,
+  since each short stripe takes at least one cycle of a flush of 2,048
+  cycles, and they leave one a cycle, so they can come after the next
+  stripe's line 4 beat 0 and its first centre beats and marks, but always
+  before its first checked centre beat, and so before its first defect
+  record. After such an end, that stripe's mark of its current block is
+  made again, with its next centre beat and before any record of that beat,
+  or with the next block's mark if that comes first. A flush beat of that
+  stripe counts as its centre beat here.
 * A stripe-end record is made after every record of the stripe's last centre
   line, and for a stripe of fewer than 4 lines at its end marker, after all
   records of the stripes before it.
@@ -607,10 +606,8 @@ later cycle, with any window beat. If that beat belongs to a stripe past
 block 0 whose block is named, the end and the mark made again both need the
 record stage in that cycle, so the beat's defect records are lost and
 counted, even with room in the queue. The top never sends such an end with a
-checked beat: the lines that stop a flush follow a cut line and are
-suppressed for longer than the waiting ends take to leave, and after a flush
-that ends by itself the last end comes at the latest with the next stripe's
-line 4 beat 0.
+checked beat: the 8 suppressed lines after a cut, or the 4 whole lines
+before the first centre line, outlast the release of the waiting ends.
 
 The lane may send a record in any cycle in which it holds a credit. It has 8
 credits after reset, spends one for each record sent, and gets one back for
