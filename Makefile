@@ -287,3 +287,4 @@ include v2.mk
 include dump.mk
 include mark.mk
 include blocks.mk
+include step.mk

@@ -37,7 +37,7 @@ $(foreach run,$(BLOCKS_ALL_RUNS),blocks-bench-$(run)): blocks-bench-%: $(BLOCKS_
 # there read the new lane's views, and its GDS is that layout merged with the new lane.
 BLOCKS_TOP := $(BLOCKS)/pic_top
 BLOCKS_LANE := $(BLOCKS)/pic_lane
-BLOCKS_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk blocks.mk flow constraints tools scripts signoff designs tests doc
+BLOCKS_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk blocks.mk step.mk flow constraints tools scripts signoff designs tests doc
 BLOCKS_SOURCES := rtl model tb
 BLOCKS_TOP_FILES := final.odb final.def final.v $(foreach corner,$(CORNERS),final_$(corner).spef)
 BLOCKS_ENV := LAYOUT_RELEASE=2 SRAM_CORNER_FACTORS=1 EQUIVALENCE_RELEASE=_blocks CHECK_RELEASE=blocks

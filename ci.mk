@@ -34,24 +34,25 @@ CI_FIX_PROOF ?= layout
 
 include tools/equivalence/rules.mk
 
-# The source checks of the shipping configurations (release 2.3's lane and top) run on the cores in CPUS while the
+# The source checks of the shipping configurations (release 2.4's lane and top) run on the cores in CPUS while the
 # layouts and their checks run on those in CI_LAYOUT_CPUS, still at four threads, so that the layouts repeat exactly.
 # The source checks write their own log, shown at the end, and a failed source check still lets the layout be judged,
-# so that one run shows every failure. Every layout that release 2.3's starts from is built, since each release starts
-# from the one before: release 1.3's give release 2.0 its pins, release 2.0's top is the base of release 2.1's, which
-# release 2.3 keeps, and release 2.0's lane that of release 2.2's, on which release 2.3's lane is an ECO. The flow goes
+# so that one run shows every failure. Every layout that release 2.4's starts from is built: release 1.3's give
+# releases 2.0 and 2.4 their pins, release 2.0's lane gives release 2.4's its floorplan and release 2.0's top is the
+# base of release 2.1's, which release 2.4 keeps. Release 2.4's lane is laid out again from synthesis. The flow goes
 # as far as it can at each level, and the layout check fails a level that stops short of its final layout unless the
-# open items list it. Release 2.3's checks of the top cover release 2.1's layout, which it keeps. The checks of the
-# earlier releases' layouts and their source checks are part of make signoff-history.
+# open items list it. Release 2.4's checks of the top cover release 2.1's layout, which it keeps. The checks of the
+# earlier releases' layouts, the lane ECOs of releases 2.2 and 2.3 among them, and their source checks are part of
+# make signoff-history.
 CI_LAYOUT_CPUS ?= $(CPUS)
 
 ci:
 	mkdir -p $(CI_DIR)
-	{ $(MAKE) -k blocks-function > $(CI_DIR)/function.log 2>&1; \
+	{ $(MAKE) -k step-function > $(CI_DIR)/function.log 2>&1; \
 		echo $$? > $(CI_DIR)/function.status; } & \
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow dump-top blocks-top CPUS=$(CI_LAYOUT_CPUS); \
-	$(MAKE) -k dump-spares blocks-early blocks-floorplan blocks-layout blocks-clocks blocks-flat-timing \
-		blocks-equivalence blocks-frozen blocks-bench CPUS=$(CI_LAYOUT_CPUS); layout=$$?; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow dump-top step-top CPUS=$(CI_LAYOUT_CPUS); \
+	$(MAKE) -k dump-spares step-early step-floorplan step-layout step-clocks step-flat-timing \
+		step-equivalence step-frozen step-bench CPUS=$(CI_LAYOUT_CPUS); layout=$$?; \
 	wait; cat $(CI_DIR)/function.log; \
 	[ $$layout -eq 0 ] || exit 1; \
 	exit $$(cat $(CI_DIR)/function.status)
@@ -92,34 +93,34 @@ ci-layout-eco:
 		$(PINNED) $(OPENROAD) scripts/check_layout.tcl > $(CI_DIR)/layout_pic_lane_eco.log 2>&1; status=$$?; \
 	grep -E '^(PASS|OPEN|FAIL|NOTE|Layout check|Error)' $(CI_DIR)/layout_pic_lane_eco.log; exit $$status
 
-# Whole sign-off of the shipping release 2.3: every level rebuilt to GDS, release 1.3's layouts first since release
-# 2.0 takes their pins, then release 2.0's, release 2.1's top, which release 2.3 keeps, release 2.2's lane, whose
-# routed database the change starts from, and release 2.3's lane; then the command on release 2.3's lane and top, lane
-# first, and the project's own checks of both, with the spare table of the top. Every step runs, and the target fails
-# if any did.
-SHIPPING_CONFIGURATIONS := pic_lane_blocks pic_top_blocks
+# Whole sign-off of the shipping release 2.4: every level rebuilt to GDS, release 1.3's layouts first since releases
+# 2.0 and 2.4 take their pins, then release 2.0's, release 2.1's top, which release 2.4 keeps, and release 2.4's lane;
+# then the command on release 2.4's lane and top, lane first, and the project's own checks of both, with the spare
+# table of the top. Every step runs, and the target fails if any did.
+SHIPPING_CONFIGURATIONS := pic_lane_step pic_top_step
 
 signoff:
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow dump-top blocks-top; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing fix-top v2-flow dump-top step-top; \
 	status=$$?; \
 	for configuration in $(SHIPPING_CONFIGURATIONS); do \
 		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
-	$(MAKE) -k blocks-own-checks dump-spares || status=1; \
+	$(MAKE) -k step-own-checks dump-spares || status=1; \
 	exit $$status
 
-# The configurations kept as history (releases 1.0 to 2.2), rebuilt and judged as each was released, and the fix's
+# The configurations kept as history (releases 1.0 to 2.3), rebuilt and judged as each was released, and the fix's
 # runs on release 1.3's sources
 HISTORY_CONFIGURATIONS := pic_lane pic_top pic_lane_eco pic_top_eco pic_top_fix pic_lane_v2 pic_top_v2 pic_top_dump \
-	pic_lane_mark pic_top_mark
+	pic_lane_mark pic_top_mark pic_lane_blocks pic_top_blocks
 
 signoff-history:
-	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing eco-top-gds fix-top v2-flow dump-top mark-top; \
+	$(MAKE) -k $(CI_FLOW) eco-lane eco-timing eco-top-gds fix-top v2-flow dump-top mark-top blocks-top; \
 	status=$$?; \
 	for configuration in $(HISTORY_CONFIGURATIONS); do \
 		$(PINNED) $(SIGNOFF) run signoff/$$configuration.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	$(MAKE) -k ci-floorplan ci-layout ci-layout-eco equivalence eco-equivalence clocks eco-clocks flat-timing \
 		eco-top scan-shift reset-x eco-sims fix-checks fix-equivalence fix-sims history-bench v2-flat-timing \
-		v2-own-checks v2-early dump-own-checks fix-bench mark-own-checks mark-early || status=1; \
+		v2-own-checks v2-early dump-own-checks fix-bench mark-own-checks mark-early blocks-own-checks blocks-early \
+		|| status=1; \
 	exit $$status

@@ -62,7 +62,7 @@ dump-function: $(DUMP_SRC)/patched
 # its views, and build/dump/pic_top is the changed top's own folder.
 DUMP_TOP := $(DUMP)/pic_top
 DUMP_LANE := $(DUMP)/pic_lane
-DUMP_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk blocks.mk flow constraints tools scripts signoff designs tests doc
+DUMP_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk blocks.mk step.mk flow constraints tools scripts signoff designs tests doc
 DUMP_SOURCES := rtl model tb
 DUMP_LANE_FILES := final.odb final.def final.v final.gds $(foreach corner,$(CORNERS),final_$(corner).spef) views
 DUMP_FROM := $(V2)/pic_top

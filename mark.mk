@@ -35,7 +35,7 @@ $(foreach run,$(MARK_ALL_RUNS),mark-bench-$(run)): mark-bench-%: $(MARK_SRC)/pat
 # so that the check rules run there read the new lane's views, and its GDS is that layout merged with the new lane.
 MARK_TOP := $(MARK)/pic_top
 MARK_LANE := $(MARK)/pic_lane
-MARK_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk blocks.mk flow constraints tools scripts signoff designs tests doc
+MARK_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk blocks.mk step.mk flow constraints tools scripts signoff designs tests doc
 MARK_SOURCES := rtl model tb
 MARK_TOP_FILES := final.odb final.def final.v $(foreach corner,$(CORNERS),final_$(corner).spef)
 MARK_ENV := LAYOUT_RELEASE=2 SRAM_CORNER_FACTORS=1 EQUIVALENCE_RELEASE=_mark CHECK_RELEASE=mark

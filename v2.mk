@@ -7,7 +7,7 @@
 # corner factors from the floorplan on.
 
 V2 := build/v2
-V2_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk blocks.mk flow constraints tools scripts signoff designs tests doc
+V2_LINKS := Makefile ci.mk sims.mk eco.mk fix.mk v2.mk dump.mk mark.mk blocks.mk step.mk flow constraints tools scripts signoff designs tests doc
 V2_SOURCES := rtl model tb
 V2_ENV := LAYOUT_RELEASE=2 SRAM_CORNER_FACTORS=1 EQUIVALENCE_RELEASE=_v2
 V2_MAKE = $(V2_ENV) $(MAKE) -C $(V2) -f Makefile $(V2_PINS)

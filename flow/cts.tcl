@@ -64,6 +64,14 @@ if {$clock_rooted} {
 if {$clock_trunk} {
     puts "Clock trunk: [balance_sram_reads] changes at the SRAM read clocks"
 }
+
+# Release 2.4: the top's tree is balanced to release 2.0's lane, whose registers the clock reached 0.25 ns later at ss
+# and 0.09 ns later at ff than this lane's tree alone. A buffer at the clock pin brings the lane back to that
+# arrival, or its outputs change before the top's relay registers hold them.
+if {$release >= 2.4 && $design eq "pic_lane"} {
+    insert_buffer -buffer_cell $clock_root -net [get_nets -of_objects [get_ports clk]] -buffer_name clock_pin_delay \
+        -net_name clock_pin_delay_net
+}
 detailed_placement
 
 # SRAM write clocks reach round the macro to its far edge, and their wires' resistance alone slowed the edge past the
