@@ -21,7 +21,7 @@ $(STEP_SRC)/patched: $(BLOCKS_SRC)/patched $(STEP_PATCHES) FORCE
 # Runs of the testbench beyond the sign-off command's twelve, on release 2.4's sources: those of release 2.3 (make
 # blocks-bench) and the runs of the held link's marks. The sign-off command runs them too, as extra benches or in the bench lists,
 # for coverage and mutants, except seeds 2 to 8 of the random run of cut lines.
-STEP_BENCH_RUNS := mark_hold mark_lapse
+STEP_BENCH_RUNS := mark_hold mark_lapse mark_drain mark_classes
 STEP_ALL_RUNS := $(BLOCKS_ALL_RUNS) $(STEP_BENCH_RUNS)
 
 .PHONY: step-bench $(foreach run,$(STEP_ALL_RUNS),step-bench-$(run))

@@ -71,8 +71,10 @@ load_ff = 20
 # random run of cut lines against the flush; and the line marks' runs: stripes longer than 65,536 lines, blocks whose
 # first line is cut, flushes stopped at a block boundary, 65,536 lines with no centre beat, released ends against the
 # next stripe's first records, during the next stripe's own flush, with the link held, and in the cycle of a closing
-# centre beat; and holds of the link while a stripe enters 255 blocks and more than 255. They count for coverage and
-# mutants; make step-bench runs them on the changed sources, with seven more seeds. The lane is tested in place, so the top's RTL comes first.
+# centre beat; and holds of the link while a stripe enters 255 blocks and more than 255, holds released while the
+# stripes still enter blocks, and a beat of all eight classes dropped behind a waiting mark. They count for coverage
+# and mutants; make step-bench runs them on the changed sources, with seven more seeds. The lane is tested in place,
+# so the top's RTL comes first.
 [[extra_bench]]
 top = "pic_tb"
 files = ["build/step/src/rtl/pic_counters.sv", "build/step/src/rtl/pic_defect_fifo.sv",
@@ -86,7 +88,8 @@ files = ["build/step/src/rtl/pic_counters.sv", "build/step/src/rtl/pic_defect_fi
     "build/step/src/tb/pic_tb.sv"]
 plusargs = ["+test=suppression_end", "+test=hidden_start", "+test=flush_cases", "+test=flush_reset", "+test=write_buffer", "+test=held_write",
     "+test=reset_packet", "+test=flush_random +seed=1", "+test=mark_wrap", "+test=mark_stop", "+test=mark_cut",
-    "+test=mark_gap", "+test=mark_order", "+test=mark_flush", "+test=mark_held", "+test=mark_close", "+test=mark_lapse"]
+    "+test=mark_gap", "+test=mark_order", "+test=mark_flush", "+test=mark_held", "+test=mark_close", "+test=mark_lapse",
+    "+test=mark_drain", "+test=mark_classes"]
 timescale = "1ns/1ps"
 
 # A lane whose stripe keeps its line mark across a released short-stripe end, so that its next records follow that end

@@ -53,7 +53,8 @@ lib = { ss_100C_1v60 = "build/step/pic_lane/views/pic_lane_ss_100C_1v60.lib", tt
 # flushes stopped at a block boundary, 65,536 lines with no centre beat, a stripe whose first lines meet hundreds of
 # released short-stripe ends, and released ends against the next stripe's first records, during the next stripe's
 # own flush, with the link held, and in the cycle of a closing centre beat; and holds of the link while a stripe
-# enters 128 blocks, 255 and more than 255. They count for coverage and mutants; make step-bench runs them on the
+# enters 128 blocks, 255 and more than 255, holds released while the stripes still enter blocks, and a beat of all
+# eight classes dropped behind a waiting mark. They count for coverage and mutants; make step-bench runs them on the
 # changed sources, with seven more seeds.
 [[extra_bench]]
 top = "pic_tb"
@@ -63,7 +64,7 @@ plusargs = ["+test=suppression_end", "+test=flush_cases", "+test=flush_reset", "
     "+test=reset_packet", "+test=flush_random +seed=1", "+test=dump_burst", "+test=dump_edge", "+test=dump_full",
     "+test=dump_reset", "+test=mark_wrap", "+test=mark_cut", "+test=mark_stop", "+test=mark_gap", "+test=mark_release",
     "+test=mark_order", "+test=mark_flush", "+test=mark_held", "+test=mark_close", "+test=mark_hold",
-    "+test=mark_lapse"]
+    "+test=mark_lapse", "+test=mark_drain", "+test=mark_classes"]
 timescale = "1ns/1ps"
 
 # A lane that drops the records of the last centre beat that it made of a cut line's own centre line, which the model

@@ -4,7 +4,7 @@
    logic [SOURCES-1:0]      record_present;
    logic [SOURCES-1:0][2:0] record_rank;
    logic [3:0]              record_total;
-+  logic [2:0]              record_dropped;
++  logic [3:0]              record_dropped;
    logic [8:0]              record_beat;
    logic [15:0]             record_line;
    logic                    record_mark;
@@ -22,7 +22,7 @@
      record_rank <= source_rank;
 -    record_total <= source_total;
 +    record_total <= drop_next ? 4'd0 : source_total;
-+    record_dropped <= drop_next ? source_total[2:0] : 3'd0;
++    record_dropped <= drop_next ? source_total : 4'd0;
      record_beat <= slot_beat;
      record_line <= slot_line;
 -    record_mark <= mark_due;
@@ -71,8 +71,8 @@
        lost_count <= take_lost ? 16'd0 : lost_total;
 -      lost_pending <= lost_now;
 -      lost_held <= (lost_held & ~take_lost) | (lost_now != 4'd0);
-+      lost_pending <= lost_now | {1'b0, record_dropped & {3{record_valid}}};
-+      lost_held <= (lost_held & ~take_lost) | (lost_now != 4'd0) | (record_valid & (record_dropped != 3'd0));
++      lost_pending <= lost_now | (record_dropped & {4{record_valid}});
++      lost_held <= (lost_held & ~take_lost) | (lost_now != 4'd0) | (record_valid & (record_dropped != 4'd0));
        end_waiting <= end_left_waiting | end_after;
        end_stripes <= before_end_stripes;
        end_number <= before_end_number;
@@ -91,7 +91,7 @@
        stripe_number <= stripe_number + {15'd0, record_end};
        stripe_compared <= end_after | through_compared;
        stripe_checked <= end_after | through_checked;
-@@ -410,6 +438,38 @@
+@@ -410,6 +438,40 @@
      end
    end
  
@@ -99,6 +99,8 @@
 +  //
 +  // An end puts the controller at block 0, and a released end comes within a
 +  // few blocks of the stripe's centre start, so the block count is the lead.
++  // Before the first centre start after reset the count is unknown, and
++  // block_entered is clear.
 +  assign lead_plain = mark_lead + {7'd0, record_block & ~(&mark_lead)};
 +  assign lead_stepped = {1'b0, mark_lead[6:0]} + {7'd0, record_block} + 8'd1;
 +  assign lead_overflow = record_block & (&mark_lead) & ~take_mark;
@@ -107,7 +109,7 @@
 +    lead_next = take_mark ? (mark_far ? lead_stepped : {7'd0, record_block}) : lead_plain;
 +    lost_next = stripe_lost | lead_overflow;
 +    if (record_end) begin
-+      lead_next = {1'b0, stripe_block};
++      lead_next = {1'b0, stripe_block & {7{block_entered}}};
 +    end
 +    if (slot_block & slot_start) begin
 +      lead_next = '0;

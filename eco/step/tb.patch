@@ -71,7 +71,7 @@
        for (int i = 0; i < found; i++)
 --- a/tb/pic_tb.sv
 +++ b/tb/pic_tb.sv
-@@ -2924,6 +2924,162 @@
+@@ -2924,6 +2924,318 @@
      wait_idle();
    endtask
  
@@ -231,15 +231,173 @@
 +    expect_lost(3);
 +  endtask
 +
++  // Records on every third beat of lines first to last, each an isolated
++  // pixel
++  function automatic void third_beats(stripe_pattern p, int first, int last);
++    for (int y = first; y <= last; y++)
++      for (int c = 2; c < BEATS; c += 3) p.draw(8 * c + (y % 2 == 0 ? 2 : 6), y);
++  endfunction
++
++  // The link is released while the stripes are 128 or 254 blocks past the
++  // controller. Heads 0 and 1 are then on whole lines with records on every
++  // third beat. Every loss puts a lost-records record ahead of a waiting mark,
++  // so the mark of block 127 leaves only after a beat without records, and
++  // with these two lanes drained in turn it is taken in the slot of a beat
++  // that has one, whose records must be lost. Heads 2 and 3 are on one-beat
++  // lines, and their next block token comes in the cycle in which that mark
++  // is taken. Head 2 is then 128 blocks past block 127 and steps again, and
++  // head 3 is 2 blocks past it.
++  task automatic test_mark_drain();
++    int lead[HEADS] = '{128, 254, 254, 128};
++    int whole_from[HEADS];
++    int lines[HEADS];
++    int start[HEADS];
++    stripe_pattern p[HEADS];
++    block_queue_t marks[HEADS];
++    int opened;
++    max_edges = 200000;
++    model.dense_allowed = 1;
++    foreach (p[h]) begin
++      p[h] = new(null, 0, 0);
++      board.board[h].lossy = 1;
++      board.board[h].log_placed = 1;
++    end
++
++    // heads 0 and 1: whole lines from 20 lines into the block, records on
++    // every third beat around the release and lone pixels after it
++    for (int h = 0; h < 2; h++) begin
++      whole_from[h] = MARK_LINES * lead[h] + 20;
++      lines[h] = whole_from[h] + 36;
++      third_beats(p[h], whole_from[h] + 10, whole_from[h] + 18);
++      lone_column(p[h], whole_from[h] + 21, whole_from[h] + 34, 1203);
++    end
++
++    // heads 2 and 3: one-beat lines on into blocks 256 and 130, then whole
++    // lines with lone pixels
++    whole_from[2] = MARK_LINES * 256 + 20;
++    whole_from[3] = MARK_LINES * 130 + 20;
++    for (int h = 2; h < HEADS; h++) begin
++      lines[h] = whole_from[h] + 30;
++      lone_column(p[h], whole_from[h] + 10, whole_from[h] + 28, 1203);
++    end
++
++    // The link opens at beat 0 of head 1's 15th whole line. The lane takes
++    // the mark 11 edges later on head 2 and 12 on head 3, and their starts
++    // put the token of block 255 or 129 there. These offsets follow the
++    // lane's and the merger's latencies, which a retimed lane may change.
++    start[1] = edge_number + 20;
++    opened = start[1] + segment_edges(whole_from[1] + 14, '{0, 13, whole_from[1]}, '{BEATS, 1, BEATS});
++    start[0] = opened - segment_edges(whole_from[0] + 14, '{0, 13, whole_from[0]}, '{BEATS, 1, BEATS});
++    start[2] = opened - segment_edges(MARK_LINES * 255 + 4, '{0, 13, whole_from[2]}, '{BEATS, 1, BEATS}) + 1;
++    start[3] = opened - segment_edges(MARK_LINES * 129 + 4, '{0, 13, whole_from[3]}, '{BEATS, 1, BEATS}) + 2;
++    for (int h = 0; h < HEADS; h++) begin
++      driver[h].hold_until(start[h]);
++      held_stripe(h, p[h], whole_from[h], lines[h]);
++    end
++    ready.stall(start[1], opened);
++    wait_settled();
++
++    marks[0] = '{127, 128};
++    marks[1] = '{127, 254};
++    marks[2] = '{127, 254, 255, 256};
++    marks[3] = '{127, 129, 130};
++    for (int h = 0; h < HEADS; h++) begin
++      expect_marks(h, 0, marks[h]);
++      expect_lost(h);
++    end
++    for (int h = 0; h < 2; h++) begin
++      if (kept_records(h, 0, whole_from[h] + 10, whole_from[h] + 18) == 0)
++        note_failure($sformatf("head %0d stripe 0: no record of the lines with records on every third beat kept", h));
++      expect_kept(h, 0, whole_from[h] + 21, whole_from[h] + 34, 14);
++    end
++    for (int h = 2; h < HEADS; h++) expect_kept(h, 0, whole_from[h] + 10, whole_from[h] + 28, 19);
++  endtask
++
++  // A beat with all eight classes (five rule checkers, missing, extra and
++  // isolated) on a whole line after a hold over 128 blocks, so that the
++  // beat's records are dropped while the mark of block 127 waits and all
++  // eight must be counted lost. The beat is a column of the tile where the
++  // track at its left edge ends and the seven columns right of it are clear.
++  task automatic test_mark_classes();
++    logic [26:0] setting[CHECKERS];
++    stripe_pattern p = new(layout[1], 0, 0);
++    int beat = -1;
++    int row = -1;
++    int line;
++    int x;
++    int start;
++    int whole_from = 65805;
++    max_edges = 200000;
++    model.dense_allowed = 1;
++    board.board[3].lossy = 1;
++    for (int c = 1; c < 16 && beat < 0; c++)
++      for (int y = 4; y < 60 && beat < 0; y++) begin
++        bit good = 1;
++        for (int dy = -3; dy <= 3; dy++) begin
++          for (int dx = 1; dx <= 7; dx++) if (layout[1].pixel(8 * c + dx, y + dy)) good = 0;
++          if (!layout[1].pixel(8 * c, y + dy)) good = 0;
++        end
++        if (good) begin
++          beat = c;
++          row = y;
++        end
++      end
++    if (beat < 0) begin
++      note_failure("mark_classes: the tile has no column for the beat");
++      return;
++    end
++    line = whole_from + 10;
++    while (line % 64 != row) line++;
++    x = 8 * beat;
++
++    // the track's column cleared on the line (missing, and a clear run of 1),
++    // a run of 3 in column 1, a run of 2 in column 2, a lone pixel in column
++    // 4, a clear run of 1 in column 6 and one of 2 in column 7
++    p.add_rect(x, x, line, line, 0);
++    for (int dy = -1; dy <= 1; dy++) p.draw(x + 1, line + dy);
++    p.draw(x + 2, line);
++    p.draw(x + 2, line + 1);
++    p.draw(x + 4, line);
++    p.draw(x + 6, line - 1);
++    p.draw(x + 6, line + 1);
++    p.draw(x + 7, line - 1);
++    p.draw(x + 7, line + 2);
++
++    // lone pixels between the tracks, to fill the FIFO and the queue
++    for (int y = 2; y <= 8; y += 2)
++      for (int c = 3; c < BEATS; c += 4) p.draw(8 * c + 3, y);
++
++    upload_tile(1, layout[1], 0, 0);
++    setting[0] = rule_setting(box_element(1, 2), 0, 1);
++    setting[1] = rule_setting(box_element(1, 2), 1, 1);
++    setting[2] = rule_setting(box_element(1, 3), 0, 1);
++    setting[3] = rule_setting(box_element(1, 3), 1, 1);
++    setting[4] = rule_setting(box_element(1, 4), 0, 1);
++    driver[3].rules(setting);
++    driver[3].offset(0, 0);
++    wait_idle();
++    start = edge_number + 20;
++    driver[3].hold_until(start);
++    segment_stripe(3, p, line + 12, '{0, 13, whole_from}, '{BEATS, 1, BEATS});
++    ready.stall(start, start + segment_edges(line + 6, '{0, 13, whole_from}, '{BEATS, 1, BEATS}));
++    wait_settled();
++    for (int k = 0; k < 16; k++)
++      if (k != 5 && k != 6 && k != 7 && k < 11 && model.head[3].made_by_class[k] == 0)
++        note_failure($sformatf("mark_classes: head 3 made no record of class %0d", k));
++    expect_lost(3);
++  endtask
++
    // Summary
  
    task automatic report();
-@@ -3004,6 +3160,8 @@
+@@ -3004,6 +3316,10 @@
        "mark_flush": test_mark_flush();
        "mark_held": test_mark_held();
        "mark_close": test_mark_close();
 +      "mark_hold": test_mark_hold();
 +      "mark_lapse": test_mark_lapse();
++      "mark_drain": test_mark_drain();
++      "mark_classes": test_mark_classes();
        default: note_failure({"unknown test ", test_name});
      endcase
      drain();
