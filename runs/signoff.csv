@@ -61,6 +61,21 @@ pic_lane_mark,setup_slack_ns,0.097574
 pic_lane_mark,synth_cells,13605
 pic_lane_mark,timed_endpoints,9896
 pic_lane_mark,wire_length_um,799429
+pic_lane_step,bench_cycles,21324
+pic_lane_step,bench_passthrough_cycles,3
+pic_lane_step,bench_pixels_per_cycle,32
+pic_lane_step,cell_area_um2,164411
+pic_lane_step,core_area_um2,231792
+pic_lane_step,die_area_um2,238654
+pic_lane_step,excepted_endpoints,0
+pic_lane_step,exceptions,2
+pic_lane_step,hold_slack_ns,0.008375
+pic_lane_step,period_ns,9.0909
+pic_lane_step,power_mw,27.4864
+pic_lane_step,setup_slack_ns,0.172001
+pic_lane_step,synth_cells,14016
+pic_lane_step,timed_endpoints,9984
+pic_lane_step,wire_length_um,797405
 pic_lane_v2,bench_cycles,21324
 pic_lane_v2,bench_passthrough_cycles,3
 pic_lane_v2,bench_pixels_per_cycle,32
@@ -174,6 +189,22 @@ pic_top_mark,setup_slack_ns,0.559444
 pic_top_mark,synth_cells,14969
 pic_top_mark,timed_endpoints,26070
 pic_top_mark,wire_length_um,1.74152e+06
+pic_top_step,bench_cycles,21324
+pic_top_step,bench_passthrough_cycles,3
+pic_top_step,bench_pixels_per_cycle,32
+pic_top_step,cell_area_um2,287457
+pic_top_step,core_area_um2,5.25294e+06
+pic_top_step,die_area_um2,5.581e+06
+pic_top_step,die_aspect,3.50002
+pic_top_step,excepted_endpoints,0
+pic_top_step,exceptions,2
+pic_top_step,hold_slack_ns,0.135983
+pic_top_step,period_ns,9.0909
+pic_top_step,power_mw,317.707
+pic_top_step,setup_slack_ns,0.559444
+pic_top_step,synth_cells,15055
+pic_top_step,timed_endpoints,26070
+pic_top_step,wire_length_um,1.74152e+06
 pic_top_v2,bench_cycles,21324
 pic_top_v2,bench_passthrough_cycles,3
 pic_top_v2,bench_pixels_per_cycle,32
