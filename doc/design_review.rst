@@ -596,7 +596,95 @@ documents.
        so no mark shows it.
      - interface text
 
-One more limit was found by reasoning while the rule was written, and
-stands: if the east link is held while a stripe enters 128 blocks or more,
-the waiting mark is replaced each time and names only the last block, which
-the 7-bit field cannot tell from a block 128 lower. The interface states it.
+One more case was found by reasoning while the rule was written: if the
+east link is held while a stripe enters 128 blocks or more, the waiting mark
+is replaced each time and names only the last block, which the 7-bit field
+cannot tell from a block 128 lower. Release 2.4 mends it (below).
+
+Review of release 2.4's line marks
+----------------------------------
+
+Release 2.4 keeps the marks that leave within 127 blocks of each other after
+a hold of any length (specification, Release 2.4). The change was reviewed
+after its RTL and its first two runs were written and before its sign-off,
+by a reviewer with no part in it, who was given the requirements, the plan,
+the interface and the changed RTL. The reviewer read the encoder's line
+marks, status state, mask stage and lead in full, ran the new runs and
+``stripes``, ``framing`` and ``reset`` on a copy of the sources with probes
+bound to the encoder, wrote run ``mark_drain``, tried five mutants of the
+new logic, and timed the new paths on the routed lane at ss. The merger, most
+of the top, the parser, tile reader and line buffer, and the model beyond a
+few searches were not read. No wrong mark value and no misplaced kept record
+was found. S1 and S2 were mended before sign-off, S3 is in the documents,
+and S4 and S5 stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The lane has five rule checkers, so a beat can carry eight classes,
+       but ``record_dropped`` was three bits wide. A dropped beat with all
+       eight lost its records without counting them: 1,422 reported of 1,430
+       lost.
+     - medium
+     - ``record_dropped`` carries the whole 4-bit count.
+     - ``mark_classes``
+   * - S2
+     - A stripe end before the first centre start after reset loaded
+       ``mark_lead`` from ``stripe_block``, which has no reset, so the lead
+       and ``mark_block`` were unknown in four-state simulation until the
+       next centre start. No output showed it.
+     - low
+     - The load takes the block count only once ``block_entered`` is set.
+     - none; the reviewer's probe on ``framing``
+   * - S3
+     - Waiting stripe-end records merge without bound, and the 16-bit stripe
+       number of a record that merged 65,536 ends or more steps as one that
+       merged 65,536 fewer would, while the interface said that a saturated
+       record steps the number by at least 7.
+     - low
+     - The interface says that the number is the last reported stripe's,
+       modulo 65,536, and that a controller moves to the stripe after it.
+       Stripes are numbered modulo 65,536, so the kept records still go to
+       the stripe of their number. A count of the ends beyond that would
+       need a wider field in the record.
+     - interface text
+   * - S4
+     - The lead's share of the drop at the mask stage changes nothing in any
+       run: a step mark is taken only in a cycle with one free entry, so the
+       beat's records are lost there anyway. It matters only if a mark
+       waited 128 blocks with the queue below 15 entries, which takes at
+       least 65,536 whole lines. The mutant that removes it survives
+       ``mark_drain``, ``mark_hold`` and ``mark_lapse``.
+     - none
+     - Kept, since the rule needs it where the queue has room; no run of
+       that length is in the bench.
+     - none
+   * - S5
+     - Records on most beats can keep a mark waiting behind lost-records
+       records for as long as they last, since those leave first and every
+       record made meanwhile is lost, so a stripe can lose its records
+       after 256 blocks with the link never held.
+     - low
+     - The interface's loss rule says that a stripe loses its later records
+       once it has run 256 blocks on while a mark of it waited, whatever
+       held the mark.
+     - interface text
+
+The same cause was looked for in the other waiting status records. The
+lost-records count saturates at 65,535 and says so, the stripe count
+saturates at 7 and the flags are ANDed, so none of them wraps; the stripe
+number is S3. ``mark_drain`` sets the cases that the first runs left out: a
+block token in the cycle in which a step mark is taken (heads 2 and 3, whose
+leads then come to 128 and 2), the link released at leads of 128 and 254 on
+whole lines with records on every third beat, and records in the slot of the
+step mark (heads 0 and 1). Its timing rests on the lane's and the merger's
+latencies, which a retimed lane may change, and its comment says so. A
+mutant that ignores a block token at a take that is not a step survives it,
+since killing it needs a second hold of 127 blocks or more.

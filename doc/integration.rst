@@ -15,10 +15,10 @@ given in the interface document (Bowenite-PIC interface). These notes give
 what the chip needs around the block. They describe the layouts of run R08,
 after the lane's ECO those of run R11, after the top's deframer fix those of
 run R17, in release 2.0 those of run R25, in release 2.1 that of run R29,
-in release 2.2 release 2.1's top with the lane of run R32, and in release 2.3
-release 2.1's top with the lane of run R35, which all keep the same pins,
-outline and abstract. The views to take are release 2.3's (see Release
-2.3).
+in release 2.2 release 2.1's top with the lane of run R32, in release 2.3
+release 2.1's top with the lane of run R35, and in release 2.4 release 2.1's
+top with the lane of run R38, which all keep the same pins, outline and
+abstract. The views to take are release 2.4's (see Release 2.4).
 
 Pins
 ----
@@ -744,6 +744,48 @@ scan-shift simulation takes 747 cycles in the lane and 890 at the top. The
 clock tree is release 2.0's, and the SRAM margins are release 2.1's layout's
 (+1.243 ns setup at ss, +0.195 ns hold at ff).
 
+Release 2.4
+-----------
+
+Release 2.4 changes the lane alone (specification, Release 2.4): a line mark
+never moves a stripe controller by 128 blocks or more, however long the east
+link is held, so that the records kept after such a hold are placed; a stripe
+whose marks waited while it ran 256 blocks on loses its later records, counted
+(interface, Order and loss of a head's records). The interface's rule for
+the stripe numbers of merged stripe-end records is stated as the design has
+always kept it. Nothing else at the ports changes. The lane is laid out again
+from synthesis in release 2.0's floorplan, and the top is release 2.1's
+layout as it stands, with the new lane in its GDS. The views to take are
+release 2.4's, in ``build/step/views`` (``make step-views``), under the names
+of Views below.
+
+Abstract and masks
+~~~~~~~~~~~~~~~~~~
+
+The lane's LEF keeps its size, its 185 pins and its 7 obstruction shapes
+against release 2.0's, whose views the top was laid out with. The antenna
+figures of most pins change, since every wire of the lane is new. Its Liberty
+keeps every arc (``make step-abstract``, run R38). At the loads that both
+tables share an arc moves by up to about 0.3 ns. The table of
+``scan_out[2]`` now reaches 5 pF, since a buf_8 drives that pin, so its last
+points lie up to 7 ns above release 2.0's, which end at 0.5 pF. Every mask
+of the lane changes. The top's LEF, cells and wiring are release 2.1's,
+whose files release 2.4's build links.
+
+Timing and scan
+~~~~~~~~~~~~~~~
+
+A buffer at the lane's clock pin keeps the lanes' mean clock arrival in the
+top at 4.72 to 4.83 ns at ss and 1.73 to 1.76 ns at ff, as release 2.3's,
+to which release 2.0's top tree is balanced. Flat timing with the new lane
+in all four placements gives +0.140 ns setup at ss and +0.096 ns hold at ff,
+and every lane budget of Port budgets holds, by 0.031 ns at least (run R38).
+The lane's chains hold 617, 618, 618 and 618 flops; the scan-shift
+simulation takes 746 cycles in the lane and 890 at the top. The SRAM margins
+are release 2.1's layout's (+1.243 ns setup at ss, +0.195 ns hold at ff).
+The block draws 317.71 mW on the sign-off workload at tt, under release
+2.0's aim of 319.2 mW, each lane 27.49 mW (run R39).
+
 SRAM margins
 ------------
 
@@ -955,17 +997,6 @@ Open items
      - 25.4 mW on the workload at tt (22.1 in release 1.3); the block in all
        319.1 mW against 319.2
      - R24, R27
-   * - The block's power in release 2.3, against release 2.0's aim of less
-       than 319.2 mW
-     - 319.73 mW on the workload at tt; each lane draws 27.99 mW (release
-       2.0: 27.83 mW), since the ECOs add flops and repair buffers
-     - R36
-   * - Records kept after a hold of the east link during which a stripe
-       enters 128 blocks or more
-     - the waiting line mark names only the last block, which the 7-bit
-       field cannot tell from one 128 blocks lower (interface, Order and
-       loss of a head's records)
-     - R35
    * - Data nets across the lane band in release 2.0
      - 112 against the plan's 96, with the SRAM corner factors in the
        layout; routed with no overflow and no DRC

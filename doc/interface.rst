@@ -401,8 +401,10 @@ Order and loss of a head's records
 
 A head's records arrive in the order in which they were made, except that a
 defect record may be lost while its lane's queue is full, which happens when
-records come faster than the east link takes them or while it is held back.
-Records of different heads interleave freely.
+records come faster than the east link takes them or while it is held back,
+and that a stripe loses every later defect record once it has run 256
+blocks on while a line mark of it waited (below). Records of different
+heads interleave freely.
 
 * A line mark is made for every block of 512 centre lines that the stripe
   enters after the first (centre lines 512 to 1,023, 1,024 to 1,535 and so
@@ -439,27 +441,35 @@ Records of different heads interleave freely.
   - a line mark replaces a waiting line mark;
   - a lost-records count adds to the waiting count.
 
+* A line mark never moves a stripe controller by 128 blocks or more. While
+  a mark waits and the stripe lies 128 blocks or more past the controller's
+  block (the block of the stripe's last mark that left, or block 0 after its
+  centre start or any stripe end), the mark that leaves names the block 127
+  past the controller's, and a mark keeps waiting. Marks leave in this way
+  until one names the stripe's current block, and the stripe's defect
+  records are lost meanwhile, as while any status record waits. If the
+  stripe gets 256 blocks past the controller's block before that, the lane
+  makes no further mark for the stripe, and every later defect record of
+  the stripe is lost and counted, up to its end.
+
 * While any status record of the head waits, every new defect record of the
   head is lost and counted. A lost-records record is made as soon as the
   count is not zero; it waits like any status record.
 * Waiting records leave in the order lost records, stripe end, line mark.
 * A defect record that is kept follows the lost-records record of every
-  earlier loss of its head, and the stripe numbers of a head's successive
-  stripe-end records step by the second record's stripe count (by at least
-  7 when that count is saturated).
+  earlier loss of its head. A stripe-end record carries the number of the
+  last stripe that it reports, so the numbers of a head's successive
+  stripe-end records step by the number of stripes that the second one
+  reports, modulo 65,536, which below saturation is its stripe count.
 
 A stripe controller places the records in this way: a stripe-end record
-advances the stripe by its count and returns to block 0; a line mark of
-value ``v`` moves to the first block, at or after the current one, whose
-number modulo 128 is ``v``; and a defect record with line field ``l`` lies
-on centre line 512 times the block plus ``l`` of the current stripe.
-So a stripe controller can place every kept defect record in its stripe and
-line, and, unless a lost count saturated, the number of records made equals
-the kept ones plus the lost counts. The mark's 7-bit field sets one limit to
-this. If the east link is held while a stripe enters 128 blocks or more
-(65,536 centre lines, at least 65,536 cycles), the waiting mark is replaced
-each time and names only the last block, so the records kept after the hold
-are placed a multiple of 65,536 lines early.
+moves to the stripe after the one whose number it carries and returns to
+block 0; a line mark of value ``v`` moves to the first block, at or after
+the current one, whose number modulo 128 is ``v``; and a defect record with
+line field ``l`` lies on centre line 512 times the block plus ``l`` of the
+current stripe. So a stripe controller can place every kept defect record in
+its stripe and line, and, unless a lost count saturated, the number of
+records made equals the kept ones plus the lost counts.
 
 East link
 ---------

@@ -1617,3 +1617,97 @@ kept, and the largest change of an arc is 0.29 ns, at ``win_south[18]`` at
 ss, as in release 2.2 (``make blocks-abstract``). The top keeps release
 2.1's layout as release 2.2 did: ``build/blocks/pic_top`` links its files,
 and its GDS is release 2.1's DEF merged with the new lane.
+
+Release 2.4
+-----------
+
+Release 2.4 keeps every kept defect record placeable after a hold of the east
+link of any length. A stripe controller reads a line mark as a step of 0 to
+127 blocks from its current block. Up to release 2.3 a waiting mark was
+replaced by the mark of every block that the stripe entered, so after a hold
+over 128 blocks the mark that left read as no step, and the records after it
+were placed 65,536 lines early. The rule is now the interface's (Order and
+loss of a head's records). The lane is laid out again from synthesis in
+release 2.0's floorplan, and the top keeps release 2.1's layout.
+
+Function
+~~~~~~~~
+
+The encoder counts in ``mark_lead`` (8 bits) how far the stripe's block count
+lies past the block where the controller will stand once the status records
+already queued have left. The lead is 0 at the centre start and grows by one
+with each block token. A mark taken into the queue brings it back to 0, and
+any stripe end loads it with the stripe's 7-bit block count, since the
+controller returns to block 0 and a released end comes within a few blocks
+of the centre start. While the lead is 128 or more, ``mark_block`` holds the
+block 127 past the controller's, a mark that is taken leaves
+``mark_waiting`` set, and the lead falls by 127. When the lead first reaches
+128 the waiting mark already names that block modulo 128, and each such mark
+taken lowers it by one. Once the lead falls below 128, ``mark_block`` takes
+the stripe's block again.
+
+A beat whose records would meet the record stage with the lead at 128 or more
+drops them at the mask stage: ``record_present`` and ``record_total`` are
+cleared, and ``record_dropped`` carries their number into the lost count.
+The record stage's take and write logic is release 2.3's. In the other
+cycles of such a hold the waiting mark blocks the records anyway, so the drop
+matters only in a cycle in which a step mark leaves, and there the queue has
+been full since the hold, so that the records find no room either (design
+review, S4). If
+the lead would reach 256, ``stripe_lost`` is set up to the next centre start:
+``mark_waiting`` and ``record_mark`` are held clear, so the stripe makes no
+further mark, and every beat drops its records. The take of a mark is late
+in the cycle, so every next state is prepared from registers and the take
+only selects among them. An earlier form with an adder after the take was
+0.92 ns short of the clock at synthesis.
+
+The testbench's checker now holds every line mark to the block that it was
+made for, as well as every defect record to its line. Run ``mark_hold`` is
+a hold of the link from line 30 of a stripe to 50 cycles after its line
+65,804, over one-beat lines. Release 2.3's lane fails it 13 times: the mark of
+value 0 moves a controller to block 0, and the 12 records of block 128 are
+placed at lines 274 to 296. Run ``mark_lapse`` holds the link while one head's
+stripe enters block 255, whose marks then take a controller to blocks 127,
+254 and 255, and another's enters block 256, after which that stripe keeps no
+record and makes no mark while its next stripe is placed as usual. Release
+2.3's lane fails it 60 times. Run ``mark_drain`` releases the link while the
+stripes still enter blocks, with a block token in the cycle in which a step
+mark leaves and records in that mark's slot (4,524 failures on release 2.3),
+and run ``mark_classes`` drops a beat of all eight classes behind a waiting
+mark, whose records must all be counted (run R38). The review of the change
+is in the design review (Review of release 2.4's line marks). The fault
+``mark_lead_dropped``, a waiting mark that names the stripe's block however
+far it lies, fails ``mark_hold``. The model needed no change. It already lists the mark of every
+block, with its whole block number, and the marks that leave after a hold are
+a subset of those. Which marks wait and which records are lost depends on the
+queue and the link, which the checker judges on the link itself.
+
+Layout
+~~~~~~
+
+The change was first taken as an ECO on release 2.3's routed lane (run R38).
+Its patch brought 205 cells, and the west half of the lane, where the encoder
+lies, is placed to 80 to 99%, so the new cells found room only up to 300 um
+away. The mask stage's record count then missed the clock by 3.1 ns before
+repair and 1.6 ns after it, with 485 cells of release 2.3 resized, and an
+earlier patch left the router 4,144 violations. The lane is therefore laid
+out again from synthesis by the stage rules that made release 2.0's
+(``make step-lane``), with release 1.3's pins and release 2.0's floorplan.
+The floorplan check finds the same outline, pins and supply grid as release
+2.0's (``make step-frozen``), and the layout holds 17,395 placed cells
+against 17,233.
+
+The tree builder's tree reached the lane's registers 0.25 ns earlier at ss and
+0.09 ns earlier at ff than release 2.0's, to which the top's tree is
+balanced. Flat timing then saw ``rec_data`` change up to 0.041 ns early at
+ff and ``scan_out[3]`` 0.034 ns early at ss against their budgets, because
+the top's relay registers are clocked later against the faster lane. A
+buffer at the lane's clock pin, inserted after the tree from release 2.4 on,
+brings the lanes' mean arrival in the top to 4.72 ns at ss and 1.73 ns at ff
+(release 2.3: 4.79 and 1.75 ns), and every budget holds again.
+
+The abstract keeps release 2.0's outline, pins and obstructions, and every
+Liberty arc. The antenna figures of most pins differ, since the wires are new.
+The lane draws 27.49 mW on the sign-off workload at tt, 0.50 mW less than
+release 2.3's ECO lane, so the block's 317.71 mW is under release 2.0's aim
+of 319.2 mW again (run R39).
