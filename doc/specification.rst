@@ -1653,8 +1653,8 @@ The record stage's take and write logic is release 2.3's. In the other
 cycles of such a hold the waiting mark blocks the records anyway, so the drop
 matters only in a cycle in which a step mark leaves, and there the queue has
 been full since the hold, so that the records find no room either (design
-review, S4). If
-the lead would reach 256, ``stripe_lost`` is set up to the next centre start:
+review, S4). If the lead would reach 256, ``stripe_lost`` is set up to the
+next centre start:
 ``mark_waiting`` and ``record_mark`` are held clear, so the stripe makes no
 further mark, and every beat drops its records. The take of a mark is late
 in the cycle, so every next state is prepared from registers and the take
@@ -1677,9 +1677,9 @@ and run ``mark_classes`` drops a beat of all eight classes behind a waiting
 mark, whose records must all be counted (run R38). The review of the change
 is in the design review (Review of release 2.4's line marks). The fault
 ``mark_lead_dropped``, a waiting mark that names the stripe's block however
-far it lies, fails ``mark_hold``. The model needed no change. It already lists the mark of every
-block, with its whole block number, and the marks that leave after a hold are
-a subset of those. Which marks wait and which records are lost depends on the
+far it lies, fails ``mark_hold``. The model needed no change. It already
+lists the mark of every block, with its whole block number, and the marks
+that leave after a hold are a subset of those. Which marks wait and which records are lost depends on the
 queue and the link, which the checker judges on the link itself.
 
 Layout
@@ -1688,14 +1688,15 @@ Layout
 The change was first taken as an ECO on release 2.3's routed lane (run R38).
 Its patch brought 205 cells, and the west half of the lane, where the encoder
 lies, is placed to 80 to 99%, so the new cells found room only up to 300 um
-away. The mask stage's record count then missed the clock by 3.1 ns before
-repair and 1.6 ns after it, with 485 cells of release 2.3 resized, and an
-earlier patch left the router 4,144 violations. The lane is therefore laid
+away. The mask stage's record count then missed the clock by 3.1 ns after
+the first repair and by 1.6 ns after the last, and an earlier patch left the
+router 3,361 violations. The lane is therefore laid
 out again from synthesis by the stage rules that made release 2.0's
 (``make step-lane``), with release 1.3's pins and release 2.0's floorplan.
 The floorplan check finds the same outline, pins and supply grid as release
-2.0's (``make step-frozen``), and the layout holds 17,395 placed cells
-against 17,233.
+2.0's (``make step-frozen``). The layout holds 17,612 placed cells against
+release 2.0's 17,233, and 68.3% of its core after placement against 67.6%
+(an open item).
 
 The tree builder's tree reached the lane's registers 0.25 ns earlier at ss and
 0.09 ns earlier at ff than release 2.0's, to which the top's tree is
@@ -1703,8 +1704,9 @@ balanced. Flat timing then saw ``rec_data`` change up to 0.041 ns early at
 ff and ``scan_out[3]`` 0.034 ns early at ss against their budgets, because
 the top's relay registers are clocked later against the faster lane. A
 buffer at the lane's clock pin, inserted after the tree from release 2.4 on,
-brings the lanes' mean arrival in the top to 4.72 ns at ss and 1.73 ns at ff
-(release 2.3: 4.79 and 1.75 ns), and every budget holds again.
+brings the lanes' mean arrival in the top back to between 4.72 and 4.83 ns
+at ss and between 1.73 and 1.76 ns at ff, as release 2.3's, and every budget
+holds again (run R38).
 
 The abstract keeps release 2.0's outline, pins and obstructions, and every
 Liberty arc. The antenna figures of most pins differ, since the wires are new.
