@@ -31,7 +31,11 @@ pins, obstructions and Liberty arcs (run R38). The top is release 2.1's
 layout, whose files release 2.4's build links, with the new lane's views.
 
 Both give SIGNOFF PASS in whole runs (`pic_lane_step` 30 passed,
-`pic_top_step` 31 passed; run R39). `make signoff` from a clean checkout and CI have not been run on release 2.4 at this commit.
+`pic_top_step` 31 passed; run R39). From a clean checkout of commit 18853db
+with empty build and home folders, `make signoff` rebuilt every layout byte
+for byte, gave SIGNOFF PASS for both (`pic_lane_step` 31 passed,
+`pic_top_step` 32 passed, records included) and passed the project's own
+checks of release 2.4 in 4,360 s (run R40).
 
 Release 2.4's figures stand beside release 2.3's. Release 2.3's figures are
 those of runs R35 to R37; release 2.4's are of the run named in each row,
@@ -63,7 +67,8 @@ whose commit the list below the table gives.
 
 Runs and the commits that they ran on: R35 42f2ab2 and 4fe3571, R36 42f2ab2
 and 5ef8801, R37 6586faf, e318318 and 7d6eeff, R38 da4b8d4 (checks; the
-trials before it), R39 da4b8d4 (lane) and da4b8d4 with the open rows of 18853db (top)
+trials before it), R39 da4b8d4 (lane) and da4b8d4 with the open rows of
+18853db (top), R40 18853db (`make signoff`) and 02cf298 (CI)
 (`runs/runs.rst` lists every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.3 are kept as history and rebuild
@@ -155,7 +160,10 @@ proof of each of release 2.4's netlists against its RTL. The checks of the
 earlier releases' layouts, release 2.2's and 2.3's lane ECOs among them,
 run in `make signoff-history`. CI does not run the whole sign-off, the
 views, scan shift, the reset simulation, the SRAM margins or the abstract
-comparison; `make signoff` does. CI on release 2.4 has not been run at this commit.
+comparison; `make signoff` does. CI passed on commit 02cf298 in 1,715 s
+(28.6 minutes, run R40), with the source checks on eight cores and the
+layouts beside them on seven; the commits after it change documents and
+records only.
 
 `make signoff` rebuilds every layout from a clean checkout, the history's
 that release 2.4 rests on included, runs the sign-off command on
