@@ -170,13 +170,16 @@ that release 2.4 rests on included, runs the sign-off command on
 `pic_lane_step` and then `pic_top_step`, and then the project's own checks
 of release 2.4, the testbench runs beyond the bench lists and the top's
 spare table. `make signoff-history` rebuilds and judges the twelve
-configurations of releases 1.0 to 2.3. The ECO stage and patches of
-releases 2.2 and 2.3 (`flow/eco_lane.tcl` with `flow/eco_patch.py`, and
-`eco/mark`, `eco/blocks`) stay in the tree for it: their sources still
-underlie release 2.4's, and their layouts are built only by `make
-mark-lane`, `make blocks-lane` and `make signoff-history`. They were last
-built and signed off at commit 6586faf (`make signoff` of release 2.3, run
-R37); `make signoff-history` was not run at this commit.
+configurations of releases 1.0 to 2.3. The lane ECOs of releases 2.2 and
+2.3 (the rules of `mark.mk` and `blocks.mk`, which run the ECO stage
+`flow/eco_lane.tcl` with `flow/eco_patch.py` on the patches of `eco/mark`
+and `eco/blocks`) stay in the tree for it. Their source patches still
+underlie release 2.4's sources, and the ECO stage still makes release 1.1's
+lane, whose pins release 2.4 takes, but their layouts are built only by
+`make mark-lane`, `make blocks-lane` and `make signoff-history`, outside CI
+and `make signoff`. They were last built and signed off at commit 6586faf
+(`make signoff` of release 2.3, run R37); `make signoff-history` was not
+run at this commit.
 
 | Target | What it does |
 |---|---|
