@@ -57,5 +57,23 @@ mutant survivors of R39), the early check of the placed lane, the floorplan,
 layout, clock, flat-timing, frozen-floorplan and equivalence checks of
 release 2.4, the top's spare table and the 32 testbench runs.
 
-Not run here: ``--release`` (run separately, below if it was run) and
-``make signoff-history``.
+Release
+-------
+
+With ``--release`` on commit a147f10, whose commits after 18853db change
+documents only (own output folders, one run after the other):
+
+::
+
+   SIGNOFF PASS pic_lane_step: 31 passed; not applicable: macros, rebuilt, levels
+   SIGNOFF PASS pic_top_step: 32 passed; not applicable: frozen, rebuilt
+
+At a release the mutants count the bench list alone: lane 26 of 30 (86.7%,
+survivors 9, 14, 16 and 19) and 18 of 20 (90%, survivors 90 and 94), top 26
+of 30 (86.7%, survivors 0, 17, 23 and 28, one more proved equivalent) and 19
+of 20 (95%, survivor 98), against 85% and 70%. The lane's 16, 19 and 90 and
+the top's 0 (the record-stage qualifier of the dropped count in lane 3) and
+17 (the line writer's hold condition) are killed by the extra runs
+``mark_close``, ``mark_lapse`` and ``held_write`` in the whole runs.
+
+Not run: ``make signoff-history``.

@@ -35,7 +35,8 @@ Both give SIGNOFF PASS in whole runs (`pic_lane_step` 30 passed,
 with empty build and home folders, `make signoff` rebuilt every layout byte
 for byte, gave SIGNOFF PASS for both (`pic_lane_step` 31 passed,
 `pic_top_step` 32 passed, records included) and passed the project's own
-checks of release 2.4 in 4,360 s (run R40).
+checks of release 2.4 in 4,360 s (run R40). With `--release` on commit
+a147f10 both give SIGNOFF PASS again (31 and 32 passed; run R40).
 
 Release 2.4's figures stand beside release 2.3's. Release 2.3's figures are
 those of runs R35 to R37; release 2.4's are of the run named in each row,
@@ -68,7 +69,8 @@ whose commit the list below the table gives.
 Runs and the commits that they ran on: R35 42f2ab2 and 4fe3571, R36 42f2ab2
 and 5ef8801, R37 6586faf, e318318 and 7d6eeff, R38 da4b8d4 (checks; the
 trials before it), R39 da4b8d4 (lane) and da4b8d4 with the open rows of
-18853db (top), R40 18853db (`make signoff`) and 02cf298 (CI)
+18853db (top), R40 18853db (`make signoff`), 02cf298 (CI) and a147f10
+(`--release`)
 (`runs/runs.rst` lists every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.3 are kept as history and rebuild
@@ -132,8 +134,9 @@ Open:
   status record (neither with a test or a whole proof; a run written for
   28 passed with it and was not kept), and 98 of the control draw, proved
   equivalent in run R09 (run R39). A release counts the bench list alone,
-  and there the lane's 16, 19 and 90 survive too, which the extra runs
-  `mark_close` and `mark_lapse` kill. The bench's runs take 92 s (lane)
+  and there the lane's 16, 19 and 90 and the top's 0 and 17 survive too,
+  which the extra runs `mark_close`, `mark_lapse` and `held_write` kill
+  (run R40). The bench's runs take 92 s (lane)
   and 96 s (top), over the 40 s in the design files.
 * The SRAMs have a typical timing model only, scaled at ss and ff by factors
   taken from the cell library, so the figures on paths to and from them are
