@@ -60,8 +60,9 @@ release 2.4, the top's spare table and the 32 testbench runs.
 Release
 -------
 
-With ``--release`` on commit a147f10, whose commits after 18853db change
-documents only (own output folders, one run after the other):
+With ``--release``, the lane's on commit 02cf298 and the top's on a147f10,
+whose commits after 18853db change documents only (own output folders, one
+run after the other):
 
 ::
 

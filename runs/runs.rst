@@ -78,7 +78,7 @@ R39    da4b8d4  lane 2.4   sign-off (PASS)    +0.172     0       +0.008      n/a
 R39    da4b8d4  top 2.4    sign-off (PASS)    +0.559     0       +0.136      n/a       0    5,580,995
 R40    18853db  both 2.4   clean checkout     +0.559     0       +0.136      n/a       0    5,580,995
 R40    02cf298  both 2.4   CI                 +0.559     0       +0.136      n/a       0    5,580,995
-R40    a147f10  lane 2.4   release (PASS)     +0.172     0       +0.008      n/a       0    238,654
+R40    02cf298  lane 2.4   release (PASS)     +0.172     0       +0.008      n/a       0    238,654
 R40    a147f10  top 2.4    release (PASS)     +0.559     0       +0.136      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 

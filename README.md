@@ -35,8 +35,9 @@ Both give SIGNOFF PASS in whole runs (`pic_lane_step` 30 passed,
 with empty build and home folders, `make signoff` rebuilt every layout byte
 for byte, gave SIGNOFF PASS for both (`pic_lane_step` 31 passed,
 `pic_top_step` 32 passed, records included) and passed the project's own
-checks of release 2.4 in 4,360 s (run R40). With `--release` on commit
-a147f10 both give SIGNOFF PASS again (31 and 32 passed; run R40).
+checks of release 2.4 in 4,360 s (run R40). With `--release` on commits
+02cf298 (lane) and a147f10 (top), which change documents only after 18853db,
+both give SIGNOFF PASS again (31 and 32 passed; run R40).
 
 Release 2.4's figures stand beside release 2.3's. Release 2.3's figures are
 those of runs R35 to R37; release 2.4's are of the run named in each row,
@@ -69,8 +70,8 @@ whose commit the list below the table gives.
 Runs and the commits that they ran on: R35 42f2ab2 and 4fe3571, R36 42f2ab2
 and 5ef8801, R37 6586faf, e318318 and 7d6eeff, R38 da4b8d4 (checks; the
 trials before it), R39 da4b8d4 (lane) and da4b8d4 with the open rows of
-18853db (top), R40 18853db (`make signoff`), 02cf298 (CI) and a147f10
-(`--release`)
+18853db (top), R40 18853db (`make signoff`), 02cf298 (CI and the lane's
+`--release`) and a147f10 (the top's `--release`)
 (`runs/runs.rst` lists every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.3 are kept as history and rebuild
