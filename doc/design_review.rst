@@ -607,16 +607,16 @@ Review of release 2.4's line marks
 Release 2.4 keeps the marks that leave within 127 blocks of each other after
 a hold of any length (specification, Release 2.4). The change was reviewed
 after its RTL and its first two runs were written and before its sign-off,
-by a reviewer with no part in it, who was given the requirements, the plan,
-the interface and the changed RTL. The reviewer read the encoder's line
-marks, status state, mask stage and lead in full, ran the new runs and
-``stripes``, ``framing`` and ``reset`` on a copy of the sources with probes
+apart from its writing and from the requirements, the plan, the interface
+and the changed RTL alone. The review read the encoder's line marks, status
+state, mask stage and lead in full, ran the new runs and ``stripes``,
+``framing`` and ``reset`` on a copy of the sources with probes
 bound to the encoder, wrote run ``mark_drain``, tried five mutants of the
 new logic, and timed the new paths on the routed lane at ss. The merger, most
 of the top, the parser, tile reader and line buffer, and the model beyond a
 few searches were not read. No wrong mark value and no misplaced kept record
-was found. S1 and S2 were mended before sign-off, S3 is in the documents,
-and S4 and S5 stand.
+was found. S1 and S2 were mended before sign-off, S3 and S5 are in the
+documents, and S4 stands.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +642,7 @@ and S4 and S5 stand.
        next centre start. No output showed it.
      - low
      - The load takes the block count only once ``block_entered`` is set.
-     - none; the reviewer's probe on ``framing``
+     - none; a probe of the review on ``framing``
    * - S3
      - Waiting stripe-end records merge without bound, and the 16-bit stripe
        number of a record that merged 65,536 ends or more steps as one that
