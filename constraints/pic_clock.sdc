@@ -1,8 +1,10 @@
 # Clock, margins and derates shared by both levels and modes
 
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 0.27 [get_clocks clk]
-set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set clock_setup_uncertainty 0.27
+set clock_hold_uncertainty 0.05
+set_clock_uncertainty -setup $clock_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $clock_hold_uncertainty [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -36,9 +36,14 @@ set_timing_derate -late $sram_setup -cell_check [get_lib_cells */sky130_sram*]
 
 # Hold at ff. The macros' hold time is negative (-0.056 ns in both views), so the factor raises it to -0.016 ns. The
 # sign-off command's derate rule takes an early check derate below 1 as relief, as it would be for a positive hold
-# time, so the same 0.040 ns goes in as hold uncertainty on the macros' clock pins, above the clock's 0.05 ns.
+# time, so the same 0.040 ns goes in as hold uncertainty on the macros' clock pins, above the clock's hold uncertainty.
+# The sign-off's timer takes an uncertainty set on a pin in place of the clock's, for setup and hold alike, in the
+# checks that the pin clocks, so a pin with a hold uncertainty alone would have no setup uncertainty there; the layout
+# stages' timer would keep the clock's. The pins therefore take the clock's setup uncertainty as well, which both
+# timers read alike.
 if {"ff_n40C_1v95" in $sram_corners} {
     set sram_clock_pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ sky130_sram*"] \
         -filter "lib_pin_name =~ clk*"]
-    set_clock_uncertainty -hold [expr {0.05 + 0.056 * (1.0 - $sram_hold_ff)}] $sram_clock_pins
+    set_clock_uncertainty -setup $clock_setup_uncertainty $sram_clock_pins
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + 0.056 * (1.0 - $sram_hold_ff)}] $sram_clock_pins
 }
