@@ -962,8 +962,10 @@ insertion delay.
 
 The constraints are written as they read at ss, so from release 1.3 the
 top's carry the SRAMs' ss factors. Timing at ff takes the ff factors
-instead: early delays times 0.61 on the macros and 0.090 ns of hold
-uncertainty on their clock pins (SRAM margins, above). The top's Liberty
+instead: early delays times 0.61 on the macros, and on their clock pins
+0.090 ns of hold uncertainty with the clock's 0.27 ns of setup uncertainty,
+since an uncertainty on a pin takes the place of the clock's in the
+sign-off's timer (SRAM margins, above). The top's Liberty
 views were each written with their own corner's factors.
 
 The top's parasitics cover its own nets. The lanes' come from

@@ -541,8 +541,9 @@ constraints add that 0.040 ns as hold uncertainty on the macros' clock pins
 because sign-off reads an early check derate below 1 as relief, which it
 would be for a positive hold time. The sign-off's timer takes an uncertainty
 set on a pin in place of the clock's, for setup and hold alike, so the same
-pins take the clock's 0.27 ns as setup uncertainty too, and the layout stages, which keep the
-clock's where a pin sets only one side, read the same figures.
+pins take the clock's 0.27 ns as setup uncertainty too, and the layout
+stages, which keep the clock's where a pin sets only one side, read the same
+figures.
 
 The factors apply in both modes to ``pic_top_fix``, the shipping top, and to
 its own timing, clock, SRAM margin and flat timing checks and its hand-off

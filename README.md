@@ -39,6 +39,14 @@ checks of release 2.4 in 4,360 s (run R40). With `--release` on commits
 02cf298 (lane) and a147f10 (top), which change documents only after 18853db,
 both give SIGNOFF PASS again (31 and 32 passed; run R40).
 
+The SRAMs' clock pins take the clock's setup uncertainty, 0.27 ns, beside
+their 0.090 ns hold uncertainty at ff, so that each pin names both sides and
+the sign-off's timer checks setup at the SRAM inputs with the clock's
+margin at every corner (specification, SRAM timing at ss and ff). From a
+clean checkout of commit 04250ed, `make signoff` rebuilt the same layouts
+byte for byte and gave SIGNOFF PASS for both (31 and 32 passed) with the
+figures below, in 4,074 s (run R41).
+
 Release 2.4's figures stand beside release 2.3's. Release 2.3's figures are
 those of runs R35 to R37; release 2.4's are of the run named in each row,
 whose commit the list below the table gives.
@@ -60,7 +68,7 @@ whose commit the list below the table gives.
 | I/O budgets, outline, pins | 3.6 ns in, 4.1 ns out, 4.5 ns on the defect link; frozen | met; release 2.0's pins, outline and LEF shapes | R36 | met; release 2.0's pins, outline and LEF shapes | R39 |
 | Utilization | 60% lane, 54% top at freeze | top 22.8%: **missed**; lane 70.1% in its final layout: **over** | R35 | top 22.8%: **missed**; lane 68.3% after placement: **over** (57% to 68%) | R38 |
 | Nets across the lane band | about 96 (plan) | 109: **over** | R35 | 109, the same layout: **over** | R38 |
-| Static IR drop | 2% top | 1.74% | R36 | 1.42% | R39 |
+| Static IR drop | 2% top | 1.74% | R36 | 1.73% (VPWR; VGND 1.42%) | R41 |
 | DRC, LVS, antennas | none | none | R36 | none | R39 |
 | Coverage | 90% lines and branches | 100% / 100% | R36 | 100% / 100% at both levels | R39 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 28 and 19, top 28 and 19 | R37 | lane 28 and 19, top 28 (and 1 proved equivalent) and 19 | R39 |
@@ -71,7 +79,7 @@ Runs and the commits that they ran on: R35 42f2ab2 and 4fe3571, R36 42f2ab2
 and 5ef8801, R37 6586faf, e318318 and 7d6eeff, R38 da4b8d4 (checks; the
 trials before it), R39 da4b8d4 (lane) and da4b8d4 with the open rows of
 18853db (top), R40 18853db (`make signoff`), 02cf298 (CI and the lane's
-`--release`) and a147f10 (the top's `--release`)
+`--release`) and a147f10 (the top's `--release`), R41 04250ed (`make signoff`, CI)
 (`runs/runs.rst` lists every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.3 are kept as history and rebuild
