@@ -1,8 +1,8 @@
 R41: setup uncertainty at the SRAMs' clock pins
 ===============================================
 
-The ff corner's constraints of the top (specification, SRAM timing at ss and
-ff) put a hold uncertainty of 0.090 ns on the 22 clock pins of the 11 SRAMs.
+The ff corner's constraints of the top (specification, SRAMs at the slow and
+fast corners) put a hold uncertainty of 0.090 ns on the 22 clock pins of the 11 SRAMs.
 From commit 04250ed those pins take the clock's setup uncertainty, 0.27 ns,
 as well, so that each pin names both sides. This run shows what each timer
 makes of a pin that names one side, and rebuilds and signs off release 2.4
@@ -100,3 +100,19 @@ CI
 status 0 after 1570 s``. It built every layout as above and ran the
 sign-off command's source checks on both configurations and the project's
 own checks of release 2.4, as in run R40.
+
+Release
+-------
+
+With ``--release`` on commit 04250ed, in the build of the clean run above
+(``-j 14``, cores 0 to 13, each with its own ``--out``):
+
+::
+
+   SIGNOFF PASS pic_top_step: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS pic_lane_step: 31 passed; not applicable: macros, rebuilt, levels
+
+The top took 1,146 s and the lane 940 s. At a release the bench list alone
+counts, as in run R40: top coverage 99.8% of lines and 97.9% of branches,
+mutants 26 of 30 (survivors 0, 17, 23, 28) and 19 of 20 (98); lane 100% and
+99.1%, mutants 26 of 30 (9, 14, 16, 19) and 18 of 20 (90, 94).

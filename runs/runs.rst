@@ -82,6 +82,8 @@ R40    02cf298  lane 2.4   release (PASS)     +0.172     0       +0.008      n/a
 R40    a147f10  top 2.4    release (PASS)     +0.559     0       +0.136      n/a       0    5,580,995
 R41    04250ed  both 2.4   clean checkout     +0.559     0       +0.136      n/a       0    5,580,995
 R41    04250ed  both 2.4   CI                 +0.559     0       +0.136      n/a       0    5,580,995
+R41    04250ed  lane 2.4   release (PASS)     +0.172     0       +0.008      n/a       0    238,654
+R41    04250ed  top 2.4    release (PASS)     +0.559     0       +0.136      n/a       0    5,580,995
 =====  =======  =========  =================  =========  ======  ==========  ========  ===  ==========
 
 R05 gives global-route setup slack of the planned arrangement, and the range
@@ -147,7 +149,7 @@ release 2.4's ``make signoff`` from a clean checkout, CI, and ``--release``;
 its rows give the top's figures, and the sign-off's for ``--release``. R41
 is the setup uncertainty at the SRAMs' clock pins: a one-flop case under each
 timer, the top's SRAM paths at ff with the constraints before and after, and
-release 2.4's ``make signoff`` from a clean checkout, and CI; its rows give
-the top's figures.
+release 2.4's ``make signoff`` from a clean checkout, CI, and ``--release``;
+its rows give the top's figures, and the sign-off's for ``--release``.
 
 Each run has a record of its own in this folder, titled by its run number.

@@ -42,10 +42,11 @@ both give SIGNOFF PASS again (31 and 32 passed; run R40).
 The SRAMs' clock pins take the clock's setup uncertainty, 0.27 ns, beside
 their 0.090 ns hold uncertainty at ff, so that each pin names both sides and
 the sign-off's timer checks setup at the SRAM inputs with the clock's
-margin at every corner (specification, SRAM timing at ss and ff). From a
-clean checkout of commit 04250ed, `make signoff` rebuilt the same layouts
-byte for byte and gave SIGNOFF PASS for both (31 and 32 passed) with the
-figures below, in 4,074 s (run R41).
+margin at every corner (specification, SRAMs at the slow and fast
+corners). From a clean checkout of commit 04250ed, `make signoff` rebuilt
+the same layouts byte for byte and gave SIGNOFF PASS for both (31 and 32
+passed) with the figures below, in 4,074 s, and with `--release` on the
+same commit both give SIGNOFF PASS (31 and 32 passed; run R41).
 
 Release 2.4's figures stand beside release 2.3's. Release 2.3's figures are
 those of runs R35 to R37; release 2.4's are of the run named in each row,
@@ -79,7 +80,7 @@ Runs and the commits that they ran on: R35 42f2ab2 and 4fe3571, R36 42f2ab2
 and 5ef8801, R37 6586faf, e318318 and 7d6eeff, R38 da4b8d4 (checks; the
 trials before it), R39 da4b8d4 (lane) and da4b8d4 with the open rows of
 18853db (top), R40 18853db (`make signoff`), 02cf298 (CI and the lane's
-`--release`) and a147f10 (the top's `--release`), R41 04250ed (`make signoff`, CI)
+`--release`) and a147f10 (the top's `--release`), R41 04250ed (`make signoff`, CI, `--release`)
 (`runs/runs.rst` lists every run, the earlier releases' with theirs).
 
 The configurations of releases 1.0 to 2.3 are kept as history and rebuild
