@@ -616,8 +616,10 @@ later cycle, with any window beat. If that beat belongs to a stripe past
 block 0 whose block is named, the end and the mark made again both need the
 record stage in that cycle, so the beat's defect records are lost and
 counted, even with room in the queue. The top never sends such an end with a
-checked beat: the 8 suppressed lines after a cut, or the 4 whole lines
-before the first centre line, outlast the release of the waiting ends.
+checked beat of such a stripe: the 8 suppressed lines after a cut outlast
+the release of the waiting ends, and after a flush that ends by itself the
+last end comes at the latest with the first centre line's beat 0, in
+block 0.
 
 The lane may send a record in any cycle in which it holds a credit. It has 8
 credits after reset, spends one for each record sent, and gets one back for

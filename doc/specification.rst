@@ -1567,8 +1567,9 @@ of a stripe that has entered a block after the first, while its block is not
 named, brings the mark of its own block before its records, as release 2.2's
 marks did; a flush beat counts as a centre beat here. Every earlier stripe's
 end still comes before the next stripe's first defect record: a record needs
-a checked line, and the 8 suppressed lines after a cut, or the 4 whole lines
-before the first centre line, outlast the release of the ends (the
+a checked line, and the 8 suppressed lines after a cut outlast the release of
+the ends, while after a flush that ends by itself the last end comes at the
+latest with the first centre line's beat 0, ahead of that beat's records (the
 testbench's ``mark_order`` meets this at its limit, with the last end and
 the first record in one slot). A released end that meets a checked beat of
 a stripe whose block is named would cost that beat's records, since the end
