@@ -173,8 +173,8 @@ proof of each of release 2.4's netlists against its RTL. The checks of the
 earlier releases' layouts, release 2.2's and 2.3's lane ECOs among them,
 run in `make signoff-history`. CI does not run the whole sign-off, the
 views, scan shift, the reset simulation, the SRAM margins or the abstract
-comparison; `make signoff` does. CI passed on commit 02cf298 in 1,715 s
-(28.6 minutes, run R40), with the source checks on eight cores and the
+comparison; `make signoff` does. CI passed on commit 04250ed in 1,570 s
+(26.2 minutes, run R41), with the source checks on eight cores and the
 layouts beside them on seven; the commits after it change documents and
 records only.
 
